@@ -1,0 +1,321 @@
+.. ============================================================================
+.. interface.rst        ports, registers and commands of lpm_slice
+.. ============================================================================
+
+=====================================
+LPM Forwarding Slice: Interface
+=====================================
+
+1. Overview
+===========
+
+``lpm_slice`` looks up a 32-bit IPv4 destination address in a table of up to
+``ENTRIES`` = 256 x ``BANKS`` disjoint route prefixes (768 with ``BANKS`` = 3)
+and returns the 16-bit next-hop pointer of the one entry that matches. It
+accepts one key in every ``clk`` cycle on a valid/ready link and returns each
+result exactly 7 cycles after the key was accepted on a valid-only link. The
+table is changed by commands written over a four-phase register port on the
+asynchronous management clock ``mgmt_clk``.
+
+Everything that a user of the block can observe is defined here. The internal
+structure is described in the specification.
+
+2. Ports
+========
+
+All ports of ``lpm_slice`` are listed in the following table. Inputs are
+sampled on the rising edge of the named clock, and outputs change after it.
+
+=================== ===== ===== ========= ==========================================
+Port                Dir   Width Clock     Function
+=================== ===== ===== ========= ==========================================
+``clk``             in    1     .         Core clock, 1.35 GHz (0.740 ns)
+``rst_n``           in    1     async     Core reset, active low
+``key_valid``       in    1     clk       A key is offered
+``key_addr``        in    32    clk       IPv4 destination address
+``key_tag``         in    12    clk       Tag, returned with the result
+``key_ready``       out   1     clk       The slice accepts a key in this cycle
+``result_valid``    out   1     clk       A result is present in this cycle
+``result_pointer``  out   16    clk       Next-hop pointer of the matching entry
+``result_hit``      out   1     clk       At least one valid entry matched
+``result_error``    out   1     clk       More than one valid entry matched
+``result_tag``      out   12    clk       ``key_tag`` of the key
+``mgmt_clk``        in    1     .         Management clock, 250 MHz (4.0 ns)
+``mgmt_rst_n``      in    1     async     Management reset, active low
+``reg_req``         in    1     mgmt_clk  Register request
+``reg_write``       in    1     mgmt_clk  1 for a write, 0 for a read
+``reg_addr``        in    8     mgmt_clk  Byte address of the register
+``reg_wdata``       in    32    mgmt_clk  Write data
+``reg_ack``         out   1     mgmt_clk  Register acknowledge
+``reg_rdata``       out   32    mgmt_clk  Read data or command result
+``scan_mode``       in    1     static    Test mode, 0 in functional operation
+``scan_en``         in    1     clk       Scan shift enable, 0 in functional operation
+``scan_in``         in    8     clk       Scan chain inputs (bit 7 on ``mgmt_clk``)
+``scan_out``        out   8     clk       Scan chain outputs (bit 7 on ``mgmt_clk``)
+=================== ===== ===== ========= ==========================================
+
+``scan_mode``, ``scan_en`` and ``scan_in`` must be held at 0 in functional
+operation. Before the chains are stitched, ``scan_out`` is held at 0.
+
+3. Key and Result Links
+=======================
+
+3.1 Key link
+------------
+
+A key is accepted at a rising edge of ``clk`` at which ``key_valid`` and
+``key_ready`` are both 1. The cycle before that edge is cycle 0 of the key.
+``key_addr`` and ``key_tag`` are taken at the same edge. ``key_ready`` comes
+from a register, so it never depends on ``key_valid`` in the same cycle.
+``key_valid`` may be asserted or withdrawn at any time, and the key may change
+while ``key_ready`` is 0.
+
+``key_ready`` is 1 in every cycle except these:
+
+* while the core is in reset, as described in section 6;
+* while the update unit holds lookups off for a macro access (section 5.4).
+
+3.2 Result link
+---------------
+
+For every accepted key, ``result_valid`` is 1 in exactly one cycle, cycle 7 of
+that key, together with the fields below. Results leave in the order in which
+the keys were accepted, one per cycle at most. The link has no ready, so the
+receiver must take a result in every cycle in which ``result_valid`` is 1.
+The other result outputs are unspecified while ``result_valid`` is 0.
+
+The result fields are defined in the following table. An entry matches when
+it is valid and the address agrees with its prefix in the first ``length``
+bits (bit 31 first).
+
+========================= ================ ============ ==================
+Matching valid entries    ``result_hit``   ``result_error``  ``result_pointer``
+========================= ================ ============ ==================
+none                      0                0            0
+exactly one, entry ``e``  1                0            pointer of ``e``
+two or more               1                1            0
+========================= ================ ============ ==================
+
+Software keeps the prefixes disjoint, so two or more matches indicate a fault
+in the table contents. The slice detects it both within a bank and across
+banks. A prefix of length 0 matches every address.
+
+4. Register Port
+================
+
+4.1 Handshake
+-------------
+
+The port uses a four-phase handshake on ``mgmt_clk``. The requester raises
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and
+holds all four until ``reg_ack`` is 1. The port raises ``reg_ack`` with
+``reg_rdata`` valid. The requester then lowers ``reg_req``, and the port
+lowers ``reg_ack`` at the first rising edge of ``mgmt_clk`` at which it samples
+``reg_req`` low. A new request may be raised once ``reg_ack`` is 0.
+
+For every access except a write to COMMAND, ``reg_ack`` rises at the first
+rising edge of ``mgmt_clk`` that samples ``reg_req`` high. A write to COMMAND
+is acknowledged when the command has completed in the core (section 5).
+``reg_rdata`` holds its value until the next acknowledge.
+
+4.2 Registers
+-------------
+
+The registers are listed in the following table. Addresses are byte addresses
+of 32-bit registers. A read of an address that is not listed returns 0, and a
+write to it is acknowledged and has no effect. Bits not listed read as 0.
+
+======= ============ ===== ========= ================================================
+Address Name         Type  Reset     Fields
+======= ============ ===== ========= ================================================
+0x00    ID           RO    0x4C500300 [31:16] 0x4C50, [9:0] ``ENTRIES``
+0x04    PREFIX       RW    0         [31:0] prefix of INSERT, bit 31 first
+0x08    LENGTH       RW    0         [5:0] prefix length of INSERT
+0x0C    ENTRY        RW    0         [9:0] entry of DELETE, SET_POINTER and READ
+0x10    POINTER      RW    0         [15:0] pointer of INSERT and SET_POINTER
+0x14    COMMAND      WO    .         [1:0] opcode, see 5.1. Reads return 0
+0x18    RESULT       RO    0         Result word of the last command, see 5.2
+0x1C    CONTROL      RW1C  1         [0] CORE_RESET, see section 6
+======= ============ ===== ========= ================================================
+
+The ID value is given for ``BANKS`` = 3. A write to a read-only register has
+no effect.
+
+5. Commands
+===========
+
+5.1 Command set
+---------------
+
+A command is started by writing its opcode to COMMAND. Its arguments are the
+values of PREFIX, LENGTH, ENTRY and POINTER at that write. The port
+acknowledges the write when the command is complete, and returns the result
+word of 5.2 on ``reg_rdata``. The same word is then readable in RESULT. Only
+one command is in progress at a time, because the port takes no other request
+until it has acknowledged the write.
+
+The commands are listed in the following table.
+
+====== ============= ====================================================================
+Opcode Name          Action
+====== ============= ====================================================================
+0      INSERT        Allocates the lowest-numbered invalid entry, writes its prefix
+                     (PREFIX, LENGTH) and pointer (POINTER), and then sets it valid
+1      DELETE        Clears the valid bit of entry ENTRY
+2      SET_POINTER   Writes POINTER as the pointer of entry ENTRY, valid or not
+3      READ          Returns the valid bit and the pointer of entry ENTRY
+====== ============= ====================================================================
+
+5.2 Result word
+---------------
+
+The result word has the following fields.
+
+======= ========= ===============================================================
+Bits    Field     Meaning
+======= ========= ===============================================================
+[3:0]   STATUS    Status code, see the table below
+[13:4]  ENTRY     INSERT: the allocated entry. Others: the ENTRY argument
+[14]    VALID     INSERT: 1. Others: the entry's valid bit before the command
+[15]    .         0
+[31:16] POINTER   READ: the entry's pointer. Others: 0
+======= ========= ===============================================================
+
+With STATUS other than OK, every field except STATUS is 0, except ENTRY for
+BAD_ENTRY, which holds the argument. The status codes are listed below.
+
+==== =========== =====================================================================
+Code Name        Meaning
+==== =========== =====================================================================
+0    OK          The command was carried out
+1    FULL        INSERT found no invalid entry. Nothing was changed
+2    BAD_ENTRY   ENTRY is not below ``ENTRIES``. Nothing was changed
+3    BAD_LENGTH  LENGTH is above 32. Nothing was changed
+4    ABORTED     A core reset occurred while the command was pending, or CORE_RESET
+                 was 1 when COMMAND was written. See section 6
+5    STALE       The request was already high while the port was in reset. It had
+                 no effect. See section 6
+==== =========== =====================================================================
+
+A STALE acknowledge can answer any request, read or write. Its ``reg_rdata``
+is the value 5.
+
+5.3 Argument rules
+------------------
+
+Bits of PREFIX beyond the first LENGTH bits are ignored. An INSERT with
+LENGTH above 32 returns BAD_LENGTH. DELETE, SET_POINTER and READ with ENTRY
+at or above ``ENTRIES`` return BAD_ENTRY. INSERT checks LENGTH before looking
+for a free entry.
+
+5.4 Effect on lookups
+---------------------
+
+An INSERT holds ``key_ready`` low for at most 140 consecutive cycles in the
+middle of the command. SET_POINTER and READ hold it low for at most 16 cycles.
+DELETE and every command that returns a status other than OK do not hold it
+low. Once accepted, a key is never delayed, so every result leaves in cycle 7
+of its key whether or not a command is running.
+
+5.5 Order between commands and lookups
+--------------------------------------
+
+The outcome wherever a command and a lookup meet on one entry, one macro or
+one resource is given in the following table. "Before" and "after" refer to
+the edge at which the key is accepted.
+
+=========================================== ===========================================================
+Case                                        Outcome
+=========================================== ===========================================================
+INSERT of entry ``e``                       Keys accepted before ``key_ready`` falls for the INSERT
+                                            never match ``e``. Keys accepted after it rises again
+                                            see ``e`` valid with its new prefix and pointer
+DELETE of entry ``e``                       The valid bit is cleared at one edge, with no hold-off.
+                                            Keys accepted before ``reg_req`` rises for the COMMAND
+                                            write still match ``e`` and return its old pointer. Keys
+                                            accepted after ``reg_ack`` rises never match ``e``. For
+                                            keys in between the order is free
+DELETE of an invalid entry                  STATUS OK, VALID 0. Nothing changes
+SET_POINTER of entry ``e`` while keys hit   Keys accepted before ``key_ready`` falls return the old
+it                                          pointer, keys accepted after it rises return the new one
+SET_POINTER of an invalid entry             STATUS OK, VALID 0. The pointer is written, and is used
+                                            once an INSERT makes the entry valid again (which
+                                            writes the INSERT's own pointer)
+READ while keys hit the entry               No effect on the results
+INSERT into a full table                    STATUS FULL, no hold-off, nothing changes
+Two INSERTs of the same prefix              Both are carried out. Lookups of that prefix then
+                                            return ``result_error`` = 1
+Lookup during a column write                Cannot occur: ``key_ready`` is 0
+=========================================== ===========================================================
+
+The allocated entry of an INSERT is the lowest-numbered entry that is invalid
+when the COMMAND write reaches the core. An entry freed by DELETE can be
+allocated by the next INSERT.
+
+6. Resets
+=========
+
+6.1 Core reset
+--------------
+
+``rst_n`` may fall at any time. From the moment it falls, ``key_ready`` and
+``result_valid`` are 0, with no clock edge needed, so no key is accepted at
+the edge after it falls. The core clears every valid bit, so the table is
+empty, and drops every key in flight without a result. The pointer memory is
+not cleared.
+
+Let E1, E2, ... be the rising edges of ``clk`` after ``rst_n`` rises.
+``key_ready`` is 0 until E5 and 1 from E5 on, unless a command holds lookups
+off, so the first key can be accepted at E6. ``rst_n`` must be low for at
+least one ``clk`` cycle, and must not rise within 20 ps of a rising edge of
+``clk``.
+
+A core reset, however short, sets CONTROL.CORE_RESET. While CORE_RESET is 1:
+
+* a write to COMMAND is acknowledged at once with STATUS ABORTED and is not
+  sent to the core;
+* a command that was sent to the core before the reset is acknowledged with
+  ABORTED, whether the core had finished it or not, and is never carried out
+  after the reset.
+
+Software clears CORE_RESET by writing 1 to CONTROL bit 0. The write has effect
+only once ``rst_n`` is high and the core has left reset; while the core is
+still in reset the bit stays 1. CORE_RESET is 1 after power-up, because
+``rst_n`` is asserted then, so software writes CONTROL once before its first
+command. A management reset does not change CORE_RESET.
+
+6.2 Management reset
+--------------------
+
+``mgmt_rst_n`` may fall at any time. From the moment it falls, ``reg_ack`` is
+0 with no clock edge needed. At the following edges the registers PREFIX,
+LENGTH, ENTRY, POINTER and RESULT return to 0, and ``reg_rdata`` to 0.
+Lookups continue without interruption.
+
+A command that the core has already taken is carried out completely with the
+arguments that it was sent with, and its result is discarded. Software can find
+the entry with READ. A write to COMMAND after the reset is acknowledged only
+once the core has finished any such command.
+
+Let M1, M2, ... be the rising edges of ``mgmt_clk`` after ``mgmt_rst_n``
+rises. The port is in reset until M4. A request whose ``reg_req`` is 1 at M4
+or earlier was raised during reset, so it is acknowledged with STATUS STALE
+from M5 on and has no effect. A request raised after M4 is accepted normally,
+and is acknowledged at M5 if it is not a COMMAND write. ``mgmt_rst_n`` must
+not rise within 100 ps of a rising edge of ``mgmt_clk``.
+
+6.3 Both resets
+---------------
+
+The two resets are independent. Either may be asserted while the other is
+not, and every case in 6.1 and 6.2 holds whatever the other domain does.
+
+7. Test Mode
+============
+
+With ``scan_mode`` = 1 the reset synchronizers are bypassed, so ``rst_n`` and
+``mgmt_rst_n`` reset their domains directly, and the memories are disabled.
+With ``scan_en`` = 1 as well, the eight chains shift on ``clk`` (chains 0 to 6)
+and ``mgmt_clk`` (chain 7), from ``scan_in[i]`` to ``scan_out[i]``. A chain's
+output may be the complement of its input, because the scan flip-flop has only
+an inverted output.
