@@ -88,13 +88,13 @@ The result fields are defined in the following table. An entry matches when
 it is valid and the address agrees with its prefix in the first ``length``
 bits (bit 31 first).
 
-========================= ================ ============ ==================
-Matching valid entries    ``result_hit``   ``result_error``  ``result_pointer``
-========================= ================ ============ ==================
-none                      0                0            0
-exactly one, entry ``e``  1                0            pointer of ``e``
-two or more               1                1            0
-========================= ================ ============ ==================
+========================= ================ ================ ==================
+Matching valid entries    ``result_hit``   ``result_error`` ``result_pointer``
+========================= ================ ================ ==================
+none                      0                0                0
+exactly one, entry ``e``  1                0                pointer of ``e``
+two or more               1                1                0
+========================= ================ ================ ==================
 
 Software keeps the prefixes disjoint, so two or more matches indicate a fault
 in the table contents. The slice detects it both within a bank and across
@@ -125,21 +125,23 @@ The registers are listed in the following table. Addresses are byte addresses
 of 32-bit registers. A read of an address that is not listed returns 0, and a
 write to it is acknowledged and has no effect. Bits not listed read as 0.
 
-======= ============ ===== ========= ================================================
-Address Name         Type  Reset     Fields
-======= ============ ===== ========= ================================================
+======= ============ ===== ========== ================================================
+Address Name         Type  Reset      Fields
+======= ============ ===== ========== ================================================
 0x00    ID           RO    0x4C500300 [31:16] 0x4C50, [9:0] ``ENTRIES``
-0x04    PREFIX       RW    0         [31:0] prefix of INSERT, bit 31 first
-0x08    LENGTH       RW    0         [5:0] prefix length of INSERT
-0x0C    ENTRY        RW    0         [9:0] entry of DELETE, SET_POINTER and READ
-0x10    POINTER      RW    0         [15:0] pointer of INSERT and SET_POINTER
-0x14    COMMAND      WO    .         [1:0] opcode, see 5.1. Reads return 0
-0x18    RESULT       RO    0         Result word of the last command, see 5.2
-0x1C    CONTROL      RW1C  1         [0] CORE_RESET, see section 6
-======= ============ ===== ========= ================================================
+0x04    PREFIX       RW    0          [31:0] prefix of INSERT, bit 31 first
+0x08    LENGTH       RW    0          [5:0] prefix length of INSERT
+0x0C    ENTRY        RW    0          [9:0] entry of DELETE, SET_POINTER and READ
+0x10    POINTER      RW    0          [15:0] pointer of INSERT and SET_POINTER
+0x14    COMMAND      WO    .          [1:0] opcode, see 5.1. Reads return 0
+0x18    RESULT       RO    0          Result word of the last command, see 5.2
+0x1C    CONTROL      RW1C  1          [0] CORE_RESET, see section 6
+======= ============ ===== ========== ================================================
 
 The ID value is given for ``BANKS`` = 3. A write to a read-only register has
-no effect.
+no effect. The Reset column gives the value after a management reset, except
+for CONTROL, which a management reset does not change and which is 1 after
+power-up (section 6.1).
 
 5. Commands
 ===========
@@ -193,8 +195,9 @@ Code Name        Meaning
 3    BAD_LENGTH  LENGTH is above 32. Nothing was changed
 4    ABORTED     A core reset occurred while the command was pending, or CORE_RESET
                  was 1 when COMMAND was written. See section 6
-5    STALE       The request was already high while the port was in reset. It had
-                 no effect. See section 6
+5    STALE       The request was already high while the port was in reset. The
+                 acknowledge has no effect. A COMMAND write that was pending when
+                 the reset began is covered in section 6.2
 ==== =========== =====================================================================
 
 A STALE acknowledge can answer any request, read or write. Its ``reg_rdata``
@@ -278,6 +281,11 @@ A core reset, however short, sets CONTROL.CORE_RESET. While CORE_RESET is 1:
   ABORTED, whether the core had finished it or not, and is never carried out
   after the reset.
 
+Such a command may have been carried out in part or in full before the reset.
+The reset clears every valid bit, so its only lasting effect can be a pointer
+written by an INSERT or a SET_POINTER. A READ of that entry may then return
+either the old pointer or the command's pointer.
+
 Software clears CORE_RESET by writing 1 to CONTROL bit 0. The write has effect
 only once ``rst_n`` is high and the core has left reset; while the core is
 still in reset the bit stays 1. CORE_RESET is 1 after power-up, because
@@ -295,7 +303,10 @@ Lookups continue without interruption.
 A command that the core has already taken is carried out completely with the
 arguments that it was sent with, and its result is discarded. Software can find
 the entry with READ. A write to COMMAND after the reset is acknowledged only
-once the core has finished any such command.
+once the core has finished any such command. A COMMAND write that had not been
+acknowledged when ``mgmt_rst_n`` fell may therefore have been carried out. If
+its ``reg_req`` is still 1 at M4, it is answered STALE as described below, and
+it is not carried out a second time.
 
 Let M1, M2, ... be the rising edges of ``mgmt_clk`` after ``mgmt_rst_n``
 rises. The port is in reset until M4. A request whose ``reg_req`` is 1 at M4

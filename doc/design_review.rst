@@ -1,0 +1,204 @@
+.. ============================================================================
+.. design_review.rst    review findings of the LPM slice plan
+.. ============================================================================
+
+=====================================
+LPM Forwarding Slice: Design Review
+=====================================
+
+The plan was read against the requirements by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it and recomputed its budgets. Each row below gives a failing
+case that they showed, its severity, the fix now in LPM Forwarding Slice:
+Specification, and the test or run that covers it. The areas, the outline, the
+7-cycle latency and the INSERT hold-off of about 134 to 139 cycles were
+recomputed and found right.
+
+1. First Review
+===============
+
+The findings on the plan as first written are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 27 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-1
+     - Each stage's clock gate was enabled by the valid bit that the stage
+       already held. The first key after an idle gap left the ingress register
+       shut, and cycle 7 returned the previous key's pointer and tag. During an
+       INSERT the bank address register stayed shut, so all 64
+       read-modify-writes hit one stale row. Gated valid flops got no edge in reset, so
+       from an all-ones start every lookup gave an error and INSERT returned
+       FULL.
+     - Serious
+     - A gate is enabled by the condition that loads its group: the entering
+       valid, every update access for the bank address register, and the
+       synchronized reset for groups that reset must clear. Pipeline valid
+       flags are ungated.
+     - ``test=workload`` (single keys after idle gaps), ``test=updates``
+       (every row of a new column looked up), ``test=core_reset`` on a
+       populated table, gate simulation from all ones
+   * - DR-2
+     - INSERT A is running when ``mgmt_rst_n`` pulses, and DELETE e is
+       written in the first cycle after release. The core never saw the short
+       low gap of the request, finishes A, and its done is taken as the
+       completion of DELETE, which never runs. With the reset after done but
+       before the acknowledge, A runs twice, and every lookup in its range
+       then returns an error.
+     - Serious
+     - A one-bit tag on each request, echoed with done. A new request is
+       raised only when the synchronized busy and done are both low.
+     - ``test=mgmt_reset`` (reset at each phase of the handshake, a command
+       in the first cycle after, table checked by lookups),
+       ``model/murphi/handshake.m``
+   * - DR-3
+     - The core resets during an INSERT while the request stays high. Out of
+       reset it runs the INSERT again and reports OK, so ABORTED never
+       appears. A 1 ns ``rst_n`` pulse is shorter than a management cycle and
+       can be missed by a two-flop synchronizer. A reset just after done
+       clears the results that the port is about to capture.
+     - Serious
+     - A sticky core-reset flag in the management domain with asynchronous
+       set. A raised request ends with ABORTED. The core runs only a request
+       that it has seen low since its release. The core's result registers
+       have no reset.
+     - ``test=core_reset`` (one-cycle pulse during an INSERT and just after
+       done), ``model/murphi/handshake.m``
+   * - DR-4
+     - At 18,000 cells the core is 296.5 x 185.3 um and the north strip 44.9
+       um. The next-hop macro with a 2 um halo on both sides needs 46 um, and
+       placed at the centre it leaves no rows where the clock enters.
+     - Serious
+     - The macro is flush with the north core edge with a halo on its south
+       side only (44 um), east of the centre with its pins facing west. The
+       short rows under it are blocked. Rotation was rejected because its M4
+       pins would lie across the M4 routing direction.
+     - Floorplan target check in CI (macros inside the core, halos,
+       orientation, pin sides)
+   * - DR-5
+     - With ``key_valid & key_ready`` enabling about 45 ingress flops through
+       select gates, the key input path at SS came to 706 ps, a margin of 34
+       ps.
+     - Serious
+     - The ingress register loads on the registered ``key_ready`` alone, and
+       ``key_valid`` feeds only the valid flag.
+     - Placed timing of the ``key_*`` input paths at SS, kept in runs/
+   * - DR-6
+     - ``rst_n`` falls mid-cycle while the registered ``key_ready`` is 1. At
+       the next edge the header parser counts a key as taken while the
+       ingress register clears. The plan also gave two different cycles for
+       the first key after release.
+     - Minor
+     - ``key_ready`` is forced low asynchronously by the reset, and the
+       exact release edge is specified (E5, first key at E6).
+     - ``test=core_reset`` (``rst_n`` falling between edges under
+       ``key_valid``, a key offered from the first cycle after release)
+   * - DR-7
+     - About 330 flops (ingress, tag pipeline, combine and result, update
+       unit, core side of the register port) were ungated, 27% of the flop
+       clock load under lookups. The 4,608 write-data selects followed
+       ``rd_out`` on every lookup and toggled ``wd_in``.
+     - Minor
+     - Those groups are gated by their stage valid or by a command in
+       progress, and the selects give 0 outside write cycles.
+     - Idle-ratio check on the routed design, from the idle and sustained
+       windows of ``test=workload``
+   * - DR-8
+     - The stage budgets used 90 ps clock to Q (98 to 137 ps for RVT scan
+       flops at SS), 70 ps for the AND of seven (about 110), 200 ps for the
+       256-input encode (300 to 400), 60 um of match wire (up to 81) and 180
+       um routes (about 200), and counted 2,400 valid and hit flops (1,536).
+     - Minor
+     - The budget table is restated. The bank encode keeps the least margin,
+       about 150 ps, and the spare latency cycles are its fallback.
+     - Placed timing at SS for each stage, tabulated in runs/
+   * - DR-9
+     - The workload filled 700 entries, more than the 512 that ``BANKS`` = 2
+       gives.
+     - Minor
+     - The workload fills 90% of ``ENTRIES``.
+     - ``test=workload`` at the chosen ``BANKS``
+
+The ordering of updates and lookups, on which the first review found no
+fault, is model-checked in ``model/murphi/pipeline.m``.
+
+2. Second Review
+================
+
+The register-port handshake and the reset scheme, as fixed after the first
+review, were reviewed again in the same way. The cases found are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 27 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R2-1
+     - Software holds ``reg_req`` high across a management reset, as the
+       handshake tells it to. Out of reset the port sees the old request as
+       new and either runs the access a second time or waits for a falling
+       edge that the requester will not give until it is acknowledged.
+     - Serious
+     - A flop loads ``reg_req`` at every edge while the port is in reset and
+       clears when it is low. A request seen with it set is acknowledged with
+       STATUS STALE and has no effect. A request high at M4 or earlier is
+       STALE, and one raised after M4 is accepted.
+     - ``test=mgmt_reset`` (request held through the reset, request raised
+       after M4 and acknowledged at M5), ``model/murphi/handshake.m``
+   * - R2-2
+     - The core reads its arguments from the port's registers while it runs.
+       A management reset in the middle of an INSERT sets PREFIX and POINTER
+       to 0, and the rest of the column and the pointer are written from the
+       cleared values.
+     - Serious
+     - The core copies the whole command and its tag into its own registers
+       when it takes the request and runs from that copy. The crossing
+       registers have no reset and change only at a launch.
+     - ``test=mgmt_reset`` (INSERT interrupted by the reset, checked by
+       lookups and READ), ``model/murphi/handshake.m``
+   * - R2-3
+     - A reset that asserts asynchronously into synchronous-reset flops, close
+       to a clock edge, resets some registers one edge before others. In the
+       port, ENTRY can read 0 while the control still launches a pending
+       DELETE, which then deletes entry 0.
+     - Serious
+     - Each domain's synchronized reset passes through two further flops
+       before it is used as a synchronous reset, so every register sees it
+       at the same edge. The asynchronous path only forces ``key_ready``,
+       ``result_valid`` and ``reg_ack`` low.
+     - ``test=mgmt_reset`` and ``test=core_reset`` (resets between edges,
+       table checked by lookups afterwards), four-state reset check
+   * - R2-4
+     - The request synchronizer is reset with the core. Out of reset it
+       reads 0, so the core counts the request as seen low, then sees the
+       request still high and runs a command that the port has acknowledged
+       ABORTED.
+     - Serious
+     - The level synchronizers have no reset. After a reset the core waits
+       to see the real request low before it takes one.
+     - ``test=core_reset`` (one-cycle pulse during an INSERT and just after
+       done, the command never runs afterwards),
+       ``model/murphi/handshake.m``
+   * - R2-5
+     - Nothing defined what clears the core-reset flag. Left set, every later
+       command ends ABORTED. Cleared at the core's release, a command written
+       after a short pulse runs normally and software never learns that the
+       table was emptied.
+     - Serious
+     - CONTROL.CORE_RESET is set by every core reset, power-up included, is
+       kept through a management reset, and is cleared only by a software
+       write of 1 once the core is out of reset.
+     - ``test=core_reset`` (commands while the flag is set, then its
+       clearing), every run's first command after power-up,
+       ``model/murphi/handshake.m``

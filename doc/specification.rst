@@ -1,0 +1,939 @@
+.. ============================================================================
+.. specification.rst    design specification of the LPM forwarding slice
+.. ============================================================================
+
+=====================================
+LPM Forwarding Slice: Specification
+=====================================
+
+1. Design Overview
+==================
+
+``lpm_slice`` is the longest-prefix-match engine of one 800G port. The router
+line-card ASIC carries 16 of them. A slice holds the IPv4 route prefixes that
+the chip's algorithmic tables spill, up to 768 of them. Software reduces the
+route set to prefixes that do not overlap, in the manner of "TCAM-Based
+Forwarding Engine with Minimum Independent Prefix Set (MIPS) for Fast
+Updating", so an address matches at most one valid entry and the slice has no
+priority encoder.
+
+The table is held as a bit-sliced match array in SRAM. The 32-bit key is split
+into six fields, and each field addresses one 64x256 macro in every bank. Row
+``r`` of a field macro holds one bit per entry, which is 1 when that entry
+accepts the value ``r`` in that field. A lookup reads one row from each of the
+six macros of every bank, and an entry hits when its six bits and its valid bit
+are all 1. The hit of each bank is encoded to a column number, and that column
+addresses the next-hop macro, which holds a 16-bit pointer for every entry.
+
+The slice accepts one key in every ``clk`` cycle, which is 1.35 G lookups/s at
+0.740 ns and above the port's 1.19 G minimum-size packets/s. It returns each
+result 7 cycles after the key is accepted. Inserts, deletes and pointer
+changes arrive as commands on a register port clocked by the 250 MHz
+management clock, which is asynchronous to ``clk``. The update unit writes a
+new entry while the entry is invalid and sets it valid last, so a lookup never
+sees a half-written entry.
+
+The block is implemented flat, as one level, on ASAP7 and is timed at SS,
+0.63 V, 100 C. Its ports, registers, commands and reset behaviour as seen from
+outside are specified in LPM Forwarding Slice: Interface and are not repeated
+here.
+
+2. Parameters and Sizes
+=======================
+
+The sizes follow from one parameter, as listed in the following table.
+
+=================== =========================== ==========================================
+Name                Value                       Meaning
+=================== =========================== ==========================================
+``BANKS``           2 or 3, default 3           Match banks of 256 entries each
+``ENTRIES``         256 x ``BANKS`` (768)       Table entries
+Key fields          6                           One match macro per field in each bank
+Match macros        6 x ``BANKS`` (18)          ``fakeram7_64x256``
+Next-hop macro      1                           ``fakeram_256x64``, four lanes of 16 bits
+=================== =========================== ==========================================
+
+The planned entry count is 768. A count of 512 (``BANKS`` = 2) is also
+acceptable once trial synthesis gives the area, and the throughput does not
+depend on it. The planned size of about 72,000 instances is an estimate. The
+design is expected to need 18,000 to 25,000 synthesized cells at 768 entries:
+about 9,000 in the banks' write-data selects and AND gates, 1,536 valid and
+hit flops, and the rest in the encoders, the update unit and the register
+port. ``BANKS`` is set from the first synthesis to come nearest the planned
+size within its range, without adding or removing function, and the planned
+size here is then corrected.
+
+.. note::
+
+   The cell count is set from the first synthesis.
+
+3. Units
+========
+
+The RTL is SystemVerilog with one module per file. The modules are listed in
+the following table, with their instances where the floorplan, scan or sign-off
+scripts refer to them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Module
+     - Instances
+     - Function
+   * - ``lpm_slice``
+     - top
+     - Parameter ``BANKS``, the units and the reset synchronizers
+   * - ``lpm_key_ingress``
+     - 1
+     - ``key_ready`` register and its hold-off, ingress register of address,
+       tag and valid
+   * - ``lpm_match_bank``
+     - ``BANKS``, ``u_bank[b]``
+     - Bank address register, six field macros, read-modify-write data
+       selects, 256 valid flops, AND of the six field bits with the valid
+       bit, 256-bit hit register
+   * - ``lpm_match_ram``
+     - 6 per bank, ``u_bank[b].u_field[f]``
+     - Wrapper of ``fakeram7_64x256``
+   * - ``lpm_bank_encode``
+     - ``BANKS``
+     - Encodes a bank's hit vector into any, multi and an 8-bit column
+   * - ``lpm_result``
+     - 1, ``u_result``
+     - Combines the banks, addresses the next-hop macro, selects the lane,
+       result register
+   * - ``lpm_nexthop_ram``
+     - 1, ``u_result.u_nexthop``
+     - Wrapper of ``fakeram_256x64``
+   * - ``lpm_update``
+     - 1
+     - Command sequencer, free-entry search, column writer, valid set and
+       clear, next-hop read-modify-write, lookup hold-off, core side of the
+       command handshake
+   * - ``lpm_reg_port``
+     - 1
+     - Registers of the register port, CORE_RESET and STALE rules, management
+       side of the command handshake
+   * - ``lpm_clock_gate``
+     - one per register group
+     - Wrapper of the ``ICGx1_ASAP7_75t_R`` clock gate, test enable from
+       ``scan_en``
+   * - ``lpm_sync``
+     - one per crossing level
+     - Two-flop level synchronizer without reset
+   * - ``lpm_reset_sync``
+     - 3
+     - Reset synchronizer of the core, of the management domain, and of
+       ``rst_n`` on ``mgmt_clk`` for the core-reset flag
+
+4. Lookup Pipeline
+==================
+
+A key is accepted at the edge that ends its cycle 0 (LPM Forwarding Slice:
+Interface, section 3.1). In the following table that edge is edge 1, and each
+row gives the register loaded at an edge and the work done in the cycle before
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Edge
+     - Loaded at the edge
+     - Work in the cycle before the edge
+   * - 1
+     - Ingress register (address, tag) and its valid flag
+     - Key and tag pass from the ports. The data register is enabled by the
+       registered ``key_ready`` alone, and ``key_valid`` sets only the valid
+       flag (``valid <= key_valid & key_ready_q``)
+   * - 2
+     - Bank address register of each bank, with ``ce_in`` and ``we_in``
+     - Six 6-bit row addresses travel to each bank and pass the select
+       between lookup and update access
+   * - 3
+     - Match macros sample ``addr_in``
+     - Bank address register to the six macros of its bank, with no logic
+       between
+   * - 4
+     - Hit register of each bank
+     - Macro read, wire to the AND gates, AND of six field bits and the valid
+       bit
+   * - 5
+     - Encode registers of each bank (any, multi, column)
+     - Hit vector to column, any hit, two or more hits
+   * - 6
+     - Next-hop macro samples its word address, combine register
+     - Column of the hitting bank as word address, combined hit, error, lane
+       and tag
+   * - 7
+     - Result register
+     - Next-hop read, lane select, pointer forced to 0 on a miss or an error
+
+``result_valid`` is 1 in cycle 7, so the latency is 7 cycles against the limit
+of 9. The combine register holds hit (any bank has a hit), error (a bank has
+two or more hits, or two or more banks have a hit), the index of the hitting
+bank as lane, and the tag. The result pointer is the selected lane when hit is
+1 and error is 0, and 0 otherwise.
+
+Once accepted, a key is never stalled, and the result link has no ready, so
+the latency does not depend on updates. The two spare cycles are held for
+fixes that the placed design calls for: a capture register at the match
+macros' outputs, a repeater stage on the key distribution, or a split of the
+bank encode, which has the least margin (section 10). A spare cycle that is
+taken changes the latency stated in LPM Forwarding Slice: Interface, section
+3.2, and both documents change together.
+
+5. Field and Lane Maps
+======================
+
+5.1 Key fields
+--------------
+
+The key is split into the six fields listed in the following table. Field
+``f`` of bank ``b`` is macro ``u_bank[b].u_field[f]``, and a 5-bit field is
+zero-extended to the 6-bit row address.
+
+===== =================== ===== ==========
+Field Key bits            Width Rows used
+===== =================== ===== ==========
+0     ``key_addr[31:26]`` 6     0 to 63
+1     ``key_addr[25:20]`` 6     0 to 63
+2     ``key_addr[19:15]`` 5     0 to 31
+3     ``key_addr[14:10]`` 5     0 to 31
+4     ``key_addr[9:5]``   5     0 to 31
+5     ``key_addr[4:0]``   5     0 to 31
+===== =================== ===== ==========
+
+5.2 Row encoding
+----------------
+
+Bit ``c`` of row ``r`` of a field macro is 1 when column ``c`` accepts the
+value ``r`` in that field, that is when ``((r ^ prefix_field) & mask_field) ==
+0``. Here ``prefix_field`` is the prefix's bits at the field's key positions,
+and a bit of ``mask_field`` is 1 when its key bit ``p`` lies within the prefix
+length ``L`` (``p >= 32 - L``). Rows 32 to 63 of the 5-bit fields are written
+0. A prefix of length 0 sets every used row in all six fields.
+
+For example, the column of an entry holding 10.0.0.0/8 has its bit set in
+row 2 of field 0 (``key_addr[31:26]`` = 000010), in rows 32 to 47 of field 1
+(only bits 25 and 24 lie within the prefix, and they are 10), and in rows 0 to
+31 of fields 2 to 5.
+
+The hit of column ``c`` is its valid bit AND the six field bits read at the
+key's rows. Because software keeps the prefixes disjoint, at most one column
+of the whole table hits for a consistent table.
+
+5.3 Entry to bank and column
+----------------------------
+
+Entry ``e`` is column ``e % 256`` of bank ``e / 256``. It owns bit ``e % 256``
+of every row of the bank's six field macros, valid flop ``e % 256`` and hit bit
+``e % 256`` of that bank.
+
+5.4 Next-hop word and lane
+--------------------------
+
+The pointer of entry ``e`` is lane ``e / 256`` of word ``e % 256`` of the
+next-hop macro, which is bits ``16 x lane + 15`` down to ``16 x lane``. Every
+write of a word sets lane 3 (bits 63 to 48) to 0. A lookup that hits column
+``c`` of bank ``b`` therefore reads word ``c`` and selects lane ``b``.
+
+6. Update Sequences
+===================
+
+The update unit runs one command at a time, from its own copy of the command
+(section 7.5). The arguments are checked first, in this order: for INSERT,
+LENGTH above 32 gives BAD_LENGTH and then no free entry gives FULL. For
+DELETE, SET_POINTER and READ, ENTRY at or above ``ENTRIES`` gives BAD_ENTRY. A
+command that fails its check changes nothing and does not hold lookups off.
+The result words are defined in LPM Forwarding Slice: Interface, section 5.2.
+
+6.1 INSERT
+----------
+
+An INSERT of entry ``e`` (bank ``b``, column ``c``) runs the steps below.
+
+#. Wait until the free-entry search is current (section 6.6), and take the
+   lowest-numbered invalid entry.
+#. Hold ``key_ready`` low, and wait until the last accepted key has passed the
+   match macros (section 6.5).
+#. Write the column. For every row ``r`` from 0 to 63, the six macros of bank
+   ``b`` read row ``r`` (``ce_in`` = 1, ``we_in`` = 0) and in the next cycle
+   write it (``ce_in`` = 1, ``we_in`` = 1) with bit ``c`` replaced. The write
+   data are ``wd_in[j] = write_phase & ((j == c) ? accept_f(r) :
+   rd_out_f[j])``. This takes 64 x 2 = 128 cycles.
+#. Read word ``c`` of the next-hop macro and write it back with lane ``b``
+   replaced by POINTER (about 3 cycles).
+#. Set valid bit ``c`` of bank ``b``.
+#. Release ``key_ready`` and report OK with the entry and VALID = 1.
+
+The write data come from the macro's own ``rd_out`` through a 2:1 select.
+Note that this works only because a macro write leaves ``rd_out`` unchanged,
+so the read data hold from the read edge to the write edge. The hold-off is
+128 cycles of column write, about 3 of next-hop access and at most 8 of drain
+and alignment, under 140 cycles against the limit of 600.
+
+6.2 DELETE
+----------
+
+DELETE clears the entry's valid bit at one edge and does not hold lookups off.
+VALID in the result is the valid bit before the command. A DELETE of an
+invalid entry changes nothing and returns OK.
+
+6.3 SET_POINTER
+---------------
+
+SET_POINTER holds ``key_ready`` low, waits until the last accepted key has
+passed the next-hop access, reads the entry's word, writes it back with the
+lane replaced by POINTER and releases ``key_ready``. The pointer is written
+whether or not the entry is valid. The hold-off is at most 16 cycles.
+
+6.4 READ
+--------
+
+READ holds ``key_ready`` low in the same way as SET_POINTER, reads the
+entry's word and releases ``key_ready``. It returns the valid bit and the
+pointer lane. The hold-off is at most 16 cycles.
+
+6.5 Hold-off and ordering
+-------------------------
+
+The match macros and the next-hop macro are single-port, so a lookup and an
+update access must never meet at a macro's sampling edge. A key accepted at
+edge ``a`` samples the match macros at edge ``a + 2`` and the next-hop macro
+at edge ``a + 5``. Because ``key_ready`` is registered, a key can still be
+accepted at the edge at which the update unit clears it. The update unit
+therefore places its first access to a macro after the last such sampling
+edge, and sets ``key_ready`` again only when its last access to that macro
+comes before the first sampling edge of the next key.
+
+No macro write reaches an entry that a lookup in flight has matched. A reused
+entry was invalidated by an earlier DELETE, and the 128-cycle column write
+drains the pipeline before the pointer is written. The outcome wherever a
+command and a lookup meet on one entry, macro or resource is given in LPM
+Forwarding Slice: Interface, section 5.5.
+
+6.6 Free-entry search
+---------------------
+
+A next-free register holds the lowest-numbered invalid entry, or a flag that
+none is free. It is refreshed by a search of 64 entries per cycle. Each bank
+registers the selected group, the result of each group of 16 entries and the
+group result, so the answer for a group arrives 3 cycles after the query and a
+whole search takes ``ENTRIES`` / 64 + 3 cycles (15 at 768 entries). The search
+restarts after
+every change of a valid bit: an INSERT's valid set, a DELETE, and a core
+reset. An INSERT waits until the search is current, so the entry it takes is
+the lowest invalid one when the command reaches the core. An entry freed by a
+DELETE is found by the next INSERT.
+
+7. Clocks and Resets
+====================
+
+7.1 Clocks
+----------
+
+The two clocks are listed in the following table. They are asynchronous to
+each other, and neither is divided inside the slice.
+
+============= ============== ============= ==========================================
+Clock         Function mode  Shift mode    Domain
+============= ============== ============= ==========================================
+``clk``       0.740 ns       10 ns         Lookup pipeline, update unit, chains 0 to 6
+``mgmt_clk``  4.0 ns         10 ns         Register port, chain 7
+============= ============== ============= ==========================================
+
+7.2 Reset synchronizer
+----------------------
+
+Each domain has its own ``lpm_reset_sync``, with two outputs:
+
+* ``arst_n`` comes from two flops with asynchronous clear and D tied to 1, so
+  it asserts at once and releases two edges after the input rises. It is
+  bypassed to the input when ``scan_mode`` = 1.
+* ``srst_n`` is ``arst_n`` passed through two further flops without reset.
+
+Every ordinary register uses ``srst_n`` as a synchronous reset, because the
+ASAP7 scan flops have no asynchronous reset. The two further flops make the
+assertion synchronous as well, so every register of a domain enters and leaves
+reset at the same edge. ``arst_n`` is used only to force three outputs low at
+once. The core's ``arst_n`` gates ``key_ready`` and ``result_valid`` after
+their registers, and the management domain's ``arst_n`` gates ``reg_ack``.
+
+When a reset falls, these outputs go low with no clock edge. ``srst_n`` falls
+at the second edge after the fall, so the registers are reset at the third
+edge. Until then the core may take one or two more steps, and their effect is
+removed by the reset except for a next-hop write (section 7.3).
+
+The release timing of the core is given in the following table, where E1 is
+the first rising edge of ``clk`` after ``rst_n`` rises. The management domain
+is alike, with M1 the first rising edge of ``mgmt_clk`` after ``mgmt_rst_n``
+rises. The ``arst_n`` and ``srst_n`` columns give the values after the edge.
+
+==== ========== ========== ============================= ===================================
+Edge ``arst_n`` ``srst_n`` Registers at the edge         Core port after the edge
+==== ========== ========== ============================= ===================================
+E1   0          0          reset                         ``key_ready`` = 0
+E2   1          0          reset                         ``key_ready`` = 0
+E3   1          0          reset                         ``key_ready`` = 0
+E4   1          1          reset (sample ``srst_n`` = 0) ``key_ready`` = 0
+E5   1          1          run, ``key_ready_q`` loads 1  ``key_ready`` = 1
+E6   1          1          run                           first key accepted
+==== ========== ========== ============================= ===================================
+
+In the management domain the port registers are in reset up to and including
+M4. The STALE flop loads ``reg_req`` at every edge up to M4, so a request high
+at M4 or earlier is answered STALE from M5 on. A request raised after M4 is
+first sampled at M5, and an access other than a COMMAND write is acknowledged
+at M5. These edges are the ones stated in LPM Forwarding Slice: Interface,
+section 6.
+
+7.3 Each reset alone and both
+-----------------------------
+
+The visible outcome of each reset is given in LPM Forwarding Slice:
+Interface, section 6. Inside the slice they act as follows.
+
+A core reset alone clears every valid bit, drops every key in flight, and
+restarts the free-entry search. The valid flops are grouped by 32 behind clock
+gates that open while ``srst_n`` is low, so that they are clocked during reset.
+The next-hop macro is not cleared, so a command that was cut short can have
+written a pointer, which a later READ shows. CORE_RESET is set through the
+third ``lpm_reset_sync``, a command pending in the port ends with ABORTED, and
+the update unit waits to see the request low before it takes another.
+
+A management reset alone returns the port registers to their reset values and
+drops the request level. Lookups continue. A command that the core has
+already copied runs to the end with its copy, and its done is discarded
+because the port no longer waits for it. The port launches no new command
+until the core is idle (section 7.5).
+
+When both resets are asserted, each domain behaves as it does alone. No rule
+of one domain depends on the reset state of the other, except through the
+crossings of section 7.4.
+
+7.4 Crossings
+-------------
+
+Every signal that crosses between the domains is listed in the following
+table. A level crosses through an ``lpm_sync``. Held data are stable before
+their qualifying level rises and stay stable until it falls, so they need no
+synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 8 48
+
+   * - Signal
+     - Direction
+     - Width
+     - Scheme
+   * - Request ``x_req``
+     - to ``clk``
+     - 1
+     - Level through ``lpm_sync``. Reset to 0 at the source
+   * - Tag ``x_tag``
+     - to ``clk``
+     - 1
+     - Held data, reset to 0, toggled at each launch, copied by the core
+       with the command
+   * - Command (opcode, prefix, length, entry, pointer)
+     - to ``clk``
+     - 66
+     - Held data without reset, loaded only at launch, copied by the core
+       when it sees the request high
+   * - Busy
+     - to ``mgmt_clk``
+     - 1
+     - Level through ``lpm_sync``. Reset to 0 at the source
+   * - Done
+     - to ``mgmt_clk``
+     - 1
+     - Level through ``lpm_sync``. Reset to 0 at the source
+   * - Done tag
+     - to ``mgmt_clk``
+     - 1
+     - Level through ``lpm_sync``, without reset
+   * - Results (status, entry, valid, pointer)
+     - to ``mgmt_clk``
+     - 31
+     - Held data without reset, captured when the synchronized done is high
+       with a matching done tag
+   * - Core reset flag
+     - to ``mgmt_clk``
+     - 1
+     - ``rst_n`` into an ``lpm_reset_sync`` on ``mgmt_clk``, asserted at once
+       so that a pulse shorter than a management cycle is seen
+
+The synchronizers have no reset. A reset value in a synchronizer would show
+the other domain a level that it never drove. The paths into the first stage
+of a synchronizer and the held data are bounded by a maximum delay in the
+constraints and are not false paths.
+
+7.5 Command handshake rules
+---------------------------
+
+The register port and the update unit keep to the rules below. The port's
+rules come first.
+
+#. The STALE flop loads ``reg_req`` at every edge while the port is in reset
+   and clears when ``reg_req`` is sampled low. A request seen with it set is
+   acknowledged with ``reg_rdata`` = 5 and has no effect.
+#. An access other than a COMMAND write is carried out and acknowledged at
+   the edge that first samples the request.
+#. A COMMAND write while CORE_RESET is 1 or the core is seen in reset is
+   acknowledged at once with ABORTED and is not launched.
+#. Otherwise the port launches the command only when the synchronized busy
+   and done are both low and 4 management cycles have passed since the port
+   left reset. The wait lets a busy level raised by a request that was high
+   just before a management reset cross back before the port judges the core
+   idle.
+#. A launch loads the command crossing registers, toggles ``x_tag`` and sets
+   ``x_req``. The crossing registers have no reset and change only at a
+   launch, so a management reset cannot change a command that the core is
+   copying or running.
+#. While ``x_req`` is 1, a core seen in reset drops ``x_req`` and ends the
+   request with ABORTED. Otherwise, when the synchronized done is high and the
+   done tag equals ``x_tag``, the port loads the results into RESULT, drops
+   ``x_req`` and acknowledges with the result word.
+#. After a core reset the update unit waits to see the synchronized request
+   low before it takes one.
+#. When the update unit is idle and sees the synchronized request high, it
+   copies the whole command and the tag into its own registers, which have no
+   reset, sets busy and runs from that copy only.
+#. At the end of a command the update unit writes the results and the done
+   tag into registers without reset, then sets done. Busy stays high until
+   done falls, so the two synchronized levels are never both low while the
+   core holds a command. Were busy cleared as done rises, the port could see
+   both low for one cycle and, after a management reset, launch early and
+   match an old done tag.
+#. Done falls when the synchronized request is low, or when it is high but
+   was seen low at any time since the capture (a new request after a
+   management reset). The update unit is then idle.
+#. CONTROL.CORE_RESET is set while the core is seen in reset, which includes
+   power-up. A management reset does not change it. A software write of 1
+   clears it only while the core is seen out of reset.
+
+The port sees the core out of reset no sooner than the second ``mgmt_clk``
+edge after ``rst_n`` rises, which is at least 4 ns later. The core leaves
+reset at E5, at most 3.7 ns after ``rst_n`` rises, so the port never sees the
+core out of reset before it is.
+
+8. Scan and Clock Gating
+========================
+
+8.1 Clock gating
+----------------
+
+Every register group has its own ``lpm_clock_gate``, placed beside it, and is
+enabled by the condition that loads it. For a data register of a pipeline
+stage that is the valid bit of the data entering the stage, not the one
+already held. The groups and their enables are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Group
+     - Enable
+   * - Ingress data register (address, tag)
+     - Registered ``key_ready``
+   * - Bank address register
+     - Valid of the entering lookup, or an update access
+   * - Hit register
+     - Valid of the entering lookup
+   * - Encode, combine, tag and result registers
+     - Valid of the data entering the group
+   * - Valid flops, in groups of 32
+     - An update of the group, or ``srst_n`` low
+   * - Update unit state and command copy
+     - A command in progress, or ``srst_n`` low
+   * - One-bit pipeline valid flags
+     - None, on ungated branches
+
+The ingress data register is the one group that is clocked at idle, because
+``key_ready`` stays 1 there. Its enable leaves out ``key_valid`` to keep the
+key input path short (section 10). In the core domain at idle, with no keys
+and no commands, the clock reaches only the tree up to the gates, the one-bit
+valid flags, the synchronizers and the ingress register. The match macros'
+``ce_in`` is 0 when no lookup or update uses them, and their write-data
+selects give 0 outside write cycles, so ``wd_in`` does not toggle under
+lookups.
+
+The idle limit is standard-cell power at most 15% of that under sustained
+lookups, with clocks running.
+
+8.2 Scan
+--------
+
+The design is full scan with eight chains. Chains 0 to 6 shift on ``clk`` and
+chain 7 on ``mgmt_clk``, so no chain crosses a clock. The flops are swapped to
+scan flops after the floorplan and stitched by location after a first global
+placement. In the RTL ``scan_out`` is tied to 0 until the chains are
+stitched.
+
+``scan_en`` drives the test enable of every clock gate, through a buffer tree.
+With ``scan_mode`` = 1 the reset synchronizers are bypassed, so the reset
+ports reset their domains directly, and the macros' ``ce_in`` and ``we_in``
+are held at 0. The asynchronous-clear flops of the reset synchronizers have no
+scan equivalent in ASAP7 and stay out of the chains. No chain ends on the
+first stage of a synchronizer. Shift runs at 10 ns on both clocks with
+``scan_en`` = 1, and every port has a 2.0 ns budget each way in shift mode.
+
+9. Floorplan
+============
+
+9.1 Outline
+-----------
+
+The outline is a rectangle 1.6 times as wide as it is high, sized for 56%
+utilization. Utilization is counted as standard cells plus macros over the core
+area, at the first placement of the synthesized netlist. The macro areas are
+given in the following table.
+
+==================== ===== ================ ========== ===========
+Macro                Count Size (um)        Area (um2) Total (um2)
+==================== ===== ================ ========== ===========
+``fakeram7_64x256``  18    33.25 x 46.80    1,556.1    28,009.8
+``fakeram_256x64``   1     16.72 x 42.00    702.2      702.2
+Total                19                                28,712.0
+==================== ===== ================ ========== ===========
+
+ASAP7 cells average about 0.11 um2, so 18,000 to 25,000 cells take about 2,000
+to 2,750 um2. The core area is (28,712 + cell area) / 0.56, its height is the
+square root of that area divided by 1.6, and its width is 1.6 times the height.
+The following table gives the outline for three cell areas.
+
+=============== =========== ============ =========== ============ ==========
+Cell area (um2) Core (um2)  Width (um)   Height (um) North strip  Channel
+=============== =========== ============ =========== ============ ==========
+2,000           54,843      296.2        185.1       44.7         32.2
+2,450           55,646      298.4        186.5       46.1         33.0
+2,750           56,182      299.8        187.4       47.0         33.4
+=============== =========== ============ =========== ============ ==========
+
+The north strip is the height above the macro stack, and the channel is the
+width of one of the three bank channels (section 9.2). The strip must hold the
+next-hop macro (42 um) and its 2 um halo on the south side, so the core must be
+at least 184.4 um high. At 56% that needs at least about 1,750 um2 of cells
+(about 16,000 cells). Below that the height is set by the strip and the
+utilization falls.
+
+The outline is recomputed from the measured area of the synthesized netlist
+and is fixed at RTL freeze.
+
+9.2 Macro stack and channels
+----------------------------
+
+The match macros form a stack on the south edge that follows the data flow.
+Each bank is a pair of columns of three macros, with their pin edges facing
+the channel between them. All pins of a fakeram lie on its west edge in its own
+orientation. The left column of a bank is mirrored (MY) so that its pins face
+east, and the right column is unmirrored so that its pins face west. Bank 0 is
+flush with the west edge and bank 2 with the east edge, and neighbouring banks
+abut back to back, where they have no pins.
+
+The six columns take 6 x 33.25 = 199.5 um of width and the three rows
+3 x 46.8 = 140.4 um of height. The remaining width gives three channels of
+about 33 um. Each channel holds its bank's address register, write-data
+selects, valid flops, AND gates, hit register and encoder. The AND for column
+``c`` is placed near the ``rd_out[c]`` pins of the three macro rows. The 4,608
+match bits thus converge within their own bank, and only about 10 bits from
+each bank travel north.
+
+In ``fakeram7_64x256``, ``rd_out`` occupies the lowest 12.3 um of the pin
+edge, ``wd_in`` the span from 19.5 to 31.8 um, and address and control the top
+8 um. The read-modify-write loop from ``rd_out`` to ``wd_in`` stays within the
+channel beside one macro.
+
+9.3 North strip
+---------------
+
+The north strip is 44.7 to 47 um high. The next-hop macro is flush with the
+north core edge, east of the centre, with its pins facing west and a halo on
+its south side only. The short rows under it get no taps and are blocked. The
+ingress, combine, result and update logic sits west of it and around the clock
+entry at the centre of the north edge. Rotating the macro was rejected,
+because its M4 pins would then lie on a horizontal edge across the M4 routing
+direction.
+
+The register port sits at the south mouth of the middle channel, beside its
+pins.
+
+9.4 Pins
+--------
+
+The pins are placed on two edges, as listed in the following table. Pins on
+both edges are on a vertical layer (M5).
+
+====== ===================================================== =====
+Edge   Ports                                                 Pins
+====== ===================================================== =====
+North  ``key_*`` (46), ``result_*`` (31), ``clk``, ``rst_n`` 79
+South  ``reg_*`` (75), ``mgmt_clk``, ``mgmt_rst_n``,          95
+       ``scan_*`` (18)
+====== ===================================================== =====
+
+The north edge of about 297 um gives 3.7 um per pin. The 75 register port pins
+take about 11 um at three tracks of 48 nm each, which fits the mouth of the
+middle channel. ``clk`` enters at the centre of the north edge.
+
+9.5 Power grid and layers
+-------------------------
+
+Signals are routed on M2 to M7, and M8 and M9 carry power only. The macros
+obstruct M1 to M4, so signals cross them on M5 to M7. The grid has M1 and M2
+rails, M5 and M6 straps in the core and over the macros, which reach the
+macros' M4 supply pins, and an M7, M8 and M9 mesh with the block's supply pins
+on M9.
+
+Each macro input needs about 55 ps of hold at every corner, so room for hold
+buffers is kept near the pin edges in the channels.
+
+10. Budgets
+===========
+
+The stage budgets below are estimates in ps at SS with 22 ps uncertainty and
+5% derate, using RVT scan flops (clock to Q about 120 ps, setup about 35 ps).
+The macros have only a typical timing view, so they carry a 10% derate, which
+gives about 240 ps from clock to ``rd_out`` and 55 ps of setup and hold. Every
+figure that involves a macro rests on that typical-only model and is an
+estimate until placed timing replaces it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 46 18
+
+   * - Stage
+     - Estimate (ps)
+     - Margin at 740 ps
+   * - Key input to ingress register
+     - 330 input + 90 port and input buffers + 35 setup + 22 + 30 port
+       register skew
+     - 230
+   * - Ingress to bank address (up to 200 um)
+     - 120 + 170 wire + 40 select + 35 + 22
+     - 350
+   * - Bank address to macro ``addr_in``
+     - 120 + 30 + 55 + 22
+     - 510
+   * - Match (macro, 81 um wire, AND of seven, setup)
+     - 240 + 70 + 110 + 35 + 22
+     - 260
+   * - Read-modify-write (``rd_out`` to ``wd_in``)
+     - 240 + 40 + 55 + 22
+     - 380
+   * - Bank encode (256 inputs, any and multi)
+     - 120 + 60 wire + 350 + 35 + 22
+     - 150
+   * - Combine and next-hop address (up to 200 um)
+     - 120 + 170 + 50 + 55 + 22
+     - 320
+   * - Next-hop read, lane select, result register
+     - 240 + 50 + 35 + 22
+     - 390
+   * - Result register to port
+     - 120 + 50 + 300 output + 22
+     - 250
+
+The bank encode has the least margin. Its any and multi trees are built as
+balanced trees in the channel next to the hit register, and the spare latency
+cycles are its fallback.
+
+The other budgets are given in the following table, against the limits of the
+specification.
+
+==================================== =============== ==========================
+Budget                               Limit           Plan
+==================================== =============== ==========================
+Throughput (lookups per 1000 cycles) at least 1,000  1,000
+Key to result latency (cycles)       at most 9       7
+Hold-off of one entry write (cycles) at most 600     under 140
+SLVT share of cells                  at most 25%     RVT first, SLVT where
+                                                     needed
+Idle standard-cell power             at most 15% of  Gated groups (section 8.1)
+                                     sustained
+Static IR drop per rail              at most 3%      Macros at 3 mW and 2 mW
+Port register clock arrival          within 30 ps    Balanced by the clock tree
+                                     of the mean
+==================================== =============== ==========================
+
+The slice is one level, so the whole IR-drop limit is its own.
+
+11. Verification Plan
+=====================
+
+11.1 Testbench
+--------------
+
+The self-checking testbench ``lpm_slice_tb`` is written from this
+specification and the interface by an engineer other than the RTL's author. It
+checks every result against a reference model in SystemVerilog (pointer, hit,
+error, tag and the exact cycle) and every command's result word. Where LPM
+Forwarding Slice: Interface, section 5.5 leaves the order free it accepts
+either outcome. A run passes when its last line is ``BENCH PASS``. Its runs
+are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - Covers
+   * - ``test=workload``
+     - Table filled to 90% of ``ENTRIES``, keys every cycle, single keys
+       after idle gaps, then an idle window with clocks running. Gives the
+       throughput and the activity for power
+   * - ``test=updates``
+     - INSERT, DELETE, SET_POINTER and READ under full-rate lookups. After
+       each INSERT, lookups that use every row of the new column in every
+       field. SET_POINTER on an entry being hit, DELETE of an invalid entry
+   * - ``test=full``
+     - Full table, INSERT returning FULL with no hold-off, DELETE then INSERT
+       reusing the lowest freed entry
+   * - ``test=error``
+     - Two or more hits within a bank and across banks, BAD_ENTRY,
+       BAD_LENGTH, prefixes of length 0 and 32
+   * - ``test=core_reset``
+     - ``rst_n`` falling between edges under ``key_valid``, one-cycle pulses
+       during an INSERT and after the core finished, reset of a populated
+       table, a key offered from before E5 and accepted at E6, commands while
+       CORE_RESET is 1 and its clearing, a command in the first allowed
+       management cycle
+   * - ``test=mgmt_reset``
+     - ``mgmt_rst_n`` at each phase of a command handshake, a request held
+       high through the reset (STALE), a request raised after M4 and
+       acknowledged at M5, an interrupted INSERT carried out with its
+       original prefix, lookups throughout
+   * - ``test=random`` (seeds 1 and 2)
+     - Random commands and lookups with random gaps in ``key_valid``
+
+The testbench prints the figures below. The sign-off goals hold the first
+three to their limits.
+
+======================================== ======================================
+Figure                                   Meaning
+======================================== ======================================
+``lookups_per_kcycle``                   Results per 1,000 cycles in the
+                                         sustained window (at least 1,000)
+``latency_cycles``                       Largest key to result latency (at
+                                         most 9)
+``holdoff_cycles``                       Largest run of ``key_ready`` low for
+                                         one entry write (at most 600)
+``sustain_start_ns``, ``sustain_end_ns`` Sustained window, at least 2,000
+                                         cycles of keys every cycle
+``idle_start_ns``, ``idle_end_ns``       Idle window, at least 2,000 cycles with
+                                         no keys and no requests
+======================================== ======================================
+
+The same runs are repeated on the synthesized and the final netlist from
+random starts and from all ones, and for coverage and mutants.
+
+11.2 Models
+-----------
+
+The command handshake and the update and lookup ordering are model-checked in
+Murphi before ``lpm_update`` and ``lpm_reg_port`` are written. The models are
+run by ``make model``, outside CI, and a model that runs past five minutes is
+cut down.
+
+* ``model/murphi/handshake.m`` holds the management port, the update unit's
+  command sequencer, the crossing levels with their synchronizer delay, the
+  held command and results, the core-reset flag, the STALE rule and the
+  settle count, with either reset at any point. It checks that a command runs
+  at most once and only as issued, that software never gets another command's
+  result, that a command acknowledged ABORTED never runs afterwards, and that
+  every request ends.
+* ``model/murphi/pipeline.m`` holds the update unit and the seven lookup
+  stages cycle by cycle, at the smallest size at which a lookup and an entry
+  write collide, with only the stalls that this specification states. It
+  checks that no lookup sees a half-written entry, that no macro sees two
+  accesses at one edge, and that nothing deadlocks.
+
+Each counterexample found by the models becomes a directed case in a
+testbench run.
+
+11.3 Project checks
+-------------------
+
+The sign-off command covers the testbench on the RTL and netlists, coverage,
+mutants, equivalence, crossings, timing in both modes at both corners, and the
+layout, grid, IR drop, DRC and LVS. The project's own scripts cover the
+remaining targets, as listed in the following table. Each of them is seen to
+fail once on a bad input, and fails when it cannot run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - What it holds
+   * - Scan shift
+     - A pattern shifted into each of the eight chains in shift mode comes
+       out at ``scan_out`` after as many cycles as the chain has flops, equal
+       to the pattern or its complement
+   * - Four-state reset
+     - After each reset, no control output (``key_ready``, ``result_valid``,
+       ``result_*``, ``reg_ack``, ``reg_rdata``) is unknown
+   * - Withdrawn shape
+     - No netlist, LEF or GDS of the slice names ``fakeram7_256x256``
+   * - Floorplan and scan targets (CI)
+     - Utilization, keep-outs, pin sides, macro orientation, chains and
+       routing layers of the placed design and the flow's settings
+   * - SLVT share
+     - At most 25% of cells
+   * - Idle ratio
+     - Standard-cell power in the idle window over that in the sustained
+       window, at most 15%, on the routed design
+   * - Clock skew and insertion delay
+     - Port registers within 30 ps of the mean arrival, and the tree's skew
+       and insertion delay reported
+
+There is one level, so flat timing across a hierarchy does not apply.
+
+12. Memory Plan
+===============
+
+The slice uses 19 macros of two shapes, as listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 10 16 16 14
+
+   * - Macro
+     - Use
+     - Count
+     - Words x bits
+     - Area (um2)
+     - IR budget
+   * - ``fakeram7_64x256``
+     - Match field tables, 6 per bank
+     - 18
+     - 64 x 256
+     - 1,556.1
+     - 3 mW each
+   * - ``fakeram_256x64``
+     - Next-hop pointers
+     - 1
+     - 256 x 64
+     - 702.2
+     - 2 mW
+
+A word of a match macro is one row of a field, and its 256 bits are the
+bank's columns. A word of the next-hop macro holds the pointers of one column
+in all banks, one 16-bit lane per bank. Together the macros take 28,712 um2
+and are budgeted at 56 mW for IR analysis.
+
+The original plan used twelve 256x256 macros indexed by key byte. That shape,
+``fakeram7_256x256``, is withdrawn in the current memory release. The
+technology set-up copies the platform at build time and removes the shape's
+LEF, Liberty, layout, models and every configuration line that names it from
+the copy, and the flow uses only the copy. The withdrawn-shape check holds
+every netlist, LEF and GDS of the slice free of it.
+
+Every pin of both macros lies on one edge on M4, on the 48 nm track grid.
+Simulation uses the project's own models of the two macros, with the kit's
+port names. A read with ``ce_in`` = 1 and ``we_in`` = 0 loads ``rd_out`` at
+the edge, a write stores ``wd_in`` unchanged and leaves ``rd_out`` as it was,
+and ``rd_out`` holds while ``ce_in`` is 0.
