@@ -1,0 +1,86 @@
+# ==============================================================================
+# tools.mk      synthesis, layout, simulation and equivalence commands
+# ==============================================================================
+
+SYNTH_EXE = /usr/local/bin/gatesyn
+PNR_EXE   = /usr/local/bin/laypnr
+SIM_EXE   = /usr/local/bin/poppy
+EQUIV_EXE = /usr/local/bin/eqcheck
+
+PLATFORM_DIR ?= build/platform/asap7
+SYNTH_DIR    ?= build/synth
+
+RTL_FILES := $(filter %.sv %.v,$(shell sed -e 's://.*::' -e 's:\#.*::' rtl/files.f 2>/dev/null))
+
+.PHONY: synth eqcheck eqcheck-routed sim-poppy
+
+# ------------------------------------------------------------------------------
+# Platform copy
+# ------------------------------------------------------------------------------
+
+$(PLATFORM_DIR)/config.mk: flow/setup_platform.sh
+	bash flow/setup_platform.sh
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+synth: $(SYNTH_DIR)/lpm_slice.v
+
+$(SYNTH_DIR)/lpm_slice.v: tools/synth.tcl rtl/files.f $(RTL_FILES) constraints/func.sdc $(PLATFORM_DIR)/config.mk
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_EXE) tools/synth.tcl > $(SYNTH_DIR)/lpm_slice.log 2>&1 || { tail -40 $(SYNTH_DIR)/lpm_slice.log; exit 1; }
+	grep -h -e 'FLOW-040' -e 'PROOF-001' $(SYNTH_DIR)/lpm_slice.log
+	cat $(SYNTH_DIR)/lpm_slice.vt.rpt
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+# The checker refuses paths through symbolic links and inputs in its own
+# folder, so it runs in the real build folder with copies one folder below.
+EQUIV_DIR = build/eqcheck
+
+eqcheck: $(SYNTH_DIR)/lpm_slice.v
+	rm -rf $(EQUIV_DIR)/synth
+	mkdir -p $(EQUIV_DIR)/synth/in
+	cp $(SYNTH_DIR)/lpm_slice.v $(SYNTH_DIR)/lpm_slice.ref.v $(SYNTH_DIR)/lpm_slice.ref.v.boxes $(EQUIV_DIR)/synth/in/
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/synth/in/stages
+	sed "s|@LIBDIR@|$$(realpath $(PLATFORM_DIR)/lib/NLDM)|" tools/eqcheck/synth.yaml > $(EQUIV_DIR)/synth/job.yaml
+	cd "$$(realpath $(EQUIV_DIR)/synth)" && $(EQUIV_EXE) --config job.yaml
+
+# A netlist with scan compares in functional mode, without the scan outputs.
+ROUTED_NETLIST ?= build/flow/results/asap7/lpm_slice/base/6_final.v
+
+eqcheck-routed: $(SYNTH_DIR)/lpm_slice.v
+	rm -rf $(EQUIV_DIR)/routed
+	mkdir -p $(EQUIV_DIR)/routed/in
+	$(SYNTH_EXE) ref --top lpm_slice --remove-port scan_out \
+	    --lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	    --lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+	    --lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+	    -o $(EQUIV_DIR)/routed/in/lpm_slice.ref.v $(RTL_FILES)
+	sed -e 's/^\( *\)output \(.*\)scan_out *;/\1wire \2scan_out;/' $(ROUTED_NETLIST) > $(EQUIV_DIR)/routed/in/lpm_slice.v
+	sed "s|@LIBDIR@|$$(realpath $(PLATFORM_DIR)/lib/NLDM)|" tools/eqcheck/routed.yaml > $(EQUIV_DIR)/routed/job.yaml
+	cd "$$(realpath $(EQUIV_DIR)/routed)" && $(EQUIV_EXE) --config job.yaml
+
+# ------------------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------------------
+
+SIM_DIR     = build/sim
+BENCH_FILES = tb/models/fakeram7_64x256.sv tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv \
+              tb/lpm_model.sv tb/lpm_slice_tb.sv
+SIM_RUNS    = workload updates full error core_reset mgmt_reset random:1 random:2
+
+sim-poppy: $(RTL_FILES) $(BENCH_FILES)
+	mkdir -p $(SIM_DIR)
+	for run in $(SIM_RUNS); do \
+	    test=$${run%%:*}; seed=$${run#*:}; [ "$$seed" = "$$run" ] && seed=1; \
+	    echo "poppy $$test seed $$seed"; \
+	    $(SIM_EXE) sim $(RTL_FILES) $(BENCH_FILES) --top lpm_slice_tb --timescale 1ns/1ps --seed $$seed \
+	        +test=$$test +seed=$$seed > $(SIM_DIR)/$$test.$$seed.log 2>&1 || { tail -20 $(SIM_DIR)/$$test.$$seed.log; exit 1; }; \
+	    if grep -q 'BENCH FAIL' $(SIM_DIR)/$$test.$$seed.log || ! grep -q 'BENCH PASS' $(SIM_DIR)/$$test.$$seed.log; then \
+	        tail -20 $(SIM_DIR)/$$test.$$seed.log; exit 1; \
+	    fi; \
+	done
