@@ -1,0 +1,135 @@
+# ==============================================================================
+# func.sdc      functional mode constraints of lpm_slice (ps, fF)
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+# Core clock, 1.35 GHz
+create_clock -name clk -period 740 [get_ports clk]
+
+# Management clock, asynchronous to the core
+create_clock -name mgmt_clk -period 4000 [get_ports mgmt_clk]
+
+set_clock_uncertainty -setup 22 [all_clocks]
+set_clock_uncertainty -hold  10 [all_clocks]
+
+# Ideal until the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# Functional operation holds both test controls low
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+
+# ------------------------------------------------------------------------------
+# On-chip variation
+# ------------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM macros have only a typical view, so they carry twice the cell margin.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# ------------------------------------------------------------------------------
+# Port drive and load
+# ------------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load  5 [all_outputs]
+set_load 10 [get_ports {reg_ack reg_rdata*}]
+
+# Budgets count from the mean clock arrival at the registers once the tree is built.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set management [at_mean_arrival mgmt_clk]
+
+# ------------------------------------------------------------------------------
+# Key link (clk)
+# ------------------------------------------------------------------------------
+
+set key_inputs [get_ports {key_valid key_addr* key_tag*}]
+set_input_delay {*}$core -max 330 $key_inputs
+set_input_delay {*}$core -min 0   $key_inputs
+
+set_output_delay {*}$core -max 300 [get_ports key_ready]
+set_output_delay {*}$core -min 0   [get_ports key_ready]
+
+# ------------------------------------------------------------------------------
+# Result link (clk)
+# ------------------------------------------------------------------------------
+
+set result_outputs [get_ports result_*]
+set_output_delay {*}$core -max 300 $result_outputs
+set_output_delay {*}$core -min 0   $result_outputs
+
+# ------------------------------------------------------------------------------
+# Register port (mgmt_clk)
+# ------------------------------------------------------------------------------
+
+set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set_input_delay {*}$management -max 2000 $register_inputs
+set_input_delay {*}$management -min 0    $register_inputs
+
+set register_outputs [get_ports {reg_ack reg_rdata*}]
+set_output_delay {*}$management -max 2000 $register_outputs
+set_output_delay {*}$management -min 0    $register_outputs
+
+# ------------------------------------------------------------------------------
+# Scan ports
+# ------------------------------------------------------------------------------
+
+# Chains 0 to 6 shift on clk and chain 7 on mgmt_clk. They carry no data in
+# this mode and are given the whole cycle.
+set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay  {*}$core -max 0 $core_scan_in
+set_input_delay  {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 0 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+
+set_input_delay  {*}$management -max 0 [get_ports {scan_in[7]}]
+set_input_delay  {*}$management -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$management -max 0 [get_ports {scan_out[7]}]
+set_output_delay {*}$management -min 0 [get_ports {scan_out[7]}]
+
+# ------------------------------------------------------------------------------
+# Asynchronous resets
+# ------------------------------------------------------------------------------
+
+# rst_n reaches only the clear pins of the reset synchronizers of both domains
+# here, as their scan bypass is off. Its travel there is bounded to one core cycle.
+set_max_delay 740 -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -async_pins]
+# rst_n has no phase relation to either clock, so it has no hold check.
+set_false_path -hold -from [get_ports rst_n]
+
+# mgmt_rst_n reaches only the clear pins of the management reset synchronizer
+# here. Its travel there is bounded to one core cycle.
+set_max_delay 740 -ignore_clock_latency -from [get_ports mgmt_rst_n] -to [all_registers -async_pins]
+# mgmt_rst_n has no phase relation to mgmt_clk, so it has no hold check.
+set_false_path -hold -from [get_ports mgmt_rst_n]
+
+# ------------------------------------------------------------------------------
+# Crossings between clk and mgmt_clk
+# ------------------------------------------------------------------------------
+
+# Command registers are held while the request level crosses through a
+# two-flop synchronizer, so their skew is bounded to one core cycle.
+set_max_delay 740 -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clocks clk]
+# The clocks have no phase relation, so a hold check between them means nothing.
+set_false_path -hold -from [get_clocks mgmt_clk] -to [get_clocks clk]
+
+# Results and status are held while done crosses through a two-flop
+# synchronizer, so their skew is bounded to one core cycle.
+set_max_delay 740 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks mgmt_clk]
+# The clocks have no phase relation, so a hold check between them means nothing.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks mgmt_clk]
