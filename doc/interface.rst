@@ -241,9 +241,8 @@ DELETE of entry ``e``                       The valid bit is cleared at one edge
 DELETE of an invalid entry                  STATUS OK, VALID 0. Nothing changes
 SET_POINTER of entry ``e`` while keys hit   Keys accepted before ``key_ready`` falls return the old
 it                                          pointer, keys accepted after it rises return the new one
-SET_POINTER of an invalid entry             STATUS OK, VALID 0. The pointer is written, and is used
-                                            once an INSERT makes the entry valid again (which
-                                            writes the INSERT's own pointer)
+SET_POINTER of an invalid entry             STATUS OK, VALID 0. The pointer is written. An INSERT
+                                            that later takes the entry writes its own pointer
 READ while keys hit the entry               No effect on the results
 INSERT into a full table                    STATUS FULL, no hold-off, nothing changes
 Two INSERTs of the same prefix              Both are carried out. Lookups of that prefix then
@@ -275,11 +274,22 @@ least one ``clk`` cycle, and must not rise within 20 ps of a rising edge of
 
 A core reset, however short, sets CONTROL.CORE_RESET. While CORE_RESET is 1:
 
-* a write to COMMAND is acknowledged at once with STATUS ABORTED and is not
-  sent to the core;
+* a write to COMMAND is acknowledged with STATUS ABORTED at the second rising
+  edge of ``mgmt_clk`` that samples its request, and is not sent to the core;
 * a command that was sent to the core before the reset is acknowledged with
   ABORTED, whether the core had finished it or not, and is never carried out
   after the reset.
+
+The port learns of a core reset through a synchronizer, so CORE_RESET is 1 no
+later than the fourth rising edge of ``mgmt_clk`` after ``rst_n`` falls. A
+command acknowledged before that edge may return its own status, OK included,
+although the reset has since cleared the table. CORE_RESET then reads 1, and
+the next COMMAND write is answered ABORTED, so software always learns of the
+reset before its next command is carried out.
+
+After a core reset the core takes no command until the port has seen the reset
+and software has cleared CORE_RESET. A command can therefore never be carried
+out after a core reset of which software has not been told.
 
 Such a command may have been carried out in part or in full before the reset.
 The reset clears every valid bit, so its only lasting effect can be a pointer
@@ -287,8 +297,9 @@ written by an INSERT or a SET_POINTER. A READ of that entry may then return
 either the old pointer or the command's pointer.
 
 Software clears CORE_RESET by writing 1 to CONTROL bit 0. The write has effect
-only once ``rst_n`` is high and the core has left reset; while the core is
-still in reset the bit stays 1. CORE_RESET is 1 after power-up, because
+only once the port sees the core out of reset: a CONTROL write sampled at or
+after the fifth rising edge of ``mgmt_clk`` after ``rst_n`` rises clears the
+bit, and an earlier one leaves it 1. CORE_RESET is 1 after power-up, because
 ``rst_n`` is asserted then, so software writes CONTROL once before its first
 command. A management reset does not change CORE_RESET.
 
@@ -308,10 +319,17 @@ acknowledged when ``mgmt_rst_n`` fell may therefore have been carried out. If
 its ``reg_req`` is still 1 at M4, it is answered STALE as described below, and
 it is not carried out a second time.
 
+The reset reaches the port's registers at the third rising edge of
+``mgmt_clk`` after ``mgmt_rst_n`` falls, so that every register enters reset
+at the same edge. A request sampled at the first or second edge after the fall
+can still be taken, and a COMMAND write taken there can be carried out.
+
 Let M1, M2, ... be the rising edges of ``mgmt_clk`` after ``mgmt_rst_n``
 rises. The port is in reset until M4. A request whose ``reg_req`` is 1 at M4
-or earlier was raised during reset, so it is acknowledged with STATUS STALE
-from M5 on and has no effect. A request raised after M4 is accepted normally,
+or earlier is acknowledged with STATUS STALE from M5 on. STALE means that the
+outcome is unknown: the request is not acted on after the reset, but a COMMAND
+write may have been carried out before it, as described above. Software finds
+the outcome with READ. A request raised after M4 is accepted normally,
 and is acknowledged at M5 if it is not a COMMAND write. ``mgmt_rst_n`` must
 not rise within 100 ps of a rising edge of ``mgmt_clk``.
 
