@@ -1,0 +1,232 @@
+// ============================================================================
+// lpm_result.sv          bank combine, next-hop memory and result register
+// ============================================================================
+
+module lpm_result #(
+  parameter int BANKS = 3
+) (
+  input  logic                  clk,
+  input  logic                  srst_n,
+  input  logic                  arst_n,
+  input  logic                  scan_en,
+  input  logic                  scan_mode,
+
+  // lookup pipeline
+  input  logic                  lookup_valid,
+  input  logic [11:0]           lookup_tag,
+  output logic                  match_valid,
+  output logic                  hit_valid,
+  input  logic [BANKS-1:0]      bank_any,
+  input  logic [BANKS-1:0]      bank_multiple,
+  input  logic [BANKS-1:0][7:0] bank_column,
+
+  // next-hop access of the update unit
+  input  logic                  nexthop_access,
+  input  logic                  nexthop_write,
+  input  logic [7:0]            nexthop_word,
+  input  logic [1:0]            nexthop_lane,
+  input  logic [15:0]           nexthop_pointer,
+  output logic [15:0]           stored_pointer,
+
+  // result link
+  output logic                  result_valid,
+  output logic [15:0]           result_pointer,
+  output logic                  result_hit,
+  output logic                  result_error,
+  output logic [11:0]           result_tag
+);
+
+  logic        address_valid_q;
+  logic        match_valid_q;
+  logic        hit_valid_q;
+  logic        encode_valid_q;
+  logic        combine_valid_q;
+  logic        result_valid_q;
+  logic        address_tag_clk;
+  logic        match_tag_clk;
+  logic        hit_tag_clk;
+  logic        encode_tag_clk;
+  logic [11:0] address_tag_q;
+  logic [11:0] match_tag_q;
+  logic [11:0] hit_tag_q;
+  logic [11:0] encode_tag_q;
+  logic        several_banks;
+  logic        seen_bank;
+  logic [1:0]  lookup_lane;
+  logic [7:0]  lookup_word;
+  logic        lookup_read;
+  logic        nexthop_enable;
+  logic        nexthop_we;
+  logic [7:0]  nexthop_address;
+  logic [63:0] merged_word;
+  logic [63:0] write_word;
+  logic [63:0] read_word;
+  logic        combine_clk;
+  logic        combine_hit_q;
+  logic        combine_error_q;
+  logic [1:0]  combine_lane_q;
+  logic [11:0] combine_tag_q;
+  logic        result_enable;
+  logic        result_clk;
+
+  // ==========================================================================
+  // Stage valid flags and tag pipeline
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      address_valid_q <= 1'b0;
+      match_valid_q   <= 1'b0;
+      hit_valid_q     <= 1'b0;
+      encode_valid_q  <= 1'b0;
+      combine_valid_q <= 1'b0;
+      result_valid_q  <= 1'b0;
+    end else begin
+      address_valid_q <= lookup_valid;
+      match_valid_q   <= address_valid_q;
+      hit_valid_q     <= match_valid_q;
+      encode_valid_q  <= hit_valid_q;
+      combine_valid_q <= encode_valid_q;
+      result_valid_q  <= combine_valid_q;
+    end
+  end
+
+  assign match_valid = match_valid_q;
+  assign hit_valid   = hit_valid_q;
+
+  lpm_clock_gate u_address_tag_gate (
+    .clk       (clk),
+    .enable    (lookup_valid),
+    .scan_en   (scan_en),
+    .gated_clk (address_tag_clk)
+  );
+
+  lpm_clock_gate u_match_tag_gate (
+    .clk       (clk),
+    .enable    (address_valid_q),
+    .scan_en   (scan_en),
+    .gated_clk (match_tag_clk)
+  );
+
+  lpm_clock_gate u_hit_tag_gate (
+    .clk       (clk),
+    .enable    (match_valid_q),
+    .scan_en   (scan_en),
+    .gated_clk (hit_tag_clk)
+  );
+
+  lpm_clock_gate u_encode_tag_gate (
+    .clk       (clk),
+    .enable    (hit_valid_q),
+    .scan_en   (scan_en),
+    .gated_clk (encode_tag_clk)
+  );
+
+  always_ff @(posedge address_tag_clk) begin
+    address_tag_q <= lookup_tag;
+  end
+
+  always_ff @(posedge match_tag_clk) begin
+    match_tag_q <= address_tag_q;
+  end
+
+  always_ff @(posedge hit_tag_clk) begin
+    hit_tag_q <= match_tag_q;
+  end
+
+  always_ff @(posedge encode_tag_clk) begin
+    encode_tag_q <= hit_tag_q;
+  end
+
+  // ==========================================================================
+  // Bank combine
+  // ==========================================================================
+
+  always_comb begin
+    several_banks = 1'b0;
+    seen_bank     = 1'b0;
+    lookup_lane   = '0;
+    lookup_word   = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      several_banks = several_banks | (seen_bank & bank_any[b]);
+      seen_bank     = seen_bank | bank_any[b];
+      lookup_lane   = lookup_lane | ({2{bank_any[b]}} & 2'(b));
+      lookup_word   = lookup_word | ({8{bank_any[b]}} & bank_column[b]);
+    end
+  end
+
+  lpm_clock_gate u_combine_gate (
+    .clk       (clk),
+    .enable    (encode_valid_q),
+    .scan_en   (scan_en),
+    .gated_clk (combine_clk)
+  );
+
+  always_ff @(posedge combine_clk) begin
+    combine_hit_q   <= seen_bank;
+    combine_error_q <= several_banks | (|bank_multiple);
+    combine_lane_q  <= lookup_lane;
+    combine_tag_q   <= encode_tag_q;
+  end
+
+  // ==========================================================================
+  // Next-hop memory
+  // ==========================================================================
+
+  // a lookup reads the word only when some bank hit
+  assign lookup_read     = encode_valid_q & seen_bank;
+  assign nexthop_enable  = (lookup_read | nexthop_access) & !scan_mode;
+  assign nexthop_we      = nexthop_write & !scan_mode;
+  assign nexthop_address = nexthop_access ? nexthop_word : lookup_word;
+
+  // lane replace of the update unit, lane 3 written zero
+  always_comb begin
+    merged_word = '0;
+    for (int lane = 0; lane < 3; lane++) begin
+      merged_word[16*lane +: 16] = (nexthop_lane == 2'(lane)) ? nexthop_pointer : read_word[16*lane +: 16];
+    end
+  end
+
+  assign write_word     = {64{nexthop_write}} & merged_word;
+  assign stored_pointer = read_word[16*nexthop_lane +: 16];
+
+  lpm_nexthop_ram u_nexthop (
+    .clk        (clk),
+    .enable     (nexthop_enable),
+    .write      (nexthop_we),
+    .address    (nexthop_address),
+    .write_data (write_word),
+    .read_data  (read_word)
+  );
+
+  // ==========================================================================
+  // Result register
+  // ==========================================================================
+
+  assign result_enable = combine_valid_q | !srst_n;
+
+  lpm_clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (result_enable),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (!srst_n) begin
+      result_pointer <= '0;
+      result_hit     <= 1'b0;
+      result_error   <= 1'b0;
+      result_tag     <= '0;
+    end else begin
+      result_pointer <= {16{combine_hit_q & !combine_error_q}} & read_word[16*combine_lane_q +: 16];
+      result_hit     <= combine_hit_q;
+      result_error   <= combine_error_q;
+      result_tag     <= combine_tag_q;
+    end
+  end
+
+  // both reset levels, as for key_ready
+  assign result_valid = result_valid_q & arst_n & srst_n;
+
+endmodule

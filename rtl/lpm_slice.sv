@@ -1,0 +1,294 @@
+// ============================================================================
+// lpm_slice.sv           longest-prefix-match forwarding slice, top level
+// ============================================================================
+
+module lpm_slice #(
+  parameter int BANKS = 3
+) (
+  // core clock and reset
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // key link
+  input  logic        key_valid,
+  input  logic [31:0] key_addr,
+  input  logic [11:0] key_tag,
+  output logic        key_ready,
+
+  // result link
+  output logic        result_valid,
+  output logic [15:0] result_pointer,
+  output logic        result_hit,
+  output logic        result_error,
+  output logic [11:0] result_tag,
+
+  // register port
+  input  logic        mgmt_clk,
+  input  logic        mgmt_rst_n,
+  input  logic        reg_req,
+  input  logic        reg_write,
+  input  logic [7:0]  reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+
+  // test
+  input  logic        scan_mode,
+  input  logic        scan_en,
+  input  logic [7:0]  scan_in,
+  output logic [7:0]  scan_out
+);
+
+  localparam int ENTRIES = 256 * BANKS;
+
+  logic                  core_arst_n;
+  logic                  core_srst_n;
+  logic                  mgmt_arst_n;
+  logic                  mgmt_srst_n;
+  logic                  core_running;
+  logic                  core_reset_flag;
+
+  logic                  lookup_valid;
+  logic [31:0]           lookup_address;
+  logic [11:0]           lookup_tag;
+  logic                  match_valid;
+  logic                  hit_valid;
+  logic [BANKS-1:0]      bank_any;
+  logic [BANKS-1:0]      bank_multiple;
+  logic [BANKS-1:0][7:0] bank_column;
+
+  logic                  command_request;
+  logic                  command_tag;
+  logic [1:0]            command_opcode;
+  logic [31:0]           command_prefix;
+  logic [5:0]            command_length;
+  logic [9:0]            command_entry;
+  logic [15:0]           command_pointer;
+  logic                  core_busy;
+  logic                  core_done;
+  logic                  core_tag;
+  logic [3:0]            core_status;
+  logic [9:0]            core_entry;
+  logic                  core_valid;
+  logic [15:0]           core_pointer;
+
+  logic                  holdoff;
+  logic [BANKS-1:0]      bank_select;
+  logic [7:0]            update_column;
+  logic                  update_access;
+  logic                  update_write;
+  logic [5:0]            update_row;
+  logic [5:0]            update_accept;
+  logic                  valid_write;
+  logic                  valid_value;
+  logic                  status_enable;
+  logic [1:0]            search_quarter;
+  logic [BANKS-1:0]      free_found;
+  logic [BANKS-1:0][5:0] free_index;
+  logic [BANKS-1:0]      entry_valid;
+  logic                  nexthop_access;
+  logic                  nexthop_write;
+  logic [1:0]            nexthop_lane;
+  logic [15:0]           nexthop_pointer;
+  logic [15:0]           stored_pointer;
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  lpm_reset_sync u_core_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .scan_mode (scan_mode),
+    .arst_n    (core_arst_n),
+    .srst_n    (core_srst_n)
+  );
+
+  lpm_reset_sync u_mgmt_reset (
+    .clk       (mgmt_clk),
+    .rst_n_in  (mgmt_rst_n),
+    .scan_mode (scan_mode),
+    .arst_n    (mgmt_arst_n),
+    .srst_n    (mgmt_srst_n)
+  );
+
+  // core reset as seen by the management domain, set at once by rst_n
+  lpm_reset_sync u_core_reset_seen (
+    .clk       (mgmt_clk),
+    .rst_n_in  (rst_n),
+    .scan_mode (scan_mode),
+    .arst_n    (),
+    .srst_n    (core_running)
+  );
+
+  // ==========================================================================
+  // Lookup pipeline
+  // ==========================================================================
+
+  lpm_key_ingress u_ingress (
+    .clk            (clk),
+    .srst_n         (core_srst_n),
+    .arst_n         (core_arst_n),
+    .scan_en        (scan_en),
+    .key_valid      (key_valid),
+    .key_addr       (key_addr),
+    .key_tag        (key_tag),
+    .key_ready      (key_ready),
+    .holdoff        (holdoff),
+    .lookup_valid   (lookup_valid),
+    .lookup_address (lookup_address),
+    .lookup_tag     (lookup_tag)
+  );
+
+  for (genvar b = 0; b < BANKS; b++) begin : u_bank
+    logic [255:0] hit_vector;
+
+    lpm_match_bank u_match (
+      .clk            (clk),
+      .srst_n         (core_srst_n),
+      .scan_en        (scan_en),
+      .scan_mode      (scan_mode),
+      .lookup_valid   (lookup_valid),
+      .lookup_address (lookup_address),
+      .match_valid    (match_valid),
+      .hit_vector     (hit_vector),
+      .update_select  (bank_select[b]),
+      .update_column  (update_column),
+      .update_access  (update_access),
+      .update_write   (update_write),
+      .update_row     (update_row),
+      .update_accept  (update_accept),
+      .valid_write    (valid_write),
+      .valid_value    (valid_value),
+      .status_enable  (status_enable),
+      .search_quarter (search_quarter),
+      .free_found     (free_found[b]),
+      .free_index     (free_index[b]),
+      .entry_valid    (entry_valid[b])
+    );
+
+    lpm_bank_encode u_encode (
+      .clk          (clk),
+      .scan_en      (scan_en),
+      .hit_valid    (hit_valid),
+      .hit_vector   (hit_vector),
+      .any_hit      (bank_any[b]),
+      .multiple_hit (bank_multiple[b]),
+      .column       (bank_column[b])
+    );
+  end
+
+  lpm_result #(
+    .BANKS (BANKS)
+  ) u_result (
+    .clk             (clk),
+    .srst_n          (core_srst_n),
+    .arst_n          (core_arst_n),
+    .scan_en         (scan_en),
+    .scan_mode       (scan_mode),
+    .lookup_valid    (lookup_valid),
+    .lookup_tag      (lookup_tag),
+    .match_valid     (match_valid),
+    .hit_valid       (hit_valid),
+    .bank_any        (bank_any),
+    .bank_multiple   (bank_multiple),
+    .bank_column     (bank_column),
+    .nexthop_access  (nexthop_access),
+    .nexthop_write   (nexthop_write),
+    .nexthop_word    (update_column),
+    .nexthop_lane    (nexthop_lane),
+    .nexthop_pointer (nexthop_pointer),
+    .stored_pointer  (stored_pointer),
+    .result_valid    (result_valid),
+    .result_pointer  (result_pointer),
+    .result_hit      (result_hit),
+    .result_error    (result_error),
+    .result_tag      (result_tag)
+  );
+
+  // ==========================================================================
+  // Table update
+  // ==========================================================================
+
+  lpm_update #(
+    .BANKS (BANKS)
+  ) u_update (
+    .clk             (clk),
+    .srst_n          (core_srst_n),
+    .scan_en         (scan_en),
+    .command_request (command_request),
+    .command_tag     (command_tag),
+    .command_opcode  (command_opcode),
+    .command_prefix  (command_prefix),
+    .command_length  (command_length),
+    .command_entry   (command_entry),
+    .command_pointer (command_pointer),
+    .reset_seen      (!core_running),
+    .reset_flag      (core_reset_flag),
+    .core_busy       (core_busy),
+    .core_done       (core_done),
+    .core_tag        (core_tag),
+    .core_status     (core_status),
+    .core_entry      (core_entry),
+    .core_valid      (core_valid),
+    .core_pointer    (core_pointer),
+    .holdoff         (holdoff),
+    .bank_select     (bank_select),
+    .update_column   (update_column),
+    .update_access   (update_access),
+    .update_write    (update_write),
+    .update_row      (update_row),
+    .update_accept   (update_accept),
+    .valid_write     (valid_write),
+    .valid_value     (valid_value),
+    .status_enable   (status_enable),
+    .search_quarter  (search_quarter),
+    .free_found      (free_found),
+    .free_index      (free_index),
+    .entry_valid     (entry_valid),
+    .nexthop_access  (nexthop_access),
+    .nexthop_write   (nexthop_write),
+    .nexthop_lane    (nexthop_lane),
+    .nexthop_pointer (nexthop_pointer),
+    .stored_pointer  (stored_pointer)
+  );
+
+  // ==========================================================================
+  // Register port
+  // ==========================================================================
+
+  lpm_reg_port #(
+    .ENTRIES (ENTRIES)
+  ) u_reg_port (
+    .mgmt_clk        (mgmt_clk),
+    .srst_n          (mgmt_srst_n),
+    .arst_n          (mgmt_arst_n),
+    .scan_en         (scan_en),
+    .core_running    (core_running),
+    .core_reset_flag (core_reset_flag),
+    .reg_req         (reg_req),
+    .reg_write       (reg_write),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_ack         (reg_ack),
+    .reg_rdata       (reg_rdata),
+    .command_request (command_request),
+    .command_tag     (command_tag),
+    .command_opcode  (command_opcode),
+    .command_prefix  (command_prefix),
+    .command_length  (command_length),
+    .command_entry   (command_entry),
+    .command_pointer (command_pointer),
+    .core_busy       (core_busy),
+    .core_done       (core_done),
+    .core_tag        (core_tag),
+    .core_status     (core_status),
+    .core_entry      (core_entry),
+    .core_valid      (core_valid),
+    .core_pointer    (core_pointer)
+  );
+
+  // chains are stitched after placement
+  assign scan_out = '0;
+
+endmodule
