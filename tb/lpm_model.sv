@@ -120,8 +120,13 @@ package lpm_model_pkg;
 
     // Port side
     bit        at_once = 0;
+    bit        at_once_exact = 0;
     bit        aborted = 0;
     bit        orphan = 0;
+
+    // Result that a command cut by a core reset may still return
+    bit [31:0] own_result = 0;
+    bit [31:0] own_mask = 0;
 
     // Core side
     bit        executed = 0;
@@ -250,50 +255,53 @@ package lpm_model_pkg;
       return predict(c) == ST_OK && c.op != OP_DELETE;
     endfunction
 
-    function void execute(lpm_command c);
+    // Result word and target entry on the current table, which is not changed
+    function void preview(lpm_command c, output bit [31:0] result, output bit [31:0] mask,
+                          output int target);
       bit [3:0] status = predict(c);
-      int e;
-      c.executed = 1;
-      c.result_mask = 32'hFFFF_FFFF;
+      mask = 32'hFFFF_FFFF;
+      target = -1;
       if (status == ST_BAD_ENTRY) begin
-        c.result = result_word(status, c.entry, 0, 0);
+        result = result_word(status, c.entry, 0, 0);
         return;
       end
       if (status != ST_OK) begin
-        c.result = result_word(status, 0, 0, 0);
+        result = result_word(status, 0, 0, 0);
         return;
       end
+      target = (c.op == OP_INSERT) ? lowest_free() : int'(c.entry);
+      case (c.op)
+        OP_INSERT: result = result_word(ST_OK, target[9:0], 1, 0);
+        OP_READ: begin
+          result = result_word(ST_OK, c.entry, valid[target], pointer[target]);
+          if (!pointer_known[target])
+            mask = 32'h0000_FFFF;
+        end
+        default:   result = result_word(ST_OK, c.entry, valid[target], 0);
+      endcase
+    endfunction
+
+    function void execute(lpm_command c);
+      int e;
+      preview(c, c.result, c.result_mask, e);
+      c.executed = 1;
+      c.target = e;
+      if (e < 0)
+        return;
       case (c.op)
         OP_INSERT: begin
-          e = lowest_free();
-          c.target = e;
           prefix[e] = c.prefix & prefix_mask(c.length);
           length[e] = c.length;
           pointer[e] = c.pointer;
           pointer_known[e] = 1;
           valid[e] = 1;
-          c.result = result_word(ST_OK, e[9:0], 1, 0);
         end
-        OP_DELETE: begin
-          e = c.entry;
-          c.target = e;
-          c.result = result_word(ST_OK, c.entry, valid[e], 0);
-          valid[e] = 0;
-        end
+        OP_DELETE:      valid[e] = 0;
         OP_SET_POINTER: begin
-          e = c.entry;
-          c.target = e;
-          c.result = result_word(ST_OK, c.entry, valid[e], 0);
           pointer[e] = c.pointer;
           pointer_known[e] = 1;
         end
-        default: begin
-          e = c.entry;
-          c.target = e;
-          c.result = result_word(ST_OK, c.entry, valid[e], pointer[e]);
-          if (!pointer_known[e])
-            c.result_mask = 32'h0000_FFFF;
-        end
+        default: ;
       endcase
     endfunction
 

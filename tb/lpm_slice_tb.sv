@@ -27,9 +27,11 @@ module lpm_slice_tb;
   // clock phases below they never meet an edge of either clock.
   localparam real ASYNC_OFFSET_NS  = 0.222;
 
-  // Time after rst_n rises by which the core has certainly left reset, so a
-  // CONTROL write clears CORE_RESET
-  localparam real FLAG_SETTLE_NS   = 40.0;
+  // Management edges after a reset edge at which the port must have acted
+  localparam int  FLAG_SET_EDGE    = 4;
+  localparam int  FLAG_CLEAR_EDGE  = 5;
+  localparam int  OWN_STATUS_EDGE  = 3;
+  localparam int  PORT_RESET_EDGE  = 3;
 
   // ==========================================================================
   // Run options and clocks
@@ -115,6 +117,7 @@ module lpm_slice_tb;
   logic        next_write = 1'b0;
   logic [7:0]  next_addr = '0;
   logic [31:0] next_wdata = '0;
+  logic        next_scan_mode = 1'b0;
   event        apply_inputs;
 
   always @(apply_inputs) begin
@@ -124,6 +127,7 @@ module lpm_slice_tb;
     reg_write = next_write;
     reg_addr = next_addr;
     reg_wdata = next_wdata;
+    scan_mode = next_scan_mode;
   end
 
   // ==========================================================================
@@ -171,11 +175,9 @@ module lpm_slice_tb;
   int unsigned window_to = 0;
   int unsigned window_results = 0;
   int          core_resets = 0;
-  real         core_reset_time = -1.0;
-  real         core_release_time = 0.0;
 
   // Register port
-  typedef enum int {FLAG_CLEAR, FLAG_SET, FLAG_UNKNOWN} flag_t;
+  typedef enum int {FLAG_CLEAR, FLAG_SET} flag_t;
 
   flag_t       flag_state = FLAG_SET;
   bit [31:0]   reg_prefix = '0;
@@ -188,7 +190,6 @@ module lpm_slice_tb;
   int unsigned mgmt_edge = 0;
   int          mgmt_release_edge = 0;
   int unsigned request_edge = 0;
-  real         request_time = 0.0;
   real         lower_time = -1.0;
   int          ack_edges = 0;
   bit          port_busy = 1'b0;
@@ -197,6 +198,12 @@ module lpm_slice_tb;
   bit          rdata_hold_valid = 1'b0;
   int          mgmt_resets = 0;
   int          dropped_commands = 0;
+  int          own_status_acks = 0;
+
+  // mgmt_clk edges since each reset edge, counted up to 1000
+  int          core_fall_edges = 1000;
+  int          core_rise_edges = 0;
+  int          mgmt_fall_edges = 1000;
 
   // Entries that held a prefix before
   bit          used[1024] = '{default: 0};
@@ -431,14 +438,21 @@ module lpm_slice_tb;
     holdoff_run = 0;
     holdoff_command = null;
     foreach (core_queue[i]) begin
-      model.forget(core_queue[i]);
-      core_queue[i].aborted = 1;
+      lpm_command c = core_queue[i];
+      int         target;
+      if (c.executed) begin
+        c.own_result = c.result;
+        c.own_mask = c.result_mask;
+      end else begin
+        model.preview(c, c.own_result, c.own_mask, target);
+      end
+      model.forget(c);
+      c.aborted = 1;
     end
     core_queue.delete();
     if (model != null)
       model.core_reset();
     flag_state = FLAG_SET;
-    core_reset_time = $realtime;
     first_accept_edge = 0;
     release_edge = 0;
     core_resets++;
@@ -455,10 +469,8 @@ module lpm_slice_tb;
                        key_ready, result_valid));
     end
 
-  always @(posedge rst_n) begin
+  always @(posedge rst_n)
     release_edge = 0;
-    core_release_time = $realtime;
-  end
 
   // ==========================================================================
   // Register port monitor
@@ -472,6 +484,8 @@ module lpm_slice_tb;
     end
     if ($isunknown(reg_ack))
       fail($sformatf("reg_ack %b", reg_ack));
+    if (mgmt_release_edge <= MGMT_READY_EDGE && reg_ack !== 1'b0)
+      fail($sformatf("reg_ack high before M%0d", MGMT_READY_EDGE));
     if (mgmt_release_edge == MGMT_READY_EDGE) begin
       if (reg_rdata !== 32'h0)
         fail($sformatf("reg_rdata %08h after management reset, expected 0", reg_rdata));
@@ -485,23 +499,43 @@ module lpm_slice_tb;
       fail("reg_ack high with no request");
   endfunction
 
-  always @(posedge mgmt_clk) begin
-    mgmt_edge++;
-    if (mgmt_rst_n === 1'b1 && mgmt_release_edge < 1000)
-      mgmt_release_edge++;
-    if (monitor_on)
-      check_port();
-  end
-
-  // A command that the core holds runs on as an orphan, and its result is lost
-  function automatic void mgmt_reset_event();
-    mgmt_release_edge = 0;
-    rdata_hold_valid = 0;
+  // The port registers enter reset at the third edge after mgmt_rst_n falls
+  function automatic void port_registers_reset();
     reg_prefix = 0;
     reg_length = 0;
     reg_entry = 0;
     reg_pointer = 0;
     reg_result = 0;
+  endfunction
+
+  always @(posedge mgmt_clk) begin
+    mgmt_edge++;
+    if (mgmt_rst_n === 1'b1 && mgmt_release_edge < 1000)
+      mgmt_release_edge++;
+    if (core_fall_edges < 1000)
+      core_fall_edges++;
+    if (rst_n === 1'b1 && core_rise_edges < 1000)
+      core_rise_edges++;
+    if (mgmt_fall_edges < 1000)
+      mgmt_fall_edges++;
+    if (mgmt_fall_edges == PORT_RESET_EDGE)
+      port_registers_reset();
+    if (monitor_on)
+      check_port();
+  end
+
+  always @(negedge rst_n) begin
+    core_fall_edges = 0;
+    core_rise_edges = 0;
+  end
+
+  always @(negedge mgmt_rst_n)
+    mgmt_fall_edges = 0;
+
+  // A command that the core holds runs on as an orphan, and its result is lost
+  function automatic void mgmt_reset_event();
+    mgmt_release_edge = 0;
+    rdata_hold_valid = 0;
     if (port_command != null && !ack_seen)
       port_command.orphan = 1;
     port_command = null;
@@ -585,6 +619,11 @@ module lpm_slice_tb;
       -> apply_inputs;
     endfunction
 
+    function void set_scan_mode(bit mode);
+      next_scan_mode = mode;
+      -> apply_inputs;
+    endfunction
+
     function void set_request(bit req, bit write = 0, bit [7:0] addr = 0, bit [31:0] data = 0);
       next_req = req;
       if (req) begin
@@ -601,32 +640,38 @@ module lpm_slice_tb;
 
     // Requests start on the falling edge of mgmt_clk, at once when the last
     // request has just ended there.
-    task port_raise(bit write, bit [7:0] addr, bit [31:0] data);
-      if ($realtime != lower_time)
+    task port_raise(bit write, bit [7:0] addr, bit [31:0] data, bit now = 0);
+      if ($realtime != lower_time && !now)
         @(negedge mgmt_clk);
       if (reg_ack !== 1'b0)
         fail("reg_ack high when a request is raised");
       set_request(1, write, addr, data);
       request_edge = mgmt_edge;
-      request_time = $realtime;
       ack_seen = 0;
       port_busy = 1;
       port_command = null;
       if (mgmt_rst_n !== 1'b1 || mgmt_release_edge < 4)
         stale_expected = 1;
-      if (write && addr == ADDR_COMMAND && !stale_expected) begin
-        port_command = new;
-        port_command.op = data[1:0];
-        port_command.prefix = reg_prefix;
-        port_command.length = reg_length;
-        port_command.entry = reg_entry;
-        port_command.pointer = reg_pointer;
-        if (flag_state == FLAG_UNKNOWN)
-          fail("bench: command written while CORE_RESET is not known");
-        if (flag_state == FLAG_SET)
-          port_command.at_once = 1;
-        else
-          core_queue.push_back(port_command);
+      if (write && addr == ADDR_COMMAND) begin
+        lpm_command c = new;
+        c.op = data[1:0];
+        c.prefix = reg_prefix;
+        c.length = reg_length;
+        c.entry = reg_entry;
+        c.pointer = reg_pointer;
+        if (!stale_expected) begin
+          port_command = c;
+          if (flag_state == FLAG_SET) begin
+            c.at_once = 1;
+            c.at_once_exact = core_fall_edges >= FLAG_SET_EDGE;
+          end else begin
+            core_queue.push_back(c);
+          end
+        end else if (mgmt_fall_edges < 2 && flag_state == FLAG_CLEAR) begin
+          // Sampled before the port registers enter reset, so it may be run
+          c.orphan = 1;
+          core_queue.push_back(c);
+        end
       end
     endtask
 
@@ -647,9 +692,12 @@ module lpm_slice_tb;
         if (rdata !== result_word(ST_STALE, 0, 0, 0))
           fail($sformatf("reg_rdata %08h for a request held through reset, expected STALE",
                          rdata));
-        if (mgmt_release_edge < MGMT_READY_EDGE || mgmt_release_edge > MGMT_READY_EDGE + 1)
+        if (mgmt_release_edge != MGMT_READY_EDGE)
           fail($sformatf("STALE acknowledge at M%0d, expected M%0d", mgmt_release_edge,
                          MGMT_READY_EDGE));
+
+        // A command taken before the port entered reset holds lookups off by now
+        resolve_orphans();
       end
     endtask
 
@@ -668,15 +716,11 @@ module lpm_slice_tb;
     // Register and command checks
     // ========================================================================
 
+    // Called just after the sampling edge, which the edge counts include
     function void control_write(bit [31:0] data);
       if (!data[0])
         return;
-      if (rst_n !== 1'b1 || core_reset_time >= request_time)
-        flag_state = FLAG_SET;
-      else if (flag_state != FLAG_CLEAR && $realtime - core_release_time < FLAG_SETTLE_NS)
-        flag_state = FLAG_UNKNOWN;
-      else
-        flag_state = FLAG_CLEAR;
+      flag_state = (core_rise_edges >= FLAG_CLEAR_EDGE) ? FLAG_CLEAR : FLAG_SET;
     endfunction
 
     function void check_register(bit write, bit [7:0] addr, bit [31:0] data,
@@ -701,9 +745,11 @@ module lpm_slice_tb;
         ADDR_POINTER: expected = {16'b0, reg_pointer};
         ADDR_RESULT:  expected = reg_result;
         ADDR_CONTROL: begin
-          if (flag_state == FLAG_UNKNOWN && (rdata === 32'h0 || rdata === 32'h1))
-            flag_state = rdata[0] ? FLAG_SET : FLAG_CLEAR;
           expected = {31'b0, flag_state == FLAG_SET};
+
+          // The port may not have seen a core reset yet
+          if (core_fall_edges <= FLAG_SET_EDGE && rdata === 32'h0)
+            expected = 32'h0;
         end
         default:      expected = 32'h0;
       endcase
@@ -717,12 +763,19 @@ module lpm_slice_tb;
         if (rdata !== aborted)
           fail($sformatf("%s with CORE_RESET set returned %08h, expected ABORTED", c.text(),
                          rdata));
-        if (ack_edges > 2)
-          fail($sformatf("%s with CORE_RESET set acknowledged after %0d edges", c.text(),
-                         ack_edges));
+        if (c.at_once_exact && ack_edges != 2)
+          fail($sformatf("%s with CORE_RESET set acknowledged after %0d edges, expected 2",
+                         c.text(), ack_edges));
       end else if (c.aborted) begin
-        if (rdata !== aborted)
-          fail($sformatf("%s cut by core reset returned %08h, expected ABORTED", c.text(), rdata));
+        // Before the port sees the reset the command may return its own status
+        if (core_fall_edges <= OWN_STATUS_EDGE && rdata !== aborted &&
+            (rdata & c.own_mask) === (c.own_result & c.own_mask)) begin
+          own_status_acks++;
+          c.executed = 1;
+        end else if (rdata !== aborted) begin
+          fail($sformatf("%s cut by core reset returned %08h, expected ABORTED", c.text(),
+                         rdata));
+        end
       end else begin
         if (!c.executed)
           fail($sformatf("%s acknowledged with no rising reg_ack", c.text()));
@@ -734,9 +787,10 @@ module lpm_slice_tb;
       reg_result = rdata;
     endfunction
 
-    task reg_access(bit write, bit [7:0] addr, bit [31:0] data, output logic [31:0] rdata);
+    task reg_access(bit write, bit [7:0] addr, bit [31:0] data, output logic [31:0] rdata,
+                    input bit now = 0);
       lpm_command c;
-      port_raise(write, addr, data);
+      port_raise(write, addr, data, now);
       c = port_command;
       port_wait_ack(rdata);
       if (c != null) begin
@@ -1002,7 +1056,8 @@ module lpm_slice_tb;
         $display("FIGURE holdoff_cycles %0d", holdoff_max);
       $display("INFO lookups %0d, hold-offs %0d, core resets %0d, management resets %0d",
                lookups, holdoffs, core_resets, mgmt_resets);
-      $display("INFO orphan commands never run %0d", dropped_commands);
+      $display("INFO orphan commands never run %0d, own status after core reset %0d",
+               dropped_commands, own_status_acks);
       $display("BENCH PASS");
       $finish;
     endtask
@@ -1149,15 +1204,41 @@ module lpm_slice_tb;
       wait_plan();
     endtask
 
+    // Fill the free entries with pairs, a prefix and a longer one inside it,
+    // so that every key of the inner prefix hits both neighbouring entries.
+    // With shift set, entry 0 is taken alone first and the pairs move by one.
+    task fill_pairs(bit shift);
+      bit [31:0] prefix;
+      int        length;
+      int        e;
+      if (shift)
+        insert_random(12, 20);
+      while (model.lowest_free() >= 0) begin
+        new_prefix(12, 20, prefix, length);
+        insert(prefix, length, rng.next(), e);
+        if (model.lowest_free() >= 0) begin
+          int inner = length + rng.range(2, 10);
+          insert(inside_prefix(prefix, length), inner > 32 ? 32 : inner, rng.next(), e);
+        end
+      end
+    endtask
+
+    // DELETE of every entry, each followed by a key of its prefix
+    task delete_all();
+      for (int e = 0; e < entries; e++)
+        if (model.valid[e]) begin
+          entry_command(OP_DELETE, e);
+          key_plan.push_back(inside_prefix(model.prefix[e], model.length[e]));
+        end
+      wait_plan();
+    endtask
+
     task test_full();
       int        e, low, high, a, b;
       int        banks;
-      watchdog_ns = 400000.0;
+      watchdog_ns = 600000.0;
 
-      for (int i = 0; i < entries; i++)
-        insert_random(10, 32);
-      if (model.lowest_free() >= 0)
-        fail("table not full");
+      fill_pairs(0);
 
       key_mode = KEYS_STREAM;
       hit_percent = 80;
@@ -1193,6 +1274,14 @@ module lpm_slice_tb;
       if (!model.valid[low] || !model.valid[high])
         fail("freed entries not reused");
       insert(rng.next(), 20, rng.next(), e);
+      plan_valid_entries();
+      wait_plan();
+
+      // Empty the table, then pairs across the other column boundaries. Keys
+      // are only the planned ones here, to keep the run short.
+      key_mode = KEYS_OFF;
+      delete_all();
+      fill_pairs(1);
       plan_valid_entries();
       wait_plan();
     endtask
@@ -1286,6 +1375,128 @@ module lpm_slice_tb;
     // Test: core reset
     // ========================================================================
 
+    // Returns with mgmt_clk low, before the edge that will be number n + 1
+    // after rst_n rose
+    task wait_rise_edges(int n);
+      while (!(rst_n === 1'b1 && mgmt_clk === 1'b0 && core_rise_edges == n))
+        @(mgmt_clk or rst_n);
+    endtask
+
+    // CONTROL writes sampled at edges first_edge, first_edge + 4, ... after
+    // rst_n rises, each followed by a read. The reset is long enough for the
+    // port to have seen it before the first read.
+    task control_timing(int first_edge);
+      logic [31:0] value;
+      core_reset_pulse(16);
+      wait_rise_edges(first_edge - 1);
+      reg_access(1, ADDR_CONTROL, 32'h1, value, 1);
+      read_reg(ADDR_CONTROL, value);
+      while (value != 0) begin
+        write_reg(ADDR_CONTROL, 32'h1);
+        read_reg(ADDR_CONTROL, value);
+      end
+    endtask
+
+    // A one-cycle core reset a given time after the request of a command
+    task cut_command(bit [1:0] op, real offset_ns, bit pending);
+      logic [31:0] word;
+      logic [31:0] value;
+      lpm_command  running = null;
+      int          running_target = -1;
+      bit [31:0]   prefix;
+      int          length;
+      int          target;
+      int          e;
+
+      if (model.valid_count() < 2)
+        insert_random(8, 28);
+      e = random_valid();
+      prefix = 0;
+      length = 0;
+
+      // An INSERT left running by a management reset keeps the core busy
+      if (pending) begin
+        new_prefix(8, 28, prefix, length);
+        set_insert_args(prefix, length, rng.next());
+        running_target = model.lowest_free();
+        port_raise(1, ADDR_COMMAND, OP_INSERT);
+        running = port_command;
+        wait_holdoff_seen(running);
+        #(ASYNC_OFFSET_NS);
+        mgmt_reset_pulse(1);
+        wait_mgmt_release(4);
+        e = 0;
+      end else if (op == OP_INSERT) begin
+        new_prefix(8, 28, prefix, length);
+        set_insert_args(prefix, length, rng.next());
+      end else begin
+        if (reg_entry != e[9:0])
+          write_reg(ADDR_ENTRY, e);
+        if (op == OP_SET_POINTER)
+          write_reg(ADDR_POINTER, rng.next());
+      end
+      target = (op == OP_INSERT) ? model.lowest_free() : e;
+
+      fork
+        command(op, word);
+        begin
+          @(posedge reg_req);
+          #(offset_ns);
+          core_reset_pulse(1);
+        end
+      join
+
+      // CORE_RESET is then set, and the next command is aborted
+      while (core_fall_edges < FLAG_SET_EDGE)
+        @(posedge mgmt_clk);
+      read_reg(ADDR_CONTROL, value);
+      command(OP_READ, word);
+      clear_core_reset();
+
+      // The command never takes effect after the reset
+      wait_cycles(60);
+      entry_command(OP_READ, target);
+      if (running_target >= 0)
+        entry_command(OP_READ, running_target);
+      if (length > 0)
+        for (int i = 0; i < 8; i++)
+          key_plan.push_back(inside_prefix(prefix, length));
+      wait_plan();
+    endtask
+
+    // In test mode rst_n resets the core directly, so key_ready is 1 from the
+    // first edge after release. Lookups are not judged, because the memories
+    // are disabled.
+    task scan_mode_reset();
+      key_mode = KEYS_OFF;
+      wait_plan();
+      drain();
+      monitor_on = 0;
+      set_scan_mode(1);
+      wait_cycles(4);
+      #(ASYNC_OFFSET_NS);
+      set_core_reset(1);
+      #0.010;
+      if (key_ready !== 1'b0 || result_valid !== 1'b0)
+        fail("key_ready or result_valid high in test mode while rst_n is low");
+      wait_cycles(2);
+      #(ASYNC_OFFSET_NS);
+      set_core_reset(0);
+      wait_cycles(1);
+      #0.010;
+      if (key_ready !== 1'b1)
+        fail("key_ready not high at the first edge after rst_n rose in test mode");
+      wait_cycles(4);
+      set_scan_mode(0);
+      wait_cycles(4);
+
+      // Back to functional operation through a core reset
+      release_edge = 1000;
+      monitor_on = 1;
+      core_reset_pulse(2);
+      clear_core_reset();
+    endtask
+
     task test_core_reset();
       logic [31:0]  word;
       logic [31:0]  value;
@@ -1313,7 +1524,7 @@ module lpm_slice_tb;
       wait_plan();
       wait_cycles(100);
 
-      // Commands while CORE_RESET is set are aborted at once
+      // Commands while CORE_RESET is set are aborted at the second edge
       read_reg(ADDR_CONTROL, value);
       set_insert_args(rng.next(), 16, rng.next());
       command(OP_INSERT, word);
@@ -1368,6 +1579,24 @@ module lpm_slice_tb;
       clear_core_reset();
       entry_command(OP_READ, target);
 
+      // CONTROL writes before the fifth edge after release leave CORE_RESET set
+      for (int first_edge = 1; first_edge < FLAG_CLEAR_EDGE; first_edge++)
+        control_timing(first_edge);
+
+      // Pulses 0 to 16 ns after the request, also while an earlier command
+      // keeps the core busy and the command waits for it. Pulses up to 24 ns
+      // cut the short commands near their acknowledge.
+      for (int step = 0; step <= 12; step++) begin
+        if (step <= 8)
+          cut_command(OP_INSERT, 2.0 * step, 0);
+        if (step <= 8 && step % 2 == 0)
+          cut_command(step % 4 == 0 ? OP_READ : OP_DELETE, 2.0 * step, 1);
+        for (int op = OP_DELETE; op <= OP_READ; op++)
+          cut_command(2'(op), 2.0 * step, 0);
+      end
+
+      scan_mode_reset();
+
       // A command in the first management cycle that allows it
       core_reset_pulse(2);
       clear_core_reset();
@@ -1379,6 +1608,82 @@ module lpm_slice_tb;
     // ========================================================================
     // Test: management reset
     // ========================================================================
+
+    // Table check after a command whose outcome is not known: READ of the
+    // entry it would take and lookups of its prefix
+    task check_outcome(int target, bit [31:0] prefix, int length);
+      wait_cycles(250);
+      entry_command(OP_READ, target);
+      for (int i = 0; i < 8; i++)
+        key_plan.push_back(inside_prefix(prefix, length));
+      wait_plan();
+    endtask
+
+    // A 1 ns pulse between two edges just after an acknowledge, then an
+    // INSERT raised in the next cycle, which is answered STALE at M5
+    task pulse_after_ack(int kind);
+      logic [31:0] value;
+      lpm_command  c;
+      bit [31:0]   prefix;
+      int          length;
+      int          target;
+
+      new_prefix(8, 28, prefix, length);
+      set_insert_args(prefix, length, rng.next());
+      case (kind)
+        0: port_raise(1, ADDR_ENTRY, rng.below(entries));
+        1: port_raise(0, ADDR_ID, 0);
+        default: begin
+          if (reg_entry != 0)
+            write_reg(ADDR_ENTRY, 0);
+          port_raise(1, ADDR_COMMAND, OP_READ);
+        end
+      endcase
+      c = port_command;
+      port_wait_ack(value);
+      if (c != null)
+        check_command(c, value);
+      else
+        check_register(reg_write, reg_addr, reg_wdata, value);
+      fork
+        port_lower();
+        begin
+          #0.3;
+          set_mgmt_reset(1);
+          #1.0;
+          set_mgmt_reset(0);
+        end
+      join
+
+      target = model.lowest_free();
+      port_raise(1, ADDR_COMMAND, OP_INSERT, 1);
+      port_wait_ack(value);
+      port_lower();
+      check_outcome(target, prefix, length);
+    endtask
+
+    // An INSERT raised a number of cycles after mgmt_rst_n falls, answered
+    // STALE at M5, which the port may have taken before it entered reset
+    task insert_in_reset(int delay);
+      logic [31:0] value;
+      bit [31:0]   prefix;
+      int          length;
+      int          target;
+
+      new_prefix(8, 28, prefix, length);
+      set_insert_args(prefix, length, rng.next());
+      target = model.lowest_free();
+      @(posedge mgmt_clk);
+      #1.0;
+      set_mgmt_reset(1);
+      repeat (delay) @(negedge mgmt_clk);
+      port_raise(1, ADDR_COMMAND, OP_INSERT);
+      @(negedge mgmt_clk);
+      set_mgmt_reset(0);
+      port_wait_ack(value);
+      port_lower();
+      check_outcome(target, prefix, length);
+    endtask
 
     task test_mgmt_reset();
       logic [31:0]  word;
@@ -1535,6 +1840,12 @@ module lpm_slice_tb;
       port_wait_ack(value);
       port_lower();
       wait_cycles(250);
+
+      // Protocol model counterexamples
+      for (int kind = 0; kind < 3; kind++)
+        pulse_after_ack(kind);
+      for (int delay = 0; delay < 3; delay++)
+        insert_in_reset(delay);
 
       for (int i = 0; i < 16; i++)
         entry_command(OP_READ, i);
