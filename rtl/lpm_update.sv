@@ -70,6 +70,7 @@ module lpm_update #(
 
   typedef enum logic [3:0] {
     LOCKED,
+    WAIT_FLAG,
     WAIT_CLEAR,
     WAIT_LOW,
     IDLE,
@@ -196,9 +197,10 @@ module lpm_update #(
 
   // After a reset the sequencer stays locked until the port has seen this
   // reset and software has cleared CORE_RESET since, because the port can
-  // launch a command after a short reset that it has not seen yet. LOCKED
-  // also waits for CORE_RESET set, which the port raises one mgmt_clk edge
-  // after it sees the reset.
+  // launch a command after a short reset that it has not seen yet. The three
+  // waits are taken in order: the port sets CORE_RESET one mgmt_clk edge after
+  // it sees the reset, and holds it until software clears it, so no wait
+  // depends on two levels being seen together.
   always_comb begin
     state_next    = state_q;
     allocate      = 1'b0;
@@ -206,7 +208,11 @@ module lpm_update #(
     finish_status = OK;
     case (state_q)
       LOCKED: begin
-        if (seen_sync & flag_sync)
+        if (seen_sync)
+          state_next = WAIT_FLAG;
+      end
+      WAIT_FLAG: begin
+        if (flag_sync)
           state_next = WAIT_CLEAR;
       end
       WAIT_CLEAR: begin
