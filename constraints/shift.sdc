@@ -25,6 +25,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Shift holds test mode and scan enable high
 set_case_analysis 1 [get_ports {scan_mode scan_en}]
 
+# The tester holds both resets inactive while the chains shift. With the
+# synchronizers bypassed in test mode a live reset would be a path into every
+# register of both domains, which shift never exercises.
+set_case_analysis 1 [get_ports {rst_n mgmt_rst_n}]
+
 # ------------------------------------------------------------------------------
 # On-chip variation
 # ------------------------------------------------------------------------------
@@ -54,7 +59,7 @@ set management [at_mean_arrival mgmt_clk]
 # Core domain ports (clk)
 # ------------------------------------------------------------------------------
 
-set core_inputs [get_ports {rst_n key_valid key_addr* key_tag* scan_mode scan_en
+set core_inputs [get_ports {key_valid key_addr* key_tag* scan_mode scan_en
                             scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$core -max 2000 $core_inputs
 set_input_delay {*}$core -min 0    $core_inputs
@@ -68,7 +73,7 @@ set_output_delay {*}$core -min 0    $core_outputs
 # Management domain ports (mgmt_clk)
 # ------------------------------------------------------------------------------
 
-set management_inputs [get_ports {mgmt_rst_n reg_req reg_write reg_addr* reg_wdata* scan_in[7]}]
+set management_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata* scan_in[7]}]
 set_input_delay {*}$management -max 2000 $management_inputs
 set_input_delay {*}$management -min 0    $management_inputs
 
