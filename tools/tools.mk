@@ -84,3 +84,7 @@ sim-poppy: $(RTL_FILES) $(BENCH_FILES)
 	        tail -20 $(SIM_DIR)/$$test.$$seed.log; exit 1; \
 	    fi; \
 	done
+
+# Netlist runs of the check scripts, from X and without timing. The scripts
+# append the top module and then the sources and plusargs.
+NETLIST_SIM = $(SIM_EXE) sim --threads 2 -nospecify --timescale 1ns/1ps --top
