@@ -1,0 +1,102 @@
+# ==============================================================================
+# checks.mk      the project's own layout, scan, reset and power checks
+# ==============================================================================
+
+ifndef SIM_EXE
+include tools/tools.mk
+endif
+
+.DEFAULT_GOAL := checks
+
+CHECK_RESULTS  ?= build/flow/results/asap7/lpm_slice/base
+CHECK_PLATFORM ?= build/platform/asap7
+CHECK_WORK     ?= build/checks
+CHECK_NETLIST  ?= $(CHECK_RESULTS)/6_final.v
+CHECK_DEF      ?= $(CHECK_RESULTS)/6_final.def
+CHECK_SPEF     ?= $(CHECK_RESULTS)/6_final.spef
+CHECK_GDS      ?= $(CHECK_RESULTS)/6_final.gds
+CHECK_SYNTH    ?= $(SYNTH_DIR)/lpm_slice.v
+
+OPENROAD     = openroad -no_splash -exit
+LAYOUT_ENV   = PLATFORM_DIR=$(CHECK_PLATFORM) LAYOUT_DEF=$(CHECK_DEF) LAYOUT_SPEF=$(CHECK_SPEF)
+SCRIPT_ENV   = NETLIST_SIM="$(NETLIST_SIM)" CHECK_WORK=$(CHECK_WORK) PLATFORM_DIR=$(CHECK_PLATFORM)
+
+.PHONY: checks checks-selftest check-floorplan check-slvt check-clocks check-scan check-reset-x \
+        check-idle check-withdrawn
+
+# ------------------------------------------------------------------------------
+# Checks of the current layout
+# ------------------------------------------------------------------------------
+
+# Each check runs to its end even when an earlier one fails.
+CHECKS = check-floorplan check-slvt check-clocks check-scan check-reset-x check-idle check-withdrawn
+
+checks:
+	@failed=""; \
+	for check in $(CHECKS); do \
+	    $(MAKE) --no-print-directory -f scripts/checks.mk $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks: FAIL$$failed"; exit 1; fi; \
+	echo "checks: PASS"
+
+check-floorplan:
+	mkdir -p $(CHECK_WORK)
+	$(LAYOUT_ENV) PLACED_DEF=$(CHECK_RESULTS)/3_place.def FLOW_CONFIG=flow/config.mk \
+	    $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -v -e '^\[INFO' -e '^\[WARNING ODB' \
+	    | tee $(CHECK_WORK)/floorplan.log | grep -e '^FAIL' -e '^check_floorplan' ; \
+	grep -q '^check_floorplan: PASS' $(CHECK_WORK)/floorplan.log
+
+check-slvt:
+	NETLIST=$(CHECK_NETLIST) tclsh scripts/check_slvt.tcl
+
+check-clocks:
+	mkdir -p $(CHECK_WORK)
+	$(LAYOUT_ENV) SDC_FILE=constraints/func.sdc $(OPENROAD) scripts/check_clocks.tcl 2>&1 \
+	    | grep -v -e '^\[INFO' -e '^\[WARNING' | tee $(CHECK_WORK)/clocks.log | grep -v '^CLOCKS' ; \
+	grep -q '^check_clocks: PASS' $(CHECK_WORK)/clocks.log
+
+check-scan:
+	$(SCRIPT_ENV) scripts/scan_shift $(CHECK_NETLIST)
+
+check-reset-x:
+	$(SCRIPT_ENV) scripts/reset_xcheck $(CHECK_SYNTH) $(CHECK_NETLIST)
+
+check-idle:
+	$(SCRIPT_ENV) LAYOUT_DEF=$(CHECK_DEF) LAYOUT_SPEF=$(CHECK_SPEF) scripts/idle_ratio $(CHECK_NETLIST)
+
+check-withdrawn:
+	bash scripts/check_withdrawn.sh $(CHECK_NETLIST) $(CHECK_SYNTH) $(CHECK_PLATFORM)/lef/fakeram7_64x256.lef \
+	    $(CHECK_PLATFORM)/lef/fakeram_256x64.lef $(CHECK_GDS)
+
+# ------------------------------------------------------------------------------
+# Each check on its bad input
+# ------------------------------------------------------------------------------
+
+# Bad netlists are made from the current ones by the edits in tests/cases,
+# since no netlist is kept in the repository. Every run must fail.
+CASES = $(CHECK_WORK)/cases
+
+define expect_failure
+	@if $(1) > $(CASES)/$(2).log 2>&1; then \
+	    echo "checks-selftest: $(2) passed a bad input ($(CASES)/$(2).log)"; exit 1; \
+	else \
+	    echo "checks-selftest: $(2) fails as it should: $$(grep -h -e '^check_' -e ': FAIL' -e '^FAIL' $(CASES)/$(2).log | tail -1)"; \
+	fi
+endef
+
+checks-selftest:
+	mkdir -p $(CASES)
+	sed -f tests/cases/scan_retied.sed $(CHECK_NETLIST) > $(CASES)/scan_retied.v
+	sed -f tests/cases/reset_removed.sed $(CHECK_SYNTH) > $(CASES)/reset_removed.v
+	sed -f tests/cases/gates_open.sed $(CHECK_NETLIST) > $(CASES)/gates_open.v
+	$(call expect_failure,$(LAYOUT_ENV) PLACED_DEF=$(CHECK_RESULTS)/3_place.def \
+	    FLOW_CONFIG=tests/cases/floorplan_settings.mk $(OPENROAD) scripts/check_floorplan.tcl,floorplan)
+	$(call expect_failure,NETLIST=tests/cases/slvt_heavy.v tclsh scripts/check_slvt.tcl,slvt)
+	$(call expect_failure,$(LAYOUT_ENV) SDC_FILE=tests/cases/clocks_unclocked.sdc \
+	    $(OPENROAD) scripts/check_clocks.tcl,clocks)
+	$(call expect_failure,$(SCRIPT_ENV) CHECK_WORK=$(CASES) scripts/scan_shift $(CASES)/scan_retied.v,scan)
+	$(call expect_failure,$(SCRIPT_ENV) CHECK_WORK=$(CASES) scripts/reset_xcheck $(CASES)/reset_removed.v,reset)
+	$(call expect_failure,$(SCRIPT_ENV) CHECK_WORK=$(CASES) LAYOUT_DEF=$(CHECK_DEF) LAYOUT_SPEF=$(CHECK_SPEF) \
+	    scripts/idle_ratio $(CASES)/gates_open.v,idle)
+	$(call expect_failure,bash scripts/check_withdrawn.sh tests/cases/withdrawn_shape.v,withdrawn)
+	@echo "checks-selftest: PASS every check fails on its bad input"
