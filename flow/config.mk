@@ -1,0 +1,113 @@
+# ==============================================================================
+# config.mk      layout settings of lpm_slice
+# ==============================================================================
+
+FLOW_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME     = lpm_slice
+export DESIGN_NICKNAME = lpm_slice
+export PLATFORM        = asap7
+export PLATFORM_DIR   ?= $(PROJECT_ROOT)/build/platform/asap7
+
+# ------------------------------------------------------------------------------
+# Netlist and constraints
+# ------------------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/lpm_slice.v
+export SDC_FILE            ?= $(PROJECT_ROOT)/constraints/func.sdc
+
+# The tree step sources the SDC again once the clocks are propagated, and the
+# flow has dropped SDC_FILE by then.
+export LPM_SDC_FILE = $(SDC_FILE)
+
+# ------------------------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------------------------
+
+export ASAP7_USE_VT ?= RVT LVT SLVT
+export CORNER        = WC
+export CORNERS       = slow fast
+
+MATCH_MACRO   = fakeram7_64x256
+NEXTHOP_MACRO = fakeram_256x64
+
+export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/$(MATCH_MACRO).lef \
+                          $(PLATFORM_DIR)/lef/$(NEXTHOP_MACRO).lef
+MACRO_LIBS              = $(PLATFORM_DIR)/lib/NLDM/$(MATCH_MACRO).lib \
+                          $(PLATFORM_DIR)/lib/NLDM/$(NEXTHOP_MACRO).lib
+export ADDITIONAL_LIBS += $(MACRO_LIBS)
+
+# The macros have a typical view only, which serves both corners.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+export GDS_ALLOW_EMPTY = fakeram.*
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# The outline comes from the netlist's measured area (floorplan.tcl), unless a
+# frozen DIE_AREA and CORE_AREA are given.
+export LPM_UTILIZATION  = 56
+export LPM_ASPECT       = 1.6
+
+# Eight rows, and a whole number of M4 tracks, from die to core
+export LPM_CORE_MARGIN  = 2.16
+
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
+
+export MACRO_PLACE_HALO   = 2 2
+export MACRO_ROWS_HALO_X  = 2
+export MACRO_ROWS_HALO_Y  = 2
+
+export PDN_TCL      = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Parasitics of the platform, with resistance on M8 and M9 and the clock on M5
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+# Cells take about a tenth of the core beside the macros. At 0.60 they packed
+# into the middle of each channel and global routing overflowed there; 0.45
+# halved the overflow and gained 30 ps at the slow corner, and 0.35 gained no
+# more.
+export PLACE_DENSITY = 0.45
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/place.tcl
+export IO_PLACER_H                   = M4
+export IO_PLACER_V                   = M5
+
+# Port buffers of real drive, not the smallest buffer, which with the delay
+# cells freed for hold repair would be HB1xp67
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_R
+
+# ------------------------------------------------------------------------------
+# Clock tree and timing repair
+# ------------------------------------------------------------------------------
+
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
+
+# Hold is repaired to 15 ps above zero (ps), because the macros' 55 ps of hold
+# comes from a typical-only view and the repair sees estimated wires.
+export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN = 0
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7

@@ -1,0 +1,343 @@
+# ==============================================================================
+# cts.tcl      macro clocks, timing repair and port skew at the tree
+# ==============================================================================
+
+# Sourced before the tree is built and again after it, in one session.
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Before the tree: take the macros off the clock
+# ------------------------------------------------------------------------------
+
+# The tree builder would give the SRAMs a tree of their own, clocked well
+# ahead of the registers. Their clock pins are opened here and joined to the
+# register tree afterwards.
+if {![info exists ::macro_clock_pins]} {
+    set ::macro_clock_pins {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set iterm [$inst findITerm clk]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            lappend ::macro_clock_pins $iterm
+            $iterm disconnect
+        }
+    }
+    puts "Clock tree: [llength $::macro_clock_pins] macro clock pins opened"
+    return
+}
+
+# ------------------------------------------------------------------------------
+# Tree taps by arrival
+# ------------------------------------------------------------------------------
+
+proc is_clock_cell {inst} {
+    set inputs 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr inputs
+        }
+    }
+    expr {$inputs == 1 && ![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]}
+}
+
+# Nets of the tree below the root through buffers and inverters only, so
+# that none lies behind a clock gate
+proc ungated_nets {root} {
+    set found {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend found $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [is_clock_cell $inst]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend pending [$out getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc pin_arrival {iterm} {
+    get_property [sta::db_to_sta_pin $iterm] arrival_max
+}
+
+# Arrival and place of a net, taken at its first input pin
+proc net_tap {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set arrival [pin_arrival $iterm]
+            if {$arrival ne ""} {
+                lassign [$iterm getAvgXY] found x y
+                return [list $arrival $x $y]
+            }
+        }
+    }
+    return ""
+}
+
+# The tree net whose arrival plus a delay comes nearest the target, with
+# each micron of distance counted as half a picosecond
+proc nearest_tap {taps x y target delay exclude} {
+    set best ""
+    set best_cost 0
+    dict for {net tap} $taps {
+        if {$net eq $exclude} {
+            continue
+        }
+        lassign $tap arrival tap_x tap_y
+        set distance [expr {double(abs($tap_x - $x) + abs($tap_y - $y)) / $::cts_dbu}]
+        set cost [expr {abs($arrival + $delay - $target) + 0.5 * $distance}]
+        if {$best eq "" || $cost < $best_cost} {
+            set best $net
+            set best_cost $cost
+        }
+    }
+    return $best
+}
+
+proc mean_register_arrival {} {
+    set arrivals {}
+    foreach pin [get_pins -of_objects [all_registers -cells -clock clk -edge_triggered] -filter "is_register_clock==1"] {
+        set reference [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match fakeram* $reference] || [string match ICG* $reference]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max]
+        if {$arrival ne ""} {
+            lappend arrivals $arrival
+        }
+    }
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+set ::cts_dbu $dbu
+estimate_parasitics -placement
+set root [[$block findBTerm clk] getNet]
+set taps {}
+foreach net [ungated_nets $root] {
+    set tap [net_tap $net]
+    if {$tap ne ""} {
+        dict set taps $net $tap
+    }
+}
+set mean [mean_register_arrival]
+
+# ------------------------------------------------------------------------------
+# Macro clocks
+# ------------------------------------------------------------------------------
+
+# Each macro gets a buffer of its own beside its clock pin, on the tree net
+# that brings it closest to 50 ps ahead of the mean register arrival. That
+# splits the margin between the match read, which the macro launches, and
+# the write data and address, which it captures. Hung straight onto leaf
+# nets, four macros on one small buffer saw 500 ps of slew.
+set macro_target    [expr {$mean - 50.0}]
+set buffer_master   [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set macro_buffers   {}
+set index 0
+foreach iterm $::macro_clock_pins {
+    set macro [$iterm getInst]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+
+    # Into the channel, off the pin edge by the halo and a little more
+    set offset [expr {round(4.0 * $dbu)}]
+    if {[$macro getOrient] eq "MY"} {
+        set x [expr {$pin_x + $offset}]
+    } else {
+        set x [expr {$pin_x - $offset - [$buffer_master getWidth]}]
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$index"]
+    set net    [odb::dbNet_create $block "clknet_macro_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $x [expr {$pin_y - [$buffer_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    lappend macro_buffers $buffer $iterm
+    incr index
+}
+global_connect
+detailed_placement
+
+# The delay from the tap to the macro pin is guessed first, then measured
+# after each choice of taps, which settles in three passes.
+set delays {}
+foreach {buffer iterm} $macro_buffers {
+    dict set delays $buffer 30.0
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+    foreach {buffer iterm} $macro_buffers {
+        set input [$buffer findITerm A]
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set feed [nearest_tap $taps $pin_x $pin_y $macro_target [dict get $delays $buffer] ""]
+        if {[$input getNet] ne $feed} {
+            if {[$input getNet] ne "NULL"} {
+                $input disconnect
+            }
+            $input connect $feed
+        }
+    }
+    estimate_parasitics -placement
+    foreach {buffer iterm} $macro_buffers {
+        set input [$buffer findITerm A]
+        dict set delays $buffer [expr {[pin_arrival $iterm] - [lindex [dict get $taps [$input getNet]] 0]}]
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Port registers onto the mean arrival
+# ------------------------------------------------------------------------------
+
+# The port budgets count from the mean register arrival, so the port
+# registers are kept within 30 ps of it. A group behind a clock gate is moved
+# by tapping the gate elsewhere, a register on an ungated leaf by tapping the
+# register itself.
+proc port_registers {} {
+    get_cells [concat \
+        [get_fanout -from [get_ports {key_*}] -endpoints_only -only_cells] \
+        [get_fanin -to [get_ports {result_* key_ready}] -startpoints_only -only_cells]]
+}
+
+proc clock_gate_of {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} {
+                continue
+            }
+            set inst [$driver getInst]
+            if {[string match ICG* [[$inst getMaster] getName]]} {
+                return $inst
+            }
+            if {![is_clock_cell $inst]} {
+                return ""
+            }
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal]} {
+                    set net [$input getNet]
+                }
+            }
+        }
+    }
+    return ""
+}
+
+# Only leaf nets, which drive registers or clock gates, are taken, and a move
+# that leaves its group further from the mean is undone.
+proc drives_registers {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc group_offsets {mean} {
+    set groups {}
+    foreach pin [get_pins -of_objects [port_registers] -filter "is_register_clock==1"] {
+        set clock [sta::sta_to_db_pin $pin]
+        set gate  [clock_gate_of $clock]
+        set key   [expr {$gate ne "" ? [$gate findITerm CLK] : $clock}]
+        dict lappend groups $key [expr {[pin_arrival $clock] - $mean}]
+    }
+    set offsets {}
+    dict for {key values} $groups {
+        dict set offsets $key [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    return $offsets
+}
+
+set leaf_taps {}
+dict for {net tap} $taps {
+    if {[drives_registers $net]} {
+        dict set leaf_taps $net $tap
+    }
+}
+
+set mean    [mean_register_arrival]
+set before  [group_offsets $mean]
+set undo    {}
+dict for {iterm offset} $before {
+    if {abs($offset) < 20.0 || ![dict exists $taps [$iterm getNet]]} {
+        continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set target [expr {[pin_arrival $iterm] - $offset}]
+    set feed   [nearest_tap $leaf_taps $x $y $target 0.0 [$iterm getNet]]
+    dict set undo $iterm [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $feed
+}
+estimate_parasitics -placement
+set after [group_offsets [mean_register_arrival]]
+dict for {iterm net} $undo {
+    set old [dict get $before $iterm]
+    set new [dict get $after $iterm]
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {abs($new) >= abs($old)} {
+        $iterm disconnect
+        $iterm connect $net
+        puts [format "Clock tree: %s %.1f ps from the mean, kept, since a new tap gave %.1f ps" $name $old $new]
+    } else {
+        puts [format "Clock tree: %s %.1f ps from the mean, %.1f ps on %s" $name $old $new [[$iterm getNet] getName]]
+    }
+}
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Constraints with the built tree
+# ------------------------------------------------------------------------------
+
+# Port budgets count from the mean arrival at the registers, which exists
+# only now.
+set ::clock_tree_built 1
+source $::env(LPM_SDC_FILE)
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Timing repair and legal placement
+# ------------------------------------------------------------------------------
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ------------------------------------------------------------------------------
+# Port registers against the mean arrival
+# ------------------------------------------------------------------------------
+
+set mean  [mean_register_arrival]
+set worst 0.0
+set worst_pin ""
+foreach pin [get_pins -of_objects [port_registers] -filter "is_register_clock==1"] {
+    set offset [expr {[get_property $pin arrival_max] - $mean}]
+    if {abs($offset) > abs($worst)} {
+        set worst $offset
+        set worst_pin [get_full_name $pin]
+    }
+}
+foreach iterm $::macro_clock_pins {
+    puts [format "Clock tree: %s %.1f ps from the mean" [[$iterm getInst] getName] \
+        [expr {[pin_arrival $iterm] - $mean}]]
+}
+puts [format "Clock tree: mean register arrival %.1f ps, port registers at most %.1f ps off (%s)" \
+    $mean $worst $worst_pin]
+if {abs($worst) > 30.0} {
+    utl::warn FLW 931 [format "Clock tree: port register %s is %.1f ps from the mean arrival" $worst_pin $worst]
+}

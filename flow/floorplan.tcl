@@ -1,0 +1,216 @@
+# ==============================================================================
+# floorplan.tcl      outline and macro placement of lpm_slice
+# ==============================================================================
+
+# Sourced twice: before the floorplan is made, to size the outline from the
+# netlist, and again as the macro placement step once rows exist.
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc snap {value grid} {
+    expr {round($value / $grid) * $grid}
+}
+
+# Stacked macros are kept 0.48 um (ten M4 tracks) apart. Abutted, the
+# router cannot reach the lowest output pin of the upper macro without
+# breaking M4 spacing to the obstruction of the lower one.
+set stack_gap 0.48
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+if {[llength [$block getRows]] == 0} {
+    if {[env_var_exists_and_non_empty DIE_AREA] && [env_var_exists_and_non_empty CORE_AREA]} {
+        puts "Floorplan: frozen outline, core $::env(CORE_AREA)"
+        return
+    }
+
+    set cell_area  0.0
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } else {
+            set cell_area [expr {$cell_area + $area}]
+        }
+    }
+
+    # The outline (die) is 1.6 times as wide as it is high, and utilization is
+    # counted over the core inside it. The core height goes in steps of 8 rows
+    # (2.16 um), which is also a whole number of M4 tracks, so that a macro
+    # flush with the north edge has its pins on track. The width follows from
+    # the aspect, in whole sites.
+    set utilization [expr {$::env(LPM_UTILIZATION) / 100.0}]
+    set aspect      $::env(LPM_ASPECT)
+    set margin      $::env(LPM_CORE_MARGIN)
+    set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+    set linear      [expr {2.0 * $margin * ($aspect - 1.0)}]
+    set height      [expr {(-$linear + sqrt($linear * $linear + 4.0 * $aspect * $core_area)) / (2.0 * $aspect)}]
+    set height      [snap $height 2.16]
+
+    # Above the stack of three match macros the north strip must take the
+    # next-hop macro and its south halo. Below about 2,100 um2 of cells it
+    # cannot at 56%, and the outline grows by steps until it does.
+    set match_h   0.0
+    set nexthop_h 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getName] eq "fakeram7_64x256"} {
+            set match_h [expr {double([$master getHeight]) / $dbu}]
+        } elseif {[$master getName] eq "fakeram_256x64"} {
+            set nexthop_h [expr {double([$master getHeight]) / $dbu}]
+        }
+    }
+    set halo   [lindex $::env(MACRO_ROWS_HALO_Y) 0]
+    set needed [expr {3 * $match_h + 2 * $stack_gap + $nexthop_h + $halo}]
+    while {$height < $needed} {
+        set height [expr {$height + 2.16}]
+    }
+    set width [snap [expr {$aspect * ($height + 2 * $margin) - 2 * $margin}] 0.054]
+
+    set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
+        [expr {$margin + $width}] [expr {$margin + $height}]]
+    set ::env(DIE_AREA)  [format "%.3f %.3f %.3f %.3f" 0 0 \
+        [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]
+
+    puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
+        $cell_area $macro_area $width $height \
+        [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
+    return
+}
+
+# ------------------------------------------------------------------------------
+# Macros by master and instance name
+# ------------------------------------------------------------------------------
+
+set core    [$block getCoreArea]
+set core_lx [expr {double([$core xMin]) / $dbu}]
+set core_ly [expr {double([$core yMin]) / $dbu}]
+set core_ux [expr {double([$core xMax]) / $dbu}]
+set core_uy [expr {double([$core yMax]) / $dbu}]
+
+set match_macros {}
+set nexthop_macro ""
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name   [$inst getName]
+    if {$master eq "fakeram7_64x256" && [regexp {u_bank\D*?(\d+)\D*?u_field\D*?(\d+)} $name -> bank field]} {
+        dict set match_macros $bank $field $inst
+    } elseif {$master eq "fakeram_256x64" && [string match "*u_nexthop*" $name]} {
+        set nexthop_macro $inst
+    }
+}
+
+set banks [dict size $match_macros]
+if {$banks == 0 || $nexthop_macro eq ""} {
+    utl::error FLW 901 "Floorplan: match or next-hop macros not found"
+}
+dict for {bank fields} $match_macros {
+    if {[dict size $fields] != 6} {
+        utl::error FLW 902 "Floorplan: bank $bank has [dict size $fields] field macros, not 6"
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Match banks
+# ------------------------------------------------------------------------------
+
+# Each bank is two columns of three macros with their pin edges facing a
+# shared channel: the left column mirrored (pins east), the right one not
+# (pins west). Banks abut back to back, so bank 0 is flush west and the last
+# bank flush east. Fields 0 to 2 stack in the left column, 3 to 5 in the right.
+set first     [lindex [dict get $match_macros 0 0] 0]
+set ram_w     [expr {double([[$first getMaster] getWidth]) / $dbu}]
+set ram_h     [expr {double([[$first getMaster] getHeight]) / $dbu}]
+set channel   [expr {($core_ux - $core_lx - 2 * $banks * $ram_w) / $banks}]
+set bank_w    [expr {2 * $ram_w + $channel}]
+
+if {$channel < 10.0} {
+    utl::error FLW 903 [format "Floorplan: channel of %.2f um is too narrow" $channel]
+}
+
+set channel_x {}
+dict for {bank fields} $match_macros {
+    set left_x  [snap [expr {$core_lx + $bank * $bank_w}] 0.001]
+    set right_x [snap [expr {$core_lx + $bank * $bank_w + $ram_w + $channel}] 0.001]
+    lappend channel_x [list [expr {$left_x + $ram_w}] $right_x]
+    dict for {field inst} $fields {
+        set row [expr {$field % 3}]
+        set y   [snap [expr {$core_ly + $row * ($ram_h + $stack_gap)}] 0.001]
+        if {$field < 3} {
+            place_macro -macro_name [$inst getName] -location [list $left_x $y] -orientation MY -exact
+        } else {
+            place_macro -macro_name [$inst getName] -location [list $right_x $y] -orientation R0 -exact
+        }
+        $inst setPlacementStatus FIRM
+    }
+}
+set stack_top [expr {$core_ly + 3 * $ram_h + 2 * $stack_gap}]
+
+# ------------------------------------------------------------------------------
+# Next-hop macro
+# ------------------------------------------------------------------------------
+
+# Flush with the north core edge, pins facing west, with its west edge a
+# little east of the centre so that the clock entry and the logic around it
+# keep their rows.
+set nexthop_w [expr {double([[$nexthop_macro getMaster] getWidth]) / $dbu}]
+set nexthop_h [expr {double([[$nexthop_macro getMaster] getHeight]) / $dbu}]
+set centre_x  [expr {($core_lx + $core_ux) / 2}]
+set nexthop_x [snap [expr {$centre_x + 10.0}] 0.054]
+set nexthop_y [expr {$core_uy - $nexthop_h}]
+
+if {$nexthop_y - [lindex $::env(MACRO_ROWS_HALO_Y) 0] < $stack_top} {
+    utl::error FLW 904 [format "Floorplan: north strip of %.2f um has no room for the next-hop macro" \
+        [expr {$core_uy - $stack_top}]]
+}
+place_macro -macro_name [$nexthop_macro getName] -location [list $nexthop_x $nexthop_y] \
+    -orientation R0 -exact
+$nexthop_macro setPlacementStatus FIRM
+
+# The rows left between the next-hop halo and the match stack are short
+# pieces wedged between macros, so that stretch is cut out of them before
+# the taps go in.
+set halo     [lindex $::env(MACRO_ROWS_HALO_X) 0]
+set cut_lx   [expr {round(($nexthop_x - $halo) * $dbu)}]
+set cut_ux   [expr {round(($nexthop_x + $nexthop_w + $halo) * $dbu)}]
+set cut_ly   [expr {round($stack_top * $dbu)}]
+set cut_uy   [expr {round($nexthop_y * $dbu)}]
+set cut_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $cut_ly || [$box yMax] > $cut_uy || [$box xMax] <= $cut_lx || [$box xMin] >= $cut_ux} {
+        continue
+    }
+    set site      [$row getSite]
+    set site_w    [$site getWidth]
+    set name      [$row getName]
+    set orient    [$row getOrient]
+    set y         [$box yMin]
+    set left_n    [expr {max(0, ($cut_lx - [$box xMin]) / $site_w)}]
+    set right_x   [expr {[$box xMin] + int(ceil(double($cut_ux - [$box xMin]) / $site_w)) * $site_w}]
+    set right_n   [expr {max(0, ([$box xMax] - $right_x) / $site_w)}]
+    set left_x    [$box xMin]
+    odb::dbRow_destroy $row
+    if {$left_n > 0} {
+        odb::dbRow_create $block ${name}_west $site $left_x $y $orient HORIZONTAL $left_n $site_w
+    }
+    if {$right_n > 0} {
+        odb::dbRow_create $block ${name}_east $site $right_x $y $orient HORIZONTAL $right_n $site_w
+    }
+    incr cut_rows
+}
+
+# ------------------------------------------------------------------------------
+# Record for the pin and scan steps
+# ------------------------------------------------------------------------------
+
+puts [format "Floorplan: %d banks, channel %.3f um, stack top %.3f um, next-hop at %.3f %.3f, %d rows cut below it" \
+    $banks $channel $stack_top $nexthop_x $nexthop_y $cut_rows]
+foreach span $channel_x {
+    puts [format "Floorplan: channel %.3f to %.3f um" {*}$span]
+}

@@ -1,0 +1,100 @@
+# ==============================================================================
+# flow.mk      floorplan to routed layout of lpm_slice
+# ==============================================================================
+
+FLOW_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_WORK     ?= $(FLOW_ROOT)/build/flow
+FLOW_CONFIG   ?= $(FLOW_ROOT)/flow/config.mk
+FLOW_NETLIST  ?= $(FLOW_ROOT)/build/synth/lpm_slice.v
+FLOW_SDC      ?= $(FLOW_ROOT)/constraints/func.sdc
+FLOW_PLATFORM ?= $(FLOW_ROOT)/build/platform/asap7
+FLOW_THREADS  ?= 8
+FLOW_CPUS     ?= 0-7
+
+FLOW_RESULTS   = $(FLOW_WORK)/results/asap7/lpm_slice/base
+FLOW_LOGS      = $(FLOW_WORK)/logs/asap7/lpm_slice/base
+FLOW_REPORTS   = $(FLOW_WORK)/reports/asap7/lpm_slice/base
+
+# ------------------------------------------------------------------------------
+# Flow call
+# ------------------------------------------------------------------------------
+
+# The platform overwrites DONT_USE_CELLS, so it is given on the command line.
+# DFFHQx4 has no scan twin, and the HB delay cells are freed for hold repair.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp33_ASAP7* *xp25_ASAP7* *xp2_ASAP7* *xp5_ASAP7* \
+                INVxp67* NAND2xp67* NOR2xp67* AOI31xp67* OAI31xp67* NAND4xp75* NOR4xp75* \
+                DFFHQx4* SDF* ICG*
+
+# The netlist and SDC are copied in by the rules below, so the flow is told
+# that they are current and never runs synthesis.
+FLOW_MAKE = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=$(FLOW_CONFIG) \
+            PLATFORM_DIR=$(FLOW_PLATFORM) \
+            WORK_HOME=$(FLOW_WORK) \
+            OPENROAD_EXE=$(PNR_EXE) \
+            NUM_CORES=$(FLOW_THREADS) \
+            SYNTH_NETLIST_FILES=$(FLOW_NETLIST) \
+            SDC_FILE=$(FLOW_SDC) \
+            DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+            -o $(FLOW_RESULTS)/1_2_yosys.v \
+            -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+define flow_def
+	printf 'read_db %s\nwrite_def %s\n' $(FLOW_RESULTS)/$(1).odb $(FLOW_RESULTS)/$(1).def \
+	    > $(FLOW_WORK)/write_$(1).tcl
+	$(PNR_EXE) -exit $(FLOW_WORK)/write_$(1).tcl > $(FLOW_LOGS)/write_$(1)_def.log 2>&1
+endef
+
+.PHONY: flow-check floorplan place cts grt route final picture clean-flow
+
+flow-check:
+	@test -n "$(PNR_EXE)" || { echo "flow: PNR_EXE is not set (tools/tools.mk)"; exit 1; }
+	@test -f $(FLOW_NETLIST) || { echo "flow: $(FLOW_NETLIST) not found"; exit 1; }
+
+# The flow call treats these two as old, so a new netlist or SDC would not
+# rebuild the stages after them: those are removed here instead.
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
+	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS)
+	rm -f $(FLOW_RESULTS)/[1-6]_*
+	cp $< $@
+
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.v
+	rm -f $(filter-out $(FLOW_RESULTS)/1_2_yosys.v,$(wildcard $(FLOW_RESULTS)/[1-6]_*))
+	cp $< $@
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+floorplan: flow-check $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW_MAKE) floorplan
+	$(call flow_def,2_floorplan)
+
+place: floorplan
+	$(FLOW_MAKE) place
+	$(call flow_def,3_place)
+
+cts: place
+	$(FLOW_MAKE) cts
+	$(call flow_def,4_cts)
+
+grt: cts
+	$(FLOW_MAKE) grt
+	$(call flow_def,5_1_grt)
+
+route: grt
+	$(FLOW_MAKE) route
+	$(call flow_def,5_route)
+
+final: route
+	$(FLOW_MAKE) finish
+
+# Picture of the last stage that has a DEF
+picture:
+	def=$$(ls -t $(FLOW_RESULTS)/*.def | head -1); \
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$$def FLOW_IMAGE=$(FLOW_REPORTS)/layout.png \
+	FLOW_PLATFORM=$(FLOW_PLATFORM) \
+	openroad -exit $(FLOW_ROOT)/flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
+
+clean-flow:
+	rm -rf $(FLOW_WORK)

@@ -1,0 +1,26 @@
+# ==============================================================================
+# picture.tcl      layout picture of lpm_slice from a DEF
+# ==============================================================================
+
+set platform $::env(FLOW_PLATFORM)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach lef [lsort [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef]] {
+    read_lef $lef
+}
+read_lef $platform/lef/fakeram7_64x256.lef
+read_lef $platform/lef/fakeram_256x64.lef
+read_def $::env(FLOW_DEF)
+
+# Without a window the picture needs its area given, or nothing is drawn.
+set die   [[ord::get_db_block] getDieArea]
+set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
+set area  [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+set scale [expr {[lindex $area 2] / 1600.0}]
+
+# Display controls only take effect through save_image in a session
+# without a window.
+save_image -area $area -resolution $scale \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    $::env(FLOW_IMAGE)

@@ -1,0 +1,64 @@
+# ==============================================================================
+# place.tcl      port buffers and test nets after global placement
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# Timing-driven placement may take the buffer off an input whose paths have
+# slack to spare (rst_n), and every port must meet a buffer before logic.
+# Such inputs get a buffer again, which later repairs are told to leave.
+
+set block  [ord::get_db_block]
+set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set clocks {clk mgmt_clk}
+
+proc is_buffer {inst} {
+    regexp {^(BUF|HB)} [[$inst getMaster] getName]
+}
+
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net  [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || $name in $clocks} {
+        continue
+    }
+    set loads [$net getITerms]
+    set logic 0
+    foreach iterm $loads {
+        if {![is_buffer [$iterm getInst]]} {
+            incr logic
+        }
+    }
+    if {$logic == 0} {
+        continue
+    }
+
+    set buffered [odb::dbNet_create $block "${name}_buffered"]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    set buffer [odb::dbInst_create $block $master "${name}_port_buffer"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    puts "Port buffers: $name buffered again ([llength $loads] loads)"
+}
+global_connect
+
+# ------------------------------------------------------------------------------
+# Test nets
+# ------------------------------------------------------------------------------
+
+# Case analysis holds scan_mode and scan_en constant in the flow, so no repair
+# looks at their nets, and sign-off found 0.63 ns of slew on them. They are
+# repaired here with the case analysis lifted, which lasts for this step only
+# because the next one reads the SDC afresh.
+unset_case_analysis [get_ports {scan_mode scan_en}]
+estimate_parasitics -placement
+repair_design

@@ -1,0 +1,47 @@
+# ==============================================================================
+# views.tcl      abstract LEF and timing view of lpm_slice at one corner
+# ==============================================================================
+
+# Environment: VIEW_PLATFORM, VIEW_ODB, VIEW_SDC, VIEW_SPEF, VIEW_CORNER (SS, TT
+# or FF), VIEW_OUT. Each corner runs in a session of its own, since a session
+# with several corners loaded writes the slow clock-to-output into every view.
+
+set platform $::env(VIEW_PLATFORM)
+set corner   $::env(VIEW_CORNER)
+set out      $::env(VIEW_OUT)
+file mkdir $out
+
+# ------------------------------------------------------------------------------
+# Libraries of the corner
+# ------------------------------------------------------------------------------
+
+foreach group {AO INVBUF OA SIMPLE SEQ} {
+    foreach flavour {RVT LVT SLVT} {
+        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]] 0]
+    }
+}
+
+# The macros have a typical view only, which serves every corner.
+read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+
+# ------------------------------------------------------------------------------
+# Layout, constraints and parasitics
+# ------------------------------------------------------------------------------
+
+read_db $::env(VIEW_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+read_spef $::env(VIEW_SPEF)
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+write_timing_model -library_name lpm_slice_$corner $out/lpm_slice_$corner.lib
+
+# The abstract does not depend on the corner, so the slow session writes it.
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $out/lpm_slice.lef
+    write_verilog $out/lpm_slice.v
+}
