@@ -43,7 +43,6 @@ module lpm_match_bank (
   logic               access_q;
   logic               write_q;
   logic               macro_enable;
-  logic               macro_clk;
   logic               macro_write;
   logic [255:0]       column_select;
   logic [255:0]       read_data [FIELDS];
@@ -107,15 +106,6 @@ module lpm_match_bank (
   assign macro_enable = access_q & !scan_mode;
   assign macro_write  = write_q & !scan_mode;
 
-  // The macros' clock stops with their enable, because their clock pins are
-  // the largest load left switching when the slice is idle.
-  lpm_clock_gate u_macro_gate (
-    .clk       (clk),
-    .enable    (access_q),
-    .scan_en   (scan_en),
-    .gated_clk (macro_clk)
-  );
-
   // ==========================================================================
   // Match macros and column write data
   // ==========================================================================
@@ -132,7 +122,8 @@ module lpm_match_bank (
     assign write_data[f] = {256{write_q}} & ((column_select & {256{accept_q[f]}}) | (~column_select & read_data[f]));
 
     lpm_match_ram u_match_ram (
-      .clk        (macro_clk),
+      .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (macro_enable),
       .write      (macro_write),
       .address    (row_address_q[f]),

@@ -56,7 +56,6 @@ module lpm_result #(
   logic [7:0]  lookup_word;
   logic        lookup_read;
   logic        nexthop_enable;
-  logic        nexthop_clk;
   logic        nexthop_we;
   logic [7:0]  nexthop_address;
   logic [63:0] merged_word;
@@ -191,16 +190,9 @@ module lpm_result #(
   assign write_word     = {64{nexthop_write}} & merged_word;
   assign stored_pointer = read_word[16*nexthop_lane +: 16];
 
-  // The macro's clock stops with its enable, as in the banks.
-  lpm_clock_gate u_nexthop_gate (
-    .clk       (clk),
-    .enable    (nexthop_enable),
-    .scan_en   (scan_en),
-    .gated_clk (nexthop_clk)
-  );
-
   lpm_nexthop_ram u_nexthop (
-    .clk        (nexthop_clk),
+    .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (nexthop_enable),
     .write      (nexthop_we),
     .address    (nexthop_address),
