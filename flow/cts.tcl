@@ -12,8 +12,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # ------------------------------------------------------------------------------
 
 # The tree builder would give the SRAMs a tree of their own, clocked well
-# ahead of the registers. Their clock pins are opened here and joined to the
-# register tree afterwards.
+# ahead of the registers. Each macro's clock comes from a clock gate of its
+# own, so the gate's clock input is opened here and joined to the register
+# tree afterwards, with the gate beside the macro's clock pin.
 if {![info exists ::macro_clock_pins]} {
     set ::macro_clock_pins {}
     foreach inst [$block getInsts] {
@@ -21,12 +22,22 @@ if {![info exists ::macro_clock_pins]} {
             continue
         }
         set iterm [$inst findITerm clk]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            lappend ::macro_clock_pins $iterm
-            $iterm disconnect
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
         }
+        set gate ""
+        foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+                set gate [$driver getInst]
+            }
+        }
+        if {$gate eq ""} {
+            error "Clock tree: macro [$inst getName] has no clock gate of its own"
+        }
+        lappend ::macro_clock_pins $iterm
+        [$gate findITerm CLK] disconnect
     }
-    puts "Clock tree: [llength $::macro_clock_pins] macro clock pins opened"
+    puts "Clock tree: [llength $::macro_clock_pins] macro clock gates opened"
     return
 }
 
@@ -136,35 +147,40 @@ set mean [mean_register_arrival]
 # Macro clocks
 # ------------------------------------------------------------------------------
 
-# Each macro gets a buffer of its own beside its clock pin, on the tree net
-# that brings it closest to 50 ps ahead of the mean register arrival. That
-# splits the margin between the match read, which the macro launches, and
-# the write data and address, which it captures. Hung straight onto leaf
+# Each macro's clock gate is placed beside its clock pin, on the tree net
+# that brings the pin closest to 50 ps ahead of the mean register arrival.
+# That splits the margin between the match read, which the macro launches,
+# and the write data and address, which it captures. Hung straight onto leaf
 # nets, four macros on one small buffer saw 500 ps of slew.
 set macro_target    [expr {$mean - 50.0}]
-set buffer_master   [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set macro_buffers   {}
-set index 0
+set ::macro_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
 foreach iterm $::macro_clock_pins {
     set macro [$iterm getInst]
     lassign [$iterm getAvgXY] found pin_x pin_y
+    set gate ""
+    foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal]} {
+            set gate [$driver getInst]
+        }
+    }
+    # The gate alone drives the macro's clock pin, so it takes the size of the
+    # buffer that the pin needs. An ICGx1 there took 228 ps and drew hold
+    # buffers onto the write data.
+    $gate swapMaster $::macro_gate_master
+    set gate_master [$gate getMaster]
 
     # Into the channel, off the pin edge by the halo and a little more
     set offset [expr {round(4.0 * $dbu)}]
     if {[$macro getOrient] eq "MY"} {
         set x [expr {$pin_x + $offset}]
     } else {
-        set x [expr {$pin_x - $offset - [$buffer_master getWidth]}]
+        set x [expr {$pin_x - $offset - [$gate_master getWidth]}]
     }
-    set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$index"]
-    set net    [odb::dbNet_create $block "clknet_macro_$index"]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    $buffer setLocation $x [expr {$pin_y - [$buffer_master getHeight] / 2}]
-    $buffer setPlacementStatus PLACED
-    lappend macro_buffers $buffer $iterm
-    incr index
+    [$iterm getNet] setSigType CLOCK
+    $gate setLocation $x [expr {$pin_y - [$gate_master getHeight] / 2}]
+    $gate setPlacementStatus PLACED
+    lappend macro_buffers $gate $iterm
 }
 global_connect
 detailed_placement
@@ -177,7 +193,7 @@ foreach {buffer iterm} $macro_buffers {
 }
 for {set pass 0} {$pass < 3} {incr pass} {
     foreach {buffer iterm} $macro_buffers {
-        set input [$buffer findITerm A]
+        set input [$buffer findITerm CLK]
         lassign [$iterm getAvgXY] found pin_x pin_y
         set feed [nearest_tap $taps $pin_x $pin_y $macro_target [dict get $delays $buffer] ""]
         if {[$input getNet] ne $feed} {
@@ -189,7 +205,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     }
     estimate_parasitics -placement
     foreach {buffer iterm} $macro_buffers {
-        set input [$buffer findITerm A]
+        set input [$buffer findITerm CLK]
         dict set delays $buffer [expr {[pin_arrival $iterm] - [lindex [dict get $taps [$input getNet]] 0]}]
     }
 }

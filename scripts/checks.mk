@@ -64,9 +64,13 @@ check-reset-x:
 check-idle:
 	$(SCRIPT_ENV) LAYOUT_DEF=$(CHECK_DEF) LAYOUT_SPEF=$(CHECK_SPEF) scripts/idle_ratio $(CHECK_NETLIST)
 
+# The hand-off views are checked too, once make views has written them.
+CHECK_VIEWS ?= build/views
+
 check-withdrawn:
 	bash scripts/check_withdrawn.sh $(CHECK_NETLIST) $(CHECK_SYNTH) $(CHECK_PLATFORM)/lef/fakeram7_64x256.lef \
-	    $(CHECK_PLATFORM)/lef/fakeram_256x64.lef $(CHECK_GDS)
+	    $(CHECK_PLATFORM)/lef/fakeram_256x64.lef $(CHECK_GDS) \
+	    $(CHECK_VIEWS)/lpm_slice.v $(CHECK_VIEWS)/lpm_slice.lef $(CHECK_VIEWS)/lpm_slice.gds
 
 # ------------------------------------------------------------------------------
 # Each check on its bad input
