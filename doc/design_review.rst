@@ -202,3 +202,85 @@ following table.
      - ``test=core_reset`` (commands while the flag is set, then its
        clearing), every run's first command after power-up,
        ``model/murphi/handshake.m``
+
+3. Later Findings
+=================
+
+The protocol models, the testbench and the first layout found the faults
+below in the plan or in the decisions that followed the reviews. They are
+listed in the following table in the same form, with the fix now in LPM
+Forwarding Slice: Specification or LPM Forwarding Slice: Interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 27 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - CE-1
+     - ``mgmt_rst_n`` pulses for less than a cycle just after an
+       acknowledge. The synchronizer's ``arst_n`` releases at the second
+       edge, but the port's registers are reset only at the third, so
+       ``reg_ack`` shows the old acknowledge for one cycle. A COMMAND write
+       raised then is taken as complete, with no status.
+     - Serious
+     - ``reg_ack``, ``key_ready`` and ``result_valid`` are gated by both
+       reset levels of their domain, ``arst_n`` and ``srst_n``.
+     - Handshake model (``FIX_ACK_GATE``), ``test=mgmt_reset`` (1 ns pulse
+       just after an acknowledge, then an INSERT)
+   * - CE-2
+     - A COMMAND write is launched after ``rst_n`` falls but before the port
+       sees the core in reset. The core leaves reset, sees the request high
+       and runs the command, while the port answers it ABORTED.
+     - Serious
+     - After a core reset the core takes no command until the port has seen
+       the reset and software has cleared CORE_RESET.
+     - Handshake model (``FIX_LOCK``), ``test=core_reset`` (one-cycle
+       pulses 0 to 24 ns after a command's request)
+   * - CE-3
+     - A COMMAND write sampled at the first or second edge after
+       ``mgmt_rst_n`` falls is launched before the reset reaches the port's
+       registers, and the core carries it out. Its request is still high at
+       M4, so it is answered STALE, which was defined as having no effect.
+     - Serious
+     - STALE means that the outcome is unknown, and software finds it with
+       READ.
+     - ``test=mgmt_reset`` (INSERT raised shortly after the reset falls,
+       answered STALE at M5)
+   * - CE-4
+     - The lock of CE-2 waited for ``reset_seen`` = 1 and then for
+       CORE_RESET = 0. The port sets CORE_RESET one management edge after it
+       sees the reset, so the core could see ``reset_seen`` = 1 with its old
+       copy of CORE_RESET = 0, leave the lock and run a COMMAND write that
+       the port launched at that edge.
+     - Serious
+     - Three waits in order: ``reset_seen`` = 1, CORE_RESET = 1, then
+       CORE_RESET = 0, before the request is seen low.
+     - Handshake model (``LOCK_IN_ORDER``, ``LOCK_FLAG_SET``)
+   * - CE-5
+     - The update unit cleared busy at the edge at which it set done. The
+       two levels cross through separate flops, so the port could see both
+       low, and after a management reset launch a command early and match an
+       old done tag.
+     - Serious
+     - Busy stays 1 until done falls, and from a core reset until the
+       update unit waits for the request low.
+     - Handshake model (``BUSY_UNTIL_IDLE``)
+   * - L-1
+     - On the first routed layout the idle ratio was 20.5% against the limit
+       of 15%. The clock buffers of the 19 macros took 0.37 mW of the
+       0.99 mW left at idle, because the macro clocks were not gated.
+     - Serious
+     - A clock gate on the six match macros of each bank and one on the
+       next-hop macro, each enabled by the macros' access.
+     - Idle-ratio check on the routed design
+   * - L-2
+     - Scan chain 3 ended on a register that samples the management domain
+       (a crossing data register), which then drove ``scan_out[3]``.
+     - Minor
+     - The stitch moves the last register of a chain that neither samples
+       the other clock nor follows such a register to the end of the chain.
+     - Floorplan and scan target check

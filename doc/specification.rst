@@ -53,19 +53,15 @@ Match macros        6 x ``BANKS`` (18)          ``fakeram7_64x256``
 Next-hop macro      1                           ``fakeram_256x64``, four lanes of 16 bits
 =================== =========================== ==========================================
 
-The planned entry count is 768. A count of 512 (``BANKS`` = 2) is also
-acceptable once trial synthesis gives the area, and the throughput does not
-depend on it. The planned size of about 72,000 instances is an estimate. The
-design is expected to need 18,000 to 25,000 synthesized cells at 768 entries:
-about 9,000 in the banks' write-data selects and AND gates, 1,536 valid and
-hit flops, and the rest in the encoders, the update unit and the register
-port. ``BANKS`` is set from the first synthesis to come nearest the planned
-size within its range, without adding or removing function, and the planned
-size here is then corrected.
-
-.. note::
-
-   The cell count is set from the first synthesis.
+The entry count is 768 (``BANKS`` = 3). The first synthesis of the RTL, at
+the SS corner, gives 15,711 cells, which take 2,055.6 um2 of standard cells
+beside 28,712 um2 of macros (by their LEF outlines). That is below the 18,000
+to 25,000 cells that the plan estimated and far below the estimate of 72,000
+instances. ``BANKS`` = 3 is the top of its range and the size nearest the
+estimate, so it stays, and no function was added or removed to approach it.
+The planned size of the slice is therefore corrected to about 15,700 cells.
+The cell limit stays at 144,000, twice the original estimate, and the
+corrected size does not change it.
 
 3. Units
 ========
@@ -89,12 +85,12 @@ scripts refer to them.
      - ``key_ready`` register and its hold-off, ingress register of address,
        tag and valid
    * - ``lpm_match_bank``
-     - ``BANKS``, ``u_bank[b]``
+     - ``BANKS``, ``u_bank[b].u_match``
      - Bank address register, six field macros, read-modify-write data
        selects, 256 valid flops, AND of the six field bits with the valid
        bit, 256-bit hit register
    * - ``lpm_match_ram``
-     - 6 per bank, ``u_bank[b].u_field[f]``
+     - 6 per bank, ``u_bank[b].u_match.u_field[f].u_match_ram``
      - Wrapper of ``fakeram7_64x256``
    * - ``lpm_bank_encode``
      - ``BANKS``
@@ -191,7 +187,7 @@ taken changes the latency stated in LPM Forwarding Slice: Interface, section
 --------------
 
 The key is split into the six fields listed in the following table. Field
-``f`` of bank ``b`` is macro ``u_bank[b].u_field[f]``, and a 5-bit field is
+``f`` of bank ``b`` is the macro in ``u_bank[b].u_match.u_field[f]``, and a 5-bit field is
 zero-extended to the 6-bit row address.
 
 ===== =================== ===== ==========
@@ -357,13 +353,18 @@ Each domain has its own ``lpm_reset_sync``, with two outputs:
 Every ordinary register uses ``srst_n`` as a synchronous reset, because the
 ASAP7 scan flops have no asynchronous reset. The two further flops make the
 assertion synchronous as well, so every register of a domain enters and leaves
-reset at the same edge. ``arst_n`` is used only to force three outputs low at
-once. The core's ``arst_n`` gates ``key_ready`` and ``result_valid`` after
-their registers, and the management domain's ``arst_n`` gates ``reg_ack``.
+reset at the same edge.
 
-When a reset falls, these outputs go low with no clock edge. ``srst_n`` falls
-at the second edge after the fall, so the registers are reset at the third
-edge. Until then the core may take one or two more steps, and their effect is
+Three outputs are forced low by both levels of their domain: ``key_ready``
+and ``result_valid`` are their registers ANDed with the core's ``arst_n`` and
+``srst_n``, and ``reg_ack`` is its register ANDed with the management
+domain's two levels. When a reset falls, ``arst_n`` takes these outputs low
+with no clock edge. ``srst_n`` falls at the second edge after the fall, so the
+registers are reset at the third edge. After a pulse shorter than a cycle,
+``arst_n`` releases at that same second edge, and an output gated by
+``arst_n`` alone showed the old 1 of its register for one cycle, which gave a
+false acknowledge after a short management reset. ``srst_n`` covers that
+cycle. Until then the core may take one or two more steps, and their effect is
 removed by the reset except for a next-hop write (section 7.3).
 
 The release timing of the core is given in the following table, where E1 is
@@ -401,7 +402,8 @@ gates that open while ``srst_n`` is low, so that they are clocked during reset.
 The next-hop macro is not cleared, so a command that was cut short can have
 written a pointer, which a later READ shows. CORE_RESET is set through the
 third ``lpm_reset_sync``, a command pending in the port ends with ABORTED, and
-the update unit waits to see the request low before it takes another.
+the update unit takes no command until software has cleared CORE_RESET
+(section 7.5).
 
 A management reset alone returns the port registers to their reset values and
 drops the request level. Lookups continue. A command that the core has
@@ -465,11 +467,22 @@ synchronizer.
      - 1
      - ``rst_n`` into an ``lpm_reset_sync`` on ``mgmt_clk``, asserted at once
        so that a pulse shorter than a management cycle is seen
+   * - ``reset_seen`` and CORE_RESET
+     - to ``clk``
+     - 2
+     - Levels through one two-bit ``lpm_sync``, without reset. They release
+       the update unit's lock after a core reset (section 7.5)
 
 The synchronizers have no reset. A reset value in a synchronizer would show
 the other domain a level that it never drove. The paths into the first stage
 of a synchronizer and the held data are bounded by a maximum delay in the
 constraints and are not false paths.
+
+The design assumes that ``clk`` is at least twice as fast as ``mgmt_clk``.
+The tag only alternates, and it tells a new done from the previous one only
+under that assumption, on which the handshake model is also built. The
+function-mode ratio is 5.4. In shift mode both clocks run at 10 ns, but no
+command is carried out there.
 
 7.5 Command handshake rules
 ---------------------------
@@ -483,7 +496,8 @@ rules come first.
 #. An access other than a COMMAND write is carried out and acknowledged at
    the edge that first samples the request.
 #. A COMMAND write while CORE_RESET is 1 or the core is seen in reset is
-   acknowledged at once with ABORTED and is not launched.
+   acknowledged with ABORTED at the second edge that samples the request, and
+   is not launched.
 #. Otherwise the port launches the command only when the synchronized busy
    and done are both low and 4 management cycles have passed since the port
    left reset. The wait lets a busy level raised by a request that was high
@@ -497,17 +511,27 @@ rules come first.
    request with ABORTED. Otherwise, when the synchronized done is high and the
    done tag equals ``x_tag``, the port loads the results into RESULT, drops
    ``x_req`` and acknowledges with the result word.
-#. After a core reset the update unit waits to see the synchronized request
-   low before it takes one.
+#. After a core reset the update unit is locked. It waits, in this order, to
+   see ``reset_seen`` = 1 (the port has seen the reset), CORE_RESET = 1,
+   CORE_RESET = 0, and then the synchronized request low (WAIT_LOW), before
+   it takes a request. The port sets CORE_RESET one management edge after it
+   sees the reset, so the core can see ``reset_seen`` = 1 while its copy of
+   CORE_RESET still holds the 0 from before the reset. A lock of two waits
+   could be ended early by that old 0, and the wait for CORE_RESET = 1 closes
+   the window. No wait needs two levels seen at one edge. CORE_RESET stays 1
+   until software clears it, which the port allows only once it sees the
+   core out of reset, so the core cannot miss the 1.
 #. When the update unit is idle and sees the synchronized request high, it
    copies the whole command and the tag into its own registers, which have no
    reset, sets busy and runs from that copy only.
 #. At the end of a command the update unit writes the results and the done
-   tag into registers without reset, then sets done. Busy stays high until
-   done falls, so the two synchronized levels are never both low while the
-   core holds a command. Were busy cleared as done rises, the port could see
-   both low for one cycle and, after a management reset, launch early and
-   match an old done tag.
+   tag into registers without reset, then sets done.
+#. Busy is 1 from the first edge after a core reset until the update unit
+   reaches WAIT_LOW, and from the capture of a command until done falls.
+   The two synchronized levels are therefore never both low while the core
+   is locked or holds a command. Were busy cleared as done rises, the port
+   could see both low for one cycle and, after a management reset, launch
+   early and match an old done tag.
 #. Done falls when the synchronized request is low, or when it is high but
    was seen low at any time since the capture (a new request after a
    management reset). The update unit is then idle.
@@ -515,8 +539,8 @@ rules come first.
    power-up. A management reset does not change it. A software write of 1
    clears it only while the core is seen out of reset.
 
-The port sees the core out of reset no sooner than the second ``mgmt_clk``
-edge after ``rst_n`` rises, which is at least 4 ns later. The core leaves
+The port sees the core out of reset no sooner than the fourth ``mgmt_clk``
+edge after ``rst_n`` rises, which is at least 12 ns later. The core leaves
 reset at E5, at most 3.7 ns after ``rst_n`` rises, so the port never sees the
 core out of reset before it is.
 
@@ -549,17 +573,27 @@ already held. The groups and their enables are listed in the following table.
      - An update of the group, or ``srst_n`` low
    * - Update unit state and command copy
      - A command in progress, or ``srst_n`` low
+   * - Clock pin of each match macro
+     - The bank's registered access, which is also the macro's ``ce_in``
+   * - Clock pin of the next-hop macro
+     - The macro's ``ce_in`` (a lookup that hit, or an update access)
    * - One-bit pipeline valid flags
      - None, on ungated branches
 
-The ingress data register is the one group that is clocked at idle, because
-``key_ready`` stays 1 there. Its enable leaves out ``key_valid`` to keep the
-key input path short (section 10). In the core domain at idle, with no keys
-and no commands, the clock reaches only the tree up to the gates, the one-bit
-valid flags, the synchronizers and the ingress register. The match macros'
-``ce_in`` is 0 when no lookup or update uses them, and their write-data
-selects give 0 outside write cycles, so ``wd_in`` does not toggle under
-lookups.
+The macro clocks are gated because the idle power report of the first routed
+layout put the clock buffers of the 19 macros at 0.37 mW of the 0.99 mW that
+was left at idle. A macro with ``ce_in`` = 0 still switches its clock pin, and
+those pins were then the largest load on the tree.
+
+The ingress data register is the one group that stays clocked at idle,
+because it is enabled by the registered ``key_ready`` alone (DR-5 in LPM
+Forwarding Slice: Design Review) and ``key_ready`` stays 1 there. Leaving
+``key_valid`` out of its enable keeps the key input path short (section 10).
+In the core domain at idle, with no keys and no commands, the clock reaches
+only the tree up to the gates, the one-bit flags, the synchronizers and the
+ingress register. The match macros' ``ce_in`` is 0 when no lookup or update
+uses them, and their write-data selects give 0 outside write cycles, so
+``wd_in`` does not toggle under lookups.
 
 The idle limit is standard-cell power at most 15% of that under sustained
 lookups, with clocks running.
@@ -580,6 +614,8 @@ are held at 0. The asynchronous-clear flops of the reset synchronizers have no
 scan equivalent in ASAP7 and stay out of the chains. No chain ends on the
 first stage of a synchronizer. Shift runs at 10 ns on both clocks with
 ``scan_en`` = 1, and every port has a 2.0 ns budget each way in shift mode.
+Both resets are held inactive while the chains shift, because with the
+synchronizers bypassed a live reset would be a path into every register.
 
 9. Floorplan
 ============
@@ -622,6 +658,11 @@ utilization falls.
 
 The outline is recomputed from the measured area of the synthesized netlist
 and is fixed at RTL freeze.
+
+At the 2,055.6 um2 of the first synthesis (section 2) the core is about
+296.5 x 185.3 um, and the north strip is 44.9 um high. That keeps 0.9 um over
+the 44 um that the next-hop macro and its halo need. The margin grows once the
+scan flops and the timing repair add cell area.
 
 9.2 Macro stack and channels
 ----------------------------
@@ -759,7 +800,10 @@ Port register clock arrival          within 30 ps    Balanced by the clock tree
                                      of the mean
 ==================================== =============== ==========================
 
-The slice is one level, so the whole IR-drop limit is its own.
+The slice is one level, so the whole IR-drop limit applies to its own grid
+when it is signed off alone. In the chip its drop adds to that of the top
+grid, and the limit is shared as described in LPM Forwarding Slice:
+Integration, section 9.
 
 11. Verification Plan
 =====================
@@ -791,7 +835,9 @@ are listed in the following table.
        field. SET_POINTER on an entry being hit, DELETE of an invalid entry
    * - ``test=full``
      - Full table, INSERT returning FULL with no hold-off, DELETE then INSERT
-       reusing the lowest freed entry
+       reusing the lowest freed entry, a table of overlapping pairs so that
+       neighbouring columns hit together at every column boundary, and a
+       DELETE of every entry followed by a key of its prefix
    * - ``test=error``
      - Two or more hits within a bank and across banks, BAD_ENTRY,
        BAD_LENGTH, prefixes of length 0 and 32
@@ -799,13 +845,17 @@ are listed in the following table.
      - ``rst_n`` falling between edges under ``key_valid``, one-cycle pulses
        during an INSERT and after the core finished, reset of a populated
        table, a key offered from before E5 and accepted at E6, commands while
-       CORE_RESET is 1 and its clearing, a command in the first allowed
-       management cycle
+       CORE_RESET is 1 and its clearing, CONTROL writes before the fifth
+       management edge after release, one-cycle pulses 0 to 24 ns after a
+       command's request, also while an earlier command keeps the core busy,
+       a command in the first allowed management cycle
    * - ``test=mgmt_reset``
      - ``mgmt_rst_n`` at each phase of a command handshake, a request held
        high through the reset (STALE), a request raised after M4 and
        acknowledged at M5, an interrupted INSERT carried out with its
-       original prefix, lookups throughout
+       original prefix, a 1 ns pulse just after an acknowledge followed by an
+       INSERT, an INSERT raised shortly after the reset falls and answered
+       STALE, lookups throughout
    * - ``test=random`` (seeds 1 and 2)
      - Random commands and lookups with random gaps in ``key_valid``
 
@@ -852,7 +902,7 @@ cut down.
   accesses at one edge, and that nothing deadlocks.
 
 Each counterexample found by the models becomes a directed case in a
-testbench run.
+testbench run (LPM Forwarding Slice: Design Review, section 3).
 
 11.3 Project checks
 -------------------
@@ -891,6 +941,46 @@ fail once on a bad input, and fails when it cannot run.
        and insertion delay reported
 
 There is one level, so flat timing across a hierarchy does not apply.
+
+11.4 Results
+------------
+
+The protocol models were run by ``make model`` on two threads, with the
+results listed in the following table.
+
+============================== ========== ======= ===========================
+Run                            States     Time    Result
+============================== ========== ======= ===========================
+Handshake                      4,682,624  83 s    No error
+Handshake, two core resets     4,013,812  71 s    No error
+Pipeline                       1,208,184  224 s   No error
+============================== ========== ======= ===========================
+
+With each fix turned off in turn, the models report the expected
+counterexample. Without the reset levels on ``reg_ack`` a COMMAND write is
+acknowledged without a status, without the core's lock a command runs after a
+core reset, and without the ordered waits the core stays locked on a reset
+that the port has passed. Without the drain before the next-hop access of
+SET_POINTER, the pipeline model finds two accesses to the next-hop macro at
+one edge. What the models leave out is listed in Protocol Models of the
+Slice, section 5.
+
+The testbench figures from the sign-off bench check on the RTL are listed in
+the following table.
+
+====================== ================ =======
+Figure                 Limit            Result
+====================== ================ =======
+``lookups_per_kcycle`` at least 1,000   1,000
+``latency_cycles``     at most 9        7
+``holdoff_cycles``     at most 600      133
+====================== ================ =======
+
+The sign-off tool's mutant check caught 29 of 30 mutants drawn over all
+modules and 20 of 20 drawn in the control logic, against 26 and 14 required.
+Its coverage check measured 99.4% of the RTL's lines and 97.7% of its
+branches, against 90% required. These figures are from the RTL. The netlist
+runs of section 11.1 are not among them.
 
 12. Memory Plan
 ===============

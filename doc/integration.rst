@@ -1,0 +1,217 @@
+.. ============================================================================
+.. integration.rst      chip integration notes of the LPM slice
+.. ============================================================================
+
+=====================================
+LPM Forwarding Slice: Integration
+=====================================
+
+1. Block
+========
+
+``lpm_slice`` is delivered as a hard block of one level on ASAP7, and the
+line-card ASIC places it once for each of its 16 ports. The block holds 18
+match macros and one next-hop macro, its own power grid, its clock trees and
+eight scan chains. It is timed at SS, 0.63 V, 100 C, and for hold also at
+FF. Its ports, registers and reset behaviour are specified in LPM Forwarding
+Slice: Interface, and its structure in LPM Forwarding Slice: Specification.
+
+2. Hand-off Views
+=================
+
+``make views`` writes the views from the routed layout of ``make layout``
+into ``build/views/``, as listed in the following table.
+
+======================== =====================================================
+File                     Content
+======================== =====================================================
+``lpm_slice.gds``        Layout of the block, with the macros as empty cells
+``lpm_slice.lef``        Abstract with pins, supply pins and obstructions
+``lpm_slice_SS.lib``     Timing model at the slow corner
+``lpm_slice_TT.lib``     Timing model at the typical corner
+``lpm_slice_FF.lib``     Timing model at the fast corner
+``lpm_slice.v``          Routed netlist, with the scan chains stitched
+``lpm_slice.spef``       Parasitics extracted from the routed layout
+``lpm_slice_func.sdc``   Constraints of the functional mode
+``lpm_slice_shift.sdc``  Constraints of the scan shift mode
+``lpm_slice.sdc``        Functional constraints used to write the timing models
+======================== =====================================================
+
+Each timing model is written in a session that loads the one corner alone,
+because a session with several corners gives every model the slow clock to
+output delays. The models are written from the functional constraints without
+``set_driving_cell``, so the drive of a clock port is not counted into every
+arc. The macros have a typical view only, which serves all three corners, so
+every arc that passes a macro is an estimate. The models leave out the path
+exceptions that name an end point or a through point, such as the bounds on
+the reset inputs, so they can be tighter than the block.
+
+``lpm_slice_func.sdc`` and ``lpm_slice_shift.sdc`` call ``at_mean_arrival``,
+a procedure of the sign-off environment that refers each port budget to the
+mean clock arrival at the registers (section 6). A flow that reads these files
+outside that environment must provide the procedure or replace the reference.
+
+The kit has no layout for the fakeram macros, so ``lpm_slice.gds`` holds each
+of them as an empty cell of its own name. The layouts of the two shapes must
+be merged in at the chip level.
+
+3. Outline and Pins
+===================
+
+The outline is a rectangle 1.6 times as wide as it is high. Its size is fixed
+at RTL freeze and is given by the ``SIZE`` line of ``lpm_slice.lef``, and the
+frozen figure is to be measured then. Its derivation is in LPM Forwarding
+Slice: Specification, section 9.1.
+
+The pins are placed on the north and south edges only, as listed in the
+following table. All signal pins are on M5.
+
+====== ===================================================== =====
+Edge   Ports                                                 Pins
+====== ===================================================== =====
+North  ``key_*`` (46), ``result_*`` (31), ``clk``, ``rst_n`` 79
+South  ``reg_*`` (75), ``mgmt_clk``, ``mgmt_rst_n``,          95
+       ``scan_*`` (18)
+====== ===================================================== =====
+
+On the north edge, ``clk`` is within 1 um of the centre and ``rst_n`` 2 to
+6 um west of it. The key and result pins lie between 60 um west of the centre
+and 2 um west of the next-hop macro, where the header parser and the next-hop
+resolver abut the block. On the south edge all 95 pins lie at the mouth of the
+middle bank channel, beside the register port. The exact pin positions are
+those of the LEF.
+
+4. Power and Layers
+===================
+
+The supply nets are ``VDD`` and ``VSS``. Their pins are the block's M9
+stripes, 1.6 um wide at a pitch of 21.6 um, and the top grid must connect to
+every one of them. Inside the block the grid has M1 and M2 rails, M5 and M6
+straps over the cells and the macros, and an M7, M8 and M9 mesh.
+
+Signals inside the block are routed on M2 to M7, and M8 and M9 carry power
+only. The abstract obstructs every layer from M1 to M9 over the whole outline,
+so no top-level signal is routed across the block.
+
+5. Clocks
+=========
+
+The block has two clocks, listed in the following table. They are
+asynchronous to each other, and every crossing between them is synchronized
+inside the block, so the top must not time paths between them.
+
+============ ============= ========== ============ ============================
+Clock        Function mode Shift mode Pin          Domain
+============ ============= ========== ============ ============================
+``clk``      0.740 ns      10 ns      North centre Lookup pipeline, update unit
+``mgmt_clk`` 4.0 ns        10 ns      South        Register port
+============ ============= ========== ============ ============================
+
+The block assumes that ``clk`` runs at least twice as fast as ``mgmt_clk``,
+because the command handshake uses a one-bit alternating tag. No clock is
+divided or generated inside the block. The insertion delay of each clock from
+its pin to the registers is to be measured on the signed-off layout.
+
+6. Port Budgets
+===============
+
+The block is timed against the port budgets listed in the following table.
+Each is counted from the mean clock arrival at the block's registers at each
+corner, not from the clock pin. The top must keep the logic outside each port
+within its budget.
+
+======================================================= ========= ======= =====
+Ports                                                   Direction Budget  Load
+======================================================= ========= ======= =====
+``key_valid``, ``key_addr``, ``key_tag``                Input     330 ps  .
+``key_ready``                                           Output    300 ps  5 fF
+``result_*``                                            Output    300 ps  5 fF
+``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` Input     2.0 ns  .
+``reg_ack``, ``reg_rdata``                              Output    2.0 ns  10 fF
+Every port in shift mode                                Both      2.0 ns  10 fF
+======================================================= ========= ======= =====
+
+The inputs are timed as driven by ``BUFx4_ASAP7_75t_R``. The clock arrival
+at each register on a port path must be within 30 ps of the mean arrival.
+
+7. Resets
+=========
+
+``rst_n`` resets the core and ``mgmt_rst_n`` the register port. Each may be
+asserted alone, at any time, and the top needs no order between them. Both
+are asserted asynchronously inside the block, and ``key_ready``,
+``result_valid`` and ``reg_ack`` go low without a clock edge. The timing rules
+of LPM Forwarding Slice: Interface, section 6 are listed in the following
+table.
+
+============== ======================== ======================================
+Reset          Low time                 Release
+============== ======================== ======================================
+``rst_n``      At least one ``clk``     Not within 20 ps of a rising edge of
+               cycle                    ``clk``
+``mgmt_rst_n`` Not stated in the        Not within 100 ps of a rising edge of
+               Interface                ``mgmt_clk``
+============== ======================== ======================================
+
+After ``rst_n`` rises, ``key_ready`` is 1 from the fifth rising edge of
+``clk``, so the first key is accepted at the sixth. After ``mgmt_rst_n``
+rises, a request raised after the fourth rising edge of ``mgmt_clk`` is
+accepted. Software must clear CONTROL.CORE_RESET once after power-up and
+after every core reset before a command is carried out. Both resets must be
+held high while the scan chains shift.
+
+8. Scan
+=======
+
+The block is full scan with eight chains, from ``scan_in[i]`` to
+``scan_out[i]``, as listed in the following table.
+
+======== ============ ======================================================
+Chains   Clock        Length
+======== ============ ======================================================
+0 to 6   ``clk``      To be measured from the routed netlist
+7        ``mgmt_clk`` To be measured from the routed netlist
+======== ============ ======================================================
+
+The scan flops have only an inverted output, so a chain can return the
+complement of the pattern shifted in. The inversion of each chain is fixed by
+the routed netlist. In functional operation ``scan_mode``, ``scan_en`` and
+``scan_in`` must be held at 0. ``scan_mode`` is static and must be 1 for the
+whole test. It bypasses the reset synchronizers, so the reset pins reset their
+domains directly, and it disables the memories, which the chains do not
+test. ``scan_en`` drives the test enable of every clock gate and is 1 while
+the chains shift at 10 ns on both clocks.
+
+9. IR Drop
+==========
+
+The static IR drop limit is 3% per rail, and it is shared between the levels.
+The drop inside the block adds to the drop of the top grid at the block's M9
+pins, so the sum of the two must stay within 3% of each rail. The block's own
+worst drop is to be measured at sign-off, and the top gets what remains. The
+block's analysis budgets 3 mW for each match macro and 2 mW for the next-hop
+macro, 56 mW in all.
+
+10. Memory Plan
+===============
+
+The block contains 19 macros of two shapes, as listed in the following table.
+
+==================== ===== ============ =====================================
+Macro                Count Words x bits Use
+==================== ===== ============ =====================================
+``fakeram7_64x256``  18    64 x 256     Match field tables, six per bank
+``fakeram_256x64``   1     256 x 64     Next-hop pointers
+==================== ===== ============ =====================================
+
+In the netlist the match macros are
+``u_bank[b].u_match.u_field[f].u_match_ram.u_ram`` and the next-hop macro is
+``u_result.u_nexthop.u_ram``. Their clocks are gated by their access, so
+they are not clocked at idle.
+
+The 256x256 shape ``fakeram7_256x256`` is withdrawn in the current memory
+release. The technology set-up copies the platform at build time and removes
+that shape's views and every configuration line that names it from the copy,
+and the flow reads only the copy. The withdrawn-shape check holds the
+synthesized and routed netlists, the LEF of both shapes in use and the routed
+GDS free of it.
