@@ -14,6 +14,7 @@ module lpm_reset_sync (
   logic arst_q;
   logic srst_stage_q;
   logic srst_q;
+  logic scan_mode_n;
 
   // asynchronous assertion, release after two edges
   always_ff @(posedge clk or negedge rst_n_in) begin
@@ -26,7 +27,21 @@ module lpm_reset_sync (
     end
   end
 
-  assign arst_n = scan_mode ? rst_n_in : arst_q;
+  // Test-mode bypass. The selects are kit cells, so that synthesis cannot fold
+  // them into the reset logic of the domain, where holding scan_mode at 0
+  // would no longer cut the reset input off.
+  INVx1_ASAP7_75t_R u_bypass_invert (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_arst_bypass (
+    .A1 (scan_mode),
+    .A2 (rst_n_in),
+    .B1 (scan_mode_n),
+    .B2 (arst_q),
+    .Y  (arst_n)
+  );
 
   // Two more plain stages make the assertion synchronous too, so that every
   // register of the domain enters and leaves reset at the same edge.
@@ -35,6 +50,12 @@ module lpm_reset_sync (
     srst_q       <= srst_stage_q;
   end
 
-  assign srst_n = scan_mode ? rst_n_in : srst_q;
+  AO22x1_ASAP7_75t_R u_srst_bypass (
+    .A1 (scan_mode),
+    .A2 (rst_n_in),
+    .B1 (scan_mode_n),
+    .B2 (srst_q),
+    .Y  (srst_n)
+  );
 
 endmodule

@@ -1,0 +1,12 @@
+// ============================================================================
+// INVx1_ASAP7_75t_R.sv   simulation model of the kit inverter
+// ============================================================================
+
+module INVx1_ASAP7_75t_R (
+  output logic Y,
+  input  logic A
+);
+
+  assign Y = !A;
+
+endmodule
