@@ -5,6 +5,9 @@
 set top      lpm_slice
 set platform build/platform/asap7
 set out      build/synth
+if {[info exists ::env(SYNTH_DIR)]} {
+    set out $::env(SYNTH_DIR)
+}
 file mkdir $out
 
 set_thread_count 4
@@ -88,6 +91,9 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 # Clock gates of lpm_clock_gate stay, also where an enable is constant.
 set_dont_touch [get_cells -hierarchical *.u_cell]
+
+# The reset synchronizers' bypass selects stay as drawn in the RTL.
+set_dont_touch [get_cells -hierarchical {*.u_bypass_invert *.u_arst_bypass *.u_srst_bypass}]
 
 # ------------------------------------------------------------------------------
 # Synthesis

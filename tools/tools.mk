@@ -29,7 +29,7 @@ synth: $(SYNTH_DIR)/lpm_slice.v
 
 $(SYNTH_DIR)/lpm_slice.v: tools/synth.tcl rtl/files.f $(RTL_FILES) constraints/func.sdc $(PLATFORM_DIR)/config.mk
 	mkdir -p $(SYNTH_DIR)
-	$(SYNTH_EXE) tools/synth.tcl > $(SYNTH_DIR)/lpm_slice.log 2>&1 || { tail -40 $(SYNTH_DIR)/lpm_slice.log; exit 1; }
+	SYNTH_DIR=$(SYNTH_DIR) $(SYNTH_EXE) tools/synth.tcl > $(SYNTH_DIR)/lpm_slice.log 2>&1 || { tail -40 $(SYNTH_DIR)/lpm_slice.log; exit 1; }
 	grep -h -e 'FLOW-040' -e 'PROOF-001' $(SYNTH_DIR)/lpm_slice.log
 	cat $(SYNTH_DIR)/lpm_slice.vt.rpt
 
@@ -69,7 +69,7 @@ eqcheck-routed: $(SYNTH_DIR)/lpm_slice.v
 # ------------------------------------------------------------------------------
 
 SIM_DIR     = build/sim
-BENCH_FILES = tb/models/fakeram7_64x256.sv tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv \
+BENCH_FILES = tb/models/fakeram7_64x256.sv tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv tb/models/AO22x1_ASAP7_75t_R.sv tb/models/INVx1_ASAP7_75t_R.sv \
               tb/lpm_model.sv tb/lpm_slice_tb.sv
 SIM_RUNS    = workload updates full error core_reset mgmt_reset random:1 random:2
 
