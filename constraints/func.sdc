@@ -88,19 +88,13 @@ set_output_delay {*}$management -min 0    $register_outputs
 # Scan ports
 # ------------------------------------------------------------------------------
 
-# Chains 0 to 6 shift on clk and chain 7 on mgmt_clk. They carry no data in
-# this mode and are given the whole cycle.
-set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay  {*}$core -max 0 $core_scan_in
-set_input_delay  {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 0 $core_scan_out
-set_output_delay {*}$core -min 0 $core_scan_out
+# The chains carry no data in this mode, and the scan inputs are held at 0 in
+# functional operation.
+set_case_analysis 0 [get_ports scan_in*]
 
-set_input_delay  {*}$management -max 0 [get_ports {scan_in[7]}]
-set_input_delay  {*}$management -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$management -max 0 [get_ports {scan_out[7]}]
-set_output_delay {*}$management -min 0 [get_ports {scan_out[7]}]
+# scan_out follows the last flop of each chain, which functional operation
+# never reads, so it has no budget in this mode.
+set_false_path -to [get_ports scan_out*]
 
 # ------------------------------------------------------------------------------
 # Asynchronous resets

@@ -136,6 +136,11 @@ estimate_parasitics -placement
 set root [[$block findBTerm clk] getNet]
 set taps {}
 foreach net [ungated_nets $root] {
+    # The port net itself is no tap: a gate hung there loads the port's
+    # driver, which one run showed at 382 ps of slew.
+    if {$net eq $root} {
+        continue
+    }
     set tap [net_tap $net]
     if {$tap ne ""} {
         dict set taps $net $tap
@@ -308,6 +313,26 @@ dict for {iterm net} $undo {
     } else {
         puts [format "Clock tree: %s %.1f ps from the mean, %.1f ps on %s" $name $old $new [[$iterm getNet] getName]]
     }
+}
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Test enables after the moves
+# ------------------------------------------------------------------------------
+
+# The macro gates have moved beside their macros, away from the scan_en leaf
+# that they joined at stitching, and one run showed 0.4 ns of slew on clock
+# gates' test enables against a limit of 0.32. Case analysis holds scan_en
+# constant, so no repair sees the net: it is lifted for this one repair, and
+# the SDC sourced below sets it again.
+set scan_leaves [get_cells -quiet scan_en_leaf_buffer_*]
+foreach leaf $scan_leaves {
+    [sta::sta_to_db_inst $leaf] setDoNotTouch 0
+}
+unset_case_analysis [get_ports {scan_mode scan_en}]
+repair_design
+foreach leaf [get_cells -quiet scan_en_leaf_buffer_*] {
+    [sta::sta_to_db_inst $leaf] setDoNotTouch 1
 }
 estimate_parasitics -placement
 

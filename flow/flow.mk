@@ -45,7 +45,7 @@ define flow_def
 	$(PNR_EXE) -exit $(FLOW_WORK)/write_$(1).tcl > $(FLOW_LOGS)/write_$(1)_def.log 2>&1
 endef
 
-.PHONY: flow-check floorplan place cts grt route final picture clean-flow
+.PHONY: flow-check floorplan place cts grt route final picture readme-picture clean-flow
 
 flow-check:
 	@test -n "$(PNR_EXE)" || { echo "flow: PNR_EXE is not set (tools/tools.mk)"; exit 1; }
@@ -95,6 +95,12 @@ picture:
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$$def FLOW_IMAGE=$(FLOW_REPORTS)/layout.png \
 	FLOW_PLATFORM=$(FLOW_PLATFORM) \
 	openroad -exit $(FLOW_ROOT)/flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
+
+# The small picture of the README, from the final layout
+readme-picture:
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_RESULTS)/6_final.def FLOW_IMAGE=$(FLOW_ROOT)/runs/layout.png \
+	FLOW_IMAGE_WIDTH=800 FLOW_PLATFORM=$(FLOW_PLATFORM) \
+	openroad -gui -exit $(FLOW_ROOT)/flow/picture.tcl > $(FLOW_LOGS)/readme_picture.log 2>&1
 
 clean-flow:
 	rm -rf $(FLOW_WORK)

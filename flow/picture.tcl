@@ -16,7 +16,11 @@ read_def $::env(FLOW_DEF)
 set die   [[ord::get_db_block] getDieArea]
 set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
 set area  [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
-set scale [expr {[lindex $area 2] / 1600.0}]
+set width 1600.0
+if {[info exists ::env(FLOW_IMAGE_WIDTH)]} {
+    set width $::env(FLOW_IMAGE_WIDTH)
+}
+set scale [expr {[lindex $area 2] / $width}]
 
 # Display controls only take effect through save_image in a session
 # without a window.

@@ -31,7 +31,12 @@ foreach bterm [$block getBTerms] {
             incr logic
         }
     }
+    # A buffer already in place is kept from the later repairs, which took
+    # rst_n's away after this step in one run.
     if {$logic == 0} {
+        foreach iterm $loads {
+            [$iterm getInst] setDoNotTouch 1
+        }
         continue
     }
 

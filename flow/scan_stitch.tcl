@@ -9,7 +9,7 @@ set core_chains      7
 set leaf_fanout      24
 set trunk_fanout     12
 set band_height      10.0
-set leaf_buffer      [$db findMaster BUFx2_ASAP7_75t_R]
+set leaf_buffer      [$db findMaster BUFx4_ASAP7_75t_R]
 set trunk_buffer     [$db findMaster BUFx4_ASAP7_75t_R]
 set tie_master       [$db findMaster TIELOx1_ASAP7_75t_R]
 set dbu              [$block getDbUnitsPerMicron]

@@ -21,9 +21,15 @@ for group in AO OA SIMPLE INVBUF SEQ; do
 done
 
 # Liberty states no function for the clock gate, so it is left out there and
-# the testbench model of ICGx1 stands in.
+# the testbench model of ICGx1 stands in for every size of every flavour,
+# since the layout resizes the gates.
 mkdir -p "$(dirname "$output")"
 yosys -q -p "$reads write_verilog -noattr $output.tmp"
-cat "$output.tmp" "$root/tb/models/ICGx1_ASAP7_75t_R.sv" > "$output"
+cp "$output.tmp" "$output"
+for size in x1 x2 x2p67DC x3 x4DC x4 x5 x5p33DC x6p67DC x8DC; do
+    for flavour in R L SL; do
+        sed "s/ICGx1_ASAP7_75t_R/ICG${size}_ASAP7_75t_${flavour}/" "$root/tb/models/ICGx1_ASAP7_75t_R.sv" >> "$output"
+    done
+done
 rm -f "$output.tmp"
 echo "cell_models: $(grep -c '^module' "$output") cells in $output"

@@ -51,3 +51,36 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and chains stitched after the floorplan"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n"]
+to     = ["u_core_reset.arst_q", "u_core_reset.arst_stage_q", "u_core_reset_seen.arst_q", "u_core_reset_seen.arst_stage_q"]
+reason = "the core reset enters each domain through a reset synchronizer that asserts at once and releases on the domain's clock"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["mgmt_rst_n"]
+to     = ["u_mgmt_reset.arst_q", "u_mgmt_reset.arst_stage_q"]
+reason = "the management reset enters through its reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.command_request", "u_reg_port.core_reset_q", "u_core_reset_seen.srst_q", "u_update.core_busy", "u_update.core_done", "u_update.core_tag"]
+reason = "request, CORE_RESET and the port's view of the core reset into the core, busy, done and the done tag back, each a level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.command_opcode", "u_reg_port.command_prefix", "u_reg_port.command_length", "u_reg_port.command_entry", "u_reg_port.command_pointer", "u_reg_port.command_tag"]
+reason = "the command is held from launch until the request falls, and the core copies it only when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_update.core_status", "u_update.core_entry", "u_update.core_valid", "u_update.core_pointer"]
+reason = "the results are held while done is high, and the port loads them only when the synchronized done rises with the matching tag"
