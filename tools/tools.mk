@@ -12,7 +12,13 @@ SYNTH_DIR    ?= build/synth
 
 RTL_FILES := $(filter %.sv %.v,$(shell sed -e 's://.*::' -e 's:\#.*::' rtl/files.f 2>/dev/null))
 
-.PHONY: synth eqcheck eqcheck-routed sim-poppy
+.PHONY: tools-check synth eqcheck eqcheck-routed sim-poppy
+
+# The four implementation tools must be installed
+tools-check:
+	@for tool in $(SYNTH_EXE) $(PNR_EXE) $(SIM_EXE) $(EQUIV_EXE); do \
+	    test -x $$tool || { echo "tools: $$tool is not installed"; exit 1; }; \
+	done
 
 # ------------------------------------------------------------------------------
 # Platform copy
@@ -57,6 +63,8 @@ eqcheck-routed: $(SYNTH_DIR)/lpm_slice.v
 	mkdir -p $(EQUIV_DIR)/routed/in
 	$(SYNTH_EXE) ref --top lpm_slice --remove-port scan_out \
 	    --lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	    --lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
+	    --lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
 	    --lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
 	    --lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 	    -o $(EQUIV_DIR)/routed/in/lpm_slice.ref.v $(RTL_FILES)
