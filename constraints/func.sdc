@@ -89,12 +89,23 @@ set_output_delay {*}$management -min 0    $register_outputs
 # ------------------------------------------------------------------------------
 
 # The chains carry no data in this mode, and the scan inputs are held at 0 in
-# functional operation.
-set_case_analysis 0 [get_ports scan_in*]
+# functional operation. The layout flow reads this file with
+# LPM_FLOW_SCAN_PATHS set, and then times the scan inputs from the whole cycle
+# instead, so that its hold repair also covers the first flop of each chain,
+# which only shift mode uses. With the inputs held there, sign-off found
+# scan_in[0] 57 ps short of hold in shift.
+if {[info exists ::env(LPM_FLOW_SCAN_PATHS)]} {
+    set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+    set_input_delay {*}$core -max 0 $core_scan_in
+    set_input_delay {*}$core -min 0 $core_scan_in
+    set_input_delay {*}$management -max 0 [get_ports {scan_in[7]}]
+    set_input_delay {*}$management -min 0 [get_ports {scan_in[7]}]
+} else {
+    set_case_analysis 0 [get_ports scan_in*]
+}
 
-# scan_out follows the last flop of each chain, which functional operation
-# never reads, so it has no budget in this mode.
-set_false_path -to [get_ports scan_out*]
+# scan_out is gated by scan_mode at each chain's end, so it is held at 0 in
+# this mode and needs no budget.
 
 # ------------------------------------------------------------------------------
 # Asynchronous resets

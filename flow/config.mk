@@ -21,6 +21,10 @@ export SDC_FILE            ?= $(PROJECT_ROOT)/constraints/func.sdc
 # flow has dropped SDC_FILE by then.
 export LPM_SDC_FILE = $(SDC_FILE)
 
+# The flow times the scan inputs in functional mode too, so that hold repair
+# covers the path into the first flop of each chain (see func.sdc).
+export LPM_FLOW_SCAN_PATHS = 1
+
 # ------------------------------------------------------------------------------
 # Libraries and corners
 # ------------------------------------------------------------------------------

@@ -290,7 +290,9 @@ set mean    [mean_register_arrival]
 set before  [group_offsets $mean]
 set undo    {}
 dict for {iterm offset} $before {
-    if {abs($offset) < 20.0 || ![dict exists $taps [$iterm getNet]]} {
+    # Groups over 10 ps off are moved: routing and repair moved the port
+    # registers by another 10 ps in one run, against the limit of 30.
+    if {abs($offset) < 10.0 || ![dict exists $taps [$iterm getNet]]} {
         continue
     }
     lassign [$iterm getAvgXY] found x y

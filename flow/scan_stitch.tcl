@@ -12,6 +12,8 @@ set band_height      10.0
 set leaf_buffer      [$db findMaster BUFx4_ASAP7_75t_R]
 set trunk_buffer     [$db findMaster BUFx4_ASAP7_75t_R]
 set tie_master       [$db findMaster TIELOx1_ASAP7_75t_R]
+set out_gate         [$db findMaster AND2x2_ASAP7_75t_R]
+set gate_buffer      [$db findMaster BUFx2_ASAP7_75t_R]
 set dbu              [$block getDbUnitsPerMicron]
 
 # ------------------------------------------------------------------------------
@@ -293,7 +295,7 @@ proc remove_unloaded {inst} {
 
 # The scan outputs are tied low in the netlist. That driver is removed and a
 # buffer drives the port from the last flop of the chain.
-proc drive_scan_out {block name source_net master} {
+proc drive_scan_out {block name source_net master buffer_master} {
     set net [port_net $block $name]
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -304,8 +306,18 @@ proc drive_scan_out {block name source_net master} {
             utl::error FLW 923 "Scan stitch: $name also feeds [[$iterm getInst] getName]"
         }
     }
-    set buffer [odb::dbInst_create $block $master "[string map {\[ _ \] {}} $name]_buffer"]
-    [$buffer findITerm A] connect $source_net
+    # The chain's end reaches the port through an AND with scan_mode, so that
+    # scan_out stays at 0 in functional operation instead of following a
+    # register that nothing reads there.
+    # A buffer then drives the port, as every port needs one before logic.
+    set base   [string map {\[ _ \] {}} $name]
+    set gate   [odb::dbInst_create $block $master "${base}_gate"]
+    set gated  [odb::dbNet_create $block "${base}_gated"]
+    set buffer [odb::dbInst_create $block $buffer_master "${base}_buffer"]
+    [$gate findITerm A] connect $source_net
+    [$gate findITerm B] connect [port_net $block scan_mode]
+    [$gate findITerm Y] connect $gated
+    [$buffer findITerm A] connect $gated
     [$buffer findITerm Y] connect $net
     $buffer setDoNotTouch 1
 }
@@ -317,7 +329,7 @@ foreach chain $chains {
         [$inst findITerm SI] connect $previous
         set previous [[$inst findITerm QN] getNet]
     }
-    drive_scan_out $block "scan_out\[$index\]" $previous $leaf_buffer
+    drive_scan_out $block "scan_out\[$index\]" $previous $out_gate $leaf_buffer
     puts [format "Scan stitch: chain %d on %s, %d flops, %s to %s" $index \
         $domain([lindex $chain 0]) [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]]
     incr index
@@ -390,8 +402,18 @@ foreach iterm [$scan_enable getITerms] {
             set nearest_distance $distance
         }
     }
+    # Each gate's test enable gets a buffer of its own beside the gate, fed
+    # from the trunk of the nearest leaf. Joined to a leaf, the test enables
+    # of gates that later move showed up to 0.4 ns of slew.
+    set buffer [odb::dbInst_create $block $gate_buffer "scan_en_gate_buffer_$gates"]
+    set net    [odb::dbNet_create $block "scan_en_gate_$gates"]
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
     $iterm disconnect
-    $iterm connect [[$nearest findITerm Y] getNet]
+    $iterm connect $net
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
     incr gates
 }
 foreach leaf $leaves {

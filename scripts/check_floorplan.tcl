@@ -530,6 +530,9 @@ proc scan_loads {net} {
                 lappend found [list flop $inst]
             } elseif {[set pins [single_input $inst]] ne "" && [[lindex $pins 1] getNet] ne "NULL"} {
                 lappend pending [[lindex $pins 1] getNet]
+            } elseif {[string match {scan_out_*_gate} [$inst getName]] && [[$iterm getMTerm] getName] eq "A"} {
+                # the chain-end gate with scan_mode on its other input
+                lappend pending [[$inst findITerm Y] getNet]
             }
         }
     }
