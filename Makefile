@@ -11,7 +11,7 @@ include flow/views.mk
 
 SIGNOFF_CONFIG = signoff/lpm_slice.toml
 SIGNOFF_OUT    = build/signoff
-SIGNOFF_CORES ?= 4
+SIGNOFF_CORES ?= 8
 
 .PHONY: all platform layout bench mutants early layout-check model views signoff ci clean
 
