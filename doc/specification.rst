@@ -661,8 +661,13 @@ and is fixed at RTL freeze.
 
 At the 2,055.6 um2 of the first synthesis (section 2) the core is about
 296.5 x 185.3 um, and the north strip is 44.9 um high. That keeps 0.9 um over
-the 44 um that the next-hop macro and its halo need. The margin grows once the
-scan flops and the timing repair add cell area.
+the 44 um that the next-hop macro and its halo need. The layout also needs a
+0.48 um gap between stacked macros, which router violations at the lowest
+``rd_out`` pin of an abutted upper macro called for, so the stack is 141.36 um
+high and the strip at 56% falls 1.8 um short. The floorplan script therefore
+grows the core from the 55.2% that the synthesized area gives, one 2.16 um
+step, until the strip fits, and the first placement, with its scan flops and
+port buffers, then reads 56.3%.
 
 9.2 Macro stack and channels
 ----------------------------
@@ -731,6 +736,26 @@ on M9.
 
 Each macro input needs about 55 ps of hold at every corner, so room for hold
 buffers is kept near the pin edges in the channels.
+
+9.6 Outline at RTL freeze
+-------------------------
+
+The outline was fixed at RTL freeze as given in the following table. It comes
+from the measured synthesized area at 56% and 1.6:1, with the strip rule
+above and a core margin of 2.16 um (eight placement rows) on each side.
+
+============================ =======================================
+Item                         Value
+============================ =======================================
+Die                          304.128 x 190.080 um, 57,808.6 um2
+Core                         299.808 x 185.760 um, 55,692.3 um2
+Aspect of the die            1.600
+Macros                       28,712.0 um2
+Utilization, first placement 56.3% (cells, taps and macros)
+============================ =======================================
+
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test.
 
 10. Budgets
 ===========

@@ -60,6 +60,11 @@ export LPM_ASPECT       = 1.6
 # Eight rows, and a whole number of M4 tracks, from die to core
 export LPM_CORE_MARGIN  = 2.16
 
+# Outline frozen at RTL freeze, as the script derived it from the measured
+# area (specification, section 9.6)
+export DIE_AREA  = 0 0 304.128 190.080
+export CORE_AREA = 2.160 2.160 301.968 187.920
+
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
