@@ -104,3 +104,13 @@ checks-selftest:
 	    scripts/idle_ratio $(CASES)/gates_open.v,idle)
 	$(call expect_failure,bash scripts/check_withdrawn.sh tests/cases/withdrawn_shape.v,withdrawn)
 	@echo "checks-selftest: PASS every check fails on its bad input"
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+# Worst setup slack of each pipeline stage at SS, on the final layout with the
+# flow's parasitics (runs/stage_timing.rst)
+report-stages:
+	PLATFORM_DIR=$(CHECK_PLATFORM) LAYOUT_DEF=$(CHECK_DEF) LAYOUT_SPEF=$(CHECK_SPEF) \
+	    openroad -no_splash -exit scripts/stage_timing.tcl | grep '^STAGE'

@@ -1,0 +1,51 @@
+# ==============================================================================
+# stage_timing.tcl      worst setup slack of each pipeline stage at SS
+# ==============================================================================
+
+# Environment: PLATFORM_DIR, LAYOUT_DEF, LAYOUT_SPEF. Prints one line a stage.
+
+set platform $::env(PLATFORM_DIR)
+foreach lef [concat [glob $platform/lef/asap7_tech_*.lef] [glob $platform/lef/asap7sc7p5t_28_*_1x_*.lef] \
+                 [list $platform/lef/fakeram7_64x256.lef $platform/lef/fakeram_256x64.lef]] {
+    read_lef $lef
+}
+foreach group {AO OA SIMPLE INVBUF SEQ} {
+    foreach flavour {RVT LVT SLVT} {
+        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*]] 0]
+    }
+}
+read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_def $::env(LAYOUT_DEF)
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+read_spef $::env(LAYOUT_SPEF)
+
+# ------------------------------------------------------------------------------
+# Stages of the lookup pipeline and the column write
+# ------------------------------------------------------------------------------
+
+proc stage {name args} {
+    set paths [find_timing_paths {*}$args -path_delay max -group_path_count 1]
+    if {[llength $paths] == 0} {
+        puts [format "STAGE %-36s no path" $name]
+        exit 1
+    }
+    set path [lindex $paths 0]
+    puts [format "STAGE %-36s %8.1f ps  %s -> %s" $name [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+set macros [get_cells -hierarchical *u_ram]
+set match  [get_cells {u_bank[*].u_match.u_field[*].u_match_ram.u_ram}]
+
+stage "key input to ingress"           -from [get_ports {key_valid key_addr* key_tag*}]
+stage "ingress to bank address"        -from [get_cells u_ingress.*] -to [get_pins -hierarchical *row_address_q*/D]
+stage "bank address to macros"         -to [get_pins -of_objects $match -filter "name =~ addr_in*"]
+stage "macro read to hit register"     -from $match -to [get_pins -hierarchical *hit_vector*/D]
+stage "write data into macros"         -to [get_pins -of_objects $match -filter "name =~ wd_in*"]
+stage "bank encode"                    -from [get_pins -hierarchical *hit_vector*/CLK] -to [get_pins -hierarchical {*u_encode.*/D}]
+stage "next-hop address"               -to [get_pins u_result.u_nexthop.u_ram/addr_in*]
+stage "next-hop read to result"        -from [get_cells u_result.u_nexthop.u_ram] -to [get_pins -hierarchical {*result_*/D}]
+stage "result and key_ready outputs"   -to [get_ports {result_* key_ready}]
+stage "free-entry search"              -from [get_pins -hierarchical *quarter*/CLK] -to [get_pins -hierarchical {*slice_index_q*/D}]
