@@ -68,7 +68,8 @@ eqcheck-routed: $(SYNTH_DIR)/lpm_slice.v
 	    --lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
 	    --lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 	    -o $(EQUIV_DIR)/routed/in/lpm_slice.ref.v $(RTL_FILES)
-	sed -e 's/^\( *\)output \(.*\)scan_out *;/\1wire \2scan_out;/' $(ROUTED_NETLIST) > $(EQUIV_DIR)/routed/in/lpm_slice.v
+	perl -0pe 's/,\s*scan_out\s*\)\s*;/);/ or s/\bscan_out\s*,\s*//; s/^(\s*)output(.*)\bscan_out\s*;/$$1wire$$2scan_out;/m' \
+	    $(ROUTED_NETLIST) > $(EQUIV_DIR)/routed/in/lpm_slice.v
 	sed "s|@LIBDIR@|$$(realpath $(PLATFORM_DIR)/lib/NLDM)|" tools/eqcheck/routed.yaml > $(EQUIV_DIR)/routed/job.yaml
 	cd "$$(realpath $(EQUIV_DIR)/routed)" && $(EQUIV_EXE) --config job.yaml
 
