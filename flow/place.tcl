@@ -40,12 +40,15 @@ foreach bterm [$block getBTerms] {
         continue
     }
 
-    set buffered [odb::dbNet_create $block "${name}_buffered"]
+    # Bus brackets are left out of the new names, which the parasitics writer
+    # and the power check read back differently from the netlist.
+    set base     [string map {[ _ ] {}} $name]
+    set buffered [odb::dbNet_create $block "${base}_buffered"]
     foreach iterm $loads {
         $iterm disconnect
         $iterm connect $buffered
     }
-    set buffer [odb::dbInst_create $block $master "${name}_port_buffer"]
+    set buffer [odb::dbInst_create $block $master "${base}_port_buffer"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $buffered
     set box [$bterm getBBox]
