@@ -25,6 +25,30 @@ F1     density 0.60              global rte  .         .       .        high    
 F2     first full layout         final       +27.1     0       +10.8    263        0     2,573.8    ``first_layout.rst``
 F3     macro gates, ICGx1        final       -28.2     .       +10.6    .          0     .          ``macro_clock_gates.rst``
 F4     macro gates, ICGx4        final       +45.7     0       +11.8    250        0     2,824.5    ``macro_clock_gates.rst``
+F5     reset sync kept as module final       +33.3     0       +11.7    550        0     2,810.3    ``test_ports_and_crossings.rst``
+F6     bypass of kit cells       final       +4.6      0       +11.5    242        0     3,126.4    ``test_ports_and_crossings.rst``
+F7     F6, no tap on port net    final       +25.0     0       +11.6    631        0     2,844.5    ``test_ports_and_crossings.rst``
+F8     test enables repaired     final       +34.9     0       +13.0    552        0     2,828.4    ``test_ports_and_crossings.rst``
+F9     M6 straps at 10.8 um      global rte  +27.3     0       +15.2    499        .     .          ``test_ports_and_crossings.rst``
+F10    scan_out gated            final       +36.0     0       +10.0    515        0     2,808.9    ``test_ports_and_crossings.rst``
+F11    scan_out port buffer      final       +35.0     0       +13.4    604        0     2,804.9    ``test_ports_and_crossings.rst``
+F12    scan inputs timed in flow final       +55.2     0       +13.5    522        0     2,798.4    ``stage_timing.rst``
+F13    port buffer names         final       +55.2     0       +13.5    522        0     2,798.4    ``signoff_last.rst``
 ====== ========================= =========== ========= ======= ======== ========== ===== ========== ==========================
+
+A run between F11 and F12, with the port-register threshold of the clock-tree
+script lowered alone, was stopped before its end, when the hold miss of
+sign-off run S2 showed that the flow also had to time the scan inputs. F12
+carries both changes. F13 changes only instance and net names, and repeats
+F12's figures exactly. The sign-off runs are listed in the following table.
+
+====== ======== ============================================================ ==========================
+Run    Layout   Verdict                                                       Record
+====== ======== ============================================================ ==========================
+S1     F4       FAIL: crossings, clocks, electrical, sdc, record              ``signoff_first.rst``
+S2     F11      stopped after: parasitics and shift hold failed               ``signoff_last.rst``
+S3     F12      stopped after: parasitics, power and IR stopped on a name     ``signoff_last.rst``
+S4     F13      see the record                                                ``signoff_last.rst``
+====== ======== ============================================================ ==========================
 
 A dot marks a figure that the run did not reach or that was not recorded.

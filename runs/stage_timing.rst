@@ -3,11 +3,11 @@
 .. ============================================================================
 
 ======================================
-Stage Timing of Run F11
+Stage Timing of Run F12
 ======================================
 
 The worst setup slack of each stage of the lookup pipeline and of the column
-write is given in the following table, for the final layout of run F11 at
+write is given in the following table, for the final layout of run F12 (F13 repeats it), at
 the SS corner with the flow's extracted parasitics, propagated clocks, 5% OCV
 (10% on the macros) and 22 ps of uncertainty. It was written by
 ``make report-stages``. The figures rest on the macros' typical-only timing

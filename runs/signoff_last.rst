@@ -1,0 +1,80 @@
+.. ============================================================================
+.. signoff_last.rst     sign-off runs S2 to S4 and the signed-off layout
+.. ============================================================================
+
+========================================
+Runs S2 to S4: Sign-off of Layout F13
+========================================
+
+1. Runs S2 and S3
+=================
+
+S2 ran on layout F11 and was stopped once two new misses showed, since both
+needed a new layout:
+
+.. code-block:: text
+
+   FAIL  parasitics   fail SS: 16 of 24864 loaded nets have no or partial parasitics: scan_in[0] ...
+   FAIL  slack        fail hold/shift/SS: -0.057192 ns, scan_in[0] to u_bank[0].u_match.u_valid[2].group_valid_q[20]/SI
+
+Holding the scan inputs at 0 in functional mode had taken the path from
+``scan_in`` to each chain's first flop out of the flow's hold repair, which
+only repairs functional mode. The flow now times the scan inputs from the
+whole cycle (``LPM_FLOW_SCAN_PATHS`` in the flow settings), while sign-off
+still holds them at 0. The same change gave the scan inputs their port
+buffers from the flow again.
+
+S3 ran on layout F12, where two ports still had their buffers put back by the
+placement hook, and stopped with:
+
+.. code-block:: text
+
+   ERROR power  the parasitics do not fit the layout (instance scan_in\[3\]_port_buffer:A not found)
+
+The hook named the buffer after the bus bit, brackets included, which the
+parasitics file writes in another form. The names now leave the brackets out.
+
+2. Run S4
+=========
+
+``signoff run signoff/lpm_slice.toml -j 8 --record`` on layout F13 (commit
+73be46d, rebuilt from a clean clone by CI with an identical netlist and DEF)
+took 21.6 minutes and ended:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1126 s
+   PASS  drc          3 of 3 items passed, 1290 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lpm_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The main figures are listed in the following table.
+
+=============================== ======================
+Figure                          Value
+=============================== ======================
+Setup slack, func, SS           +67.8 ps
+Hold slack, func and shift, FF  +13.4 ps
+Setup slack, shift, SS          +335 ps
+Static IR drop                  0.75% (5.24 mV)
+Router and deck violations      0 (74,452 markers of
+                                the kinds stock blocks
+                                show, not counted)
+Utilization                     56.6%
+Clock insertion, skew           344 ps, 47 ps
+Port registers from the mean    23.3 ps
+Clock slew at the registers     31.9 ps (typical)
+Synthesized cells               16,534
+Power (typical, workload)       75.7 mW, 73.4 of it in
+                                the macros' typical views
+Mutants caught                  29 of 30, 20 of 20
+=============================== ======================
+
+The project's checks (``make checks``) on the same layout all passed: the
+floorplan and scan targets (56.34%, 1.6000, eight chains), SLVT 8.4%, port
+registers within 25.9 ps of the mean at the slow corner, the scan shift
+through all eight chains, no unknown control output after reset, and an idle
+ratio of 14.9% (0.736 mW over 4.934 mW). The idle ratio has 0.1 point of
+margin, and the figure moved between 13.2% and 14.9% over runs F4 to F13 with
+the clock tree, so a later change of the tree should be checked against it.
