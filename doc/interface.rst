@@ -55,7 +55,7 @@ Port                Dir   Width Clock     Function
 =================== ===== ===== ========= ==========================================
 
 ``scan_mode``, ``scan_en`` and ``scan_in`` must be held at 0 in functional
-operation. Before the chains are stitched, ``scan_out`` is held at 0.
+operation. ``scan_out`` is 0 whenever ``scan_mode`` is 0.
 
 3. Key and Result Links
 =======================

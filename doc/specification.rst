@@ -605,7 +605,10 @@ The design is full scan with eight chains. Chains 0 to 6 shift on ``clk`` and
 chain 7 on ``mgmt_clk``, so no chain crosses a clock. The flops are swapped to
 scan flops after the floorplan and stitched by location after a first global
 placement. In the RTL ``scan_out`` is tied to 0 until the chains are
-stitched.
+stitched. The stitch drives each ``scan_out`` from its chain's last flop
+through an AND with ``scan_mode`` and a port buffer, so the outputs stay at 0
+in functional operation. Each clock gate's test enable has a buffer of its own
+beside the gate, fed from the ``scan_en`` tree.
 
 ``scan_en`` drives the test enable of every clock gate, through a buffer tree.
 With ``scan_mode`` = 1 the reset synchronizers are bypassed, so the reset
