@@ -207,9 +207,12 @@ following table.
 =================
 
 The protocol models, the testbench and the first layout found the faults
-below in the plan or in the decisions that followed the reviews. They are
-listed in the following table in the same form, with the fix now in LPM
-Forwarding Slice: Specification or LPM Forwarding Slice: Interface.
+below in the plan or in the decisions that followed the reviews, and a review
+of the later changes (macro clock gates, the core's lock after reset, the
+reset bypass cells, the scan-out gates) by a reviewer who had no part in them
+found R3-1. They are listed in the following table in the same form, with the
+fix now in LPM Forwarding Slice: Specification or LPM Forwarding Slice:
+Interface.
 
 .. list-table::
    :header-rows: 1
@@ -284,3 +287,17 @@ Forwarding Slice: Specification or LPM Forwarding Slice: Interface.
      - The stitch moves the last register of a chain that neither samples
        the other clock nor follows such a register to the end of the chain.
      - Floorplan and scan target check
+   * - R3-1
+     - ``rst_n`` rises while ``clk`` is stopped, as at power-up with a late
+       core PLL. The port sees the reset and then the core running again
+       before the core's first edges. The core then enters its lock after
+       ``reset_seen`` has fallen, stays locked with busy high, and every
+       COMMAND write waits for it without an acknowledge. Shown in a short
+       simulation by the review of the later changes.
+     - Serious
+     - Interface rule: ``clk`` must run at its functional period when
+       ``rst_n`` rises (section 6.1), as the reset synchronizer needs anyway.
+       A design fix, taking the port's view of the core reset from the core
+       domain so that it cannot pass the lock, was left for a later change
+       after RTL freeze.
+     - Interface, section 6.1; not covered by a bench case

@@ -270,7 +270,11 @@ Let E1, E2, ... be the rising edges of ``clk`` after ``rst_n`` rises.
 ``key_ready`` is 0 until E5 and 1 from E5 on, unless a command holds lookups
 off, so the first key can be accepted at E6. ``rst_n`` must be low for at
 least one ``clk`` cycle, and must not rise within 20 ps of a rising edge of
-``clk``.
+``clk``. When ``rst_n`` rises, ``clk`` must already run at its functional
+period and keep running, as the reset synchronizer needs edges to release the
+core. Released with ``clk`` stopped, or slower than about 1.5 ns a cycle, the
+core can miss the port's view of the reset and stay locked (section 6.1
+below), so that no COMMAND write is acknowledged until the next core reset.
 
 A core reset, however short, sets CONTROL.CORE_RESET. While CORE_RESET is 1:
 

@@ -542,7 +542,10 @@ rules come first.
 The port sees the core out of reset no sooner than the fourth ``mgmt_clk``
 edge after ``rst_n`` rises, which is at least 12 ns later. The core leaves
 reset at E5, at most 3.7 ns after ``rst_n`` rises, so the port never sees the
-core out of reset before it is.
+core out of reset before it is. This holds only while ``clk`` runs at its functional period when
+``rst_n`` rises, which LPM Forwarding Slice: Interface, section 6.1, requires:
+with ``clk`` stopped at the release the core reaches its lock after the port
+has seen it running again, and stays locked.
 
 8. Scan and Clock Gating
 ========================
