@@ -12,7 +12,7 @@ SYNTH_DIR    ?= build/synth
 
 RTL_FILES := $(filter %.sv %.v,$(shell sed -e 's://.*::' -e 's:\#.*::' rtl/files.f 2>/dev/null))
 
-.PHONY: tools-check synth eqcheck eqcheck-routed sim-poppy
+.PHONY: tools-check synth equivalence equivalence-routed simulation
 
 # The four implementation tools must be installed
 tools-check:
@@ -47,7 +47,7 @@ $(SYNTH_DIR)/lpm_slice.v: tools/synth.tcl rtl/files.f $(RTL_FILES) constraints/f
 # folder, so it runs in the real build folder with copies one folder below.
 EQUIV_DIR = build/eqcheck
 
-eqcheck: $(SYNTH_DIR)/lpm_slice.v
+equivalence: $(SYNTH_DIR)/lpm_slice.v
 	rm -rf $(EQUIV_DIR)/synth
 	mkdir -p $(EQUIV_DIR)/synth/in
 	cp $(SYNTH_DIR)/lpm_slice.v $(SYNTH_DIR)/lpm_slice.ref.v $(SYNTH_DIR)/lpm_slice.ref.v.boxes $(EQUIV_DIR)/synth/in/
@@ -58,7 +58,7 @@ eqcheck: $(SYNTH_DIR)/lpm_slice.v
 # A netlist with scan compares in functional mode, without the scan outputs.
 ROUTED_NETLIST ?= build/flow/results/asap7/lpm_slice/base/6_final.v
 
-eqcheck-routed: $(SYNTH_DIR)/lpm_slice.v
+equivalence-routed: $(SYNTH_DIR)/lpm_slice.v
 	rm -rf $(EQUIV_DIR)/routed
 	mkdir -p $(EQUIV_DIR)/routed/in
 	$(SYNTH_EXE) ref --top lpm_slice --remove-port scan_out \
@@ -82,7 +82,7 @@ BENCH_FILES = tb/models/fakeram7_64x256.sv tb/models/fakeram_256x64.sv tb/models
               tb/lpm_model.sv tb/lpm_slice_tb.sv
 SIM_RUNS    = workload updates full error core_reset mgmt_reset random:1 random:2
 
-sim-poppy: $(RTL_FILES) $(BENCH_FILES)
+simulation: $(RTL_FILES) $(BENCH_FILES)
 	mkdir -p $(SIM_DIR)
 	for run in $(SIM_RUNS); do \
 	    test=$${run%%:*}; seed=$${run#*:}; [ "$$seed" = "$$run" ] && seed=1; \
