@@ -29,5 +29,5 @@ sign-off limit keeps ``cells`` = 144000, against which the size check only
 bounds the synthesized count from above.
 
 The same netlist was proved equal to the RTL by the equivalence check
-(``make eqcheck``, exit 0). A copy with one gate on ``reg_ack`` changed from
+(``make equivalence``, exit 0). A copy with one gate on ``reg_ack`` changed from
 NOR2 to OR2 was seen to fail it.
