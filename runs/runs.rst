@@ -52,3 +52,6 @@ S4     F13      see the record                                                ``
 ====== ======== ============================================================ ==========================
 
 A dot marks a figure that the run did not reach or that was not recorded.
+
+``runs/signoff.csv`` holds the main figures of run S4 as the sign-off command
+wrote them with ``--record``. Its record check compares later runs with it.
