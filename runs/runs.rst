@@ -48,7 +48,8 @@ Run    Layout   Verdict                                                       Re
 S1     F4       FAIL: crossings, clocks, electrical, sdc, record              ``signoff_first.rst``
 S2     F11      stopped after: parasitics and shift hold failed               ``signoff_last.rst``
 S3     F12      stopped after: parasitics, power and IR stopped on a name     ``signoff_last.rst``
-S4     F13      see the record                                                ``signoff_last.rst``
+S4     F13      PASS                                                          ``signoff_last.rst``
+S5     F13      PASS, from ``make signoff`` in a clean clone                  ``signoff_last.rst``
 ====== ======== ============================================================ ==========================
 
 A dot marks a figure that the run did not reach or that was not recorded.

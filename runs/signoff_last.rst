@@ -78,3 +78,19 @@ through all eight chains, no unknown control output after reset, and an idle
 ratio of 14.9% (0.736 mW over 4.934 mW). The idle ratio has 0.1 point of
 margin, and the figure moved between 13.2% and 14.9% over runs F4 to F13 with
 the clock tree, so a later change of the tree should be checked against it.
+
+3. Run S5
+=========
+
+``make signoff`` in a clean clone of commit 147a33c, with an empty HOME,
+rebuilt the platform copy, the netlist, the layout and the views, and ran the
+sign-off command and the project's checks. It took 38 minutes and ended:
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS lpm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   checks: PASS
+
+The layout was the same as F13, and every project check gave the figures of
+section 2.
