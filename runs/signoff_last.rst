@@ -84,7 +84,7 @@ the clock tree, so a later change of the tree should be checked against it.
 
 ``make signoff`` in a clean clone of commit 147a33c, with an empty HOME,
 rebuilt the platform copy, the netlist, the layout and the views, and ran the
-sign-off command and the project's checks. It took 38 minutes and ended:
+sign-off command and the project's checks. It took 33.5 minutes and ended:
 
 .. code-block:: text
 
