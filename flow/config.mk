@@ -120,3 +120,8 @@ export SETUP_SLACK_MARGIN = 0
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+
+# ECO after routing, on extracted wires (ps). Hold keeps a little margin,
+# since sign-off's extraction differs from the flow's by a few ps.
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN  = 5

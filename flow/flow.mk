@@ -45,36 +45,61 @@ define flow_def
 	$(PNR_EXE) -exit $(FLOW_WORK)/write_$(1).tcl > $(FLOW_LOGS)/write_$(1)_def.log 2>&1
 endef
 
-.PHONY: flow-check floorplan place cts grt route final picture readme-picture clean-flow
+.PHONY: flow-check floorplan place cts grt route eco final picture readme-picture clean-flow
 
 flow-check:
 	@test -n "$(PNR_EXE)" || { echo "flow: PNR_EXE is not set (tools/tools.mk)"; exit 1; }
 	@test -f $(FLOW_NETLIST) || { echo "flow: $(FLOW_NETLIST) not found"; exit 1; }
 
 # The flow call treats these two as old, so a new netlist or SDC would not
-# rebuild the stages after them: those are removed here instead.
-$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
+# rebuild the stages after them: those are removed here instead. Each is
+# copied only when its content differs, so that a rebuilt but equal netlist
+# keeps the layout.
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) FORCE
 	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS)
-	rm -f $(FLOW_RESULTS)/[1-6]_*
-	cp $< $@
+	if ! cmp -s $< $@; then rm -f $(FLOW_RESULTS)/[1-6]_*; cp $< $@; fi
 
-$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.v
-	rm -f $(filter-out $(FLOW_RESULTS)/1_2_yosys.v,$(wildcard $(FLOW_RESULTS)/[1-6]_*))
-	cp $< $@
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.v FORCE
+	if ! cmp -s $< $@; then \
+	    rm -f $(filter-out $(FLOW_RESULTS)/1_2_yosys.v,$(wildcard $(FLOW_RESULTS)/[1-6]_*)); \
+	    cp $< $@; \
+	fi
+
+.PHONY: FORCE
+FORCE:
 
 # ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------
 
+# The flow compares stage results by date alone, so each stage's own scripts
+# are hashed, and a stage whose scripts changed is removed with those after it.
+FLOW_FLOORPLAN_INPUTS = config.mk floorplan.tcl scan_swap.tcl pdn.tcl parasitics.tcl
+FLOW_PLACE_INPUTS     = pins.tcl place.tcl scan_stitch.tcl
+FLOW_CTS_INPUTS       = cts.tcl
+FLOW_ECO_INPUTS       = eco.tcl
+
+define flow_inputs
+	mkdir -p $(FLOW_RESULTS)
+	sum=$$(cd $(dir $(FLOW_CONFIG)) && cat $(2) | sha256sum | cut -c1-16); \
+	if [ "$$(cat $(FLOW_RESULTS)/$(1).inputs 2>/dev/null)" != "$$sum" ]; then \
+	    rm -f $(addprefix $(FLOW_RESULTS)/,$(3)); \
+	    echo $$sum > $(FLOW_RESULTS)/$(1).inputs; \
+	fi
+endef
+
 floorplan: flow-check $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(call flow_inputs,floorplan,$(FLOW_FLOORPLAN_INPUTS),[2-6]_*)
 	$(FLOW_MAKE) floorplan
 	$(call flow_def,2_floorplan)
 
 place: floorplan
+	$(call flow_inputs,place,$(FLOW_PLACE_INPUTS),[3-6]_*)
 	$(FLOW_MAKE) place
 	$(call flow_def,3_place)
 
 cts: place
+	$(call flow_inputs,cts,$(FLOW_CTS_INPUTS),[4-6]_*)
 	$(FLOW_MAKE) cts
 	$(call flow_def,4_cts)
 
@@ -86,7 +111,21 @@ route: grt
 	$(FLOW_MAKE) route
 	$(call flow_def,5_route)
 
-final: route
+# ECO on the routed database. Its result replaces the routed database, so the
+# fill and final stages start from it; 5_3_fillcell.odb keeps the one before.
+FLOW_ECO = $(FLOW_RESULTS)/5_4_eco.odb
+
+eco: route
+	$(call flow_inputs,eco,$(FLOW_ECO_INPUTS),5_4_eco.odb 6_*)
+	if [ ! -f $(FLOW_ECO) ] || [ $(FLOW_RESULTS)/5_3_fillcell.odb -nt $(FLOW_ECO) ]; then \
+	    rm -f $(FLOW_ECO); \
+	    $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null \
+	        || { tail -20 $(FLOW_LOGS)/5_4_eco.log; exit 1; }; \
+	    test -f $(FLOW_ECO); \
+	    cp $(FLOW_ECO) $(FLOW_RESULTS)/5_route.odb; \
+	fi
+
+final: eco
 	$(FLOW_MAKE) finish
 
 # Picture of the last stage that has a DEF

@@ -1,0 +1,156 @@
+# ==============================================================================
+# eco.tcl      timing repair on the routed database
+# ==============================================================================
+
+# Run by the flow's generic script target after routing. It reads the routed
+# and filled database, extracts it, and repairs whatever setup or hold slack is
+# below the margins with an incremental route. With nothing below them the
+# database is written back unchanged.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin  $::env(ECO_HOLD_MARGIN)
+set corners      [sta::corners]
+
+# ------------------------------------------------------------------------------
+# Extraction
+# ------------------------------------------------------------------------------
+
+# Each corner reads the extracted parasitics by name, because a single
+# read_spef leaves the fast corner with estimated wires.
+proc extract_all {spef} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    foreach corner [sta::corners] {
+        read_spef -corner [$corner name] $spef
+    }
+}
+
+proc report_slacks {label} {
+    set result {}
+    foreach corner [sta::corners] {
+        set name  [$corner name]
+        set setup [worst_slack -corner $name -max]
+        set hold  [worst_slack -corner $name -min]
+        puts [format "ECO %s: corner %s setup %.1f ps hold %.1f ps" $label $name $setup $hold]
+        lappend result $setup $hold
+    }
+    return $result
+}
+
+extract_all $::env(RESULTS_DIR)/5_4_eco_before.spef
+set before [report_slacks before]
+
+set worst_setup [tcl::mathfunc::min {*}[lmap {setup hold} $before {set setup}]]
+set worst_hold  [tcl::mathfunc::min {*}[lmap {setup hold} $before {set hold}]]
+
+if {$worst_setup >= $setup_margin && $worst_hold >= $hold_margin} {
+    puts [format "ECO: setup %.1f ps and hold %.1f ps are within the margins (%s and %s ps), no change" \
+        $worst_setup $worst_hold $setup_margin $hold_margin]
+    orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+    exit
+}
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+
+# Pin positions of every net before the edit, to find the nets to route again
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return [lsort $pins]
+}
+
+set signatures [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set signatures [$net getName] [net_signature $net]
+    }
+}
+remove_fillers
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set cell_count [dict size $masters]
+
+global_route -start_incremental
+
+if {$worst_hold < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+}
+if {$worst_setup < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -verbose
+}
+
+# Only new and resized cells move in legalization.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Nets whose pins were added, removed or moved lose their wires.
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
+    }
+}
+puts [format "ECO: %d cells added, %d nets routed again" \
+    [expr {[llength [$block getInsts]] - $cell_count}] $rerouted]
+
+global_route -end_incremental
+
+# ------------------------------------------------------------------------------
+# Incremental detailed route and fill
+# ------------------------------------------------------------------------------
+
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+
+set violations 0
+if {[file exists $drc_report]} {
+    set stream [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type:} [read $stream]]
+    close $stream
+}
+if {$violations > 0} {
+    utl::error FLW 910 "ECO: detailed routing left $violations violations ($drc_report)"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+extract_all $::env(RESULTS_DIR)/5_4_eco_after.spef
+report_slacks after
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
