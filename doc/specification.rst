@@ -601,6 +601,14 @@ uses them, and their write-data selects give 0 outside write cycles, so
 The idle limit is standard-cell power at most 15% of that under sustained
 lookups, with clocks running.
 
+The port registers (the key ingress, ``key_ready``, the result registers and
+the core reset synchronizer behind the gated outputs) sit near the clock
+entry, where every tap of the tree arrives early. After the tree is built, a
+port group more than 10 ps from the mean register arrival is first moved to
+another tap. A group still more than 15 ps early then gets one or two
+``BUFx2`` clock buffers in front of its clock pin, each adding about 30 ps, so
+that it ends within 15 ps of the mean at the tree step (run F16).
+
 8.2 Scan
 --------
 
@@ -686,6 +694,16 @@ east, and the right column is unmirrored so that its pins face west. Bank 0 is
 flush with the west edge and bank 2 with the east edge, and neighbouring banks
 abut back to back, where they have no pins.
 
+The bottom row is also flipped about the x axis (R180 in the left column and
+MX in the right), so that its ``rd_out`` band lies against that of the middle
+row. Every hit bit takes ``rd_out`` from all three rows. With the three bands
+47 um apart, as in the plan, the bottom and top rows' read wires met the logic
+from both ends of the channel, and the global router ended with 522
+overflowed edges at the pin edges (run F13). With the flipped row the same
+placement settings gave 160 and 7% less wire at global route (run F14). The
+flipped macros are raised by 24 nm, so that their pins stay on the M4 tracks,
+which leaves 0.456 um between the bottom and middle rows.
+
 The six columns take 6 x 33.25 = 199.5 um of width and the three rows
 3 x 46.8 = 140.4 um of height. The remaining width gives three channels of
 about 33 um. Each channel holds its bank's address register, write-data
@@ -743,6 +761,30 @@ on M9.
 Each macro input needs about 55 ps of hold at every corner, so room for hold
 buffers is kept near the pin edges in the channels.
 
+The global router keeps a share of each layer's tracks in reserve, as given
+in the following table. M2 and M3 carry the cells' pin access and M4 the
+macro pin exits, while M5 to M7 carry only through routes, whose straps are
+counted as blockages. At a flat 0.25 the edges that the router reported over
+capacity all still had free tracks, and most lay over the macros beside their
+pin edges, where M6 is the only horizontal layer.
+
+===== ======= ==================================================
+Layer Reserve Use
+===== ======= ==================================================
+M2    0.45    cell pins, horizontal
+M3    0.35    cell pins, vertical
+M4    0.25    macro pin exits, horizontal
+M5    0.15    vertical routes, macro supply straps
+M6    0.10    horizontal routes over the macros, straps
+M7    0.10    vertical routes, mesh
+===== ======= ==================================================
+
+Cells are placed with one free site on each side, which spreads the pins of
+the write-data selects. The repairs of the global-route step end with
+incremental routes that do not negotiate congestion again, so the step ends
+with a full global route of the repaired netlist, which detailed routing then
+follows.
+
 9.6 Outline at RTL freeze
 -------------------------
 
@@ -762,6 +804,17 @@ Utilization, first placement 56.3% (cells, taps and macros)
 
 After the freeze an RTL change needs a reason from a report, a review or a
 failing test.
+
+9.7 ECO after routing
+---------------------
+
+The routed and filled layout is extracted at both corners. Setup slack below
+0 ps or hold slack below 5 ps is repaired on the routed database with an
+incremental global and detailed route, and the layout is filled and extracted
+again. Unchanged cells are locked during legalization, and only nets whose
+pins were added or moved lose their wires. With no slack below the margins
+the database is kept unchanged. The hold margin covers the few picoseconds
+between the flow's extraction and that of sign-off.
 
 10. Budgets
 ===========

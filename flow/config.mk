@@ -89,6 +89,11 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 # more.
 export PLACE_DENSITY = 0.45
 
+# A free site each side of every cell spreads the pins of the write-data
+# selects, whose clusters held the last global-route overflow.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/place.tcl
@@ -120,6 +125,9 @@ export SETUP_SLACK_MARGIN = 0
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+
+export FASTROUTE_TCL         = $(FLOW_DIR)/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt.tcl
 
 # ECO after routing, on extracted wires (ps). Hold keeps a little margin,
 # since sign-off's extraction differs from the flow's by a few ps.

@@ -177,7 +177,7 @@ foreach iterm $::macro_clock_pins {
 
     # Into the channel, off the pin edge by the halo and a little more
     set offset [expr {round(4.0 * $dbu)}]
-    if {[$macro getOrient] eq "MY"} {
+    if {[$macro getOrient] in {MY R180}} {
         set x [expr {$pin_x + $offset}]
     } else {
         set x [expr {$pin_x - $offset - [$gate_master getWidth]}]
@@ -308,7 +308,7 @@ dict for {iterm net} $undo {
     set old [dict get $before $iterm]
     set new [dict get $after $iterm]
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    if {abs($new) >= abs($old)} {
+    if {abs($new) >= abs($old) || abs($new) > 15.0} {
         $iterm disconnect
         $iterm connect $net
         puts [format "Clock tree: %s %.1f ps from the mean, kept, since a new tap gave %.1f ps" $name $old $new]
@@ -317,6 +317,30 @@ dict for {iterm net} $undo {
     }
 }
 estimate_parasitics -placement
+
+# Port registers near the clock entry can be early on every tap within reach,
+# 43 ps in one run. Such a group gets clock buffers in front of its clock pin,
+# one at a time, while it is more than 15 ps early. One buffer adds about
+# 30 ps, so that leaves it within 15 ps.
+set delay_cell [get_lib_cells */BUFx2_ASAP7_75t_R]
+set delays     [group_offsets [mean_register_arrival]]
+dict for {iterm offset} $delays {
+    set added 0
+    while {$offset < -15.0 && $added < 4} {
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -buffer_cell $delay_cell -load_pins [sta::db_to_sta_pin $iterm] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name port_delay -net_name port_delay
+        [$iterm getNet] setSigType CLOCK
+        estimate_parasitics -placement
+        set offset [dict get [group_offsets [mean_register_arrival]] $iterm]
+        incr added
+    }
+    if {$added > 0} {
+        puts [format "Clock tree: %s %.1f ps from the mean, %.1f ps behind %d buffers" \
+            "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [dict get $delays $iterm] $offset $added]
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Test enables after the moves

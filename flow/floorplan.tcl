@@ -123,6 +123,11 @@ dict for {bank fields} $match_macros {
 # shared channel: the left column mirrored (pins east), the right one not
 # (pins west). Banks abut back to back, so bank 0 is flush west and the last
 # bank flush east. Fields 0 to 2 stack in the left column, 3 to 5 in the right.
+#
+# The bottom row is also flipped about the x axis, so that its rd_out pins lie
+# next to those of the middle row. Every hit bit joins rd_out of all three
+# rows, and with the bands 47 um apart the vertical wires into the channel
+# overflowed the global route at the pin edges.
 set first     [lindex [dict get $match_macros 0 0] 0]
 set ram_w     [expr {double([[$first getMaster] getWidth]) / $dbu}]
 set ram_h     [expr {double([[$first getMaster] getHeight]) / $dbu}]
@@ -133,19 +138,34 @@ if {$channel < 10.0} {
     utl::error FLW 903 [format "Floorplan: channel of %.2f um is too narrow" $channel]
 }
 
+# A flipped macro moves its pins by the height less twice the pin offset,
+# which must still be a whole number of M4 tracks.
+set m4_pitch   [expr {double([[[ord::get_db_tech] findLayer M4] getPitch]) / $dbu}]
+set pin_box    [lindex [[lindex [[[$first getMaster] findMTerm {rd_out[0]}] getMPins] 0] getGeometry] 0]
+set pin_offset [expr {([$pin_box yMin] + [$pin_box yMax]) / (2.0 * $dbu)}]
+set flip_shift [expr {fmod($ram_h - 2 * $pin_offset, $m4_pitch)}]
+if {$flip_shift > 1e-6} {
+    set flip_shift [expr {$m4_pitch - $flip_shift}]
+}
+
 set channel_x {}
 dict for {bank fields} $match_macros {
     set left_x  [snap [expr {$core_lx + $bank * $bank_w}] 0.001]
     set right_x [snap [expr {$core_lx + $bank * $bank_w + $ram_w + $channel}] 0.001]
     lappend channel_x [list [expr {$left_x + $ram_w}] $right_x]
     dict for {field inst} $fields {
-        set row [expr {$field % 3}]
-        set y   [snap [expr {$core_ly + $row * ($ram_h + $stack_gap)}] 0.001]
-        if {$field < 3} {
-            place_macro -macro_name [$inst getName] -location [list $left_x $y] -orientation MY -exact
+        set row  [expr {$field % 3}]
+        set left [expr {$field < 3}]
+        set x    [expr {$left ? $left_x : $right_x}]
+        set y    [expr {$core_ly + $row * ($ram_h + $stack_gap)}]
+        if {$row == 0} {
+            set y      [expr {$y + $flip_shift}]
+            set orient [expr {$left ? "R180" : "MX"}]
         } else {
-            place_macro -macro_name [$inst getName] -location [list $right_x $y] -orientation R0 -exact
+            set orient [expr {$left ? "MY" : "R0"}]
         }
+        place_macro -macro_name [$inst getName] -location [list $x [snap $y 0.001]] \
+            -orientation $orient -exact
         $inst setPlacementStatus FIRM
     }
 }

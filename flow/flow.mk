@@ -74,9 +74,10 @@ FORCE:
 
 # The flow compares stage results by date alone, so each stage's own scripts
 # are hashed, and a stage whose scripts changed is removed with those after it.
-FLOW_FLOORPLAN_INPUTS = config.mk floorplan.tcl scan_swap.tcl pdn.tcl parasitics.tcl
+FLOW_FLOORPLAN_INPUTS = config.mk floorplan.tcl scan_swap.tcl pdn.tcl parasitics.tcl fastroute.tcl
 FLOW_PLACE_INPUTS     = pins.tcl place.tcl scan_stitch.tcl
 FLOW_CTS_INPUTS       = cts.tcl
+FLOW_GRT_INPUTS       = grt.tcl
 FLOW_ECO_INPUTS       = eco.tcl
 
 define flow_inputs
@@ -104,6 +105,7 @@ cts: place
 	$(call flow_def,4_cts)
 
 grt: cts
+	$(call flow_inputs,grt,$(FLOW_GRT_INPUTS),5_* 6_*)
 	$(FLOW_MAKE) grt
 	$(call flow_def,5_1_grt)
 

@@ -29,15 +29,23 @@ set centre_x [microns [expr {([$core xMin] + [$core xMax]) / 2}]]
 # Landmarks from the placed macros
 # ------------------------------------------------------------------------------
 
-# Channels lie between a mirrored match macro (pins east) and the next
-# unmirrored one (pins west) in the bottom macro row.
+# Channels lie between a match macro with its pins east and the next one
+# with its pins west, in the middle macro row.
+set match_y {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+        lappend match_y [[$inst getBBox] yMin]
+    }
+}
+set middle_y [lindex [lsort -integer -unique $match_y] 1]
+
 set left_edges  {}
 set right_edges {}
 set nexthop_x   ""
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set box    [$inst getBBox]
-    if {$master eq "fakeram7_64x256" && [$box yMin] == [$core yMin]} {
+    if {$master eq "fakeram7_64x256" && [$box yMin] == $middle_y} {
         if {[$inst getOrient] eq "MY"} {
             lappend left_edges [microns [$box xMax]]
         } else {

@@ -271,12 +271,18 @@ if {[llength $column_keys] != 2 * [dict size $banks] || [dict size $banks] == 0}
         set column [dict get $columns $key]
         set bank   [expr {$index / 2}]
         set left   [expr {$index % 2 == 0}]
-        set orient [expr {$left ? "MY" : "R0"}]
         set side   [expr {$left ? "east" : "west"}]
         if {[llength $column] != 3} {
             fail "match column at [um $key] um holds [llength $column] macros, not 3"
         }
+        set bottom_y [tcl::mathfunc::min {*}[lmap inst $column {[$inst getBBox] yMin}]]
         foreach inst $column {
+            # The bottom row is flipped about the x axis as well.
+            if {[[$inst getBBox] yMin] == $bottom_y} {
+                set orient [expr {$left ? "R180" : "MX"}]
+            } else {
+                set orient [expr {$left ? "MY" : "R0"}]
+            }
             if {[lsearch -exact [dict get $banks $bank] $inst] < 0} {
                 fail "[$inst getName] stands in the columns of bank $bank"
             }
