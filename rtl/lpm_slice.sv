@@ -112,10 +112,13 @@ module lpm_slice #(
     .srst_n    (mgmt_srst_n)
   );
 
-  // core reset as seen by the management domain, set at once by rst_n
+  // The port's view of the core reset is taken from the core's synchronizer,
+  // not from rst_n, so that it sees the core running only after clk has
+  // released the core. A reset released with clk stopped would otherwise pass
+  // the port first and leave the core locked.
   lpm_reset_sync u_core_reset_seen (
     .clk       (mgmt_clk),
-    .rst_n_in  (rst_n),
+    .rst_n_in  (core_arst_n),
     .scan_mode (scan_mode),
     .arst_n    (),
     .srst_n    (core_running)
