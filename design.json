@@ -36,6 +36,7 @@
       "+test=full",
       "+test=error",
       "+test=core_reset",
+      "+test=core_clock_stop",
       "+test=mgmt_reset",
       "+test=random +seed=1",
       "+test=random +seed=2"

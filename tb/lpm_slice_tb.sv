@@ -44,11 +44,17 @@ module lpm_slice_tb;
 
   logic clk = 1'b0;
   logic mgmt_clk = 1'b0;
+  logic clk_run = 1'b1;
 
+  // A stopped clk is held low and starts again on its own grid of edges
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     #0.1;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (clk_run || clk)
+        clk = ~clk;
+    end
   end
 
   initial begin
@@ -118,6 +124,7 @@ module lpm_slice_tb;
   logic [7:0]  next_addr = '0;
   logic [31:0] next_wdata = '0;
   logic        next_scan_mode = 1'b0;
+  logic        next_clk_run = 1'b1;
   event        apply_inputs;
 
   always @(apply_inputs) begin
@@ -128,6 +135,7 @@ module lpm_slice_tb;
     reg_addr = next_addr;
     reg_wdata = next_wdata;
     scan_mode = next_scan_mode;
+    clk_run = next_clk_run;
   end
 
   // ==========================================================================
@@ -200,9 +208,11 @@ module lpm_slice_tb;
   int          dropped_commands = 0;
   int          own_status_acks = 0;
 
-  // mgmt_clk edges since each reset edge, counted up to 1000
+  // mgmt_clk edges since each reset edge, counted up to 1000. The core's rise
+  // counts from E2, where the core synchronizer releases the port's view.
   int          core_fall_edges = 1000;
   int          core_rise_edges = 0;
+  int          core_rise_clk_edges = 0;
   int          mgmt_fall_edges = 1000;
 
   // Entries that held a prefix before
@@ -514,7 +524,7 @@ module lpm_slice_tb;
       mgmt_release_edge++;
     if (core_fall_edges < 1000)
       core_fall_edges++;
-    if (rst_n === 1'b1 && core_rise_edges < 1000)
+    if (rst_n === 1'b1 && core_rise_clk_edges >= 2 && core_rise_edges < 1000)
       core_rise_edges++;
     if (mgmt_fall_edges < 1000)
       mgmt_fall_edges++;
@@ -527,7 +537,12 @@ module lpm_slice_tb;
   always @(negedge rst_n) begin
     core_fall_edges = 0;
     core_rise_edges = 0;
+    core_rise_clk_edges = 0;
   end
+
+  always @(posedge clk)
+    if (rst_n === 1'b1 && core_rise_clk_edges < 1000)
+      core_rise_clk_edges++;
 
   always @(negedge mgmt_rst_n)
     mgmt_fall_edges = 0;
@@ -621,6 +636,11 @@ module lpm_slice_tb;
 
     function void set_scan_mode(bit mode);
       next_scan_mode = mode;
+      -> apply_inputs;
+    endfunction
+
+    function void set_core_clock(bit run);
+      next_clk_run = run;
       -> apply_inputs;
     endfunction
 
@@ -1376,15 +1396,18 @@ module lpm_slice_tb;
     // ========================================================================
 
     // Returns with mgmt_clk low, before the edge that will be number n + 1
-    // after rst_n rose
+    // after E2
     task wait_rise_edges(int n);
-      while (!(rst_n === 1'b1 && mgmt_clk === 1'b0 && core_rise_edges == n))
-        @(mgmt_clk or rst_n);
+      while (!(rst_n === 1'b1 && mgmt_clk === 1'b0 && core_rise_clk_edges >= 2 &&
+               core_rise_edges == n)) begin
+        @(mgmt_clk or rst_n or posedge clk);
+        #0.001;
+      end
     endtask
 
     // CONTROL writes sampled at edges first_edge, first_edge + 4, ... after
-    // rst_n rises, each followed by a read. The reset is long enough for the
-    // port to have seen it before the first read.
+    // E2, each followed by a read. The reset is long enough for the port to
+    // have seen it before the first read.
     task control_timing(int first_edge);
       logic [31:0] value;
       core_reset_pulse(16);
@@ -1579,7 +1602,7 @@ module lpm_slice_tb;
       clear_core_reset();
       entry_command(OP_READ, target);
 
-      // CONTROL writes before the fifth edge after release leave CORE_RESET set
+      // CONTROL writes before the fifth edge after E2 leave CORE_RESET set
       for (int first_edge = 1; first_edge < FLAG_CLEAR_EDGE; first_edge++)
         control_timing(first_edge);
 
@@ -1603,6 +1626,88 @@ module lpm_slice_tb;
       insert_swept(8, 28);
       plan_valid_entries();
       wait_plan();
+    endtask
+
+    // ========================================================================
+    // Test: core reset with clk stopped
+    // ========================================================================
+
+    task wait_mgmt_edges(int n);
+      repeat (n) @(posedge mgmt_clk);
+    endtask
+
+    // rst_n pulses low for low_ns and rises with clk held low, clk stopped
+    // either before rst_n falls or a few cycles after. The port must keep
+    // CORE_RESET set and abort commands until clk runs again.
+    task stopped_clock_reset(bit stop_first, real low_ns);
+      logic [31:0] word;
+      logic [31:0] value;
+
+      key_mode = KEYS_OFF;
+      wait_plan();
+      drain();
+      if (stop_first) begin
+        @(posedge clk);
+        set_core_clock(0);
+        wait_mgmt_edges(2);
+        #1.0;
+        set_core_reset(1);
+      end else begin
+        @(posedge clk);
+        #(ASYNC_OFFSET_NS);
+        set_core_reset(1);
+        wait_cycles(4);
+        set_core_clock(0);
+      end
+      #(low_ns);
+      set_core_reset(0);
+
+      // No clear of CORE_RESET while clk is stopped
+      wait_mgmt_edges(20);
+      read_reg(ADDR_CONTROL, value);
+      write_reg(ADDR_CONTROL, 32'h1);
+      read_reg(ADDR_CONTROL, value);
+      if (value !== 32'h1)
+        fail("CORE_RESET cleared while clk is stopped");
+      command(OP_READ, word);
+      wait_mgmt_edges(4);
+      write_reg(ADDR_CONTROL, 32'h1);
+      read_reg(ADDR_CONTROL, value);
+      if (value !== 32'h1)
+        fail("CORE_RESET cleared while clk is stopped");
+
+      @(posedge mgmt_clk);
+      #1.0;
+      set_core_clock(1);
+      clear_core_reset();
+
+      // Commands and lookups after the restart, old prefixes all missing
+      key_mode = KEYS_STREAM;
+      hit_percent = 80;
+      for (int i = 0; i < pool_prefix.size(); i++)
+        key_plan.push_back(inside_prefix(pool_prefix[i], pool_length[i]));
+      wait_plan();
+      insert_swept(8, 28);
+      for (int i = 0; i < 3; i++)
+        insert_random(8, 28);
+      for (int e = 0; e < 5; e++)
+        entry_command(OP_READ, e);
+      plan_valid_entries();
+      wait_plan();
+    endtask
+
+    task test_core_clock_stop();
+      watchdog_ns = 200000.0;
+
+      for (int i = 0; i < 6; i++)
+        insert_random(8, 28);
+      key_mode = KEYS_STREAM;
+      hit_percent = 80;
+      wait_cycles(40);
+
+      stopped_clock_reset(1, 40.0);
+      stopped_clock_reset(0, 20.0);
+      stopped_clock_reset(1, 1.0);
     endtask
 
     // ========================================================================
@@ -1929,14 +2034,15 @@ module lpm_slice_tb;
     key_rng = new(seed + 1000);
     stimulus.start_run();
     case (test)
-      "workload":   stimulus.test_workload();
-      "updates":    stimulus.test_updates();
-      "full":       stimulus.test_full();
-      "error":      stimulus.test_error();
-      "core_reset": stimulus.test_core_reset();
-      "mgmt_reset": stimulus.test_mgmt_reset();
-      "random":     stimulus.test_random();
-      default:      fail($sformatf("unknown test %s", test));
+      "workload":        stimulus.test_workload();
+      "updates":         stimulus.test_updates();
+      "full":            stimulus.test_full();
+      "error":           stimulus.test_error();
+      "core_reset":      stimulus.test_core_reset();
+      "core_clock_stop": stimulus.test_core_clock_stop();
+      "mgmt_reset":      stimulus.test_mgmt_reset();
+      "random":          stimulus.test_random();
+      default:           fail($sformatf("unknown test %s", test));
     endcase
     stimulus.end_run();
   end
