@@ -4,7 +4,7 @@
 
 BUILD   ?= ../../build/murphi
 THREADS ?= 2
-LIMIT   ?= 300
+LIMIT   ?= 600
 RUMUR   ?= rumur
 CC      ?= cc
 
@@ -19,6 +19,8 @@ COUNTEREXAMPLES := \
   handshake:FIX_ACK_GATE:acknowledged.without.a.status \
   handshake:FIX_LOCK:command.ran.after.a.core.reset \
   handshake:LOCK_IN_ORDER:core.not.locked.on.a.reset \
+  handshake:SEEN_FROM_CORE:core.not.locked.on.a.reset \
+  handshake:CLOCK_RUNS_TO_CLEAR:core.not.locked \
   pipeline:DRAIN_SET_POINTER:next-hop.macro.accessed.twice
 
 .PHONY: all model counterexamples clean

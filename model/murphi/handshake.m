@@ -23,6 +23,12 @@ const
   LOCK_IN_ORDER     : true;   -- reset_seen first, then reset_flag
   LOCK_FLAG_SET     : true;   -- after reset_seen, wait for reset_flag set first
   BUSY_UNTIL_IDLE   : true;   -- busy high from reset to WAIT_LOW and until done falls
+  SEEN_FROM_CORE    : true;   -- port's view of the core reset from the core synchronizer
+
+  -- Rule of the interface: once started after rst_n rises, clk runs until
+  -- software has cleared CORE_RESET. When false, clk may stop once more
+  -- before the clear.
+  CLOCK_RUNS_TO_CLEAR : true;
 
 type
   command_id : 0..COMMANDS;           -- 0 is no command
@@ -61,9 +67,10 @@ var
   core_reset_left : 0..CORE_RESETS;
   mgmt_reset_left : 0..MGMT_RESETS;
   core_low_edges  : 0..1;          -- clk edges seen while rst_n is low
+  core_started    : boolean;       -- clk edge seen since rst_n rose
   core_rsync      : reset_sync_t;  -- core domain, input rst_n
   mgmt_rsync      : reset_sync_t;  -- management domain, input mgmt_rst_n
-  seen_rsync      : reset_sync_t;  -- management domain, input rst_n
+  seen_rsync      : reset_sync_t;  -- management domain, input rst_n or core_rsync.clear1
 
   -- ==========================================================================
   -- Register port (mgmt_clk)
@@ -102,6 +109,9 @@ var
   -- Interleaving of the two clocks
   -- ==========================================================================
   core_edges      : ratio_t;       -- clk edges since the last mgmt_clk edge
+  clk_running     : boolean;
+  stops_left      : 0..2;          -- clk stops still allowed in this core reset
+  clear_due       : boolean;       -- core reset not yet followed by a CORE_RESET clear
 
   -- Each flag records that a value changed since the receiving clock's last
   -- edge, so that the next edge may resolve either value.
@@ -115,6 +125,7 @@ var
   seen_changed    : boolean;
   flag_changed    : boolean;
   rst_rose        : boolean;
+  arst_rose       : boolean;       -- core_rsync.clear1 rose since the last mgmt_clk edge
   seen_cleared    : boolean;
 
   -- ==========================================================================
@@ -150,6 +161,11 @@ begin
   return !core_rsync.plain1;
 end;
 
+function core_released() : boolean;
+begin
+  return core_rsync.clear0 & core_rsync.clear1 & core_rsync.plain0 & core_rsync.plain1;
+end;
+
 function port_in_reset() : boolean;
 begin
   return !mgmt_rsync.plain1;
@@ -158,6 +174,18 @@ end;
 function seen_in_reset() : boolean;
 begin
   return !seen_rsync.plain1;
+end;
+
+-- input of the port's reset synchronizer, and whether it rose since the last
+-- mgmt_clk edge
+function seen_input() : boolean;
+begin
+  return (SEEN_FROM_CORE ? core_rsync.clear1 : rst_n);
+end;
+
+function seen_input_rose() : boolean;
+begin
+  return (SEEN_FROM_CORE ? arst_rose : rst_rose);
 end;
 
 procedure sample(var s : sync_t; value : boolean; changed : boolean; pick : boolean);
@@ -216,6 +244,7 @@ startstate "idle"
   core_reset_left := CORE_RESETS;
   mgmt_reset_left := MGMT_RESETS;
   core_low_edges := 0;
+  core_started := true;
   core_rsync.clear0 := true; core_rsync.clear1 := true;
   core_rsync.plain0 := true; core_rsync.plain1 := true;
   mgmt_rsync.clear0 := true; mgmt_rsync.clear1 := true;
@@ -251,6 +280,9 @@ startstate "idle"
   reset_flag_sync.first := false; reset_flag_sync.second := false;
 
   core_edges := CORE_PER_MGMT;
+  clk_running := true;
+  stops_left := 0;
+  clear_due := false;
   req_changed := false;
   command_changed := false;
   tag_changed := false;
@@ -261,6 +293,7 @@ startstate "idle"
   seen_changed := false;
   flag_changed := false;
   rst_rose := false;
+  arst_rose := false;
   seen_cleared := false;
 
   reg_req := false;
@@ -289,6 +322,9 @@ rule "rst_n falls"
   rst_n := false;
   core_reset_left := core_reset_left - 1;
   core_low_edges := 0;
+  core_started := false;
+  clear_due := true;
+  stops_left := (CLOCK_RUNS_TO_CLEAR ? 1 : 2);
   core_rsync.clear0 := false;
   core_rsync.clear1 := false;
   if seen_rsync.clear1 then
@@ -298,9 +334,9 @@ rule "rst_n falls"
   seen_rsync.clear1 := false;
 endrule;
 
--- rst_n must stay low for at least one clk cycle
+-- rst_n must stay low for at least one clk cycle, unless clk is stopped
 rule "rst_n rises"
-  !rst_n & core_low_edges = 1
+  !rst_n & (core_low_edges = 1 | !clk_running)
 ==>
   rst_n := true;
   rst_rose := true;
@@ -320,6 +356,28 @@ rule "mgmt_rst_n rises"
   !mgmt_rst_n
 ==>
   mgmt_rst_n := true;
+endrule;
+
+-- ============================================================================
+-- Core clock stop
+-- ============================================================================
+
+-- clk may stop once while rst_n is low and stay stopped when it rises. Once
+-- it has started after the rise, it runs on.
+rule "clk stops"
+  clk_running & stops_left > 0
+  & (!rst_n | !core_started | (clear_due & !CLOCK_RUNS_TO_CLEAR))
+==>
+  clk_running := false;
+  stops_left := stops_left - 1;
+endrule;
+
+-- The first edge after the start may come at any point of a mgmt_clk cycle
+rule "clk starts"
+  !clk_running
+==>
+  clk_running := true;
+  core_edges := CORE_PER_MGMT;
 endrule;
 
 -- ============================================================================
@@ -381,7 +439,7 @@ endrule;
 ruleset req_pick : boolean; level_pick : boolean; flag_pick : boolean;
         finish : boolean do
   rule "clk edge"
-    (!level_pick | seen_changed) & (!flag_pick | flag_changed)
+    clk_running & (!level_pick | seen_changed) & (!flag_pick | flag_changed)
   ==>
     var
       req_seen : boolean;
@@ -389,6 +447,7 @@ ruleset req_pick : boolean; level_pick : boolean; flag_pick : boolean;
       was_done : boolean;
       was_tag  : tag_t;
       was_id   : command_id;
+      was_arst : boolean;
   begin
     req_seen := req_sync.second;
     was_busy := busy;
@@ -453,7 +512,11 @@ ruleset req_pick : boolean; level_pick : boolean; flag_pick : boolean;
         if finish then
           assert issued[copy_id] "core ran a command that software never issued";
           assert runs[copy_id] = 0 "command ran twice";
-          assert acked[copy_id] != R_ABORTED "command ran after its ABORTED acknowledge";
+          -- With clk stopped when rst_n fell, the reset reaches the sequencer
+          -- only at the third edge after clk starts, and the command can end
+          -- before that. The reset then clears the table.
+          assert acked[copy_id] != R_ABORTED | !core_released()
+            "command ran after its ABORTED acknowledge";
           assert !before_reset[copy_id] "command ran after a core reset";
           runs[copy_id] := runs[copy_id] + 1;
           in_table[copy_id] := true;
@@ -491,9 +554,16 @@ ruleset req_pick : boolean; level_pick : boolean; flag_pick : boolean;
     flag_changed := false;
     command_changed := false;
     tag_changed := false;
+    was_arst := core_rsync.clear1;
     step_reset_sync(core_rsync, rst_n);
+    if core_rsync.clear1 & !was_arst then
+      arst_rose := true;
+    endif;
     if !rst_n & core_low_edges = 0 then
       core_low_edges := 1;
+    endif;
+    if rst_n then
+      core_started := true;
     endif;
 
     if core_edges < CORE_PER_MGMT then
@@ -509,9 +579,9 @@ endruleset;
 ruleset busy_pick : boolean; done_pick : boolean; tag_pick : boolean;
         rst_pick : boolean; seen_pick : boolean do
   rule "mgmt_clk edge"
-    core_edges = CORE_PER_MGMT
+    (core_edges = CORE_PER_MGMT | !clk_running)
     & (!busy_pick | busy_changed) & (!done_pick | done_changed) & (!tag_pick | dtag_changed)
-    & (!rst_pick | rst_rose) & (!seen_pick | seen_cleared)
+    & (!rst_pick | seen_input_rose()) & (!seen_pick | seen_cleared)
   ==>
     var
       busy_seen : boolean;
@@ -525,6 +595,16 @@ ruleset busy_pick : boolean; done_pick : boolean; tag_pick : boolean;
     tag_seen := (tag_sync.second ? 1 : 0);
     in_reset := seen_in_reset();
     flag := core_reset_flag;
+
+    -- With clk stopped, a change made a whole mgmt_clk cycle ago has settled
+    -- by the first clk edge
+    if !clk_running then
+      req_changed := false;
+      command_changed := false;
+      tag_changed := false;
+      seen_changed := false;
+      flag_changed := false;
+    endif;
 
     -- CONTROL.CORE_RESET
     if in_reset then
@@ -556,6 +636,9 @@ ruleset busy_pick : boolean; done_pick : boolean; tag_pick : boolean;
             acknowledge(ST_STALE, 0);
           elsif access = A_CONTROL then
             if !seen_in_reset() then
+              if core_reset_flag then
+                clear_due := false;
+              endif;
               core_reset_flag := false;
             endif;
             acknowledge(ST_NONE, 0);
@@ -614,13 +697,14 @@ ruleset busy_pick : boolean; done_pick : boolean; tag_pick : boolean;
     else
       seen_rsync.plain0 := seen_rsync.clear1;
     endif;
-    seen_rsync.clear1 := seen_rsync.clear0 & rst_n;
-    if rst_rose & rst_n then
+    seen_rsync.clear1 := seen_rsync.clear0 & seen_input();
+    if seen_input_rose() & seen_input() then
       seen_rsync.clear0 := rst_pick;
     else
-      seen_rsync.clear0 := rst_n;
+      seen_rsync.clear0 := seen_input();
     endif;
     rst_rose := false;
+    arst_rose := false;
     seen_cleared := false;
     seen_changed := seen_in_reset() != in_reset;
     flag_changed := core_reset_flag != flag;
@@ -643,9 +727,12 @@ invariant "no entry from before a core reset"
     in_table[i] -> !before_reset[i]
   endforall;
 
+-- With clk stopped during a core reset the table keeps its entries until the
+-- reset reaches the core's registers at a later edge, and no key is taken
+-- before that, so this is checked once the core synchronizer has released.
 invariant "no entry from an aborted command"
   forall i : command_id do
-    in_table[i] -> acked[i] != R_ABORTED
+    (in_table[i] & core_released()) -> acked[i] != R_ABORTED
   endforall;
 
 -- Once the port sees the core running and rst_n stays high, reset_seen stays
@@ -654,3 +741,9 @@ invariant "core not locked on a reset that the port has passed"
   (FIX_LOCK & core = C_LOCK_SEEN & !core_in_reset() & rst_n
    & seen_rsync.clear0 & seen_rsync.clear1 & seen_rsync.plain0 & seen_rsync.plain1)
   -> (reset_seen_sync.first | reset_seen_sync.second | seen_changed);
+
+-- Likewise CORE_RESET, once cleared, stays 0 until the next core reset
+invariant "core not locked on a CORE_RESET already cleared"
+  (FIX_LOCK & core = C_LOCK_FLAG & !core_in_reset() & rst_n & !core_reset_flag
+   & seen_rsync.clear0 & seen_rsync.clear1 & seen_rsync.plain0 & seen_rsync.plain1)
+  -> (reset_flag_sync.first | reset_flag_sync.second | flag_changed);
