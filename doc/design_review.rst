@@ -295,9 +295,13 @@ Interface.
        COMMAND write waits for it without an acknowledge. Shown in a short
        simulation by the review of the later changes.
      - Serious
-     - Interface rule: ``clk`` must run at its functional period when
-       ``rst_n`` rises (section 6.1), as the reset synchronizer needs anyway.
-       A design fix, taking the port's view of the core reset from the core
-       domain so that it cannot pass the lock, was left for a later change
-       after RTL freeze.
-     - Interface, section 6.1; not covered by a bench case
+     - The port's view of the core reset (``u_core_reset_seen``) is taken
+       from the core synchronizer's ``arst_n`` instead of ``rst_n``, so it is
+       released only after ``clk`` has released the core, and CORE_RESET
+       cannot be cleared before. ``clk`` may be stopped while ``rst_n`` is
+       low and when it rises, and must run from its start until CORE_RESET
+       is cleared (Interface, section 6.1), because a clock that gives two or
+       three edges and stops again still leaves the core locked.
+     - ``test=core_clock_stop`` (fails on the old RTL with CORE_RESET
+       cleared while ``clk`` is stopped), handshake model
+       (``SEEN_FROM_CORE``, ``CLOCK_RUNS_TO_CLEAR``)

@@ -268,13 +268,21 @@ not cleared.
 
 Let E1, E2, ... be the rising edges of ``clk`` after ``rst_n`` rises.
 ``key_ready`` is 0 until E5 and 1 from E5 on, unless a command holds lookups
-off, so the first key can be accepted at E6. ``rst_n`` must be low for at
-least one ``clk`` cycle, and must not rise within 20 ps of a rising edge of
-``clk``. When ``rst_n`` rises, ``clk`` must already run at its functional
-period and keep running, as the reset synchronizer needs edges to release the
-core. Released with ``clk`` stopped, or slower than about 1.5 ns a cycle, the
-core can miss the port's view of the reset and stay locked (section 6.1
-below), so that no COMMAND write is acknowledged until the next core reset.
+off, so the first key can be accepted at E6. While ``clk`` runs, ``rst_n``
+must be low for at least one ``clk`` cycle, and must not rise within 20 ps of
+a rising edge of ``clk``.
+
+``clk`` may be stopped while ``rst_n`` is low and may still be stopped when
+``rst_n`` rises, as at power-up with a late core PLL. ``key_ready`` and
+``result_valid`` then stay 0 until E5 after ``clk`` starts, and the port goes
+on seeing the core in reset, so CORE_RESET stays 1 and every COMMAND write is
+answered ABORTED. Once ``clk`` has started after ``rst_n`` rises, it must run
+at its functional period until software has cleared CORE_RESET. Stopped again
+before that, it can leave the core locked, so that no COMMAND write is
+acknowledged until the next core reset. The core's registers are reset at the
+third rising edge of ``clk`` after ``rst_n`` falls, so with ``clk`` stopped at
+the fall, a command that the core holds can advance by two edges after ``clk``
+starts again.
 
 A core reset, however short, sets CONTROL.CORE_RESET. While CORE_RESET is 1:
 
@@ -301,11 +309,13 @@ written by an INSERT or a SET_POINTER. A READ of that entry may then return
 either the old pointer or the command's pointer.
 
 Software clears CORE_RESET by writing 1 to CONTROL bit 0. The write has effect
-only once the port sees the core out of reset: a CONTROL write sampled at or
-after the fifth rising edge of ``mgmt_clk`` after ``rst_n`` rises clears the
-bit, and an earlier one leaves it 1. CORE_RESET is 1 after power-up, because
-``rst_n`` is asserted then, so software writes CONTROL once before its first
-command. A management reset does not change CORE_RESET.
+only once the port sees the core out of reset, which requires ``clk`` edges:
+a CONTROL write sampled at or after the fifth rising edge of ``mgmt_clk``
+after E2 clears the bit, and an earlier one leaves it 1. Software therefore
+reads CONTROL after the write and repeats the write until CORE_RESET reads 0.
+CORE_RESET is 1 after power-up, because ``rst_n`` is asserted then, so
+software clears it once before its first command. A management reset does not
+change CORE_RESET.
 
 6.2 Management reset
 --------------------

@@ -350,6 +350,11 @@ Each domain has its own ``lpm_reset_sync``, with two outputs:
   bypassed to the input when ``scan_mode`` = 1.
 * ``srst_n`` is ``arst_n`` passed through two further flops without reset.
 
+A third ``lpm_reset_sync``, on ``mgmt_clk`` (``u_core_reset_seen``), gives the
+register port its view of the core reset. Its input is the core
+synchronizer's ``arst_n``, so that it is released only after ``clk`` has
+released the core (section 7.5).
+
 Every ordinary register uses ``srst_n`` as a synchronous reset, because the
 ASAP7 scan flops have no asynchronous reset. The two further flops make the
 assertion synchronous as well, so every register of a domain enters and leaves
@@ -465,8 +470,11 @@ synchronizer.
    * - Core reset flag
      - to ``mgmt_clk``
      - 1
-     - ``rst_n`` into an ``lpm_reset_sync`` on ``mgmt_clk``, asserted at once
-       so that a pulse shorter than a management cycle is seen
+     - ``core_arst_n``, the ``arst_n`` output of the core's reset
+       synchronizer, into an ``lpm_reset_sync`` on ``mgmt_clk``
+       (``u_core_reset_seen``). It is asserted at once with ``rst_n``, so
+       that a pulse shorter than a management cycle is seen, and released
+       only after ``clk`` has released the core's synchronizer
    * - ``reset_seen`` and CORE_RESET
      - to ``clk``
      - 2
@@ -539,13 +547,19 @@ rules come first.
    power-up. A management reset does not change it. A software write of 1
    clears it only while the core is seen out of reset.
 
-The port sees the core out of reset no sooner than the fourth ``mgmt_clk``
-edge after ``rst_n`` rises, which is at least 12 ns later. The core leaves
-reset at E5, at most 3.7 ns after ``rst_n`` rises, so the port never sees the
-core out of reset before it is. This holds only while ``clk`` runs at its functional period when
-``rst_n`` rises, which LPM Forwarding Slice: Interface, section 6.1, requires:
-with ``clk`` stopped at the release the core reaches its lock after the port
-has seen it running again, and stays locked.
+The port's view of the core reset is taken from ``core_arst_n`` rather than
+from ``rst_n``. It falls with ``rst_n`` and rises at E2, so the port sees the
+core out of reset no sooner than the fourth ``mgmt_clk`` edge after E2, which
+is at least 12 ns later. The core leaves reset at E5, two ``clk`` cycles after
+E2, and has sampled ``reset_seen`` = 1 at E3, so it always enters its lock
+before the port can see it running. CORE_RESET cannot be cleared before then
+either. The order holds whatever the time from the rise of ``rst_n`` to E1,
+so ``clk`` may be stopped when ``rst_n`` rises. It does not hold when ``clk``
+gives two or three edges and stops again: the port then sees the core running
+while it has not sampled the levels of the lock, and it stays locked once
+CORE_RESET is cleared. LPM Forwarding Slice: Interface, section 6.1,
+therefore requires ``clk`` to run from its start until CORE_RESET is cleared.
+In test mode ``core_arst_n`` is ``rst_n`` itself, as before.
 
 8. Scan and Clock Gating
 ========================
@@ -930,9 +944,16 @@ are listed in the following table.
        during an INSERT and after the core finished, reset of a populated
        table, a key offered from before E5 and accepted at E6, commands while
        CORE_RESET is 1 and its clearing, CONTROL writes before the fifth
-       management edge after release, one-cycle pulses 0 to 24 ns after a
+       management edge after E2, one-cycle pulses 0 to 24 ns after a
        command's request, also while an earlier command keeps the core busy,
        a command in the first allowed management cycle
+   * - ``test=core_clock_stop``
+     - ``clk`` held low from before the fall of ``rst_n`` (pulses of 40 ns
+       and 1 ns) and from four cycles after it (20 ns), ``rst_n`` rising with
+       ``clk`` stopped, CONTROL writes and a COMMAND write during 24
+       management cycles with ``clk`` stopped (CORE_RESET must stay 1, the
+       command is ABORTED), then ``clk`` started, CORE_RESET cleared with
+       read-back, lookups of the emptied table, INSERT, READ and lookups
    * - ``test=mgmt_reset``
      - ``mgmt_rst_n`` at each phase of a command handshake, a request held
        high through the reset (STALE), a request raised after M4 and
