@@ -47,6 +47,10 @@ module lpm_slice #(
   logic                  mgmt_srst_n;
   logic                  core_running;
   logic                  core_reset_flag;
+  logic                  lock_passed;
+  logic                  lock_passed_q;
+  logic                  scan_mode_n;
+  logic                  core_seen_n;
 
   logic                  lookup_valid;
   logic [31:0]           lookup_address;
@@ -112,13 +116,34 @@ module lpm_slice #(
     .srst_n    (mgmt_srst_n)
   );
 
-  // The port's view of the core reset is taken from the core's synchronizer,
-  // not from rst_n, so that it sees the core running only after clk has
-  // released the core. A reset released with clk stopped would otherwise pass
-  // the port first and leave the core locked.
+  // The port's view of the core reset is released only once the sequencer has
+  // passed WAIT_FLAG, so that the core has seen both lock levels before
+  // software can clear CORE_RESET. A clk that stops at any point after rst_n
+  // rises would otherwise let the port pass the reset and leave the core locked.
+  always_ff @(posedge clk or negedge core_arst_n) begin
+    if (!core_arst_n)
+      lock_passed_q <= 1'b0;
+    else if (lock_passed)
+      lock_passed_q <= 1'b1;
+  end
+
+  // test-mode bypass to rst_n, kit cells as in the synchronizers
+  INVx1_ASAP7_75t_R u_seen_bypass_invert (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_seen_bypass (
+    .A1 (scan_mode),
+    .A2 (rst_n),
+    .B1 (scan_mode_n),
+    .B2 (lock_passed_q),
+    .Y  (core_seen_n)
+  );
+
   lpm_reset_sync u_core_reset_seen (
     .clk       (mgmt_clk),
-    .rst_n_in  (core_arst_n),
+    .rst_n_in  (core_seen_n),
     .scan_mode (scan_mode),
     .arst_n    (),
     .srst_n    (core_running)
@@ -228,6 +253,7 @@ module lpm_slice #(
     .command_pointer (command_pointer),
     .reset_seen      (!core_running),
     .reset_flag      (core_reset_flag),
+    .lock_passed     (lock_passed),
     .core_busy       (core_busy),
     .core_done       (core_done),
     .core_tag        (core_tag),

@@ -21,6 +21,7 @@ module lpm_update #(
   // core reset as seen by the management domain
   input  logic                  reset_seen,
   input  logic                  reset_flag,
+  output logic                  lock_passed,
 
   // completion to the management domain
   output logic                  core_busy,
@@ -283,6 +284,9 @@ module lpm_update #(
     if (finish)
       state_next = DONE;
   end
+
+  // Out of reset and past the lock, for the port's view of the core reset
+  assign lock_passed = srst_n & !(state_q inside {LOCKED, WAIT_FLAG});
 
   assign control_enable = !srst_n | request | (state_q != IDLE) | !search_done_q;
 
