@@ -209,11 +209,20 @@ module lpm_slice_tb;
   int          own_status_acks = 0;
 
   // mgmt_clk edges since each reset edge, counted up to 1000. The core's rise
-  // counts from E2, where the core synchronizer releases the port's view.
+  // counts from the edge of clk at which the core has passed its lock.
   int          core_fall_edges = 1000;
   int          core_rise_edges = 0;
   int          core_rise_clk_edges = 0;
   int          mgmt_fall_edges = 1000;
+
+  // Bench copy of the core's lock and of the port's view of the core reset
+  int          lock_step = 0;
+  bit          lock_passed = 1'b0;
+  bit [1:0]    seen_stages = '0;
+  bit [1:0]    flag_stages = '0;
+  bit [3:0]    view_stages = '0;
+  bit          view_running = 1'b0;
+  bit          flag_held = 1'b1;
 
   // Entries that held a prefix before
   bit          used[1024] = '{default: 0};
@@ -524,8 +533,9 @@ module lpm_slice_tb;
       mgmt_release_edge++;
     if (core_fall_edges < 1000)
       core_fall_edges++;
-    if (rst_n === 1'b1 && core_rise_clk_edges >= 2 && core_rise_edges < 1000)
+    if (lock_passed && core_rise_edges < 1000)
       core_rise_edges++;
+    update_view();
     if (mgmt_fall_edges < 1000)
       mgmt_fall_edges++;
     if (mgmt_fall_edges == PORT_RESET_EDGE)
@@ -538,11 +548,44 @@ module lpm_slice_tb;
     core_fall_edges = 0;
     core_rise_edges = 0;
     core_rise_clk_edges = 0;
+    lock_step = 0;
+    lock_passed = 0;
+    view_stages[1:0] = '0;
   end
 
-  always @(posedge clk)
+  // The port's synchronizer of the core reset, clocked by mgmt_clk. Its input
+  // is the core's lock flop, or rst_n in test mode.
+  function automatic void update_view();
+    bit source;
+    bit arst;
+    source = scan_mode ? rst_n === 1'b1 : lock_passed;
+    if (!source)
+      view_stages[1:0] = '0;
+    if (view_running == 0)
+      flag_held = 1;
+    arst = scan_mode ? source : view_stages[1];
+    view_stages = {view_stages[2], arst, view_stages[0], source};
+    view_running = scan_mode ? source : view_stages[3];
+  endfunction
+
+  // The sequencer leaves reset at E5 and takes LOCKED and WAIT_FLAG in turn on
+  // the levels through its synchronizer. The lock flop is set at the edge after.
+  always @(posedge clk) begin
+    bit seen;
+    seen = !view_running;
     if (rst_n === 1'b1 && core_rise_clk_edges < 1000)
       core_rise_clk_edges++;
+    if (rst_n === 1'b1 && core_rise_clk_edges >= 5 && !lock_passed) begin
+      if (lock_step == 2)
+        lock_passed = 1;
+      else if (lock_step == 1 && flag_stages[1])
+        lock_step = 2;
+      else if (lock_step == 0 && seen_stages[1])
+        lock_step = 1;
+    end
+    seen_stages = {seen_stages[0], seen};
+    flag_stages = {flag_stages[0], flag_held};
+  end
 
   always @(negedge mgmt_rst_n)
     mgmt_fall_edges = 0;
@@ -741,6 +784,8 @@ module lpm_slice_tb;
       if (!data[0])
         return;
       flag_state = (core_rise_edges >= FLAG_CLEAR_EDGE) ? FLAG_CLEAR : FLAG_SET;
+      if (flag_state == FLAG_CLEAR)
+        flag_held = 0;
     endfunction
 
     function void check_register(bit write, bit [7:0] addr, bit [31:0] data,
@@ -1396,9 +1441,9 @@ module lpm_slice_tb;
     // ========================================================================
 
     // Returns with mgmt_clk low, before the edge that will be number n + 1
-    // after E2
+    // after the core has passed its lock
     task wait_rise_edges(int n);
-      while (!(rst_n === 1'b1 && mgmt_clk === 1'b0 && core_rise_clk_edges >= 2 &&
+      while (!(rst_n === 1'b1 && mgmt_clk === 1'b0 && lock_passed &&
                core_rise_edges == n)) begin
         @(mgmt_clk or rst_n or posedge clk);
         #0.001;
@@ -1406,8 +1451,8 @@ module lpm_slice_tb;
     endtask
 
     // CONTROL writes sampled at edges first_edge, first_edge + 4, ... after
-    // E2, each followed by a read. The reset is long enough for the port to
-    // have seen it before the first read.
+    // the core has passed its lock, each followed by a read. The reset is long
+    // enough for the port to have seen it before the first read.
     task control_timing(int first_edge);
       logic [31:0] value;
       core_reset_pulse(16);
@@ -1602,7 +1647,7 @@ module lpm_slice_tb;
       clear_core_reset();
       entry_command(OP_READ, target);
 
-      // CONTROL writes before the fifth edge after E2 leave CORE_RESET set
+      // CONTROL writes before the fifth edge after the lock leave CORE_RESET set
       for (int first_edge = 1; first_edge < FLAG_CLEAR_EDGE; first_edge++)
         control_timing(first_edge);
 
@@ -1696,6 +1741,52 @@ module lpm_slice_tb;
       wait_plan();
     endtask
 
+    // rst_n rises with clk stopped, clk gives a few edges and stops again while
+    // software clears CORE_RESET, then starts once more. CORE_RESET may clear
+    // only once the core has passed its lock, and every command must complete.
+    task clock_stop_after_edges(int edges);
+      logic [31:0] value;
+
+      key_mode = KEYS_OFF;
+      wait_plan();
+      drain();
+      @(posedge clk);
+      set_core_clock(0);
+      wait_mgmt_edges(2);
+      #1.0;
+      set_core_reset(1);
+      #40.0;
+      set_core_reset(0);
+      wait_mgmt_edges(20);
+
+      // A few edges, then clk stops low again
+      if (edges > 0) begin
+        #1.0;
+        set_core_clock(1);
+        repeat (edges) @(posedge clk);
+        set_core_clock(0);
+      end
+
+      // Clear while clk is stopped, then read back
+      wait_mgmt_edges(20);
+      write_reg(ADDR_CONTROL, 32'h1);
+      read_reg(ADDR_CONTROL, value);
+
+      @(posedge mgmt_clk);
+      #1.0;
+      set_core_clock(1);
+      clear_core_reset();
+
+      key_mode = KEYS_STREAM;
+      hit_percent = 80;
+      insert_swept(8, 28);
+      insert_random(8, 28);
+      for (int e = 0; e < 3; e++)
+        entry_command(OP_READ, e);
+      plan_valid_entries();
+      wait_plan();
+    endtask
+
     task test_core_clock_stop();
       watchdog_ns = 200000.0;
 
@@ -1708,6 +1799,9 @@ module lpm_slice_tb;
       stopped_clock_reset(1, 40.0);
       stopped_clock_reset(0, 20.0);
       stopped_clock_reset(1, 1.0);
+
+      for (int edges = 0; edges <= 8; edges++)
+        clock_stop_after_edges(edges);
     endtask
 
     // ========================================================================
