@@ -92,8 +92,10 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 # Clock gates of lpm_clock_gate stay, also where an enable is constant.
 set_dont_touch [get_cells -hierarchical *.u_cell]
 
-# The reset synchronizers' bypass selects stay as drawn in the RTL.
+# The bypass selects of the reset synchronizers and of the port's view of the
+# core reset stay as drawn in the RTL.
 set_dont_touch [get_cells -hierarchical {*.u_bypass_invert *.u_arst_bypass *.u_srst_bypass}]
+set_dont_touch [get_cells {u_seen_bypass_invert u_seen_bypass}]
 
 # ------------------------------------------------------------------------------
 # Synthesis
