@@ -296,12 +296,14 @@ Interface.
        simulation by the review of the later changes.
      - Serious
      - The port's view of the core reset (``u_core_reset_seen``) is taken
-       from the core synchronizer's ``arst_n`` instead of ``rst_n``, so it is
-       released only after ``clk`` has released the core, and CORE_RESET
-       cannot be cleared before. ``clk`` may be stopped while ``rst_n`` is
-       low and when it rises, and must run from its start until CORE_RESET
-       is cleared (Interface, section 6.1), because a clock that gives two or
-       three edges and stops again still leaves the core locked.
-     - ``test=core_clock_stop`` (fails on the old RTL with CORE_RESET
-       cleared while ``clk`` is stopped), handshake model
-       (``SEEN_FROM_CORE``, ``CLOCK_RUNS_TO_CLEAR``)
+       from a core flop (``lock_passed_q``) that ``core_arst_n`` clears at
+       once and that is set when the update unit has passed WAIT_FLAG. The
+       port sees the core running, and software can clear CORE_RESET, only
+       once the core has seen both levels of its lock, so ``clk`` may stop
+       and start again at any point of a core reset. Taking the view from
+       ``core_arst_n`` alone still left the core locked when ``clk`` gave two
+       or three edges and stopped again.
+     - ``test=core_clock_stop`` (with 0 to 8 edges before a second stop, the
+       cases of 2 and 3 edges end without an acknowledge on the previous
+       RTL), handshake model (``SEEN_AFTER_LOCK``, with ``clk`` allowed to
+       stop again before the clear)

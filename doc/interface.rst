@@ -272,17 +272,14 @@ off, so the first key can be accepted at E6. While ``clk`` runs, ``rst_n``
 must be low for at least one ``clk`` cycle, and must not rise within 20 ps of
 a rising edge of ``clk``.
 
-``clk`` may be stopped while ``rst_n`` is low and may still be stopped when
-``rst_n`` rises, as at power-up with a late core PLL. ``key_ready`` and
-``result_valid`` then stay 0 until E5 after ``clk`` starts, and the port goes
-on seeing the core in reset, so CORE_RESET stays 1 and every COMMAND write is
-answered ABORTED. Once ``clk`` has started after ``rst_n`` rises, it must run
-at its functional period until software has cleared CORE_RESET. Stopped again
-before that, it can leave the core locked, so that no COMMAND write is
-acknowledged until the next core reset. The core's registers are reset at the
-third rising edge of ``clk`` after ``rst_n`` falls, so with ``clk`` stopped at
-the fall, a command that the core holds can advance by two edges after ``clk``
-starts again.
+``clk`` may stop and start again at any point while ``rst_n`` is low and
+after it rises, as at power-up with a late core PLL. It need only run
+eventually. ``key_ready`` and ``result_valid`` stay 0 until E5, and the port
+goes on seeing the core in reset until the core has passed its lock (below),
+so CORE_RESET stays 1 and every COMMAND write is answered ABORTED until then.
+The core's registers are reset at the third rising edge of ``clk`` after
+``rst_n`` falls, so with ``clk`` stopped at the fall, a command that the core
+holds can advance by two edges after ``clk`` starts again.
 
 A core reset, however short, sets CONTROL.CORE_RESET. While CORE_RESET is 1:
 
@@ -309,9 +306,12 @@ written by an INSERT or a SET_POINTER. A READ of that entry may then return
 either the old pointer or the command's pointer.
 
 Software clears CORE_RESET by writing 1 to CONTROL bit 0. The write has effect
-only once the port sees the core out of reset, which requires ``clk`` edges:
-a CONTROL write sampled at or after the fifth rising edge of ``mgmt_clk``
-after E2 clears the bit, and an earlier one leaves it 1. Software therefore
+only once the port sees the core out of reset, which it does only after the
+core has seen the reset and CORE_RESET = 1 through its synchronizer and so
+has passed its lock. The core passes its lock at E7 at the earliest, and
+later when the reset was too short for both levels to reach it by E5. A
+CONTROL write sampled at or after the fifth rising edge of ``mgmt_clk`` after
+that edge clears the bit, and an earlier one leaves it 1. Software therefore
 reads CONTROL after the write and repeats the write until CORE_RESET reads 0.
 CORE_RESET is 1 after power-up, because ``rst_n`` is asserted then, so
 software clears it once before its first command. A management reset does not

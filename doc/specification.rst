@@ -351,9 +351,13 @@ Each domain has its own ``lpm_reset_sync``, with two outputs:
 * ``srst_n`` is ``arst_n`` passed through two further flops without reset.
 
 A third ``lpm_reset_sync``, on ``mgmt_clk`` (``u_core_reset_seen``), gives the
-register port its view of the core reset. Its input is the core
-synchronizer's ``arst_n``, so that it is released only after ``clk`` has
-released the core (section 7.5).
+register port its view of the core reset. Its input is ``lock_passed_q``, a
+core flop that ``core_arst_n`` clears at once and that is set when the update
+unit has passed its wait for CORE_RESET = 1, so that the view is released only
+after the core has passed its lock (section 7.5). In test mode a kit AO22
+cell selects ``rst_n`` instead, as in the synchronizers. The flop has an
+asynchronous clear, so like the synchronizer flops it is kept out of the scan
+chains.
 
 Every ordinary register uses ``srst_n`` as a synchronous reset, because the
 ASAP7 scan flops have no asynchronous reset. The two further flops make the
@@ -470,11 +474,11 @@ synchronizer.
    * - Core reset flag
      - to ``mgmt_clk``
      - 1
-     - ``core_arst_n``, the ``arst_n`` output of the core's reset
-       synchronizer, into an ``lpm_reset_sync`` on ``mgmt_clk``
+     - ``lock_passed_q``, cleared at once by ``core_arst_n`` and set when the
+       core has passed its lock, into an ``lpm_reset_sync`` on ``mgmt_clk``
        (``u_core_reset_seen``). It is asserted at once with ``rst_n``, so
        that a pulse shorter than a management cycle is seen, and released
-       only after ``clk`` has released the core's synchronizer
+       only after the core has seen both levels of its lock
    * - ``reset_seen`` and CORE_RESET
      - to ``clk``
      - 2
@@ -547,19 +551,21 @@ rules come first.
    power-up. A management reset does not change it. A software write of 1
    clears it only while the core is seen out of reset.
 
-The port's view of the core reset is taken from ``core_arst_n`` rather than
-from ``rst_n``. It falls with ``rst_n`` and rises at E2, so the port sees the
-core out of reset no sooner than the fourth ``mgmt_clk`` edge after E2, which
-is at least 12 ns later. The core leaves reset at E5, two ``clk`` cycles after
-E2, and has sampled ``reset_seen`` = 1 at E3, so it always enters its lock
-before the port can see it running. CORE_RESET cannot be cleared before then
-either. The order holds whatever the time from the rise of ``rst_n`` to E1,
-so ``clk`` may be stopped when ``rst_n`` rises. It does not hold when ``clk``
-gives two or three edges and stops again: the port then sees the core running
-while it has not sampled the levels of the lock, and it stays locked once
-CORE_RESET is cleared. LPM Forwarding Slice: Interface, section 6.1,
-therefore requires ``clk`` to run from its start until CORE_RESET is cleared.
-In test mode ``core_arst_n`` is ``rst_n`` itself, as before.
+The port's view of the core reset is taken from ``lock_passed_q`` rather than
+from ``rst_n``. The flop falls with ``rst_n``, through ``core_arst_n``, and is
+set at the ``clk`` edge after the update unit has left WAIT_FLAG, at E7 at the
+earliest. Its set is gated by the core's ``srst_n``, so the sequencer state
+from before the reset, which can last until E3, cannot set it. The port then
+sees the core out of reset at the fourth ``mgmt_clk`` edge after the flop
+rises.
+By then the core has seen ``reset_seen`` = 1 and CORE_RESET = 1 and waits only
+for CORE_RESET = 0, which stays 0 once software has cleared it, and
+CORE_RESET cannot be cleared before. The order holds however ``clk`` stops and
+starts after ``rst_n`` falls, because every step of the lock waits for a
+level that stays until the core has taken it. A short ``rst_n`` pulse with
+``clk`` running is held in the flop until the core has passed its lock, so
+the port always sees it. A management reset alone changes neither the flop
+nor the port's view, and leaves CORE_RESET as it is.
 
 8. Scan and Clock Gating
 ========================
@@ -944,16 +950,19 @@ are listed in the following table.
        during an INSERT and after the core finished, reset of a populated
        table, a key offered from before E5 and accepted at E6, commands while
        CORE_RESET is 1 and its clearing, CONTROL writes before the fifth
-       management edge after E2, one-cycle pulses 0 to 24 ns after a
-       command's request, also while an earlier command keeps the core busy,
-       a command in the first allowed management cycle
+       management edge after the core passes its lock, one-cycle pulses 0
+       to 24 ns after a command's request, also while an earlier command
+       keeps the core busy, a command in the first allowed management cycle
    * - ``test=core_clock_stop``
      - ``clk`` held low from before the fall of ``rst_n`` (pulses of 40 ns
        and 1 ns) and from four cycles after it (20 ns), ``rst_n`` rising with
        ``clk`` stopped, CONTROL writes and a COMMAND write during 24
        management cycles with ``clk`` stopped (CORE_RESET must stay 1, the
        command is ABORTED), then ``clk`` started, CORE_RESET cleared with
-       read-back, lookups of the emptied table, INSERT, READ and lookups
+       read-back, lookups of the emptied table, INSERT, READ and lookups.
+       Then ``clk`` started after ``rst_n`` rises with 0 to 8 edges and
+       stopped again, a CONTROL clear with read-back while it is stopped,
+       ``clk`` started once more, INSERT, READ and lookups
    * - ``test=mgmt_reset``
      - ``mgmt_rst_n`` at each phase of a command handshake, a request held
        high through the reset (STALE), a request raised after M4 and
