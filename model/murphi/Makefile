@@ -8,19 +8,25 @@ LIMIT   ?= 600
 RUMUR   ?= rumur
 CC      ?= cc
 
-MODELS  := handshake handshake-two-resets pipeline
+MODELS  := handshake handshake-two-resets handshake-clock-stop pipeline
 
 # The second handshake run takes two core resets and a CONTROL clear between
 # them. It leaves out the management reset to stay within the time limit.
 TWO_RESETS := CORE_RESETS:2 CONTROLS:2 MGMT_RESETS:0
 
-# Each entry names a model, a switch set to false, and the failure expected.
+# The third lets clk stop again before the CORE_RESET clear, with one command
+# to stay within the time limit.
+CLOCK_STOP := CLOCK_RUNS_TO_CLEAR:false COMMANDS:1
+
+# Each entry names a model, the switches set to false (joined by +), and the
+# failure expected. With SEEN_AFTER_LOCK the model also passes without
+# LOCK_IN_ORDER, and SEEN_FROM_CORE acts only with SEEN_AFTER_LOCK off.
 COUNTEREXAMPLES := \
   handshake:FIX_ACK_GATE:acknowledged.without.a.status \
   handshake:FIX_LOCK:command.ran.after.a.core.reset \
-  handshake:LOCK_IN_ORDER:core.not.locked.on.a.reset \
-  handshake:SEEN_FROM_CORE:core.not.locked.on.a.reset \
-  handshake:CLOCK_RUNS_TO_CLEAR:core.not.locked \
+  handshake:LOCK_IN_ORDER+SEEN_AFTER_LOCK:core.not.locked.on.a.reset \
+  handshake:SEEN_AFTER_LOCK+SEEN_FROM_CORE:core.not.locked.on.a.reset \
+  handshake:SEEN_AFTER_LOCK+CLOCK_RUNS_TO_CLEAR:core.not.locked \
   pipeline:DRAIN_SET_POINTER:next-hop.macro.accessed.twice
 
 .PHONY: all model counterexamples clean
@@ -37,12 +43,15 @@ $(BUILD)/%.c: %.m
 $(BUILD)/%.c: $(BUILD)/%.m
 	$(RUMUR) --threads $(THREADS) $< -o $@
 
-$(BUILD)/handshake-two-resets.m: handshake.m
+$(BUILD)/handshake-two-resets.m: SIZES = $(TWO_RESETS)
+$(BUILD)/handshake-clock-stop.m: SIZES = $(CLOCK_STOP)
+
+$(BUILD)/handshake-%.m: handshake.m
 	mkdir -p $(BUILD)
 	cp $< $@.tmp
-	@for size in $(TWO_RESETS); do \
+	@for size in $(SIZES); do \
 	  name=$${size%%:*}; value=$${size#*:}; \
-	  sed -i "s/^\( *$$name *: *\)[0-9]*;/\1$$value;/" $@.tmp; \
+	  sed -i "s/^\( *$$name *: *\)[0-9a-z]*;/\1$$value;/" $@.tmp; \
 	  grep -q "^ *$$name *: *$$value;" $@.tmp || { echo "$$name not found in $<"; exit 1; }; \
 	done
 	mv $@.tmp $@
@@ -62,9 +71,12 @@ counterexamples:
 	mkdir -p $(BUILD)
 	@for case in $(COUNTEREXAMPLES); do \
 	  model=$${case%%:*}; rest=$${case#*:}; switch=$${rest%%:*}; expect=$${rest#*:}; \
-	  name=$(BUILD)/$$model-no-$$switch; \
-	  sed "s/^\( *$$switch *: *\)true/\1false/" $$model.m > $$name.m; \
-	  grep -q "$$switch *: *false" $$name.m || { echo "$$switch not found in $$model.m"; exit 1; }; \
+	  name=$(BUILD)/$$model-no-$$(echo $$switch | tr + -); \
+	  cp $$model.m $$name.m; \
+	  for one in $$(echo $$switch | tr + ' '); do \
+	    sed -i "s/^\( *$$one *: *\)true/\1false/" $$name.m; \
+	    grep -q "^ *$$one *: *false" $$name.m || { echo "$$one not found in $$model.m"; exit 1; }; \
+	  done; \
 	  $(RUMUR) --threads $(THREADS) $$name.m -o $$name.c && \
 	  $(CC) -O2 -mcx16 $$name.c -o $$name.bin -lpthread || exit 1; \
 	  if timeout $(LIMIT) $$name.bin > $$name.log 2>&1; then \

@@ -24,10 +24,10 @@ const
   LOCK_FLAG_SET     : true;   -- after reset_seen, wait for reset_flag set first
   BUSY_UNTIL_IDLE   : true;   -- busy high from reset to WAIT_LOW and until done falls
   SEEN_FROM_CORE    : true;   -- port's view of the core reset from the core synchronizer
+  SEEN_AFTER_LOCK   : true;   -- port's view of the core reset from the core's lock flop
 
-  -- Rule of the interface: once started after rst_n rises, clk runs until
-  -- software has cleared CORE_RESET. When false, clk may stop once more
-  -- before the clear.
+  -- Once started after rst_n rises, clk runs until software has cleared
+  -- CORE_RESET. When false, clk may stop once more before the clear.
   CLOCK_RUNS_TO_CLEAR : true;
 
 type
@@ -70,7 +70,8 @@ var
   core_started    : boolean;       -- clk edge seen since rst_n rose
   core_rsync      : reset_sync_t;  -- core domain, input rst_n
   mgmt_rsync      : reset_sync_t;  -- management domain, input mgmt_rst_n
-  seen_rsync      : reset_sync_t;  -- management domain, input rst_n or core_rsync.clear1
+  seen_rsync      : reset_sync_t;  -- management domain, input from seen_input()
+  lock_passed     : boolean;       -- core flop, set once past C_LOCK_FLAG
 
   -- ==========================================================================
   -- Register port (mgmt_clk)
@@ -110,7 +111,8 @@ var
   -- ==========================================================================
   core_edges      : ratio_t;       -- clk edges since the last mgmt_clk edge
   clk_running     : boolean;
-  stops_left      : 0..2;          -- clk stops still allowed in this core reset
+  stops_left      : 0..1;          -- clk stops still allowed while rst_n is low
+  restop_left     : boolean;       -- clk stop still allowed after its start
   clear_due       : boolean;       -- core reset not yet followed by a CORE_RESET clear
 
   -- Each flag records that a value changed since the receiving clock's last
@@ -126,6 +128,7 @@ var
   flag_changed    : boolean;
   rst_rose        : boolean;
   arst_rose       : boolean;       -- core_rsync.clear1 rose since the last mgmt_clk edge
+  lock_rose       : boolean;       -- lock_passed rose since the last mgmt_clk edge
   seen_cleared    : boolean;
 
   -- ==========================================================================
@@ -180,11 +183,17 @@ end;
 -- mgmt_clk edge
 function seen_input() : boolean;
 begin
+  if SEEN_AFTER_LOCK then
+    return lock_passed;
+  endif;
   return (SEEN_FROM_CORE ? core_rsync.clear1 : rst_n);
 end;
 
 function seen_input_rose() : boolean;
 begin
+  if SEEN_AFTER_LOCK then
+    return lock_rose;
+  endif;
   return (SEEN_FROM_CORE ? arst_rose : rst_rose);
 end;
 
@@ -251,6 +260,7 @@ startstate "idle"
   mgmt_rsync.plain0 := true; mgmt_rsync.plain1 := true;
   seen_rsync.clear0 := true; seen_rsync.clear1 := true;
   seen_rsync.plain0 := true; seen_rsync.plain1 := true;
+  lock_passed := true;
 
   port := P_IDLE;
   ack_q := false;
@@ -282,6 +292,7 @@ startstate "idle"
   core_edges := CORE_PER_MGMT;
   clk_running := true;
   stops_left := 0;
+  restop_left := false;
   clear_due := false;
   req_changed := false;
   command_changed := false;
@@ -294,6 +305,7 @@ startstate "idle"
   flag_changed := false;
   rst_rose := false;
   arst_rose := false;
+  lock_rose := false;
   seen_cleared := false;
 
   reg_req := false;
@@ -324,9 +336,11 @@ rule "rst_n falls"
   core_low_edges := 0;
   core_started := false;
   clear_due := true;
-  stops_left := (CLOCK_RUNS_TO_CLEAR ? 1 : 2);
+  stops_left := 1;
+  restop_left := !CLOCK_RUNS_TO_CLEAR;
   core_rsync.clear0 := false;
   core_rsync.clear1 := false;
+  lock_passed := false;
   if seen_rsync.clear1 then
     seen_cleared := true;
   endif;
@@ -363,13 +377,20 @@ endrule;
 -- ============================================================================
 
 -- clk may stop once while rst_n is low and stay stopped when it rises. Once
--- it has started after the rise, it runs on.
+-- it has started after the rise, it may stop once more before CORE_RESET is
+-- cleared, unless CLOCK_RUNS_TO_CLEAR.
 rule "clk stops"
-  clk_running & stops_left > 0
-  & (!rst_n | !core_started | (clear_due & !CLOCK_RUNS_TO_CLEAR))
+  clk_running & stops_left > 0 & (!rst_n | !core_started)
 ==>
   clk_running := false;
-  stops_left := stops_left - 1;
+  stops_left := 0;
+endrule;
+
+rule "clk stops again"
+  clk_running & restop_left & rst_n & core_started & clear_due
+==>
+  clk_running := false;
+  restop_left := false;
 endrule;
 
 -- The first edge after the start may come at any point of a mgmt_clk cycle
@@ -448,12 +469,15 @@ ruleset req_pick : boolean; level_pick : boolean; flag_pick : boolean;
       was_tag  : tag_t;
       was_id   : command_id;
       was_arst : boolean;
+      passed   : boolean;
   begin
     req_seen := req_sync.second;
     was_busy := busy;
     was_done := done;
     was_tag := done_tag;
     was_id := result_id;
+    passed := core_rsync.clear1 & !core_in_reset()
+              & core != C_LOCK_SEEN & core != C_LOCK_FLAG;
 
     if core_in_reset() then
       core := (FIX_LOCK ? C_LOCK_SEEN : C_WAIT_LOW);
@@ -559,6 +583,10 @@ ruleset req_pick : boolean; level_pick : boolean; flag_pick : boolean;
     if core_rsync.clear1 & !was_arst then
       arst_rose := true;
     endif;
+    if SEEN_AFTER_LOCK & passed & !lock_passed then
+      lock_passed := true;
+      lock_rose := true;
+    endif;
     if !rst_n & core_low_edges = 0 then
       core_low_edges := 1;
     endif;
@@ -638,6 +666,7 @@ ruleset busy_pick : boolean; done_pick : boolean; tag_pick : boolean;
             if !seen_in_reset() then
               if core_reset_flag then
                 clear_due := false;
+                restop_left := false;
               endif;
               core_reset_flag := false;
             endif;
@@ -705,6 +734,7 @@ ruleset busy_pick : boolean; done_pick : boolean; tag_pick : boolean;
     endif;
     rst_rose := false;
     arst_rose := false;
+    lock_rose := false;
     seen_cleared := false;
     seen_changed := seen_in_reset() != in_reset;
     flag_changed := core_reset_flag != flag;
