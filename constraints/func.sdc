@@ -111,8 +111,10 @@ if {[info exists ::env(LPM_FLOW_SCAN_PATHS)]} {
 # Asynchronous resets
 # ------------------------------------------------------------------------------
 
-# rst_n reaches only the clear pins of the reset synchronizers of both domains
-# here, as their scan bypass is off. Its travel there is bounded to one core cycle.
+# rst_n reaches only the clear pins of the core reset synchronizer here, as
+# its scan bypass is off. Its travel there is bounded to one core cycle. The
+# port's view of the core reset is cleared by the core's lock flop, a clk
+# path into mgmt_clk that the bound between the clocks below covers.
 set_max_delay 740 -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -async_pins]
 # rst_n has no phase relation to either clock, so it has no hold check.
 set_false_path -hold -from [get_ports rst_n]

@@ -60,8 +60,15 @@ reason = "scan flops are swapped and chains stitched after the floorplan"
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_n"]
-to     = ["u_core_reset.arst_q", "u_core_reset.arst_stage_q", "u_core_reset_seen.arst_q", "u_core_reset_seen.arst_stage_q"]
-reason = "the core reset enters each domain through a reset synchronizer that asserts at once and releases on the domain's clock"
+to     = ["u_core_reset.arst_q", "u_core_reset.arst_stage_q"]
+reason = "the core reset enters the core through its reset synchronizer, which asserts at once and releases on clk"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["lock_passed_q"]
+to     = ["u_core_reset_seen.arst_q", "u_core_reset_seen.arst_stage_q"]
+reason = "the port's view of the core reset is cleared at once by the core's lock flop and released on mgmt_clk through its reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
