@@ -829,12 +829,13 @@ failing test.
 ---------------------
 
 The routed and filled layout is extracted at both corners. Setup slack below
-0 ps or hold slack below 5 ps is repaired on the routed database with an
+25 ps or hold slack below 5 ps is repaired on the routed database with an
 incremental global and detailed route, and the layout is filled and extracted
 again. Unchanged cells are locked during legalization, and only nets whose
 pins were added or moved lose their wires. With no slack below the margins
-the database is kept unchanged. The hold margin covers the few picoseconds
-between the flow's extraction and that of sign-off.
+the database is kept unchanged. The margins cover the difference between the
+flow's extraction and that of sign-off, which was 12.6 ps of setup and 0.1 ps
+of hold on layout F13.
 
 10. Budgets
 ===========

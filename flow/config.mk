@@ -128,8 +128,3 @@ export MAX_ROUTING_LAYER     = M7
 
 export FASTROUTE_TCL         = $(FLOW_DIR)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt.tcl
-
-# ECO after routing, on extracted wires (ps). Hold keeps a little margin,
-# since sign-off's extraction differs from the flow's by a few ps.
-export ECO_SETUP_MARGIN = 0
-export ECO_HOLD_MARGIN  = 5

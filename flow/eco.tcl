@@ -11,8 +11,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
-set setup_margin $::env(ECO_SETUP_MARGIN)
-set hold_margin  $::env(ECO_HOLD_MARGIN)
+# Margins in ps. The flow's extraction and sign-off's differed by up to
+# 13 ps in setup and a few ps in hold, and a routed setup repair costs little.
+set setup_margin 25.0
+set hold_margin  5.0
 set corners      [sta::corners]
 
 # ------------------------------------------------------------------------------
