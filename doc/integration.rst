@@ -159,8 +159,11 @@ After ``rst_n`` rises, ``key_ready`` is 1 from the fifth rising edge of
 ``clk``, so the first key is accepted at the sixth. After ``mgmt_rst_n``
 rises, a request raised after the fourth rising edge of ``mgmt_clk`` is
 accepted. Software must clear CONTROL.CORE_RESET once after power-up and
-after every core reset before a command is carried out. Both resets must be
-held high while the scan chains shift.
+after every core reset before a command is carried out. ``clk`` may stop
+while ``rst_n`` is low or after it rises, as with a late core PLL, and
+CORE_RESET then reads 1 until ``clk`` has run the core past its lock, so
+software writes the clear and reads CORE_RESET back until it reads 0. Both
+resets must be held high while the scan chains shift.
 
 8. Scan
 =======
