@@ -174,9 +174,9 @@ The block is full scan with eight chains, from ``scan_in[i]`` to
 ======== ============ ======================================================
 Chains   Clock        Length
 ======== ============ ======================================================
-0 to 5   ``clk``      309 flops each (run F13)
-6        ``clk``      307 flops (run F13)
-7        ``mgmt_clk`` 213 flops (run F13)
+0 to 5   ``clk``      309 flops each (runs F13 and F17)
+6        ``clk``      307 flops (runs F13 and F17)
+7        ``mgmt_clk`` 213 flops (runs F13 and F17)
 ======== ============ ======================================================
 
 The scan flops have only an inverted output, so a chain can return the

@@ -34,7 +34,16 @@ F10    scan_out gated            final       +36.0     0       +10.0    515     
 F11    scan_out port buffer      final       +35.0     0       +13.4    604        0     2,804.9    ``test_ports_and_crossings.rst``
 F12    scan inputs timed in flow final       +55.2     0       +13.5    522        0     2,798.4    ``stage_timing.rst``
 F13    port buffer names         final       +55.2     0       +13.5    522        0     2,798.4    ``signoff_last.rst``
+F14    bottom macro row flipped  global rte  +32.8     0       .        160        .     .          ``global_route.rst``
+F15    reserve by layer, padding final       +45.9     0       +13.6    9          0     2,851.2    ``global_route.rst``
+F16    port clock buffers        final       +37.5     0       +9.3     8          0     2,873.4    ``global_route.rst``
+F17    lock flop, ECO at 25 ps   final       +26.2     0       +11.3    18         0     2,879.9    ``global_route.rst``
 ====== ========================= =========== ========= ======= ======== ========== ===== ========== ==========================
+
+F14 to F16 ran with four threads, F14 only to global route, and F15 and F16
+on the netlist of F13. F17 is the flow at eight threads on the netlist with
+the lock flop of review finding R3-1, and its figures are those after the ECO
+stage, which raised setup from +9.6 ps.
 
 A run between F11 and F12, with the port-register threshold of the clock-tree
 script lowered alone, was stopped before its end, when the hold miss of
@@ -50,9 +59,10 @@ S2     F11      stopped after: parasitics and shift hold failed               ``
 S3     F12      stopped after: parasitics, power and IR stopped on a name     ``signoff_last.rst``
 S4     F13      PASS                                                          ``signoff_last.rst``
 S5     F13      PASS, from ``make signoff`` in a clean clone                  ``signoff_last.rst``
+S6     F17      PASS                                                          ``signoff_last.rst``
 ====== ======== ============================================================ ==========================
 
 A dot marks a figure that the run did not reach or that was not recorded.
 
-``runs/signoff.csv`` holds the main figures of run S4 as the sign-off command
+``runs/signoff.csv`` holds the main figures of run S6 as the sign-off command
 wrote them with ``--record``. Its record check compares later runs with it.

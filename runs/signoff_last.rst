@@ -94,3 +94,50 @@ sign-off command and the project's checks. It took 33.5 minutes and ended:
 
 The layout was the same as F13, and every project check gave the figures of
 section 2.
+
+4. Run S6
+=========
+
+``signoff run signoff/lpm_slice.toml -j 8 --record`` on layout F17 (commit
+95ea944, with the lock flop and the flipped bottom macro row) took 23 minutes
+and ended:
+
+.. code-block:: text
+
+   PASS  crossings    8 of 8 items passed, 267 s
+   PASS  mutants      2 of 2 items passed, 1272 s
+   PASS  drc          3 of 3 items passed, 1384 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS lpm_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The crossing check accepted the two reset crossings, from ``rst_n`` into the
+core synchronizer and from ``lock_passed_q`` into the port's synchronizer.
+The main figures are listed in the following table. ``runs/signoff.csv`` now
+holds this run's figures.
+
+=============================== ======================
+Figure                          Value
+=============================== ======================
+Setup slack, func, SS           +39.2 ps (write data of
+                                bank 1, field 3)
+Hold slack, func and shift, FF  +11.4 ps
+Setup slack, shift, SS          +456 ps
+Static IR drop                  0.79% (5.54 mV)
+Router and deck violations      0
+Port registers from the mean    17.3 ps (SS)
+Clock slew at the registers     25.9 ps (typical)
+Wire length                     618,401 um (663,743 in
+                                S4)
+Power (typical, workload)       75.6 mW
+Mutants caught                  29 of 30, 20 of 20
+Coverage, lines and branches    99.4%, 97.7%
+=============================== ======================
+
+The setup slack is 28.6 ps below that of S4. The ECO stage had raised the
+flow's figure from +9.6 to +26.2 ps, and sign-off read 13 ps more than the
+flow, as on F13. The project's checks (``make checks``) on F17 all passed:
+the floorplan and scan targets (56.39%, 1.6000, eight chains, seven
+synchronizer and lock flops off the chains), SLVT 5.0%, port registers
+within 19.7 ps of the mean at the slow corner, the scan shift through all
+eight chains, no unknown control output after reset, the withdrawn shape
+absent, and an idle ratio of 14.9% (0.705 mW over 4.739 mW).

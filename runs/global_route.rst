@@ -1,0 +1,137 @@
+.. ============================================================================
+.. global_route.rst     global-route overflow, ECO stage and port clocks
+.. ============================================================================
+
+==================================================
+Runs F14 to F17: Global Route, ECO and Lock Flop
+==================================================
+
+Every layout up to F13 reached detailed routing with 250 to 631 overflowed
+gcell edges, which detailed routing then cleared with no violation. These
+runs found the cause, cut the overflow to a few single tracks and added the
+ECO stage. F17 also carries the lock flop of review finding R3-1.
+
+1. Where the overflow was
+=========================
+
+A map of the congestion report over the placed cells of F13 showed the cells
+of each channel packed into one block at mid height (y = 48 to 110 um), and
+the overflow at the macro pin edges beside that block. Of the 152 overflowed
+tracks of the first flipped run (section 2), 115 lay over the macros within a
+gcell of their pin edge, where M2 and M4 are obstructed and M6 is the only
+horizontal layer, and 37 in the channel within 1.5 um of the pin edge. The
+router reported each edge over its adjusted capacity with free tracks left
+(``GRT-9010 ... all have free tracks``). Wires from the macro pins ran down
+the edge over the macro on M5 and M7 and turned into the channel on M6 at the
+height of the cell block.
+
+Every hit bit takes ``rd_out`` from all three macro rows of its bank, and
+``rd_out`` lies in the lowest 12.3 um of each macro. With the three bands 47
+um apart, the bottom and top rows' read wires met the logic from both ends of
+the channel.
+
+2. Trials
+=========
+
+The trials below were run to global route with four threads, and some were
+then routed again alone with other reserves. Overflow is the router's count
+of overflowed tracks.
+
+========================================== ========== ==============================
+Trial                                      Overflow   Note
+========================================== ========== ==============================
+F13 floorplan, density 0.45 (F13 itself)   522        flat reserve 0.25
+F13 floorplan, density 0.30                1,083      cells drift north
+F13 floorplan, density 0.22                1,532      vertical band at y = 60 um
+F13 floorplan, density 0.15                98         cells spread to the north strip
+Bottom row flipped, density 0.45 (F14)     160        7% less wire
+Bottom row flipped, density 0.20           2,827      vertical band at y = 60 um
+Bottom row flipped, density 0.15           603
+F14 with 4 um halo at the pin edges        2,159      cells squeezed, vertical
+F14 with 5 um halo                         1,408
+F14, reserve by layer, routed alone        17         see section 3
+F14, reserve in the placer too             29 to 86   after the incremental repairs
+One free site each side, full route after  8 to 20    runs C1 to C3 below
+the repairs
+========================================== ========== ==============================
+
+Lower densities did not spread the block along the channel. The placer
+pulled the cells north, towards the ports and the update logic, and the
+read wires of the lower rows then all crossed one height. Wider halos at the
+pin edges squeezed the cells into a narrower column with the same vertical
+demand. Only the flipped row, which shortens the read wires, lowered the
+demand itself.
+
+3. Fixes
+========
+
+The bottom row is flipped about the x axis (R180 and MX), so that its
+``rd_out`` band lies against the middle row's. The flipped macros are raised
+by 24 nm to keep their pins on the M4 tracks.
+
+The flat reserve of 0.25 became one by layer: 0.45 on M2, 0.35 on M3, 0.25
+on M4, 0.15 on M5 and 0.10 on M6 and M7. M2 and M3 carry the cells' pin
+access and M4 the macro pin exits, while M5 to M7 carry through routes whose
+straps are already blockages. A reserve as low as 0.05 on M5 to M7 or 0.3 on
+M2 and M3 left 2 to 3 edges, but the router then reported 4.5 to 5.2% of the
+die above what detailed routing fills with ease, against 2.6% for F13; the
+chosen reserve reads 2 to 4%.
+
+The repairs of the global-route step end with incremental routes, which took
+8 edges to 37 to 86. The step now ends with a full global route of the
+repaired netlist (``flow/grt.tcl``). One free site on each side of every cell
+spreads the cells. The remaining spots that were looked at held clusters of
+write-data selects (AO32), whose six pins each crowd M2 and M3.
+
+The three full runs below compare padding and reserve on the same netlist as
+F13, with four threads. C3 became the flow's setting.
+
+====== ======== =============================== ======== ========= ========= =========
+Run    Padding  Reserve M2/M3/M4/M5/M6-M7       Overflow DRC       WNS (ps)  Hold (ps)
+====== ======== =============================== ======== ========= ========= =========
+C1     2        0.50/0.40/0.25/0.15/0.10        20       0         +43.9     +13.0
+C2     2        0.45/0.35/0.25/0.10/0.05        14       0         +45.3     +6.9
+C3     1        0.45/0.35/0.25/0.15/0.10        9        0         +45.9     +13.6
+====== ======== =============================== ======== ========= ========= =========
+
+Detailed routing took 17 to 27 s and ended with no violation in each.
+
+4. Port registers (F16)
+=======================
+
+In C3 the clock check failed: a port register was 47.9 ps early at SS
+against the limit of 30 ps. The new floorplan moved the mean register arrival
+later, and every tap within reach of the port registers near the clock entry
+was early. The tree script now puts ``BUFx2`` clock buffers in front of a port
+group that stays more than 15 ps early after the tap moves, each adding about
+30 ps. F16 (C3 with this) passed the clock check at 24.9 ps (SS) and 18.3 ps
+(FF), and the idle ratio at 14.8%.
+
+5. ECO stage
+============
+
+``flow/eco.tcl`` runs after routing (section 9.7 of the specification). On
+F13 it read setup +55.2 ps and hold +13.5 ps and changed nothing. Run once on
+a copy of F13 with a 20 ps hold margin, it added 1,536 hold buffers, routed
+2,934 nets again with no violation and ended at +22.9 ps of hold at FF, which
+shows the repair path working. On F17 it found +9.6 ps of setup on the write
+data of a flipped bottom macro:
+
+.. code-block:: text
+
+   u_bank[2].u_match.column_low_q[3] to u_bank[2].u_match.u_field[0].u_match_ram.u_ram/wd_in[247]
+   AO32x2 _28086_ driving 16.5 fF at 110 ps of slew, 154.6 ps
+   ECO before: corner slow setup 9.6 ps hold 40.9 ps
+   ECO: 0 cells added, 5 nets routed again
+   ECO after: corner slow setup 26.2 ps hold 40.9 ps
+
+The stage's setup margin was raised from 0 to 25 ps for this.
+
+6. F17
+======
+
+F17 is the flow at eight threads on the netlist with the lock flop. Its
+global route ends with 18 single-track edges, 9 on M2, 7 on M3 and 2 on M4,
+all among the cells of the channels and every one with free tracks left, and
+detailed routing ends with no violation. A global route with no overflow at
+all was not reached, and ``signoff/pending`` lists it.
