@@ -21,7 +21,7 @@ tracks of the first flipped run (section 2), 115 lay over the macros within a
 gcell of their pin edge, where M2 and M4 are obstructed and M6 is the only
 horizontal layer, and 37 in the channel within 1.5 um of the pin edge. The
 router reported each edge over its adjusted capacity with free tracks left
-(``GRT-9010 ... all have free tracks``). Wires from the macro pins ran down
+(excerpt in ``tools/logs/global_route.txt``). Wires from the macro pins ran down
 the edge over the macro on M5 and M7 and turned into the channel on M6 at the
 height of the cell block.
 
