@@ -3,13 +3,13 @@
 .. ============================================================================
 
 ==================================================
-Runs F14 to F17: Global Route, ECO and Lock Flop
+Runs F14 to F18: Global Route, ECO and Lock Flop
 ==================================================
 
 Every layout up to F13 reached detailed routing with 250 to 631 overflowed
 gcell edges, which detailed routing then cleared with no violation. These
-runs found the cause, cut the overflow to a few single tracks and added the
-ECO stage. F17 also carries the lock flop of review finding R3-1.
+runs found the cause, cut the overflow to 18 single-track edges and added the
+ECO stage. F17 and F18 also carry the lock flop of review finding R3-1.
 
 1. Where the overflow was
 =========================
@@ -127,11 +127,42 @@ data of a flipped bottom macro:
 
 The stage's setup margin was raised from 0 to 25 ps for this.
 
-6. F17
-======
+6. F17 and F18
+==============
 
 F17 is the flow at eight threads on the netlist with the lock flop. Its
 global route ends with 18 single-track edges, 9 on M2, 7 on M3 and 2 on M4,
 all among the cells of the channels and every one with free tracks left, and
 detailed routing ends with no violation. A global route with no overflow at
 all was not reached, and ``signoff/pending`` lists it.
+
+In the global-route step of F17 the edges went from 16 at the first route to
+129 after the timing repair and back to 18 with the final full route: the
+buffers and resized cells of the steps after placement filled the room that
+the placer had left. The placer's routability target was therefore lowered
+from 100% to 85% of the reserved capacity, so that it swells cells earlier.
+With four threads that left 1 edge, and 3 at 75%. F18, the flow at eight
+threads on the netlist of F17 with the 85% target, spread the cells of each
+channel from y = 45 to 145 um and ended its global route with 1 edge, one
+track over on the vertical layers at x = 50.7 um, y = 65.0 um in the channel
+of bank 0, under an M5 strap pair (capacity 18, against up to 28 elsewhere). Its
+wire grew by 11% at global route. Detailed routing took 11 s with no
+violation, and the ECO stage resized seven cells, routed 20 nets again and
+raised setup from +10.0 to +27.1 ps.
+
+F18 was not kept. Its clock tree grew with the spread cells, and the
+project's checks on it gave:
+
+.. code-block:: text
+
+   check_clocks: PASS port registers within 30.0 ps of the mean arrival (slow 28.1 ps, fast 24.5 ps)
+   idle_ratio: FAIL idle 0.8775 mW over sustained 5.1586 mW cell power = 17.0% (limit 15%, typical corner, macros excluded)
+
+The idle ratio is a target of the specification, and F17 meets it at 14.9%,
+so the flow keeps F17's settings and its 18 edges. A sign-off run on F18 was
+stopped once the idle ratio failed.
+
+Two attempts at the last edge did not converge, and neither was kept: M5
+straps at twice the pitch over the cells (5 edges), and a loop that padded
+the cells around each overflowed edge by three sites and routed again (4, 2,
+2, 2 edges in four rounds on the F18 database).

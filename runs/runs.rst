@@ -38,12 +38,16 @@ F14    bottom macro row flipped  global rte  +32.8     0       .        160     
 F15    reserve by layer, padding final       +45.9     0       +13.6    9          0     2,851.2    ``global_route.rst``
 F16    port clock buffers        final       +37.5     0       +9.3     8          0     2,873.4    ``global_route.rst``
 F17    lock flop, ECO at 25 ps   final       +26.2     0       +11.3    18         0     2,879.9    ``global_route.rst``
+F18    placer aims at 85%        final       +27.1     0       +14.8    1          0     2,942.8    ``global_route.rst``
 ====== ========================= =========== ========= ======= ======== ========== ===== ========== ==========================
 
 F14 to F16 ran with four threads, F14 only to global route, and F15 and F16
 on the netlist of F13. F17 is the flow at eight threads on the netlist with
 the lock flop of review finding R3-1, and its figures are those after the ECO
-stage, which raised setup from +9.6 ps.
+stage, which raised setup from +9.6 ps. F18 differs from F17 only in the
+placer's routability target, and the ECO stage raised its setup from
++10.0 ps. F18 failed the idle ratio (17.0% against 15%) and was not kept, so
+the flow's settings are those of F17.
 
 A run between F11 and F12, with the port-register threshold of the clock-tree
 script lowered alone, was stopped before its end, when the hold miss of
