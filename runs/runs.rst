@@ -64,6 +64,8 @@ S3     F12      stopped after: parasitics, power and IR stopped on a name     ``
 S4     F13      PASS                                                          ``signoff_last.rst``
 S5     F13      PASS, from ``make signoff`` in a clean clone                  ``signoff_last.rst``
 S6     F17      PASS                                                          ``signoff_last.rst``
+S7     F18      stopped after power: the idle ratio of F18 had failed         ``global_route.rst``
+S8     F17      PASS, from ``make signoff`` in a clean clone                  ``signoff_last.rst``
 ====== ======== ============================================================ ==========================
 
 A dot marks a figure that the run did not reach or that was not recorded.

@@ -141,3 +141,21 @@ synchronizer and lock flops off the chains), SLVT 5.0%, port registers
 within 19.7 ps of the mean at the slow corner, the scan shift through all
 eight chains, no unknown control output after reset, the withdrawn shape
 absent, and an idle ratio of 14.9% (0.705 mW over 4.739 mW).
+
+5. Run S8
+=========
+
+``make signoff`` in a clean clone of commit 4f2d12e, with an empty HOME,
+rebuilt the platform copy, the netlist, the layout and the views, and ran the
+sign-off command and the project's checks. It took 26.9 minutes and ended:
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS lpm_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   checks: PASS
+
+The clone had no copy of the locked limits' source beside it, so the lock
+check did not apply there; it passed in S6. The final DEF was identical to
+that of F17, and every project check gave the figures of section 4. CI on
+commit 10a57ad, in another clean clone, passed all eight of its steps.
