@@ -21,6 +21,18 @@ tools-check:
 	done
 
 # ------------------------------------------------------------------------------
+# Clock tree builder
+# ------------------------------------------------------------------------------
+
+# Options of the layout tool's tree builder, given to the flow as CTS_ARGS,
+# which replaces the flow's own tree options. Without -max_slew the builder
+# sized the tree for 37.5 ps of slew at the registers at the slow corner (run
+# F17), against the sign-off limit of 60 ps at the typical corner, and its
+# ungated trunk took 64% of the idle power. An aim of 50 ps took the tree from
+# 283 to 177 buffers and the idle ratio from 14.9% to 14.1% (run F19).
+PNR_CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R} -max_slew 50
+
+# ------------------------------------------------------------------------------
 # Platform copy
 # ------------------------------------------------------------------------------
 
