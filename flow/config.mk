@@ -111,7 +111,9 @@ export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_R
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
+
+# The tree's cells and its slew aim are options of the layout tool's tree
+# builder, given as CTS_ARGS by the make include of the tools.
 
 # Hold is repaired to 15 ps above zero (ps), because the macros' 55 ps of hold
 # comes from a typical-only view and the repair sees estimated wires.

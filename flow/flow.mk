@@ -36,6 +36,7 @@ FLOW_MAKE = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)
             SYNTH_NETLIST_FILES=$(FLOW_NETLIST) \
             SDC_FILE=$(FLOW_SDC) \
             DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+            CTS_ARGS='$(PNR_CTS_ARGS)' \
             -o $(FLOW_RESULTS)/1_2_yosys.v \
             -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
@@ -74,6 +75,7 @@ FORCE:
 
 # The flow compares stage results by date alone, so each stage's own scripts
 # are hashed, and a stage whose scripts changed is removed with those after it.
+# The tree step's hash also takes the tree builder's options (tools/tools.mk).
 FLOW_FLOORPLAN_INPUTS = config.mk floorplan.tcl scan_swap.tcl pdn.tcl parasitics.tcl fastroute.tcl
 FLOW_PLACE_INPUTS     = pins.tcl place.tcl scan_stitch.tcl
 FLOW_CTS_INPUTS       = cts.tcl
@@ -82,7 +84,7 @@ FLOW_ECO_INPUTS       = eco.tcl
 
 define flow_inputs
 	mkdir -p $(FLOW_RESULTS)
-	sum=$$(cd $(dir $(FLOW_CONFIG)) && cat $(2) | sha256sum | cut -c1-16); \
+	sum=$$(cd $(dir $(FLOW_CONFIG)) && { cat $(2); echo '$(4)'; } | sha256sum | cut -c1-16); \
 	if [ "$$(cat $(FLOW_RESULTS)/$(1).inputs 2>/dev/null)" != "$$sum" ]; then \
 	    rm -f $(addprefix $(FLOW_RESULTS)/,$(3)); \
 	    echo $$sum > $(FLOW_RESULTS)/$(1).inputs; \
@@ -100,7 +102,7 @@ place: floorplan
 	$(call flow_def,3_place)
 
 cts: place
-	$(call flow_inputs,cts,$(FLOW_CTS_INPUTS),[4-6]_*)
+	$(call flow_inputs,cts,$(FLOW_CTS_INPUTS),[4-6]_*,$(PNR_CTS_ARGS))
 	$(FLOW_MAKE) cts
 	$(call flow_def,4_cts)
 

@@ -57,6 +57,25 @@ foreach bterm [$block getBTerms] {
     $buffer setDoNotTouch 1
     puts "Port buffers: $name buffered again ([llength $loads] loads)"
 }
+
+# The output buffers are kept too. Hold repair once swapped two of them for
+# HB1xp67 delay cells, whose 342 ps of slew at the slow corner broke the
+# library's 320 ps limit at sign-off (run S9); with the buffers kept, a repair
+# puts its cells in front of them.
+set kept_outputs 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [is_buffer [$iterm getInst]]} {
+            [$iterm getInst] setDoNotTouch 1
+            incr kept_outputs
+        }
+    }
+}
+puts "Port buffers: $kept_outputs output buffers kept"
 global_connect
 
 # ------------------------------------------------------------------------------
