@@ -109,9 +109,9 @@ Clock        Function mode Shift mode Pin          Domain
 
 The block assumes that ``clk`` runs at least twice as fast as ``mgmt_clk``,
 because the command handshake uses a one-bit alternating tag. No clock is
-divided or generated inside the block. On the signed-off layout (run S4) the
-insertion delay of ``clk`` to its registers averages 344 ps at the slow
-corner, with 47 ps of skew, and the port registers lie within 23 ps of the
+divided or generated inside the block. On the signed-off layout (run S10) the
+insertion delay of ``clk`` to its registers averages 330 ps at the slow
+corner, with 63 ps of skew, and the port registers lie within 17 ps of the
 mean arrival.
 
 6. Port Budgets
@@ -174,9 +174,9 @@ The block is full scan with eight chains, from ``scan_in[i]`` to
 ======== ============ ======================================================
 Chains   Clock        Length
 ======== ============ ======================================================
-0 to 5   ``clk``      309 flops each (runs F13 and F17)
-6        ``clk``      307 flops (runs F13 and F17)
-7        ``mgmt_clk`` 213 flops (runs F13 and F17)
+0 to 5   ``clk``      309 flops each (runs F13, F17 and F20)
+6        ``clk``      307 flops (runs F13, F17 and F20)
+7        ``mgmt_clk`` 213 flops (runs F13, F17 and F20)
 ======== ============ ======================================================
 
 The scan flops have only an inverted output, so a chain can return the
@@ -195,8 +195,8 @@ the chains shift at 10 ns on both clocks.
 The static IR drop limit is 3% per rail, and it is shared between the levels.
 The drop inside the block adds to the drop of the top grid at the block's M9
 pins, so the sum of the two must stay within 3% of each rail. The block's own
-worst static drop at sign-off (run S4) was 0.75% (5.24 mV), fed at its M9
-pins, so the top gets the remaining 2.25%. The
+worst static drop at sign-off (run S10) was 1.14% (7.96 mV), fed at its M9
+pins, so the top gets the remaining 1.86%. The
 block's analysis budgets 3 mW for each match macro and 2 mW for the next-hop
 macro, 56 mW in all.
 

@@ -621,6 +621,14 @@ uses them, and their write-data selects give 0 outside write cycles, so
 The idle limit is standard-cell power at most 15% of that under sustained
 lookups, with clocks running.
 
+At idle most of that power is the ungated trunk of the ``clk`` tree, which
+reaches the clock gates of all three channels and the ungated flags: 0.448 mW
+of 0.705 mW in run F17, whose tree was sized for 37.5 ps of clock slew at the
+registers at the slow corner. The tree is built for 50 ps there instead,
+against the sign-off limit of 60 ps at the typical corner. That took the
+``clk`` tree from 283 to 177 buffers and the idle ratio from 14.9% to 14.1%
+(run F19).
+
 The port registers (the key ingress, ``key_ready``, the result registers and
 the core reset synchronizer behind the gated outputs) sit near the clock
 entry, where every tap of the tree arrives early. After the tree is built, a
@@ -804,6 +812,19 @@ the write-data selects. The repairs of the global-route step end with
 incremental routes that do not negotiate congestion again, so the step ends
 with a full global route of the repaired netlist, which detailed routing then
 follows.
+
+The global route of run F20 still ends with 22 gcell edges one track over
+their reserve, in the channels just below the ``wd_in`` pins of the middle
+macro row, and detailed routing then ends with no violation. About 1,640 nets
+cross that line in one channel, which fills its vertical tracks (an
+estimate). Most of them are the ``rd_out`` wires of the top row, which run down
+to the hit logic, and the 256 column selects of the bank and their
+complements, which each reach the write-data gates of all six fields. A trial
+that built the selects in each field from a copy of its own (trial T6) ended
+its global route with no overflow, but added 9,700 cells and took the
+utilization of the frozen outline at first placement to 57.9%, outside the
+56% +- 1 point that the floorplan check holds it to, so the RTL was left as
+frozen.
 
 9.6 Outline at RTL freeze
 -------------------------

@@ -3,13 +3,15 @@
 .. ============================================================================
 
 ==================================================
-Runs F14 to F18: Global Route, ECO and Lock Flop
+Runs F14 to F20: Global Route, ECO and Lock Flop
 ==================================================
 
 Every layout up to F13 reached detailed routing with 250 to 631 overflowed
 gcell edges, which detailed routing then cleared with no violation. These
-runs found the cause, cut the overflow to 18 single-track edges and added the
-ECO stage. F17 and F18 also carry the lock flop of review finding R3-1.
+runs found the cause, cut the overflow to 18 to 22 single-track edges and
+added the ECO stage. F17 to F20 also carry the lock flop of review finding
+R3-1. Section 7 gives the clock tree of F19 and F20 and the nets behind the
+last edges.
 
 1. Where the overflow was
 =========================
@@ -166,3 +168,104 @@ Two attempts at the last edge did not converge, and neither was kept: M5
 straps at twice the pitch over the cells (5 edges), and a loop that padded
 the cells around each overflowed edge by three sites and routed again (4, 2,
 2, 2 edges in four rounds on the F18 database).
+
+7. Runs F19 and F20, and the cause of the last edges
+=====================================================
+
+7.1 Clock tree slew
+-------------------
+
+A power report of F17's idle window, instance by instance, put 0.448 mW of
+the 0.705 mW of idle cell power (64%) in the 35 buffers of the ungated trunk
+that takes ``clk`` to the 73 clock gates and the ungated flags, and 0.122 mW
+in the flip-flops. The tree builder had sized the tree for 37.5 ps of clock
+slew at the registers at the slow corner, where sign-off allows 60 ps at the
+typical corner. The tree is now built for 50 ps (section 8.1 of the
+specification). Trial T1, with four threads, and F19, the flow at eight
+threads, gave the same layout:
+
+========================== ============ ============
+Figure                     F17          F19
+========================== ============ ============
+Clock buffers, ``clk``     283          177
+Tree latency (ps)          306 to 340   298 to 337
+Largest register slew      37.5 ps      49.9 ps
+Trunk power at idle        0.448 mW     0.374 mW
+Idle ratio                 14.9%        14.1%
+Setup before the ECO stage +9.6 ps      +40.6 ps
+Overflowed edges           18           19
+========================== ============ ============
+
+Sign-off run S9 on F19 failed one check: two output port buffers,
+of ``result_pointer[10]`` and ``result_pointer[9]``, had been swapped for
+``HB1xp67`` delay cells by the hold repair of the global-route step, and
+their slew at the slow corner in shift mode was 342 and 337 ps against the
+library's 320 ps. The placement script now keeps every output port buffer, as
+it already kept the input ones, so that hold repair puts its cells in front
+of them. F20 is F19 with this change: setup +35.9 ps, hold +11.9 ps, 22
+overflowed edges, no detailed-routing violation.
+
+7.2 Trials on the last edges
+----------------------------
+
+The trials below start from F19's settings, with four threads. T6 to T8 were
+synthesized from RTL changes that were not kept, so they are recorded here
+and nowhere else.
+
+====== ================================================= ========= =================================
+Trial  Change                                            Overflow  Result
+====== ================================================= ========= =================================
+T2     placer aims at 85% of the reserved capacity       3         idle ratio 15.6%, not kept
+T3     last full route without slack weights             18        no gain
+T4     last full route allowed 100 and 200 rounds        11        the router ended at its 26th
+                                                                   round either way (F17 database,
+                                                                   routed alone)
+T5     partial placement blockages at 30% over the       70        cells left the band, the wires
+       band of the overflow (y = 43 to 71 um)                      crossing it did not
+T6     RTL: one column-select copy for each field        0         utilization 57.86%, not kept
+T7     RTL: one column-select copy for each macro row    13        utilization 57.22%, not kept
+T8     RTL: AND of each macro row's read data in a       49        not kept
+       module kept through synthesis
+====== ================================================= ========= =================================
+
+T5 showed that the overflow follows the wires that cross the band, not the
+cells in it. The nets of F19 whose pins lie on both sides of y = 68.5 um,
+just below the middle row's ``wd_in`` pins, were counted in the channel of
+bank 0 (x = 35.4 to 68.8 um), with a macro pin taken at its place on the
+macro:
+
+====================================== ========= =========
+Nets crossing y = 68.5 um, bank 0      F19       T6
+====================================== ========= =========
+``rd_out`` nets                        548       656
+``wd_in`` nets                         494       199
+Other nets of 2 to 9 pins              293       26
+Other nets of 10 pins or more          125       39
+Two-pin nets                           179       174
+Total                                  1,640     1,099
+====================================== ========= =========
+
+The channel offers about 1,600 vertical tracks across that line at the
+reserves of section 9.5 of the specification (an estimate: 59 gcells of
+0.57 um at the 17 to 28 tracks that the router gave each), and the macro
+edges beside it a few more, so F19's 1,640 nets fill it. Most of the nets of 2
+to 9 pins are the 256 column selects of each bank and their complements:
+``lpm_match_bank`` builds each select once, and it reaches the write-data
+gates of all six fields, in all three macro rows. The 512 read wires of the
+top row also run down to the hit logic beside the other two rows.
+
+In T6 each field built its selects from its own registered copy of the
+predecoded column, so that each select stayed beside its macro. The global
+route then ended with no edge over capacity (0.0% of the die above what
+detailed routing fills, against 3.4%), the routed wire fell from 704,555 to
+562,492 um, the idle ratio was 13.4% and setup +25.7 ps after the ECO stage.
+It also added 360 flip-flops and 9,700 cells in all: the synthesized area grew
+by 861 um2 and utilization at the first placement by 1.5 points, to 57.86%,
+outside the 56% +- 1 that the floorplan check holds the frozen outline to.
+T7 shared a copy between the two macros of a row (57.22%, 13 edges), and T8
+kept the row AND as a module, which left the top row's wires as they were and
+crowded the gates (49 edges).
+
+The RTL therefore stays as frozen, and F20 keeps its 22 edges. Global route
+with no overflow and the 56% utilization of the frozen outline are not both
+met by any layout tried, and ``signoff/pending`` lists the overflow.

@@ -39,6 +39,14 @@ F15    reserve by layer, padding final       +45.9     0       +13.6    9       
 F16    port clock buffers        final       +37.5     0       +9.3     8          0     2,873.4    ``global_route.rst``
 F17    lock flop, ECO at 25 ps   final       +26.2     0       +11.3    18         0     2,879.9    ``global_route.rst``
 F18    placer aims at 85%        final       +27.1     0       +14.8    1          0     2,942.8    ``global_route.rst``
+F19    tree slew aim 50 ps       final       +40.6     0       +11.9    19         0     2,855.9    ``global_route.rst``
+F20    output buffers kept       final       +35.9     0       +11.9    22         0     2,849.5    ``global_route.rst``
+T2     F19, placer aims at 85%   final       +33.2     0       +14.2    3          0     2,987.1    ``global_route.rst``
+T3     F19, route w/o slack      global rte  .         .       .        18         .     .          ``global_route.rst``
+T5     F19, partial blockages    global rte  .         .       .        70         .     .          ``global_route.rst``
+T6     RTL trial, field selects  final       +25.7     0       +11.0    0          0     3,684.8    ``global_route.rst``
+T7     RTL trial, row selects    final       +37.5     0       +8.4     13         0     3,252.3    ``global_route.rst``
+T8     RTL trial, row AND kept   final       +27.7     0       +11.6    49         0     2,973.0    ``global_route.rst``
 ====== ========================= =========== ========= ======= ======== ========== ===== ========== ==========================
 
 F14 to F16 ran with four threads, F14 only to global route, and F15 and F16
@@ -48,6 +56,15 @@ stage, which raised setup from +9.6 ps. F18 differs from F17 only in the
 placer's routability target, and the ECO stage raised its setup from
 +10.0 ps. F18 failed the idle ratio (17.0% against 15%) and was not kept, so
 the flow's settings are those of F17.
+
+F19 is F17 with the clock tree built for 50 ps of register clock slew; a
+four-thread run of the same settings (T1) gave the same layout. F20 adds the
+kept output port buffers that sign-off run S9 called for, and is the flow's
+current setting. T2 to T8 are trials on the last global-route edges, with
+four threads; T4 (more routing rounds on F17's database) has no row, since it
+ran the router alone. T6 to T8 ran RTL changes that were not kept, and T6 and
+T7 failed the floorplan check's utilization (57.86% and 57.22%). Their
+figures are those after the ECO stage.
 
 A run between F11 and F12, with the port-register threshold of the clock-tree
 script lowered alone, was stopped before its end, when the hold miss of
@@ -66,9 +83,11 @@ S5     F13      PASS, from ``make signoff`` in a clean clone                  ``
 S6     F17      PASS                                                          ``signoff_last.rst``
 S7     F18      stopped after power: the idle ratio of F18 had failed         ``global_route.rst``
 S8     F17      PASS, from ``make signoff`` in a clean clone                  ``signoff_last.rst``
+S9     F19      FAIL: electrical, two output buffers were delay cells          ``signoff_last.rst``
+S10    F20      PASS                                                          ``signoff_last.rst``
 ====== ======== ============================================================ ==========================
 
 A dot marks a figure that the run did not reach or that was not recorded.
 
-``runs/signoff.csv`` holds the main figures of run S6 as the sign-off command
+``runs/signoff.csv`` holds the main figures of run S10 as the sign-off command
 wrote them with ``--record``. Its record check compares later runs with it.

@@ -159,3 +159,63 @@ The clone had no copy of the locked limits' source beside it, so the lock
 check did not apply there; it passed in S6. The final DEF was identical to
 that of F17, and every project check gave the figures of section 4. CI on
 commit 10a57ad, in another clean clone, passed all eight of its steps.
+
+6. Runs S9 and S10
+==================
+
+``signoff run signoff/lpm_slice.toml -j 8 --record`` on layout F19, whose
+clock tree is built for 50 ps of register clock slew, ended with SIGNOFF FAIL
+on one check:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 207 s
+           fail slew/shift/SS: 2 pins over; worst output135/Y 0.342 ns (at most 0.32), output149/Y 0.3366 ns (at most 0.32)
+
+``output135`` and ``output149`` drive ``result_pointer[10]`` and
+``result_pointer[9]``. Hold repair in the global-route step had swapped
+these two ``BUFx4`` port buffers for ``HB1xp67`` delay cells. The placement
+script now keeps the output port buffers as it keeps the input ones (run F20,
+``global_route.rst``). Every other check of S9 passed.
+
+The same command on layout F20 (commit db27bfb) took 20 minutes and ended:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 176 s
+   PASS  crossings    8 of 8 items passed, 249 s
+   PASS  mutants      2 of 2 items passed, 1071 s
+   PASS  drc          3 of 3 items passed, 1207 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS lpm_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The main figures are listed in the following table. ``runs/signoff.csv`` now
+holds this run's figures.
+
+=============================== ======================
+Figure                          Value
+=============================== ======================
+Setup slack, func, SS           +52.5 ps
+Hold slack, func and shift, FF  +8.7 ps (``key_addr[26]``
+                                into the ingress register)
+Setup slack, shift, SS          +460 ps
+Static IR drop                  1.14% (7.96 mV)
+Router and deck violations      0
+Port registers from the mean    17.4 ps
+Clock slew at the registers     34.5 ps (typical)
+Clock skew                      62.7 ps
+Wire length                     617,970 um
+Power (typical, workload)       75.5 mW
+Mutants caught                  29 of 30, 20 of 20
+Coverage, lines and branches    99.4%, 97.7%
+=============================== ======================
+
+Against S6 on F17, setup rose by 13.3 ps and hold fell by 2.7 ps, with the
+worst hold now on a key input into the ingress register, and the IR drop rose
+from 0.79% to 1.14%. F20 differs from F17 in its clock tree and its kept
+output buffers; which of them moved the hold and IR figures was not examined. The project's checks (``make checks``)
+on F20 all passed: the floorplan and scan targets (56.39%, 1.6000, eight
+chains), SLVT 5.0%, port registers within 12.6 ps of the mean at the slow
+corner and 13.4 ps at the fast one, the scan shift through all eight chains,
+no unknown control output after reset, the withdrawn shape absent, and an
+idle ratio of 14.0% (0.646 mW over 4.606 mW).
