@@ -85,6 +85,7 @@ S7     F18      stopped after power: the idle ratio of F18 had failed         ``
 S8     F17      PASS, from ``make signoff`` in a clean clone                  ``signoff_last.rst``
 S9     F19      FAIL: electrical, two output buffers were delay cells          ``signoff_last.rst``
 S10    F20      PASS                                                          ``signoff_last.rst``
+S11    F20      PASS, from ``make signoff`` in a clean clone                  ``signoff_last.rst``
 ====== ======== ============================================================ ==========================
 
 A dot marks a figure that the run did not reach or that was not recorded.

@@ -219,3 +219,23 @@ chains), SLVT 5.0%, port registers within 12.6 ps of the mean at the slow
 corner and 13.4 ps at the fast one, the scan shift through all eight chains,
 no unknown control output after reset, the withdrawn shape absent, and an
 idle ratio of 14.0% (0.646 mW over 4.606 mW).
+
+7. Run S11
+==========
+
+``make signoff`` in a clean clone of commit 32e4e89, with an empty HOME and a
+copy of the limits' source beside it, rebuilt the platform copy, the
+netlist, the layout and the views, and ran the sign-off command and the
+project's checks. It took 30.3 minutes and ended:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS lpm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   checks: PASS
+
+The final DEF was identical to that of F20, and the project's checks gave
+the figures of section 6. CI on the same commit, in another clean clone,
+passed all eight of its steps, and its DEF was identical too.
+
