@@ -45,6 +45,8 @@ module lpm_match_bank (
   logic               macro_enable;
   logic               macro_write;
   logic [255:0]       column_select;
+  logic [31:0]        pair_select;
+  logic [31:0]        pair_keep;
   logic [255:0]       read_data [FIELDS];
   logic [255:0]       write_data [FIELDS];
   logic [255:0]       valid_q;
@@ -111,15 +113,31 @@ module lpm_match_bank (
   // ==========================================================================
 
   // The write data pass the row just read, with the column's bit replaced, and
-  // stay zero outside write cycles so that lookups do not toggle wd_in.
-  always_comb begin
-    for (int c = 0; c < 256; c++) begin
-      column_select[c] = column_high_q[c / 32] & column_middle_q[(c / 4) % 8] & column_low_q[c % 4];
-    end
+  // stay zero outside write cycles so that lookups do not toggle wd_in. The
+  // bank shares only the 32 pairs of high and low column groups, and each field
+  // joins them with its own middle group and accept bit. Selects of all 256
+  // columns, shared by the six macros, crossed every macro row of the channel
+  // and overflowed the global route.
+  for (genvar j = 0; j < 32; j++) begin : u_pair
+    assign pair_select[j] = column_high_q[j / 4] & column_low_q[j % 4];
+    assign pair_keep[j]   = write_q & !pair_select[j];
   end
 
   for (genvar f = 0; f < FIELDS; f++) begin : u_field
-    assign write_data[f] = {256{write_q}} & ((column_select & {256{accept_q[f]}}) | (~column_select & read_data[f]));
+    logic [7:0] middle_keep;
+    logic [7:0] middle_set;
+
+    assign middle_keep = {8{write_q}} & ~(column_middle_q & {8{!accept_q[f]}});
+    assign middle_set  = {8{write_q & accept_q[f]}} & column_middle_q;
+
+    for (genvar c = 0; c < 256; c++) begin : u_column
+      localparam int PAIR   = 4 * (c / 32) + c % 4;
+      localparam int MIDDLE = (c / 4) % 8;
+
+      assign write_data[f][c] = (read_data[f][c] & middle_keep[MIDDLE])
+                              | (read_data[f][c] & pair_keep[PAIR])
+                              | (middle_set[MIDDLE] & pair_select[PAIR]);
+    end
 
     lpm_match_ram u_match_ram (
       .clk        (clk),
@@ -135,6 +153,12 @@ module lpm_match_bank (
   // ==========================================================================
   // Valid bits, in gated groups of 32
   // ==========================================================================
+
+  always_comb begin
+    for (int c = 0; c < 256; c++) begin
+      column_select[c] = column_high_q[c / 32] & column_middle_q[(c / 4) % 8] & column_low_q[c % 4];
+    end
+  end
 
   for (genvar g = 0; g < 8; g++) begin : u_valid
     logic        group_enable;
@@ -173,8 +197,16 @@ module lpm_match_bank (
     .gated_clk (hit_clk)
   );
 
+  // The bottom and middle macro rows (fields 0, 1, 3 and 4) have their read
+  // data side by side. Their AND is kept as a net, so that synthesis cannot
+  // regroup the seven inputs and send single read wires of those rows up past
+  // the middle row to the hit register.
+  (* keep *) logic [255:0] near_rows_hit;
+
+  assign near_rows_hit = read_data[0] & read_data[1] & read_data[3] & read_data[4];
+
   always_ff @(posedge hit_clk) begin
-    hit_vector <= valid_q & read_data[0] & read_data[1] & read_data[2] & read_data[3] & read_data[4] & read_data[5];
+    hit_vector <= valid_q & near_rows_hit & read_data[2] & read_data[5];
   end
 
   // ==========================================================================
