@@ -34,6 +34,7 @@
       "+test=workload",
       "+test=updates",
       "+test=full",
+      "+test=columns",
       "+test=error",
       "+test=core_reset",
       "+test=core_clock_stop",

@@ -1352,6 +1352,150 @@ module lpm_slice_tb;
     endtask
 
     // ========================================================================
+    // Test: column isolation
+    // ========================================================================
+
+    int        write_count = 0;
+    int        written[];
+    bit [31:0] previous[];
+    bit        replaced[];
+    bit [5:0]  middle_checked[];
+    bit        pair_checked[];
+
+    function int column_middle(int e);
+      return (e % 256) / 4 % 8;
+    endfunction
+
+    function int column_pair(int e);
+      return 4 * (e % 256 / 32) + e % 4;
+    endfunction
+
+    function bit [31:0] field_mask(int f);
+      int width = (f < 2) ? 6 : 5;
+      return ((32'h1 << width) - 1) << field_lsb(f);
+    endfunction
+
+    function bit [31:0] with_field(bit [31:0] address, int f, bit [31:0] source);
+      return (address & ~field_mask(f)) | (source & field_mask(f));
+    endfunction
+
+    // Every field of the host route steps with the pair index and the version,
+    // so that the columns of a middle group written in one pass differ in
+    // every field, as does an entry written again. Field 5 is the sum of the
+    // others and the top bits of fields 0 and 1 copy bits of fields 3 and 4,
+    // so a key with one field changed never matches an entry.
+    function bit [31:0] host_address(int e, int version);
+      int       group = 8 * (e / 256) + column_middle(e);
+      bit [4:0] base = 5'(column_pair(e) + version);
+      bit [4:0] field[6];
+      field[0] = base + 5'(5 * group + 1);
+      field[1] = base + 5'(9 * group + 2);
+      field[2] = base;
+      field[3] = base + 5'(group);
+      field[4] = base + 5'(3 * group + version);
+      field[5] = field[0] + field[1] + field[2] + field[3] + field[4];
+      return {field[3][0], field[0], field[4][0], field[1], field[2], field[3], field[4], field[5]};
+    endfunction
+
+    task insert_host(int version);
+      int e = model.lowest_free();
+      int allocated;
+      if (written[e] > 0) begin
+        previous[e] = model.prefix[e];
+        replaced[e] = 1;
+      end
+      insert(host_address(e, version), 32, rng.next(), allocated);
+      written[e] = ++write_count;
+    endtask
+
+    // Entries of the same bank, written after entry v
+    function int later_middle_write(int v, int f);
+      int first = v - v % 256 + 4 * column_middle(v);
+      for (int pair = 0; pair < 32; pair++) begin
+        int w = first + 32 * (pair / 4) + pair % 4;
+        if (w != v && written[w] > written[v] &&
+            ((model.prefix[w] ^ model.prefix[v]) & field_mask(f)) != 0)
+          return w;
+      end
+      return -1;
+    endfunction
+
+    function bit later_pair_write(int v);
+      int first = v - 4 * column_middle(v);
+      for (int middle = 0; middle < 8; middle++)
+        if (first + 4 * middle != v && written[first + 4 * middle] > written[v])
+          return 1;
+      return 0;
+    endfunction
+
+    // Own key of every entry, then per field a key that takes the field from
+    // a later column of the same middle group, whose accepts a faulty write
+    // would have copied, and one from the entry's previous prefix
+    task check_columns();
+      for (int v = 0; v < entries; v++) begin
+        bit [31:0] own = model.prefix[v];
+        if (!model.valid[v])
+          continue;
+        key_plan.push_back(own);
+        if (later_pair_write(v))
+          pair_checked[v] = 1;
+        for (int f = 0; f < 6; f++) begin
+          int w = later_middle_write(v, f);
+          if (w >= 0) begin
+            key_plan.push_back(with_field(own, f, model.prefix[w]));
+            middle_checked[v] |= 6'(1 << f);
+          end else begin
+            key_plan.push_back(own ^ (32'h1 << field_lsb(f)));
+          end
+          if (replaced[v])
+            key_plan.push_back(with_field(own, f, previous[v]));
+        end
+      end
+      wait_plan();
+    endtask
+
+    task rewrite(int list[$], int version);
+      foreach (list[i])
+        entry_command(OP_DELETE, list[i]);
+      foreach (list[i])
+        insert_host(version);
+    endtask
+
+    task test_columns();
+      int list[$];
+      watchdog_ns = 300000.0;
+      written = new[entries];
+      previous = new[entries];
+      replaced = new[entries];
+      middle_checked = new[entries];
+      pair_checked = new[entries];
+
+      // Fill in entry order
+      while (model.lowest_free() >= 0)
+        insert_host(0);
+      check_columns();
+
+      // The fill leaves no later write of the same pair after middle group 7,
+      // and none of the same middle group after pair 31. Rewrites of middle
+      // group 0, then of the first column of every middle group, close both.
+      for (int e = 0; e < entries; e++)
+        if (column_middle(e) == 0)
+          list.push_back(e);
+      rewrite(list, 1);
+      check_columns();
+      list.delete();
+      for (int e = 0; e < entries; e++)
+        if (column_pair(e) == 0)
+          list.push_back(e);
+      rewrite(list, 2);
+      check_columns();
+
+      for (int e = 0; e < entries; e++)
+        if (middle_checked[e] != 6'h3F || !pair_checked[e])
+          fail($sformatf("bench: entry %0d not checked after later writes of its bank", e));
+    endtask
+
+    // ========================================================================
     // Test: error cases
     // ========================================================================
 
@@ -2131,6 +2275,7 @@ module lpm_slice_tb;
       "workload":        stimulus.test_workload();
       "updates":         stimulus.test_updates();
       "full":            stimulus.test_full();
+      "columns":         stimulus.test_columns();
       "error":           stimulus.test_error();
       "core_reset":      stimulus.test_core_reset();
       "core_clock_stop": stimulus.test_core_clock_stop();
