@@ -69,6 +69,9 @@ export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 
+# Width that the middle bank's channel takes from the outer two (um)
+export LPM_MIDDLE_CHANNEL_EXTRA = 2.0
+
 export MACRO_PLACE_HALO   = 2 2
 export MACRO_ROWS_HALO_X  = 2
 export MACRO_ROWS_HALO_Y  = 2

@@ -124,6 +124,11 @@ dict for {bank fields} $match_macros {
 # (pins west). Banks abut back to back, so bank 0 is flush west and the last
 # bank flush east. Fields 0 to 2 stack in the left column, 3 to 5 in the right.
 #
+# The middle bank's channel is wider than the others by LPM_MIDDLE_CHANNEL_EXTRA,
+# which they give up in equal parts. Besides its bank it carries the register
+# port's wires from the south edge and the logic around the clock entry, and
+# with equal channels its global route alone overflowed.
+#
 # The bottom row is also flipped about the x axis, so that its rd_out pins lie
 # next to those of the middle row. Every hit bit joins rd_out of all three
 # rows, and with the bands 47 um apart the vertical wires into the channel
@@ -148,10 +153,19 @@ if {$flip_shift > 1e-6} {
     set flip_shift [expr {$m4_pitch - $flip_shift}]
 }
 
+set middle_bank  [expr {$banks / 2}]
+set middle_extra $::env(LPM_MIDDLE_CHANNEL_EXTRA)
 set channel_x {}
+set bank_x    $core_lx
 dict for {bank fields} $match_macros {
-    set left_x  [snap [expr {$core_lx + $bank * $bank_w}] 0.001]
-    set right_x [snap [expr {$core_lx + $bank * $bank_w + $ram_w + $channel}] 0.001]
+    if {$bank == $middle_bank} {
+        set width [expr {$channel + $middle_extra}]
+    } else {
+        set width [expr {$channel - $middle_extra / ($banks - 1)}]
+    }
+    set left_x  [snap $bank_x 0.001]
+    set right_x [snap [expr {$bank_x + $ram_w + $width}] 0.001]
+    set bank_x  [expr {$bank_x + 2 * $ram_w + $width}]
     lappend channel_x [list [expr {$left_x + $ram_w}] $right_x]
     dict for {field inst} $fields {
         set row  [expr {$field % 3}]
