@@ -109,10 +109,11 @@ Clock        Function mode Shift mode Pin          Domain
 
 The block assumes that ``clk`` runs at least twice as fast as ``mgmt_clk``,
 because the command handshake uses a one-bit alternating tag. No clock is
-divided or generated inside the block. On the signed-off layout (run S10) the
-insertion delay of ``clk`` to its registers averages 330 ps at the slow
-corner, with 63 ps of skew, and the port registers lie within 17 ps of the
-mean arrival.
+divided or generated inside the block. On the signed-off layout (run S13) the
+insertion delay of ``clk`` averages 292 ps at the slow corner in the sign-off
+clock check, with 70 ps of skew. The port registers of ``clk`` lie within
+11 ps of the mean arrival at every corner, and those of ``mgmt_clk`` within
+23 ps.
 
 6. Port Budgets
 ===============
@@ -174,9 +175,9 @@ The block is full scan with eight chains, from ``scan_in[i]`` to
 ======== ============ ======================================================
 Chains   Clock        Length
 ======== ============ ======================================================
-0 to 5   ``clk``      309 flops each (runs F13, F17 and F20)
-6        ``clk``      307 flops (runs F13, F17 and F20)
-7        ``mgmt_clk`` 213 flops (runs F13, F17 and F20)
+0 to 5   ``clk``      309 flops each (runs F13, F17, F20 and F21)
+6        ``clk``      307 flops (runs F13, F17, F20 and F21)
+7        ``mgmt_clk`` 213 flops (runs F13, F17, F20 and F21)
 ======== ============ ======================================================
 
 The scan flops have only an inverted output, so a chain can return the
@@ -195,8 +196,8 @@ the chains shift at 10 ns on both clocks.
 The static IR drop limit is 3% per rail, and it is shared between the levels.
 The drop inside the block adds to the drop of the top grid at the block's M9
 pins, so the sum of the two must stay within 3% of each rail. The block's own
-worst static drop at sign-off (run S10) was 1.14% (7.96 mV), fed at its M9
-pins, so the top gets the remaining 1.86%. The
+worst static drop at sign-off (run S13) was 0.75% (5.27 mV, VSS), fed at its
+M9 pins, so the top gets the remaining 2.25%. The
 block's analysis budgets 3 mW for each match macro and 2 mW for the next-hop
 macro, 56 mW in all.
 

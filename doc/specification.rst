@@ -264,8 +264,8 @@ An INSERT of entry ``e`` (bank ``b``, column ``c``) runs the steps below.
 #. Set valid bit ``c`` of bank ``b``.
 #. Release ``key_ready`` and report OK with the entry and VALID = 1.
 
-The write data come from the macro's own ``rd_out`` through a 2:1 select.
-Note that this works only because a macro write leaves ``rd_out`` unchanged,
+The write data come from the macro's own ``rd_out`` through a 2:1 select,
+which each field builds from shares of the column (section 9.2). Note that this works only because a macro write leaves ``rd_out`` unchanged,
 so the read data hold from the read edge to the write edge. The hold-off is
 128 cycles of column write, about 3 of next-hop access and at most 8 of drain
 and alignment, under 140 cycles against the limit of 600.
@@ -733,12 +733,27 @@ flipped macros are raised by 24 nm, so that their pins stay on the M4 tracks,
 which leaves 0.456 um between the bottom and middle rows.
 
 The six columns take 6 x 33.25 = 199.5 um of width and the three rows
-3 x 46.8 = 140.4 um of height. The remaining width gives three channels of
-about 33 um. Each channel holds its bank's address register, write-data
-selects, valid flops, AND gates, hit register and encoder. The AND for column
-``c`` is placed near the ``rd_out[c]`` pins of the three macro rows. The 4,608
-match bits thus converge within their own bank, and only about 10 bits from
-each bank travel north.
+3 x 46.8 = 140.4 um of height. The remaining width gives three channels,
+the middle one 35.4 um wide and the outer two 32.4 um. The middle channel
+takes 2 um from the others because it also carries the register port's wires
+from the south edge and the logic around the clock entry. Each channel holds
+its bank's address register, write-data selects, valid flops, AND gates, hit
+register and encoder. The AND of the bottom and middle rows' four fields is
+kept as a net, so that one wire a column runs up past the middle row to the
+hit register beside the top row. The 4,608 match bits thus converge within
+their own bank, and only about 10 bits from each bank travel north.
+
+The write data of field ``f`` in column ``c`` is built from shares of the
+column, not from one select of all 256 columns. The bank builds the 32 pairs
+``p`` of its high and low column groups as ``pair_select[p]`` and
+``pair_keep[p]`` (the write flag with pair ``p`` not selected). Each field
+builds, for its 8 middle groups ``m``, ``middle_set[m]`` (write flag, accept
+bit and group ``m``) and ``middle_keep[m]`` (the write flag unless group ``m``
+is selected with the accept bit 0). Then ``wd_in[c] = (rd_out[c] &
+middle_keep[m]) | (rd_out[c] & pair_keep[p]) | (middle_set[m] &
+pair_select[p])``, which equals the write data of section 6.1 and which
+synthesis maps to one ``AO332`` cell. A shared select of each column and its complement crossed all
+three macro rows and overflowed the global route (section 9.5).
 
 In ``fakeram7_64x256``, ``rd_out`` occupies the lowest 12.3 um of the pin
 edge, ``wd_in`` the span from 19.5 to 31.8 um, and address and control the top
@@ -813,18 +828,20 @@ incremental routes that do not negotiate congestion again, so the step ends
 with a full global route of the repaired netlist, which detailed routing then
 follows.
 
-The global route of run F20 still ends with 22 gcell edges one track over
-their reserve, in the channels just below the ``wd_in`` pins of the middle
-macro row, and detailed routing then ends with no violation. About 1,640 nets
-cross that line in one channel, which fills its vertical tracks (an
-estimate). Most of them are the ``rd_out`` wires of the top row, which run down
-to the hit logic, and the 256 column selects of the bank and their
-complements, which each reach the write-data gates of all six fields. A trial
-that built the selects in each field from a copy of its own (trial T6) ended
-its global route with no overflow, but added 9,700 cells and took the
-utilization of the frozen outline at first placement to 57.9%, outside the
-56% +- 1 point that the floorplan check holds it to, so the RTL was left as
-frozen.
+The global route of run F21 ends with no gcell edge over its reserve, and
+detailed routing with no violation. Up to run F20 it ended with 18 to 22
+edges one track over, in the channels just below the ``wd_in`` pins of the
+middle macro row. About 1,640 nets crossed that line in one channel, which
+filled its vertical tracks (an estimate). Most of them were the ``rd_out``
+wires that run to the hit logic and the 256 column selects of the bank and
+their complements, which each reached the write-data gates of all six fields.
+Three changes cleared it. The bank now shares only the 32 pairs of its high
+and low column groups, and each field builds its write data from them and its
+own middle groups (section 9.2). The AND of the bottom and middle rows' read
+data is kept as a net, so that one wire a column runs up to the hit register.
+The middle channel, which also carries the register port, is 2 um wider than
+the outer two. The tightest gcells still read 109% of what detailed routing
+fills, so the margin is small.
 
 9.6 Outline at RTL freeze
 -------------------------
@@ -844,7 +861,18 @@ Utilization, first placement 56.3% (cells, taps and macros)
 ============================ =======================================
 
 After the freeze an RTL change needs a reason from a report, a review or a
-failing test.
+failing test. Two have been made, as listed in the following table. The
+outline stays as frozen, and the floorplan check reads 56.76% utilization at
+the first placement of run F21.
+
+=================================== =========================================
+Change                              Reason
+=================================== =========================================
+Lock flop of the core reset         Review finding R3-1 (LPM Forwarding
+                                    Slice: Design Review)
+Write data built by field, lower    Global-route overflow of run F20, 22
+rows' hit AND kept as a net         gcell edges (section 9.5)
+=================================== =========================================
 
 9.7 ECO after routing
 ---------------------
@@ -964,6 +992,15 @@ are listed in the following table.
        reusing the lowest freed entry, a table of overlapping pairs so that
        neighbouring columns hit together at every column boundary, and a
        DELETE of every entry followed by a key of its prefix
+   * - ``test=columns``
+     - Every entry filled with a host route whose fields step with the
+       column's pair and middle group, then middle group 0 and the first
+       column of every middle group deleted and written again, so that every
+       column sees a later write of its own middle group and of its own pair.
+       After each pass every entry is looked up with its own key and with one
+       field taken from a later column of its middle group or from its
+       previous prefix. The run fails if an entry was not checked after later
+       writes of its bank
    * - ``test=error``
      - Two or more hits within a bank and across banks, BAD_ENTRY,
        BAD_LENGTH, prefixes of length 0 and 32
@@ -1112,11 +1149,16 @@ Figure                 Limit            Result
 ``holdoff_cycles``     at most 600      133
 ====================== ================ =======
 
-The sign-off tool's mutant check caught 29 of 30 mutants drawn over all
-modules and 20 of 20 drawn in the control logic, against 26 and 14 required.
-Its coverage check measured 99.4% of the RTL's lines and 97.7% of its
-branches, against 90% required. These figures are from the RTL. The netlist
-runs of section 11.1 are not among them.
+The sign-off tool's mutant check (run S13) caught 30 of 30 mutants drawn over
+all modules and 20 of 20 drawn in the control logic, against 26 and 14
+required. Its coverage check measured 99.4% of the RTL's lines and 97.7% of
+its branches, against 90% required. These figures are from the RTL. The
+netlist runs of section 11.1 are not among them.
+
+The mutants are drawn from the RTL, so each RTL change draws a new set. In
+run S10 the one mutant not caught held the next-hop macro's enable at 1. That
+only raises power, and the bench, which watches the ports alone, cannot see
+it. The gap remains, although the set of S13 does not contain that mutant.
 
 12. Memory Plan
 ===============

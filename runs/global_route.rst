@@ -3,15 +3,16 @@
 .. ============================================================================
 
 ==================================================
-Runs F14 to F20: Global Route, ECO and Lock Flop
+Runs F14 to F21: Global Route, ECO and Lock Flop
 ==================================================
 
 Every layout up to F13 reached detailed routing with 250 to 631 overflowed
 gcell edges, which detailed routing then cleared with no violation. These
 runs found the cause, cut the overflow to 18 to 22 single-track edges and
-added the ECO stage. F17 to F20 also carry the lock flop of review finding
+added the ECO stage. F17 to F21 also carry the lock flop of review finding
 R3-1. Section 7 gives the clock tree of F19 and F20 and the nets behind the
-last edges.
+last edges, and section 8 the changes of F21, whose global route ends with no
+overflow.
 
 1. Where the overflow was
 =========================
@@ -266,6 +267,97 @@ T7 shared a copy between the two macros of a row (57.22%, 13 edges), and T8
 kept the row AND as a module, which left the top row's wires as they were and
 crowded the gates (49 edges).
 
-The RTL therefore stays as frozen, and F20 keeps its 22 edges. Global route
-with no overflow and the 56% utilization of the frozen outline are not both
-met by any layout tried, and ``signoff/pending`` lists the overflow.
+The RTL therefore stayed as frozen, and F20 kept its 22 edges. Section 8
+gives the cheaper change that replaced T6.
+
+8. Run F21: Write Data by Field, Lower-Row AND and Middle Channel
+================================================================
+
+8.1 Changes
+-----------
+
+T6 showed that the overflow goes with the column selects, not with the
+flip-flop copies that T6 paid for. Each write-data bit of field ``f`` is a
+function of ``rd_out[c]``, the write flag, the field's accept bit and the
+column, and the column can reach it as two shares instead of one select and
+its complement. The bank now builds the 32 pairs of its high and low column
+groups (``pair_select``, and ``pair_keep``, which is the write flag with the
+pair not selected), and each field joins them with its own 8 middle groups
+and its accept bit. Synthesis maps each bit to one ``AO332`` cell. No register
+is added, the function is unchanged, and the synthesized area grows by 241
+um2 (239 um2 with the kept AND below), against 861 um2 for T6. A first form with a ``NAND`` of the field's
+pair and the middle group in each column took 538 um2 and was not laid out.
+
+The map of trial T9 then showed the remaining edges in the middle channel
+only, among ``AND3`` and ``AND5`` cells of the hit logic. Synthesis had grouped
+the seven inputs of each hit bit as it chose, so that single ``rd_out`` wires
+of the bottom row ran up past the middle row to the ``AND5`` cells beside the
+hit register, which lies near the top row. The AND of the four fields of the
+bottom and middle rows is now kept as a net (``near_rows_hit``), so that one
+wire a column runs up. The middle channel, which also carries the register
+port's wires from the south edge and the logic around the clock entry, is
+now 35.4 um wide and the outer two 32.4 um (``LPM_MIDDLE_CHANNEL_EXTRA``).
+
+8.2 Trials
+----------
+
+The trials below were run through the whole flow with four threads, on the
+settings of F20 unless the table says otherwise. Edges are the router's count
+of gcell edges over capacity after the final full route, and the share of the
+die above what detailed routing fills is the router's figure. Setup (slow
+corner) and hold (fast corner) are the flow's figures after the ECO stage.
+
+====== ================================================ ====== ======= ======== ======= =======
+Trial  Change                                           Edges  Above   Setup    Hold    Area
+                                                                       (ps)     (ps)    um2
+====== ================================================ ====== ======= ======== ======= =======
+T9     write data by field                              6      0.5%    +34.5    +9.6    3,017.5
+T10    T9, register port pins under the middle bank's   12     0.6%    +35.2    +15.3   3,108.5
+       macro columns
+T11    T9, top row's AND kept                           18     1.0%    +38.9    +5.3    3,043.1
+T12    T9, placer aims at 85% of the reserved capacity  4      0.2%    +41.0    +13.7   3,003.5
+T13    T9, middle channel 2 um wider                    5      0.3%    +26.1    +13.5   3,048.1
+T14    T9, middle channel 3 um wider                    9      0.4%    +29.7    +12.8   3,031.1
+T15    T9, lower rows' AND kept                         1      0.1%    +36.8    +14.1   3,098.7
+T16    T15 and T12                                      2      0.1%    +25.5    +13.5   3,066.1
+T17    T15 and T13                                      0      0.1%    +50.6    +13.2   3,008.0
+T18    T17 and T12                                      2      0.1%    +25.4    +15.1   3,089.1
+T19    T15 and T14                                      3      0.2%    +25.9    +11.7   3,064.8
+====== ================================================ ====== ======= ======== ======= =======
+
+With eight threads T9 and T17 gave the same layouts as with four. T11 kept the
+wrong rows: with the hit register beside the top row, the top row's wires are
+the short ones. The idle ratio was 14.0% on T9 and T17 and 13.9% on T12, and
+the floorplan check read 56.75% utilization at first placement on T9. In T19
+the outer channels became the narrow ones, with all 3 edges in the channel of
+bank 0.
+
+8.3 F21
+-------
+
+F21 is T17 with eight threads, built by ``make layout`` from commit 7517f35,
+and its routed DEF is identical to that of T17 with eight threads. Its global
+route ends with no gcell edge over capacity, and detailed routing with no
+violation.
+
+.. code-block:: text
+
+   Global route: 0 gcell edges over capacity after the full route (no congestion report written)
+   Tightest area (137.9, 63.8) (140.2, 66.1) um: 109% of what detailed routing can fill; 0.1% of the die is above 100%.
+   ECO before: corner slow setup 50.6 ps hold 38.3 ps
+   ECO before: corner fast setup 238.9 ps hold 13.2 ps
+
+The table below compares F20 and F21.
+
+============================== ============ ============
+Figure                         F20          F21
+============================== ============ ============
+Overflowed gcell edges         22           0
+Die above detailed-route fill  3.4%         0.1%
+Setup, slow corner (flow)      +35.9 ps     +50.6 ps
+Hold, fast corner (flow)       +11.9 ps     +13.2 ps
+Standard-cell area, taps in    2,849.5 um2  3,008.0 um2
+============================== ============ ============
+
+The margin is thin. The tightest gcells still read 109%, and trials T16, T18
+and T19, which changed one more setting, ended with 2 or 3 edges.

@@ -13,8 +13,8 @@ Each run of the flow at full size that decided something is listed in the
 following table. Slacks are the flow's own figures at the final stage (setup
 at the slow corner, hold at the fast corner, extracted parasitics). Overflow
 is the global router's final count of overflowed tracks, and DRC is the
-detailed router's count. Area is standard cells, taps excluded, at the final
-stage. A record of each run is in the file named in the last column.
+detailed router's count. Area is the flow's standard-cell area at the final
+stage, tap cells included (158 um2 in F19 to F21). A record of each run is in the file named in the last column.
 
 ====== ========================= =========== ========= ======= ======== ========== ===== ========== ==========================
 Run    RTL and flow              Stage       WNS (ps)  TNS     Hold     Overflow   DRC   Area um2   Record
@@ -41,12 +41,24 @@ F17    lock flop, ECO at 25 ps   final       +26.2     0       +11.3    18      
 F18    placer aims at 85%        final       +27.1     0       +14.8    1          0     2,942.8    ``global_route.rst``
 F19    tree slew aim 50 ps       final       +40.6     0       +11.9    19         0     2,855.9    ``global_route.rst``
 F20    output buffers kept       final       +35.9     0       +11.9    22         0     2,849.5    ``global_route.rst``
+F21    field write data, channel final       +50.6     0       +13.2    0          0     3,008.0    ``global_route.rst``
 T2     F19, placer aims at 85%   final       +33.2     0       +14.2    3          0     2,987.1    ``global_route.rst``
 T3     F19, route w/o slack      global rte  .         .       .        18         .     .          ``global_route.rst``
 T5     F19, partial blockages    global rte  .         .       .        70         .     .          ``global_route.rst``
 T6     RTL trial, field selects  final       +25.7     0       +11.0    0          0     3,684.8    ``global_route.rst``
 T7     RTL trial, row selects    final       +37.5     0       +8.4     13         0     3,252.3    ``global_route.rst``
 T8     RTL trial, row AND kept   final       +27.7     0       +11.6    49         0     2,973.0    ``global_route.rst``
+T9     field write data          final       +34.5     0       +9.6     6          0     3,017.5    ``global_route.rst``
+T10    T9, pins under macros     final       +35.2     0       +15.3    12         0     3,108.5    ``global_route.rst``
+T11    T9, top row AND kept      final       +38.9     0       +5.3     18         0     3,043.1    ``global_route.rst``
+T12    T9, placer aims at 85%    final       +41.0     0       +13.7    4          0     3,003.5    ``global_route.rst``
+T13    T9, channel +2 um         final       +26.1     0       +13.5    5          0     3,048.1    ``global_route.rst``
+T14    T9, channel +3 um         final       +29.7     0       +12.8    9          0     3,031.1    ``global_route.rst``
+T15    T9, lower rows AND kept   final       +36.8     0       +14.1    1          0     3,098.7    ``global_route.rst``
+T16    T15, placer aims at 85%   final       +25.5     0       +13.5    2          0     3,066.1    ``global_route.rst``
+T17    T15, channel +2 um        final       +50.6     0       +13.2    0          0     3,008.0    ``global_route.rst``
+T18    T17, placer aims at 85%   final       +25.4     0       +15.1    2          0     3,089.1    ``global_route.rst``
+T19    T15, channel +3 um        final       +25.9     0       +11.7    3          0     3,064.8    ``global_route.rst``
 ====== ========================= =========== ========= ======= ======== ========== ===== ========== ==========================
 
 F14 to F16 ran with four threads, F14 only to global route, and F15 and F16
@@ -59,12 +71,19 @@ the flow's settings are those of F17.
 
 F19 is F17 with the clock tree built for 50 ps of register clock slew; a
 four-thread run of the same settings (T1) gave the same layout. F20 adds the
-kept output port buffers that sign-off run S9 called for, and is the flow's
-current setting. T2 to T8 are trials on the last global-route edges, with
+kept output port buffers that sign-off run S9 called for, and was the
+flow's setting until F21. T2 to T8 are trials on the last global-route edges, with
 four threads; T4 (more routing rounds on F17's database) has no row, since it
 ran the router alone. T6 to T8 ran RTL changes that were not kept, and T6 and
 T7 failed the floorplan check's utilization (57.86% and 57.22%). Their
 figures are those after the ECO stage.
+
+F21 builds the write data of each field from column pairs that the bank
+shares, keeps the AND of the lower two macro rows as a net and widens the
+middle channel by 2 um. It is the flow's current setting, and its global
+route ends with no overflow. T9 to T19 are the trials that led to it, with
+four threads, and T9 to T19 use its RTL change (T9 to T14 without the kept
+AND).
 
 A run between F11 and F12, with the port-register threshold of the clock-tree
 script lowered alone, was stopped before its end, when the hold miss of
@@ -86,6 +105,8 @@ S8     F17      PASS, from ``make signoff`` in a clean clone                  ``
 S9     F19      FAIL: electrical, two output buffers were delay cells          ``signoff_last.rst``
 S10    F20      PASS                                                          ``signoff_last.rst``
 S11    F20      PASS, from ``make signoff`` in a clean clone                  ``signoff_last.rst``
+S12    F21      FAIL: record, three figures moved by the RTL change           ``signoff_last.rst``
+S13    F21      PASS                                                          ``signoff_last.rst``
 ====== ======== ============================================================ ==========================
 
 A dot marks a figure that the run did not reach or that was not recorded.

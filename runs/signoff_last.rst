@@ -1,10 +1,10 @@
 .. ============================================================================
-.. signoff_last.rst     sign-off runs S2 to S4 and the signed-off layout
+.. signoff_last.rst     sign-off runs S2 to S13 of the routed layouts
 .. ============================================================================
 
-========================================
-Runs S2 to S4: Sign-off of Layout F13
-========================================
+================================================
+Runs S2 to S13: Sign-off of the Routed Layouts
+================================================
 
 1. Runs S2 and S3
 =================
@@ -239,3 +239,66 @@ The final DEF was identical to that of F20, and the project's checks gave
 the figures of section 6. CI on the same commit, in another clean clone,
 passed all eight of its steps, and its DEF was identical too.
 
+
+8. Runs S12 and S13
+===================
+
+``signoff run signoff/lpm_slice.toml -j 8`` on layout F21 (commit 6d65627),
+whose write data are built by field and whose global route ends with no
+overflow, passed every check but the comparison with the record of S10:
+
+.. code-block:: text
+
+   FAIL  record       19 of 22 items passed, 0 s
+           fail cell_area_um2: 2850.4, recorded as 2691.9 (within 53.8)
+           fail synth_cells: 16924, recorded as 16570 (within 331)
+           fail wire_length_um: 4.6909e+05, recorded as 6.1797e+05 (within 1.24e+04)
+
+The three figures moved with the RTL change of F21 (``global_route.rst``,
+section 8): 354 more synthesized cells and 24% less wire. Run S13, the same
+command with ``--record``, took 26 minutes and ended:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 296 s
+   PASS  ir           2 of 2 items passed, 878 s
+   PASS  mutants      2 of 2 items passed, 1428 s
+   PASS  drc          3 of 3 items passed, 1488 s
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lpm_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The main figures are listed in the following table. ``runs/signoff.csv`` now
+holds this run's figures.
+
+=============================== ======================= ======================
+Figure                          S10 (F20)               S13 (F21)
+=============================== ======================= ======================
+Setup slack, func, SS           +52.5 ps                +59.3 ps
+Hold slack, func and shift, FF  +8.7 ps                 +12.7 ps
+Setup slack, shift, SS          +460 ps                 +504 ps
+Static IR drop                  1.14% (7.96 mV)         0.75% (5.27 mV)
+Router and deck violations      0                       0
+Port registers from the mean    17.4 ps                 22.9 ps (``mgmt_clk``)
+Clock slew at the registers     34.5 ps (typical)       34.4 ps (typical)
+Clock skew                      62.7 ps                 70.2 ps
+Wire length                     617,970 um              469,087 um
+Power (typical, workload)       75.5 mW                 76.1 mW
+Mutants caught                  29 of 30, 20 of 20      30 of 30, 20 of 20
+Coverage, lines and branches    99.4%, 97.7%            99.4%, 97.7%
+=============================== ======================= ======================
+
+The worst setup path of S13 runs from ``column_low_q[2]`` of bank 1 to
+``wd_in[250]`` of its field 0 macro, and the worst hold path at the fast
+corner from ``u_ingress.lookup_address[6]`` into a scan input of the update
+unit. The mutants are drawn from the RTL, so S13 drew another set than S10.
+Five of the first set drawn on the new RTL survived the bench as it was,
+all in the new write-data lines, and the bench's ``columns`` run was added
+for them (section 11.1 of the specification).
+
+The project's checks (``make checks``) on F21 all passed: the floorplan and
+scan targets (56.76%, 1.6000, eight chains), SLVT 1.4%, port registers within
+11.7 ps of the mean at the slow corner and 12.7 ps at the fast one, the scan
+shift through all eight chains, no unknown control output after reset, the
+withdrawn shape absent, and an idle ratio of 14.0% (0.652 mW over
+4.651 mW). CI on commit 6d65627, in a clean clone, passed all eight of its
+steps in 17.3 minutes, and its DEF was identical to that of F21.
