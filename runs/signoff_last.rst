@@ -1,9 +1,9 @@
 .. ============================================================================
-.. signoff_last.rst     sign-off runs S2 to S13 of the routed layouts
+.. signoff_last.rst     sign-off runs S2 to S14 of the routed layouts
 .. ============================================================================
 
 ================================================
-Runs S2 to S13: Sign-off of the Routed Layouts
+Runs S2 to S14: Sign-off of the Routed Layouts
 ================================================
 
 1. Runs S2 and S3
@@ -302,3 +302,21 @@ shift through all eight chains, no unknown control output after reset, the
 withdrawn shape absent, and an idle ratio of 14.0% (0.652 mW over
 4.651 mW). CI on commit 6d65627, in a clean clone, passed all eight of its
 steps in 17.3 minutes, and its DEF was identical to that of F21.
+
+9. Run S14
+==========
+
+``make signoff`` in a clean clone of commit 534cb27, with an empty HOME and a
+copy of the limits' source beside it, rebuilt the platform copy, the
+netlist, the layout and the views, and ran the sign-off command and the
+project's checks. It took 35.2 minutes and ended:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS lpm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   checks: PASS
+
+The final DEF was identical to that of F21, and the project's checks gave
+the figures of section 8.
