@@ -59,9 +59,11 @@ beside 28,712 um2 of macros (by their LEF outlines). That is below the 18,000
 to 25,000 cells that the plan estimated and far below the estimate of 72,000
 instances. ``BANKS`` = 3 is the top of its range and the size nearest the
 estimate, so it stays, and no function was added or removed to approach it.
-The planned size of the slice is therefore corrected to about 15,700 cells.
-The cell limit stays at 144,000, twice the original estimate, and the
-corrected size does not change it.
+The RTL has grown since that first synthesis. The frozen RTL of layout F21
+synthesizes to 16,924 cells (figure ``synth_cells`` of sign-off run S13), so the
+planned size of the slice is about 17,000 cells. The cell limit is 34,000,
+twice that size, and the size check holds the synthesized netlist to 1.5 times
+the limit (51,000 cells).
 
 3. Units
 ========

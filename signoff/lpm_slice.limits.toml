@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 144000                  # twice the planned 72,000 instances
+cells = 34000                   # twice the 17,000 synthesized cells of the frozen RTL
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -110,3 +110,12 @@ max    = 9
 [[goal]]
 figure = "bench_max_holdoff_cycles"
 max    = 600
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Fixed at RTL freeze: 1.6:1 at 56% starting utilization, 304.128 x 190.080 um
+[[goal]]
+figure = "die_area_um2"
+max    = 57810
