@@ -737,8 +737,8 @@ which leaves 0.456 um between the bottom and middle rows.
 The six columns take 6 x 33.25 = 199.5 um of width and the three rows
 3 x 46.8 = 140.4 um of height. The remaining width gives three channels,
 the middle one 35.4 um wide and the outer two 32.4 um. The middle channel
-takes 2 um from the others because it also carries the register port's wires
-from the south edge and the logic around the clock entry. Each channel holds
+takes 1 um from each of the others because it also carries the register
+port's wires from the south edge and the logic around the clock entry. Each channel holds
 its bank's address register, write-data selects, valid flops, AND gates, hit
 register and encoder. The AND of the bottom and middle rows' four fields is
 kept as a net, so that one wire a column runs up past the middle row to the
@@ -841,7 +841,7 @@ Three changes cleared it. The bank now shares only the 32 pairs of its high
 and low column groups, and each field builds its write data from them and its
 own middle groups (section 9.2). The AND of the bottom and middle rows' read
 data is kept as a net, so that one wire a column runs up to the hit register.
-The middle channel, which also carries the register port, is 2 um wider than
+The middle channel, which also carries the register port, is 3 um wider than
 the outer two. The tightest gcells still read 109% of what detailed routing
 fills, so the margin is small.
 

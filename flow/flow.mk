@@ -46,7 +46,7 @@ define flow_def
 	$(PNR_EXE) -exit $(FLOW_WORK)/write_$(1).tcl > $(FLOW_LOGS)/write_$(1)_def.log 2>&1
 endef
 
-.PHONY: flow-check floorplan place cts grt route eco final picture readme-picture clean-flow
+.PHONY: flow-check floorplan place cts grt route eco final picture readme-picture floorplan-picture clean-flow
 
 flow-check:
 	@test -n "$(PNR_EXE)" || { echo "flow: PNR_EXE is not set (tools/tools.mk)"; exit 1; }
@@ -144,6 +144,12 @@ readme-picture:
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_RESULTS)/6_final.def FLOW_IMAGE=$(FLOW_ROOT)/runs/layout.png \
 	FLOW_IMAGE_WIDTH=800 FLOW_PLATFORM=$(FLOW_PLATFORM) \
 	openroad -gui -exit $(FLOW_ROOT)/flow/picture.tcl > $(FLOW_LOGS)/readme_picture.log 2>&1
+
+# Labelled floorplan picture of the README, from the final layout
+floorplan-picture:
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_RESULTS)/6_final.def FLOW_IMAGE=$(FLOW_ROOT)/doc/floorplan.png \
+	FLOW_PLATFORM=$(FLOW_PLATFORM) \
+	openroad -gui -exit $(FLOW_ROOT)/flow/floorplan_picture.tcl > $(FLOW_LOGS)/floorplan_picture.log 2>&1
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
