@@ -46,7 +46,7 @@ define flow_def
 	$(PNR_EXE) -exit $(FLOW_WORK)/write_$(1).tcl > $(FLOW_LOGS)/write_$(1)_def.log 2>&1
 endef
 
-.PHONY: flow-check floorplan place cts grt route eco final picture readme-picture floorplan-picture clean-flow
+.PHONY: flow-check floorplan place cts grt route eco final picture readme-picture floorplan-picture congestion clean-flow
 
 flow-check:
 	@test -n "$(PNR_EXE)" || { echo "flow: PNR_EXE is not set (tools/tools.mk)"; exit 1; }
@@ -150,6 +150,19 @@ floorplan-picture:
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_RESULTS)/6_final.def FLOW_IMAGE=$(FLOW_ROOT)/doc/floorplan.png \
 	FLOW_PLATFORM=$(FLOW_PLATFORM) \
 	openroad -gui -exit $(FLOW_ROOT)/flow/floorplan_picture.tcl > $(FLOW_LOGS)/floorplan_picture.log 2>&1
+
+# Global-route congestion by layer, tiled with the horizontal layers on top
+CONGESTION_IMAGES = $(FLOW_REPORTS)/congestion
+
+congestion: grt
+	rm -f $(FLOW_REPORTS)/congestion_gcells.txt $(FLOW_REPORTS)/congestion_hotspots.rpt $(CONGESTION_IMAGES)*.png
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/congestion.tcl RUN_LOG_NAME_STEM=congestion > /dev/null
+	grep -q '^Congestion: .* written' $(FLOW_LOGS)/congestion.log || { tail -20 $(FLOW_LOGS)/congestion.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_RESULTS)/5_1_grt.def FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_IMAGE_WIDTH=480 \
+	CONGESTION_TABLE=$(FLOW_REPORTS)/congestion_gcells.txt CONGESTION_IMAGES=$(CONGESTION_IMAGES) \
+	openroad -gui -exit $(FLOW_ROOT)/flow/congestion.tcl > $(FLOW_LOGS)/congestion_picture.log 2>&1
+	montage -font DejaVu-Sans -pointsize 16 $(foreach layer,M2 M4 M6 M3 M5 M7,-label $(layer) $(CONGESTION_IMAGES)_$(layer).png) \
+	    -tile 3x2 -geometry +4+4 PNG24:- | convert - -strip +dither -colors 96 PNG8:$(CONGESTION_IMAGES).png
 
 clean-flow:
 	rm -rf $(FLOW_WORK)

@@ -59,6 +59,7 @@ T16    T15, placer aims at 85%   final       +25.5     0       +13.5    2       
 T17    T15, channel +2 um        final       +50.6     0       +13.2    0          0     3,008.0    ``global_route.rst``
 T18    T17, placer aims at 85%   final       +25.4     0       +15.1    2          0     3,089.1    ``global_route.rst``
 T19    T15, channel +3 um        final       +25.9     0       +11.7    3          0     3,064.8    ``global_route.rst``
+T20    F21, M7 mesh on channels  final       +32.3     0       +13.8    0          0     2,997.2    ``routing_margin.rst``
 ====== ========================= =========== ========= ======= ======== ========== ===== ========== ==========================
 
 F14 to F16 ran with four threads, F14 only to global route, and F15 and F16
