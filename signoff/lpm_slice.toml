@@ -91,3 +91,62 @@ reason = "the command is held from launch until the request falls, and the core 
 scheme = "qualified"
 from   = ["u_update.core_status", "u_update.core_entry", "u_update.core_valid", "u_update.core_pointer"]
 reason = "the results are held while done is high, and the port loads them only when the synchronized done rises with the matching tag"
+
+# ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+
+[[fault]]
+name    = "scan_chain_cut"
+build   = "sed -i -f tests/faults/scan_chain_cut.sed build/flow/results/asap7/lpm_slice/base/6_final.v"
+command = "make -f scripts/checks.mk check-scan"
+says    = "scan_shift: FAIL"
+needs   = ["build/flow/results/asap7/lpm_slice/base/6_final.v", "build/platform/asap7/lib/NLDM/*"]
+
+[[fault]]
+name    = "port_state_unreset"
+patch   = "tests/faults/port_state_unreset.patch"
+build   = "make synth"
+command = "make -f scripts/checks.mk check-reset-x"
+says    = "reset_xcheck: FAIL an unknown control output"
+needs   = ["build/synth/lpm_slice.v", "build/flow/results/asap7/lpm_slice/base/6_final.v", "build/platform/asap7/lib/NLDM/*"]
+
+[[fault]]
+name    = "macro_gates_open"
+build   = "sed -i -f tests/faults/macro_gates_open.sed build/flow/results/asap7/lpm_slice/base/6_final.v"
+command = "make -f scripts/checks.mk check-idle"
+says    = "idle_ratio: FAIL idle"
+needs   = ["build/flow/results/asap7/lpm_slice/base/6_final.v", "build/flow/results/asap7/lpm_slice/base/6_final.def",
+           "build/flow/results/asap7/lpm_slice/base/6_final.spef", "build/platform/asap7/lib/NLDM/*"]
+release = true
+
+[[fault]]
+name    = "macro_flipped"
+build   = "sed -i -f tests/faults/macro_flipped.sed build/flow/results/asap7/lpm_slice/base/6_final.def"
+command = "make -f scripts/checks.mk check-floorplan"
+says    = "check_floorplan: FAIL"
+needs   = ["build/flow/results/asap7/lpm_slice/base/6_final.def", "build/flow/results/asap7/lpm_slice/base/3_place.def"]
+
+[[fault]]
+name    = "slvt_swapped"
+build   = "sed -i -f tests/faults/slvt_swapped.sed build/flow/results/asap7/lpm_slice/base/6_final.v"
+command = "make -f scripts/checks.mk check-slvt"
+says    = "check_slvt: FAIL"
+needs   = ["build/flow/results/asap7/lpm_slice/base/6_final.v"]
+
+[[fault]]
+name    = "withdrawn_in_view"
+build   = "sed -i -f tests/faults/withdrawn_in_view.sed build/views/lpm_slice.v"
+command = "make -f scripts/checks.mk check-withdrawn"
+says    = "names fakeram7_256x256"
+needs   = ["build/flow/results/asap7/lpm_slice/base/6_final.v", "build/flow/results/asap7/lpm_slice/base/6_final.gds",
+           "build/synth/lpm_slice.v", "build/views/lpm_slice.v", "build/views/lpm_slice.gds"]
+
+[[fault]]
+name    = "port_clock_detour"
+build   = "tclsh tests/faults/port_clock_detour.tcl build/flow/results/asap7/lpm_slice/base/6_final.spef"
+command = "make -f scripts/checks.mk check-clocks"
+says    = "check_clocks: FAIL"
+needs   = ["build/flow/results/asap7/lpm_slice/base/6_final.def", "build/flow/results/asap7/lpm_slice/base/6_final.spef",
+           "build/platform/asap7/lib/NLDM/*"]
+release = true

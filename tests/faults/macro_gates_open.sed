@@ -1,0 +1,8 @@
+# ==============================================================================
+# macro_gates_open.sed      routed netlist edit: macro clock gates held on
+# ==============================================================================
+
+# Every SRAM clock pin then toggles at idle, while ce_in still keeps the
+# macros inactive, so lookups and updates behave as before.
+/u_match_ram\.u_clock_gate\.u_cell /s/\.ENA([^)]*)/.ENA(1'b1)/
+/u_nexthop\.u_clock_gate\.u_cell /s/\.ENA([^)]*)/.ENA(1'b1)/
