@@ -1117,6 +1117,35 @@ fail once on a bad input, and fails when it cannot run.
 
 There is one level, so flat timing across a hierarchy does not apply.
 
+Each of these checks also has a standing fault in the sign-off configuration
+(``[[fault]]`` in ``signoff/lpm_slice.toml``), which plants one real defect in
+a copy of the project and its build and runs the check, which must fail with
+its own words. The defects are listed in the following table. The idle-ratio
+and clock faults take minutes each and are planted only in a release run.
+
+================================ ==============================================
+Check                            Planted defect
+================================ ==============================================
+Scan shift                       One scan input of the routed netlist left open
+Four-state reset                 The port sequencer's state left out of the
+                                 management reset (RTL patch, then synthesis)
+Idle ratio (release)             The enables of the 19 macro clock gates tied to 1
+Floorplan and scan targets       One match macro mirrored in the final DEF
+SLVT share                       Every cell of the routed netlist swapped to SLVT
+Withdrawn shape                  A macro of the hand-off netlist renamed to the
+                                 withdrawn shape
+Clock insertion (release)        150 um of M2 added to the clock branch of one
+                                 port register in the extracted parasitics
+================================ ==============================================
+
+The four-state reset check has a known gap. With the synchronous reset
+removed from the enable of the update unit's clock gate, a core that starts
+with that gate closed would never load its reset values, yet the check passed
+both netlists. The likely cause, which was not confirmed, is that the
+simulator takes an unknown gated clock as an edge, so the registers behind the
+gate still load their reset values. The check stays as it is, and no project
+check catches that defect.
+
 11.4 Results
 ------------
 
