@@ -60,6 +60,9 @@ T17    T15, channel +2 um        final       +50.6     0       +13.2    0       
 T18    T17, placer aims at 85%   final       +25.4     0       +15.1    2          0     3,089.1    ``global_route.rst``
 T19    T15, channel +3 um        final       +25.9     0       +11.7    3          0     3,064.8    ``global_route.rst``
 T20    F21, M7 mesh on channels  final       +32.3     0       +13.8    0          0     2,997.2    ``routing_margin.rst``
+T21    F21, tree x8/x4/x2, 60 ps final       +46.5     0       +13.0    1          0     3,057.3    ``idle_power.rst``
+T22    T21, tree aim 65 ps       final       +54.7     0       +6.3     1          0     3,039.7    ``idle_power.rst``
+T23    T21 and T20               final       +26.2     0       +12.4    0          0     3,102.8    ``idle_power.rst``
 ====== ========================= =========== ========= ======= ======== ========== ===== ========== ==========================
 
 F14 to F16 ran with four threads, F14 only to global route, and F15 and F16
@@ -84,7 +87,9 @@ shares, keeps the AND of the lower two macro rows as a net and widens the
 middle channel by 2 um. It is the flow's current setting, and its global
 route ends with no overflow. T9 to T19 are the trials that led to it, with
 four threads, and T9 to T19 use its RTL change (T9 to T14 without the kept
-AND).
+AND). T20 to T23 are trials on the routing and idle margins of F21 and were
+not kept. T20, T21 and T22 ran with four threads, T21 and T22 from F21's
+placement, and T23 with eight from the floorplan.
 
 A run between F11 and F12, with the port-register threshold of the clock-tree
 script lowered alone, was stopped before its end, when the hold miss of
