@@ -40,8 +40,20 @@ read_spef $::env(VIEW_SPEF)
 
 write_timing_model -library_name lpm_slice_$corner $out/lpm_slice_$corner.lib
 
-# The abstract does not depend on the corner, so the slow session writes it.
+# The abstract and netlists do not depend on the corner, so the slow session
+# writes them. The timing netlist leaves out the fill, decap and tap cells,
+# which have no timing view, and the netlist for the top's LVS keeps them.
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $out/lpm_slice.lef
-    write_verilog $out/lpm_slice.v
+
+    set physical {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {![$master isBlock] && [get_lib_cells -quiet */[$master getName]] eq ""} {
+                lappend physical [$master getName]
+            }
+        }
+    }
+    write_verilog -remove_cells $physical $out/lpm_slice.v
+    write_verilog -include_pwr_gnd $out/lpm_slice_pg.v
 }

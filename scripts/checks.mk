@@ -22,14 +22,14 @@ LAYOUT_ENV   = PLATFORM_DIR=$(CHECK_PLATFORM) LAYOUT_DEF=$(CHECK_DEF) LAYOUT_SPE
 SCRIPT_ENV   = NETLIST_SIM="$(NETLIST_SIM)" CHECK_WORK=$(CHECK_WORK) PLATFORM_DIR=$(CHECK_PLATFORM)
 
 .PHONY: checks checks-selftest check-floorplan check-slvt check-clocks check-scan check-reset-x \
-        check-idle check-withdrawn
+        check-idle check-withdrawn check-views compare-views compare-sessions
 
 # ------------------------------------------------------------------------------
 # Checks of the current layout
 # ------------------------------------------------------------------------------
 
 # Each check runs to its end even when an earlier one fails.
-CHECKS = check-floorplan check-slvt check-clocks check-scan check-reset-x check-idle check-withdrawn
+CHECKS = check-floorplan check-slvt check-clocks check-scan check-reset-x check-idle check-withdrawn check-views
 
 checks:
 	@failed=""; \
@@ -73,6 +73,48 @@ check-withdrawn:
 	    $(CHECK_VIEWS)/lpm_slice.v $(CHECK_VIEWS)/lpm_slice.lef $(CHECK_VIEWS)/lpm_slice.gds
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+VIEW_CHECK_ENV = PLATFORM_DIR=$(CHECK_PLATFORM) VIEWS_DIR=$(CHECK_VIEWS) CHECK_WORK=$(CHECK_WORK)
+
+check-views:
+	mkdir -p $(CHECK_WORK)
+	$(VIEW_CHECK_ENV) tclsh scripts/check_views.tcl 2>&1 | tee $(CHECK_WORK)/views.log | grep -e '^FAIL' -e '^check_views' ; \
+	grep -q '^check_views: PASS' $(CHECK_WORK)/views.log
+
+# Each session times one design, constraint set and corner. The plain
+# constraints are compared with the originals on the flat block, which is
+# read from the final DEF as sign-off reads it, and the timing models with
+# the flat block under the plain constraints.
+COMPARE_WORK      = $(CHECK_WORK)/compare
+COMPARE_JOBS     ?= 3
+COMPARE_TOLERANCE = 5
+COMPARE_SESSIONS  = $(foreach corner,SS TT FF,$(foreach mode,func shift,flat_original_$(mode)_$(corner) \
+                    flat_plain_$(mode)_$(corner)) model_plain_func_$(corner))
+
+compare-views:
+	rm -rf $(COMPARE_WORK)
+	mkdir -p $(COMPARE_WORK)
+	$(MAKE) --no-print-directory -f scripts/checks.mk -j$(COMPARE_JOBS) compare-sessions
+	COMPARE_RESULTS=$(COMPARE_WORK) COMPARE_MODES="func shift" COMPARE_TOLERANCE=$(COMPARE_TOLERANCE) \
+	    tclsh scripts/compare_views.tcl | tee $(COMPARE_WORK)/compare.txt; \
+	grep -q '^compare_views: PASS' $(COMPARE_WORK)/compare.txt
+
+compare-sessions: $(foreach session,$(COMPARE_SESSIONS),$(COMPARE_WORK)/$(session).txt)
+
+$(COMPARE_WORK)/%.txt:
+	design=$(word 1,$(subst _, ,$*)); budgets=$(word 2,$(subst _, ,$*)); \
+	mode=$(word 3,$(subst _, ,$*)); corner=$(word 4,$(subst _, ,$*)); \
+	if [ $$budgets = original ]; then sdc=constraints/$$mode.sdc; else sdc=$(CHECK_VIEWS)/lpm_slice_$$mode.sdc; fi; \
+	if [ $$design = flat ]; then timer="$(OPENROAD)"; else timer="sta -no_splash -exit"; fi; \
+	COMPARE_PLATFORM=$(CHECK_PLATFORM) COMPARE_CORNER=$$corner COMPARE_DESIGN=$$design COMPARE_SDC=$$sdc \
+	COMPARE_DEF=$(CHECK_DEF) COMPARE_SPEF=$(CHECK_SPEF) COMPARE_NETLIST=$(CHECK_NETLIST) \
+	COMPARE_MODEL=$(CHECK_VIEWS)/lpm_slice_$$corner.lib \
+	COMPARE_OUT=$@ $$timer scripts/compare_views.tcl > $(COMPARE_WORK)/$*.log 2>&1 \
+	    || { rm -f $@; tail -5 $(COMPARE_WORK)/$*.log; exit 1; }
+
+# ------------------------------------------------------------------------------
 # Each check on its bad input
 # ------------------------------------------------------------------------------
 
@@ -103,6 +145,8 @@ checks-selftest:
 	$(call expect_failure,$(SCRIPT_ENV) CHECK_WORK=$(CASES) LAYOUT_DEF=$(CHECK_DEF) LAYOUT_SPEF=$(CHECK_SPEF) \
 	    scripts/idle_ratio $(CASES)/gates_open.v,idle)
 	$(call expect_failure,bash scripts/check_withdrawn.sh tests/cases/withdrawn_shape.v,withdrawn)
+	sed -f tests/cases/views_pin_south.sed $(CHECK_VIEWS)/lpm_slice.lef > $(CASES)/views_pin_south.lef
+	$(call expect_failure,$(VIEW_CHECK_ENV) VIEW_LEF=$(CASES)/views_pin_south.lef tclsh scripts/check_views.tcl,views)
 	@echo "checks-selftest: PASS every check fails on its bad input"
 
 # ------------------------------------------------------------------------------
@@ -114,3 +158,11 @@ checks-selftest:
 report-stages:
 	PLATFORM_DIR=$(CHECK_PLATFORM) LAYOUT_DEF=$(CHECK_DEF) LAYOUT_SPEF=$(CHECK_SPEF) \
 	    openroad -no_splash -exit scripts/stage_timing.tcl | grep '^STAGE'
+
+# Cell power of the idle and sustained windows by class, from the VCDs that
+# check-idle leaves in CHECK_WORK (runs/idle_power.rst)
+report-idle-classes:
+	PLATFORM_DIR=$(CHECK_PLATFORM) LAYOUT_DEF=$(CHECK_DEF) LAYOUT_SPEF=$(CHECK_SPEF) SDC_FILE=constraints/func.sdc \
+	SUSTAIN_VCD=$(CHECK_WORK)/idle_ratio/sustain.vcd IDLE_VCD=$(CHECK_WORK)/idle_ratio/idle.vcd \
+	    $(OPENROAD) scripts/power/power_classes.tcl | grep -e '^[A-Z]* ' -e '^power_classes' | tee $(CHECK_WORK)/idle_classes.txt; \
+	grep -q '^power_classes: PASS' $(CHECK_WORK)/idle_classes.txt
