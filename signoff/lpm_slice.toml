@@ -150,3 +150,10 @@ says    = "check_clocks: FAIL"
 needs   = ["build/flow/results/asap7/lpm_slice/base/6_final.def", "build/flow/results/asap7/lpm_slice/base/6_final.spef",
            "build/platform/asap7/lib/NLDM/*"]
 release = true
+
+[[fault]]
+name    = "clock_pin_south"
+build   = "sed -i -f tests/faults/clock_pin_south.sed build/views/lpm_slice.lef"
+command = "make -f scripts/checks.mk check-views"
+says    = "pin clk lies on the south edge"
+needs   = ["build/views/*", "build/platform/asap7/lib/NLDM/*", "build/platform/asap7/lef/*"]
