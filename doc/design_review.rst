@@ -307,3 +307,79 @@ Interface.
        cases of 2 and 3 edges end without an acknowledge on the previous
        RTL), handshake model (``SEEN_AFTER_LOCK``, with ``clk`` allowed to
        stop again before the clear)
+
+4. Closure Review
+=================
+
+The repository at layout F21 was read for what could break its sign-off
+under later changes, and the cases below were found by reading alone. They
+are listed in the following table in the same form, with the run or test
+that now covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 27 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R4-1
+     - The idle ratio of F21 is 14.0% against the limit of 15%, and earlier
+       layouts moved between 13.2% and 17.0% with the clock tree alone. The
+       next ECO or tree change can break the target with no change to the
+       function.
+     - Minor
+     - None kept. The ungated trunk binds (9.0 of 14.0 points), and trials
+       of smaller tree cells and a higher slew aim either overflowed the
+       global route (T21, T22) or raised the ratio (T23). The RTL change
+       that would remove the cause, a gate above each bank's gates, is
+       described and not made.
+     - ``make report-idle-classes`` on F21, trials T21 to T23
+       (``runs/idle_power.rst``), idle-ratio check and its standing fault
+   * - R4-2
+     - The tightest gcells of F21 read 109% of what detailed routing fills,
+       and trials with one more setting changed ended with 2 or 3
+       overflowed edges. An ECO on this database needs routing room near
+       the channels.
+     - Minor
+     - None kept. The vertical layers beside the macro pin edges are full
+       where the read data cross to their write-data gates. Moving the M7
+       mesh onto the channel centres (T20) gained 2 points but lost 14.5 ps
+       of setup. The free room for an ECO, the middle third of each channel,
+       is recorded.
+     - ``make congestion`` on F21 and T20 (``runs/routing_margin.rst``)
+   * - R4-3
+     - Each project check was seen to fail once on a bad input by hand, but
+       sign-off's ``faults`` item read N/A, so nothing kept showing that the
+       checks still catch what they guard as the flow changes.
+     - Minor
+     - A standing fault for each project check in the sign-off
+       configuration, each planting one real defect in a copy of the
+       project and its build.
+     - Sign-off ``faults`` item, LPM Forwarding Slice: Specification,
+       section 11.3
+   * - R4-4
+     - The hand-off SDC sourced a procedure of the sign-off environment to
+       place the port budgets at the mean clock arrival, so a chip team
+       without that environment could not read it, and the budgets that the
+       block was closed to were written nowhere in plain SDC.
+     - Serious
+     - ``make views`` writes each mode's constraints in plain SDC with every
+       port delay as a number for the layout's clock arrivals, and a view
+       check reads every view back.
+     - ``make check-views``, ``make compare-views`` (LPM Forwarding Slice:
+       Integration, sections 6 and 11), and the check's standing fault
+
+The following weaknesses remain open and are not covered by any test or run.
+
+* The mutant of run S10 that holds the next-hop macro's enable at 1 only
+  raises power, and the bench, which watches the ports alone, cannot see it.
+* The Murphi protocol models check safety properties only, with no liveness
+  check, so a protocol that stops making progress without breaking an
+  invariant would pass them.
+* The four-state reset check passed both netlists with the synchronous reset
+  removed from the enable of the update unit's clock gate (LPM Forwarding
+  Slice: Specification, section 11.3).
+* The plain constraint files hold for setup at SS and hold at FF only.

@@ -30,10 +30,14 @@ File                     Content
 ``lpm_slice_SS.lib``     Timing model at the slow corner
 ``lpm_slice_TT.lib``     Timing model at the typical corner
 ``lpm_slice_FF.lib``     Timing model at the fast corner
-``lpm_slice.v``          Routed netlist, with the scan chains stitched
+``lpm_slice.v``          Routed netlist for timing and simulation, with the
+                         scan chains stitched and without the fill, decap and
+                         tap cells, which have no timing view
+``lpm_slice_pg.v``       Routed netlist with supply ports and every physical
+                         cell, for the top's LVS
 ``lpm_slice.spef``       Parasitics extracted from the routed layout
-``lpm_slice_func.sdc``   Constraints of the functional mode
-``lpm_slice_shift.sdc``  Constraints of the scan shift mode
+``lpm_slice_func.sdc``   Constraints of the functional mode, plain SDC
+``lpm_slice_shift.sdc``  Constraints of the scan shift mode, plain SDC
 ``lpm_slice.sdc``        Functional constraints used to write the timing models
 ======================== =====================================================
 
@@ -46,10 +50,19 @@ every arc that passes a macro is an estimate. The models leave out the path
 exceptions that name an end point or a through point, such as the bounds on
 the reset inputs, so they can be tighter than the block.
 
-``lpm_slice_func.sdc`` and ``lpm_slice_shift.sdc`` call ``at_mean_arrival``,
-a procedure of the sign-off environment that refers each port budget to the
-mean clock arrival at the registers (section 6). A flow that reads these files
-outside that environment must provide the procedure or replace the reference.
+The two mode constraints are written by ``make views`` from
+``constraints/func.sdc`` and ``constraints/shift.sdc``, with every port delay
+turned into a number for the routed layout's clock arrivals (section 6). They
+need no procedure of the block's own flow and hold for this layout only.
+
+``make check-views`` reads every view back and fails unless the abstract's
+size equals the die, every signal pin lies on its edge of section 3 on M5,
+the supply pins lie on M8 and M9 only, each timing model holds every port
+with the arcs of its clock, the netlist and both constraint files load in
+static timing with no unmatched object and no unconstrained endpoint, and the
+GDS's top cell is ``lpm_slice`` and no view names the withdrawn shape. It was
+seen to fail on an abstract with ``clk`` moved to the south edge, and a
+standing fault of the sign-off configuration repeats that case.
 
 The kit has no layout for the fakeram macros, so ``lpm_slice.gds`` holds each
 of them as an empty cell of its own name. The layouts of the two shapes must
@@ -62,6 +75,15 @@ The outline is a rectangle 1.6 times as wide as it is high. Its size is fixed
 at RTL freeze at 304.128 x 190.080 um (die), with the core 2.16 um inside it,
 and is given by the ``SIZE`` line of ``lpm_slice.lef``. Its derivation is in
 LPM Forwarding Slice: Specification, sections 9.1 and 9.6.
+
+The floorplan is shown below, from the final layout of run F21 (``make
+floorplan-picture``). The three banks of match macros stand in two columns
+each, with a channel of logic beside each bank, and the next-hop macro sits
+north of the middle channel.
+
+.. image:: floorplan.png
+   :width: 600
+   :alt: floorplan of lpm_slice with banks, channels, pin groups and clock entries
 
 The pins are placed on the north and south edges only, as listed in the
 following table. All signal pins are on M5.
@@ -137,6 +159,39 @@ Every port in shift mode                                Both      2.0 ns  10 fF
 The inputs are timed as driven by ``BUFx4_ASAP7_75t_R``. The clock arrival
 at each register on a port path must be within 30 ps of the mean arrival.
 
+In ``lpm_slice_func.sdc`` and ``lpm_slice_shift.sdc`` each port delay is the
+budget of the table above plus the mean clock arrival at the registers of the
+port's clock, so that both files are plain SDC. The mean is taken over the
+rising-edge registers, without the macros and clock gates, from the final DEF
+and parasitics with one corner loaded (``flow/port_budgets.tcl``). A ``-max``
+delay takes the mean late arrival at SS, where setup is signed off, and a
+``-min`` delay the mean early arrival at FF, where hold is signed off,
+because static timing refers a ``-max`` delay to the late arrival and a
+``-min`` delay to the early one. An output delay subtracts the arrival. The
+arrivals of run F21 are listed in the following table.
+
+============ ============ ========= ========= ========= =========
+Clock        Registers    SS early  SS late   FF early  FF late
+============ ============ ========= ========= ========= =========
+``clk``      2,164        270.69 ps 316.89 ps 141.31 ps 164.28 ps
+``mgmt_clk`` 217          203.82 ps 236.77 ps 111.85 ps 128.96 ps
+============ ============ ========= ========= ========= =========
+
+In shift mode the arrivals are taken as the sign-off constraints give them,
+with ``scan_en`` held at 1, where static timing passes no edge through a
+clock gate and only the 25 ``clk`` and 24 ``mgmt_clk`` registers that no gate
+drives are counted. The written shift constraints leave ``scan_en`` free
+instead, so that the registers behind the gates are timed, with capture and
+shift paths both at the shift period.
+
+Timed on the flat block (``make compare-views``, run F21), the plain files
+give the port slack of the sign-off constraints within 3.1 ps at SS for setup
+and at FF for hold. At the other corners they do not apply, because one
+number cannot follow the arrival of three corners. Input hold then reads up
+to 126 ps tighter at SS than the block was closed to, and output setup up to
+157 ps looser at FF. For timing at the other corners the timing models, which
+carry each corner's own arrivals, must be used.
+
 7. Resets
 =========
 
@@ -156,8 +211,11 @@ Reset          Low time                 Release
                Interface                ``mgmt_clk``
 ============== ======================== ======================================
 
-After ``rst_n`` rises, ``key_ready`` is 1 from the fifth rising edge of
-``clk``, so the first key is accepted at the sixth. After ``mgmt_rst_n``
+The core leaves reset only on edges of ``clk``. Its reset synchronizer
+releases the core's registers at rising edges of ``clk`` after ``rst_n``
+rises, so ``clk`` must run for the release to take effect. After ``rst_n``
+rises, ``key_ready`` is 1 from the fifth rising edge of ``clk``, so the first
+key is accepted at the sixth. After ``mgmt_rst_n``
 rises, a request raised after the fourth rising edge of ``mgmt_clk`` is
 accepted. Software must clear CONTROL.CORE_RESET once after power-up and
 after every core reset before a command is carried out. ``clk`` may stop
@@ -224,3 +282,66 @@ that shape's views and every configuration line that names it from the copy,
 and the flow reads only the copy. The withdrawn-shape check holds the
 synthesized and routed netlists, the LEF of both shapes in use and the routed
 GDS free of it.
+
+11. Timing Models against the Flat Block
+========================================
+
+Each timing model was timed as the one instance of a top whose ports carry the
+plain functional budgets, and the flat block (routed netlist and parasitics)
+under the same budgets, at each corner (``make compare-views``, run F21). The
+worst slack of each port group is listed in the following table, flat block
+first, then the model and the difference, in ps.
+
+================ ===== ========================= ========================= =========================
+Ports            Check SS                        TT                        FF
+================ ===== ========================= ========================= =========================
+Key inputs       Setup +153.3 / +153.1 / -0.2    +131.9 / +132.0 / +0.1    +116.8 / +116.8 / 0.0
+``key_ready``    Setup +110.4 / +108.8 / -1.6    +303.7 / +301.9 / -1.8    +410.1 / +408.3 / -1.8
+Result outputs   Setup +108.8 / +107.2 / -1.6    +302.6 / +300.8 / -1.8    +409.3 / +407.5 / -1.8
+Register inputs  Setup +1140.1 / +1140.1 / 0.0   +1343.8 / +1343.7 / -0.1  +1458.6 / +1458.6 / 0.0
+Register outputs Setup +1634.6 / +1634.1 / -0.5  +1819.3 / +1819.3 / -0.1  +1915.9 / +1915.8 / -0.2
+Key inputs       Hold  -86.5 / -87.7 / -1.2      -19.1 / -20.6 / -1.5      +19.2 / +17.8 / -1.4
+``key_ready``    Hold  +298.0 / +299.5 / +1.5    +155.3 / +157.1 / +1.7    +75.0 / +76.5 / +1.5
+Result outputs   Hold  +258.0 / +259.7 / +1.7    +126.6 / +128.4 / +1.8    +53.4 / +55.0 / +1.6
+Register inputs  Hold  -29.6 / -29.5 / +0.1      +8.1 / +8.3 / +0.2        +27.8 / +28.0 / +0.1
+Register outputs Hold  +276.9 / +277.2 / +0.2    +158.8 / +158.9 / +0.1    +92.5 / +92.6 / +0.1
+================ ===== ========================= ========================= =========================
+
+The models agree with the flat block within 1.8 ps on every group at every
+corner. They read setup up to 1.8 ps pessimistic and output hold up to 1.8 ps
+optimistic, so the top should keep 2 ps of hold margin at the block's
+outputs. The negative input hold at SS and TT comes from the plain budgets,
+whose ``-min`` delays hold the FF arrival (section 6), and is the same in
+the flat block. It is no miss of the block, which is signed off for hold at
+FF. No worst path of the table starts or ends at a macro, so none of these
+figures rests on the macros' typical-only views, but every arc of a model
+that passes a macro is an estimate.
+
+12. Registers
+=============
+
+The register port, its handshake, the register map and the commands are
+specified in LPM Forwarding Slice: Interface, sections 4 and 5, and the reset
+behaviour of the port in section 6.2. A request that is already high while
+the port is in reset is answered STALE.
+
+13. Known Limits of the Views
+=============================
+
+The views have the following limits.
+
+* The macros have typical timing views only, and the kit has no layout for
+  them, so every arc through a macro is an estimate and the GDS holds them as
+  empty cells.
+* The plain constraint files hold for layout F21 only, and for setup at SS
+  and hold at FF (section 6).
+* The timing models leave out the path exceptions that name an end point or a
+  through point, such as the bounds on the reset inputs, so they can be
+  tighter than the block.
+* The models agree with the flat block within 1.8 ps, and are up to 1.8 ps
+  optimistic for hold at the outputs (section 11).
+* The abstract obstructs every layer over the whole outline, so no top-level
+  wire can cross the block.
+* The macros are empty cells in the GDS, so LVS at the top can compare the
+  block's wiring and cells with ``lpm_slice_pg.v`` but not the macros'
+  contents.
