@@ -631,6 +631,14 @@ against the sign-off limit of 60 ps at the typical corner. That took the
 ``clk`` tree from 283 to 177 buffers and the idle ratio from 14.9% to 14.1%
 (run F19).
 
+The ungated trunk is the class that binds the idle ratio. In run F21 it took
+0.418 mW of the 0.652 mW left at idle, 9.0 points of the 14.0% ratio. The
+ingress register and the 10 tree buffers behind its gate, the one gate open
+at idle, took another 0.143 mW, or 3.1 points, and no other class reaches
+2 points (``runs/idle_power.rst``). Trials of smaller tree buffers and a
+higher slew aim did not give a layout that kept both the ratio and the global
+route, so the margin is 1.0 point.
+
 The port registers (the key ingress, ``key_ready``, the result registers and
 the core reset synchronizer behind the gated outputs) sit near the clock
 entry, where every tap of the tree arrives early. After the tree is built, a
