@@ -114,6 +114,7 @@ S11    F20      PASS, from ``make signoff`` in a clean clone                  ``
 S12    F21      FAIL: record, three figures moved by the RTL change           ``signoff_last.rst``
 S13    F21      PASS                                                          ``signoff_last.rst``
 S14    F21      PASS, from ``make signoff`` in a clean clone                  ``signoff_last.rst``
+S15    F21      PASS, with the new limits, goals and standing faults          ``signoff_last.rst``
 ====== ======== ============================================================ ==========================
 
 A dot marks a figure that the run did not reach or that was not recorded.

@@ -320,3 +320,27 @@ project's checks. It took 35.2 minutes and ended:
 
 The final DEF was identical to that of F21, and the project's checks gave
 the figures of section 8.
+
+10. Run S15
+===========
+
+S15 is the whole sign-off run on layout F21 (commit 599b4ba) with the locked
+limits of 34,000 cells and the die-area goal of 57,810 um2, the standing
+faults of the project's checks and the view check's fault. Its goals and
+faults items ran for the first time. It took 23.0 minutes with eight jobs and
+ended:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 55 s
+           note: the design has 16899 of the 34000 cells planned
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 204 s
+           note: 2 faults are planted only at a release
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS lpm_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its figures equal those of S13, as the layout is the same, so the record was
+not renewed. The idle-ratio and clock faults were not planted in S15, since
+they run only at a release. Each had been caught in a run of the faults
+check alone with the release keys removed (7 of 7 in 946 s).
