@@ -9,7 +9,9 @@ LPM Forwarding Slice: Changes
 1.0
 ===
 
-First release of ``lpm_slice`` to chip integration, on layout F21.
+First release of ``lpm_slice`` to chip integration, on layout F21 at commit
+ec01d95. A clean-checkout ``make signoff`` (run S16) and a release run
+(S17) of that commit gave SIGNOFF PASS.
 
 * The 768-entry slice in three banks of 256, with eighteen
   ``fakeram7_64x256`` match macros and one ``fakeram_256x64`` next-hop macro,

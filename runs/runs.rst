@@ -115,6 +115,8 @@ S12    F21      FAIL: record, three figures moved by the RTL change           ``
 S13    F21      PASS                                                          ``signoff_last.rst``
 S14    F21      PASS, from ``make signoff`` in a clean clone                  ``signoff_last.rst``
 S15    F21      PASS, with the new limits, goals and standing faults          ``signoff_last.rst``
+S16    F21      PASS, release 1.0, from ``make signoff`` in a clean clone     ``signoff_last.rst``
+S17    F21      PASS, release 1.0, ``--release`` on the build of S16          ``signoff_last.rst``
 ====== ======== ============================================================ ==========================
 
 A dot marks a figure that the run did not reach or that was not recorded.

@@ -344,3 +344,46 @@ Its figures equal those of S13, as the layout is the same, so the record was
 not renewed. The idle-ratio and clock faults were not planted in S15, since
 they run only at a release. Each had been caught in a run of the faults
 check alone with the release keys removed (7 of 7 in 946 s).
+
+11. Runs S16 and S17: Release 1.0
+=================================
+
+S16 is ``make signoff`` in a clean clone of commit ec01d95, the release
+commit, with an empty HOME and an empty ``build`` folder. It rebuilt the
+platform copy, the netlist, layout F21 and the views, and ran the whole
+sign-off run and the project's checks. It took 46.2 minutes and ended:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 264 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS lpm_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   check_views: PASS
+   checks: PASS
+
+Its final DEF was identical to that of F21. The project's checks gave
+utilization 56.76%, aspect 1.6000, 8 chains of 309, 309, 309, 309, 309, 309,
+307 and 213 flops shifting, SLVT 1.4% (272 of 20,132 cells), port registers
+within 11.7 ps (SS) and 12.7 ps (FF) of the mean arrival, no unknown control
+output after reset, an idle ratio of 14.0% (0.6516 mW over 4.6514 mW), no
+view naming the withdrawn shape, and every view read back.
+
+S17 is ``signoff run signoff/lpm_slice.toml -j 8 --release`` on what S16
+built, in the same clone. It planted all eight standing faults, the idle and
+clock faults included, took 31.3 minutes and ended:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 63 s
+           note: the design has 16899 of the 34000 cells planned
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 484 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS lpm_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The figures of S16 and S17 equal those of S13 and S15. The DRC deck ran on
+124 of the die's 620 windows in each run, as the sign-off command draws
+them, and the other windows were not checked.
