@@ -387,3 +387,7 @@ clock faults included, took 31.3 minutes and ended:
 The figures of S16 and S17 equal those of S13 and S15. The DRC deck ran on
 124 of the die's 620 windows in each run, as the sign-off command draws
 them, and the other windows were not checked.
+
+CI (``bash .ci/run``) in a clean clone of commit 8ce4b82, which adds only
+these records to the release commit, passed all eight of its steps in 16.0
+minutes.
