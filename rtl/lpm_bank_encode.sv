@@ -6,6 +6,7 @@ module lpm_bank_encode (
   input  logic         clk,
   input  logic         scan_en,
   input  logic         hit_valid,
+  output logic         gate_enable,
   input  logic [255:0] hit_vector,
   output logic         any_hit,
   output logic         multiple_hit,
@@ -52,10 +53,13 @@ module lpm_bank_encode (
     end
   end
 
-  // encode registers
+  // Encode registers, on the branch clock of the bank. The gate's enable also
+  // goes into the bank's branch enable.
+  assign gate_enable = hit_valid;
+
   lpm_clock_gate u_encode_gate (
     .clk       (clk),
-    .enable    (hit_valid),
+    .enable    (gate_enable),
     .scan_en   (scan_en),
     .gated_clk (encode_clk)
   );

@@ -24,6 +24,7 @@ module lpm_key_ingress (
 );
 
   logic key_ready_q;
+  logic key_enable;
   logic key_clk;
 
   // ready and valid flags
@@ -33,7 +34,7 @@ module lpm_key_ingress (
       lookup_valid <= 1'b0;
     end else begin
       key_ready_q  <= !holdoff;
-      lookup_valid <= key_valid & key_ready_q;
+      lookup_valid <= key_enable;
     end
   end
 
@@ -41,11 +42,14 @@ module lpm_key_ingress (
   // key_ready_q, so both levels gate the output.
   assign key_ready = key_ready_q & arst_n & srst_n;
 
-  // Key register: the gate opens on the registered ready alone, so that
-  // key_valid drives only the valid flag and not the wide enable.
+  // Key register: the gate opens only for a key that is taken, so that it is
+  // shut at idle. key_valid drives this one gate enable and the valid flag,
+  // not a select on the 44 flops of the register.
+  assign key_enable = key_valid & key_ready_q;
+
   lpm_clock_gate u_key_gate (
     .clk       (clk),
-    .enable    (key_ready_q),
+    .enable    (key_enable),
     .scan_en   (scan_en),
     .gated_clk (key_clk)
   );

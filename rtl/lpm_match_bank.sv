@@ -5,8 +5,13 @@
 module lpm_match_bank (
   input  logic              clk,
   input  logic              srst_n,
+  input  logic              gate_srst_n,
   input  logic              scan_en,
   input  logic              scan_mode,
+
+  // branch clock of the bank, and the enable of the encode gate below it
+  output logic              bank_clk,
+  input  logic              encode_enable,
 
   // lookups
   input  logic              lookup_valid,
@@ -33,6 +38,7 @@ module lpm_match_bank (
 );
 
   localparam int FIELDS = 6;
+  localparam int GATES  = 14;
 
   logic               load_update;
   logic               address_enable;
@@ -65,6 +71,10 @@ module lpm_match_bank (
   logic [7:0]         column_middle_q;
   logic [3:0]         column_low_q;
   logic [3:0]         quarter_q;
+  logic [7:0]         group_enables;
+  logic               flag_enable;
+  logic [GATES-1:0]   gate_enables;
+  logic               branch_enable;
 
   // ==========================================================================
   // Bank address register
@@ -81,7 +91,7 @@ module lpm_match_bank (
   assign address_enable = lookup_valid | load_update;
 
   lpm_clock_gate u_address_gate (
-    .clk       (clk),
+    .clk       (bank_clk),
     .enable    (address_enable),
     .scan_en   (scan_en),
     .gated_clk (address_clk)
@@ -94,8 +104,11 @@ module lpm_match_bank (
     accept_q <= update_accept;
   end
 
-  // access flags
-  always_ff @(posedge clk) begin
+  // Access flags, behind the branch gate with their own term: open when a flag
+  // is set and when it clears. write_q is set only with access_q.
+  assign flag_enable = address_enable | access_q;
+
+  always_ff @(posedge bank_clk) begin
     if (!srst_n) begin
       access_q <= 1'b0;
       write_q  <= 1'b0;
@@ -140,7 +153,7 @@ module lpm_match_bank (
     end
 
     lpm_match_ram u_match_ram (
-      .clk        (clk),
+      .clk        (bank_clk),
       .scan_en    (scan_en),
       .enable     (macro_enable),
       .write      (macro_write),
@@ -166,11 +179,12 @@ module lpm_match_bank (
     logic [31:0] bit_select;
     logic [31:0] group_valid_q;
 
-    assign group_enable = !srst_n | (valid_write & update_select & column_high_q[g]);
+    assign group_enable     = !gate_srst_n | (valid_write & update_select & column_high_q[g]);
+    assign group_enables[g] = group_enable;
     assign bit_select   = column_select[32*g +: 32];
 
     lpm_clock_gate u_valid_gate (
-      .clk       (clk),
+      .clk       (bank_clk),
       .enable    (group_enable),
       .scan_en   (scan_en),
       .gated_clk (group_clk)
@@ -191,7 +205,7 @@ module lpm_match_bank (
   // ==========================================================================
 
   lpm_clock_gate u_hit_gate (
-    .clk       (clk),
+    .clk       (bank_clk),
     .enable    (match_valid),
     .scan_en   (scan_en),
     .gated_clk (hit_clk)
@@ -218,7 +232,7 @@ module lpm_match_bank (
   // the update unit and the wide selects of the bank take a cycle each. The
   // search and the valid read take a further cycle each for their reductions.
   lpm_clock_gate u_status_gate (
-    .clk       (clk),
+    .clk       (bank_clk),
     .enable    (status_enable),
     .scan_en   (scan_en),
     .gated_clk (status_clk)
@@ -272,6 +286,57 @@ module lpm_match_bank (
     free_index      <= lowest_free;
     group_read_q    <= group_read;
     entry_valid     <= |group_read_q;
+  end
+
+  // ==========================================================================
+  // Branch gate
+  // ==========================================================================
+
+  // One gate beside the clock entry drives every gate and flag of the bank.
+  // Its enable is the OR of the enable nets below it, never a list of its
+  // own, so that it is open in every cycle in which one of them is: the
+  // address, macro, hit and status gates, the eight valid groups (each with
+  // the reset term), the encode gate and the access flags.
+  assign gate_enables  = {address_enable, macro_enable, match_valid, status_enable,
+                          group_enables, encode_enable, flag_enable};
+  assign branch_enable = |gate_enables;
+
+  lpm_clock_gate u_branch_gate (
+    .clk       (clk),
+    .enable    (branch_enable),
+    .scan_en   (scan_en),
+    .gated_clk (bank_clk)
+  );
+
+  // ==========================================================================
+  // Simulation checks of the branch enable
+  // ==========================================================================
+
+  // The branch gate passes an edge in every cycle in which a gate or flag
+  // below it needs one. As an OR of those enable nets this holds by
+  // construction, and fails once a term is taken out of it. Each access flag
+  // changes only in a cycle in which its own term is set.
+  logic access_next;
+  logic write_next;
+
+  assign access_next = srst_n & address_enable;
+  assign write_next  = srst_n & load_update & update_write;
+
+  always_ff @(posedge clk) begin
+    if (!scan_en && !branch_enable)
+      assert (gate_enables == '0)
+        else $error("lpm_match_bank: gate enables %b below the shut branch gate", gate_enables);
+    if ({access_next, write_next} != {access_q, write_q})
+      assert (flag_enable)
+        else $error("lpm_match_bank: an access flag changes while its branch term is low");
+  end
+
+  // Every gate enable with a reset term is 1 while the synchronous reset is
+  // asserted, so that each register that reset must clear sees the edges.
+  always_ff @(posedge clk) begin
+    if (!srst_n)
+      assert (branch_enable && (&group_enables))
+        else $error("lpm_match_bank: a gate enable with a reset term is low in reset");
   end
 
 endmodule

@@ -7,7 +7,8 @@ module lpm_reset_sync (
   input  logic rst_n_in,
   input  logic scan_mode,
   output logic arst_n,
-  output logic srst_n
+  output logic srst_n,
+  output logic gate_srst_n
 );
 
   logic arst_stage_q;
@@ -56,6 +57,18 @@ module lpm_reset_sync (
     .B1 (scan_mode_n),
     .B2 (srst_q),
     .Y  (srst_n)
+  );
+
+  // The reset term of the clock-gate enables has a bypass cell of its own, so
+  // that it leaves the synchronizer ahead of the reset tree of the registers.
+  // The branch gates beside the clock entry take it there, and it carries the
+  // same level as srst_n in every cycle.
+  AO22x1_ASAP7_75t_R u_gate_srst_bypass (
+    .A1 (scan_mode),
+    .A2 (rst_n_in),
+    .B1 (scan_mode_n),
+    .B2 (srst_q),
+    .Y  (gate_srst_n)
   );
 
 endmodule

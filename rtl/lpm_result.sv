@@ -6,7 +6,9 @@ module lpm_result #(
   parameter int BANKS = 3
 ) (
   input  logic                  clk,
+  input  logic                  north_clk,
   input  logic                  srst_n,
+  input  logic                  gate_srst_n,
   input  logic                  arst_n,
   input  logic                  scan_en,
   input  logic                  scan_mode,
@@ -27,6 +29,9 @@ module lpm_result #(
   input  logic [1:0]            nexthop_lane,
   input  logic [15:0]           nexthop_pointer,
   output logic [15:0]           stored_pointer,
+
+  // enables of the gates and flags below the north branch gate
+  output logic [7:0]            gate_enables,
 
   // result link
   output logic                  result_valid,
@@ -68,12 +73,19 @@ module lpm_result #(
   logic [11:0] combine_tag_q;
   logic        result_enable;
   logic        result_clk;
+  logic        flag_enable;
+  logic [5:0]  flags_next;
 
   // ==========================================================================
   // Stage valid flags and tag pipeline
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
+  // The flags are behind the north branch gate, with their own term: open
+  // when a flag is set and when it clears, v[n] | v[n+1] for each.
+  assign flag_enable = lookup_valid | address_valid_q | match_valid_q | hit_valid_q
+                     | encode_valid_q | combine_valid_q | result_valid_q;
+
+  always_ff @(posedge north_clk) begin
     if (!srst_n) begin
       address_valid_q <= 1'b0;
       match_valid_q   <= 1'b0;
@@ -95,28 +107,28 @@ module lpm_result #(
   assign hit_valid   = hit_valid_q;
 
   lpm_clock_gate u_address_tag_gate (
-    .clk       (clk),
+    .clk       (north_clk),
     .enable    (lookup_valid),
     .scan_en   (scan_en),
     .gated_clk (address_tag_clk)
   );
 
   lpm_clock_gate u_match_tag_gate (
-    .clk       (clk),
+    .clk       (north_clk),
     .enable    (address_valid_q),
     .scan_en   (scan_en),
     .gated_clk (match_tag_clk)
   );
 
   lpm_clock_gate u_hit_tag_gate (
-    .clk       (clk),
+    .clk       (north_clk),
     .enable    (match_valid_q),
     .scan_en   (scan_en),
     .gated_clk (hit_tag_clk)
   );
 
   lpm_clock_gate u_encode_tag_gate (
-    .clk       (clk),
+    .clk       (north_clk),
     .enable    (hit_valid_q),
     .scan_en   (scan_en),
     .gated_clk (encode_tag_clk)
@@ -156,7 +168,7 @@ module lpm_result #(
   end
 
   lpm_clock_gate u_combine_gate (
-    .clk       (clk),
+    .clk       (north_clk),
     .enable    (encode_valid_q),
     .scan_en   (scan_en),
     .gated_clk (combine_clk)
@@ -191,7 +203,7 @@ module lpm_result #(
   assign stored_pointer = read_word[16*nexthop_lane +: 16];
 
   lpm_nexthop_ram u_nexthop (
-    .clk        (clk),
+    .clk        (north_clk),
     .scan_en    (scan_en),
     .enable     (nexthop_enable),
     .write      (nexthop_we),
@@ -204,10 +216,10 @@ module lpm_result #(
   // Result register
   // ==========================================================================
 
-  assign result_enable = combine_valid_q | !srst_n;
+  assign result_enable = combine_valid_q | !gate_srst_n;
 
   lpm_clock_gate u_result_gate (
-    .clk       (clk),
+    .clk       (north_clk),
     .enable    (result_enable),
     .scan_en   (scan_en),
     .gated_clk (result_clk)
@@ -229,5 +241,28 @@ module lpm_result #(
 
   // both reset levels, as for key_ready
   assign result_valid = result_valid_q & arst_n & srst_n;
+
+  // ==========================================================================
+  // Gate enables and simulation checks
+  // ==========================================================================
+
+  // Every gate and flag below the north branch gate, for its enable
+  assign gate_enables = {lookup_valid, address_valid_q, match_valid_q, hit_valid_q,
+                         encode_valid_q, nexthop_enable, result_enable, flag_enable};
+
+  // Each stage flag changes only in a cycle in which its term is set, and the
+  // result gate is open while the synchronous reset is asserted.
+  assign flags_next = {6{srst_n}} & {lookup_valid, address_valid_q, match_valid_q,
+                                     hit_valid_q, encode_valid_q, combine_valid_q};
+
+  always_ff @(posedge clk) begin
+    if (flags_next != {address_valid_q, match_valid_q, hit_valid_q, encode_valid_q,
+                       combine_valid_q, result_valid_q})
+      assert (flag_enable)
+        else $error("lpm_result: a stage flag changes while its branch term is low");
+    if (!srst_n)
+      assert (result_enable)
+        else $error("lpm_result: the result gate enable is low in reset");
+  end
 
 endmodule

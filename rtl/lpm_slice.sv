@@ -43,6 +43,7 @@ module lpm_slice #(
 
   logic                  core_arst_n;
   logic                  core_srst_n;
+  logic                  core_gate_srst_n;
   logic                  mgmt_arst_n;
   logic                  mgmt_srst_n;
   logic                  core_running;
@@ -96,6 +97,12 @@ module lpm_slice #(
   logic [15:0]           nexthop_pointer;
   logic [15:0]           stored_pointer;
 
+  logic                  north_clk;
+  logic                  north_enable;
+  logic [7:0]            result_gate_enables;
+  logic [3:0]            update_gate_enables;
+  logic [11:0]           north_gate_enables;
+
   // ==========================================================================
   // Resets
   // ==========================================================================
@@ -104,16 +111,18 @@ module lpm_slice #(
     .clk       (clk),
     .rst_n_in  (rst_n),
     .scan_mode (scan_mode),
-    .arst_n    (core_arst_n),
-    .srst_n    (core_srst_n)
+    .arst_n      (core_arst_n),
+    .srst_n      (core_srst_n),
+    .gate_srst_n (core_gate_srst_n)
   );
 
   lpm_reset_sync u_mgmt_reset (
     .clk       (mgmt_clk),
     .rst_n_in  (mgmt_rst_n),
     .scan_mode (scan_mode),
-    .arst_n    (mgmt_arst_n),
-    .srst_n    (mgmt_srst_n)
+    .arst_n      (mgmt_arst_n),
+    .srst_n      (mgmt_srst_n),
+    .gate_srst_n ()
   );
 
   // The port's view of the core reset is released only once the sequencer has
@@ -145,8 +154,9 @@ module lpm_slice #(
     .clk       (mgmt_clk),
     .rst_n_in  (core_seen_n),
     .scan_mode (scan_mode),
-    .arst_n    (),
-    .srst_n    (core_running)
+    .arst_n      (),
+    .srst_n      (core_running),
+    .gate_srst_n ()
   );
 
   // ==========================================================================
@@ -168,14 +178,21 @@ module lpm_slice #(
     .lookup_tag     (lookup_tag)
   );
 
+  // Each bank's gates and flags hang on a branch gate of the bank, which sits
+  // beside the clock entry and takes the OR of their enables.
   for (genvar b = 0; b < BANKS; b++) begin : u_bank
     logic [255:0] hit_vector;
+    logic         bank_clk;
+    logic         encode_enable;
 
     lpm_match_bank u_match (
       .clk            (clk),
       .srst_n         (core_srst_n),
+      .gate_srst_n    (core_gate_srst_n),
       .scan_en        (scan_en),
       .scan_mode      (scan_mode),
+      .bank_clk       (bank_clk),
+      .encode_enable  (encode_enable),
       .lookup_valid   (lookup_valid),
       .lookup_address (lookup_address),
       .match_valid    (match_valid),
@@ -196,9 +213,10 @@ module lpm_slice #(
     );
 
     lpm_bank_encode u_encode (
-      .clk          (clk),
+      .clk          (bank_clk),
       .scan_en      (scan_en),
       .hit_valid    (hit_valid),
+      .gate_enable  (encode_enable),
       .hit_vector   (hit_vector),
       .any_hit      (bank_any[b]),
       .multiple_hit (bank_multiple[b]),
@@ -210,7 +228,9 @@ module lpm_slice #(
     .BANKS (BANKS)
   ) u_result (
     .clk             (clk),
+    .north_clk       (north_clk),
     .srst_n          (core_srst_n),
+    .gate_srst_n     (core_gate_srst_n),
     .arst_n          (core_arst_n),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
@@ -227,6 +247,7 @@ module lpm_slice #(
     .nexthop_lane    (nexthop_lane),
     .nexthop_pointer (nexthop_pointer),
     .stored_pointer  (stored_pointer),
+    .gate_enables    (result_gate_enables),
     .result_valid    (result_valid),
     .result_pointer  (result_pointer),
     .result_hit      (result_hit),
@@ -242,8 +263,11 @@ module lpm_slice #(
     .BANKS (BANKS)
   ) u_update (
     .clk             (clk),
+    .north_clk       (north_clk),
     .srst_n          (core_srst_n),
+    .gate_srst_n     (core_gate_srst_n),
     .scan_en         (scan_en),
+    .gate_enables    (update_gate_enables),
     .command_request (command_request),
     .command_tag     (command_tag),
     .command_opcode  (command_opcode),
@@ -281,6 +305,33 @@ module lpm_slice #(
     .nexthop_pointer (nexthop_pointer),
     .stored_pointer  (stored_pointer)
   );
+
+  // ==========================================================================
+  // North branch gate
+  // ==========================================================================
+
+  // The tag pipeline, combine, result register, next-hop macro gate, stage
+  // flags and the update unit hang on one branch gate beside the clock entry,
+  // enabled by the OR of the enable nets below it. The reset terms among them
+  // (result register, update control) keep it open in reset.
+  assign north_gate_enables = {result_gate_enables, update_gate_enables};
+  assign north_enable       = |north_gate_enables;
+
+  lpm_clock_gate u_north_branch_gate (
+    .clk       (clk),
+    .enable    (north_enable),
+    .scan_en   (scan_en),
+    .gated_clk (north_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!scan_en && !north_enable)
+      assert (north_gate_enables == '0)
+        else $error("lpm_slice: gate enables %b below the shut north branch gate", north_gate_enables);
+    if (!core_srst_n)
+      assert (north_enable)
+        else $error("lpm_slice: the north branch enable is low in reset");
+  end
 
   // ==========================================================================
   // Register port

@@ -6,8 +6,13 @@ module lpm_update #(
   parameter int BANKS = 3
 ) (
   input  logic                  clk,
+  input  logic                  north_clk,
   input  logic                  srst_n,
+  input  logic                  gate_srst_n,
   input  logic                  scan_en,
+
+  // enables of the gates below the north branch gate
+  output logic [3:0]            gate_enables,
 
   // command from the management domain
   input  logic                  command_request,
@@ -97,6 +102,8 @@ module lpm_update #(
   logic        finish;
   logic [3:0]  finish_status;
   logic        control_enable;
+  logic        entry_enable;
+  logic        command_running;
   logic        control_clk;
   logic        copy_clk;
   logic        entry_clk;
@@ -148,7 +155,7 @@ module lpm_update #(
   assign capture = (state_q == IDLE) & request;
 
   lpm_clock_gate u_copy_gate (
-    .clk       (clk),
+    .clk       (north_clk),
     .enable    (capture),
     .scan_en   (scan_en),
     .gated_clk (copy_clk)
@@ -163,9 +170,11 @@ module lpm_update #(
   end
 
   // entry argument, replaced by the allocated entry of an INSERT
+  assign entry_enable = capture | allocate;
+
   lpm_clock_gate u_entry_gate (
-    .clk       (clk),
-    .enable    (capture | allocate),
+    .clk       (north_clk),
+    .enable    (entry_enable),
     .scan_en   (scan_en),
     .gated_clk (entry_clk)
   );
@@ -288,10 +297,10 @@ module lpm_update #(
   // Out of reset and past the lock, for the port's view of the core reset
   assign lock_passed = srst_n & !(state_q inside {LOCKED, WAIT_FLAG});
 
-  assign control_enable = !srst_n | request | (state_q != IDLE) | !search_done_q;
+  assign control_enable = !gate_srst_n | request | (state_q != IDLE) | !search_done_q;
 
   lpm_clock_gate u_control_gate (
-    .clk       (clk),
+    .clk       (north_clk),
     .enable    (control_enable),
     .scan_en   (scan_en),
     .gated_clk (control_clk)
@@ -329,7 +338,7 @@ module lpm_update #(
   // ==========================================================================
 
   lpm_clock_gate u_result_gate (
-    .clk       (clk),
+    .clk       (north_clk),
     .enable    (finish),
     .scan_en   (scan_en),
     .gated_clk (result_clk)
@@ -379,8 +388,13 @@ module lpm_update #(
     end
   end
 
-  assign search_quarter = search_count_q[1:0];
-  assign status_enable  = !search_done_q | core_busy;
+  // The banks' search and decode registers load while the search runs or a
+  // command is between DECODE and DONE. core_busy is not used, since it is
+  // also high while the sequencer is locked after a reset.
+  assign command_running = state_q inside {DECODE, CHECK, DRAIN, COLUMN, NEXTHOP_READ,
+                                           NEXTHOP_WRITE, VALID_SET, DONE};
+  assign search_quarter  = search_count_q[1:0];
+  assign status_enable   = !search_done_q | command_running;
 
   // ==========================================================================
   // Column write and valid bits
@@ -415,5 +429,20 @@ module lpm_update #(
   assign nexthop_write   = (state_q == NEXTHOP_WRITE) & !read;
   assign nexthop_lane    = entry_q[9:8];
   assign nexthop_pointer = pointer_q;
+
+  // ==========================================================================
+  // Gate enables and simulation checks
+  // ==========================================================================
+
+  // Every gate below the north branch gate, for its enable
+  assign gate_enables = {capture, entry_enable, control_enable, finish};
+
+  // The control gate is open while the synchronous reset is asserted, so that
+  // the sequencer enters LOCKED in every reset.
+  always_ff @(posedge clk) begin
+    if (!srst_n)
+      assert (control_enable)
+        else $error("lpm_update: the control gate enable is low in reset");
+  end
 
 endmodule
