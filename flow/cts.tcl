@@ -8,15 +8,68 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ------------------------------------------------------------------------------
-# Before the tree: take the macros off the clock
+# Before the tree: branch gates to the clock entry, macros off the clock
 # ------------------------------------------------------------------------------
+
+# Clock net that an instance's clock input is on, and the cell driving it
+proc clock_driver {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+            return [$driver getInst]
+        }
+    }
+    return ""
+}
+
+# The branch gates (one per bank and one for the north logic) are found by
+# name and placed side by side beside the clock entry, so that the ungated
+# trunk above them stays short, and each branch then runs to its logic as a
+# subtree of its own.
+proc place_branch_gates {block dbu} {
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[string match *branch_gate* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+            lappend gates $inst
+        }
+    }
+    if {[llength $gates] == 0} {
+        error "Clock tree: no branch gates found"
+    }
+    set gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates]
+    set pin    [[$block findBTerm clk] getBBox]
+    set pin_x  [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set core   [$block getCoreArea]
+    set height [[[lindex $gates 0] getMaster] getHeight]
+    set width  0
+    foreach gate $gates {
+        incr width [expr {[[$gate getMaster] getWidth] + round(0.54 * $dbu)}]
+    }
+    # Two rows below the core's north edge, centred under the pin
+    set x [expr {$pin_x - $width / 2}]
+    set y [expr {[$core yMax] - 3 * $height}]
+    foreach gate $gates {
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        puts [format "Clock tree: branch gate %s at %.2f %.2f" [$gate getName] \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        incr x [expr {[[$gate getMaster] getWidth] + round(0.54 * $dbu)}]
+    }
+    return $gates
+}
 
 # The tree builder would give the SRAMs a tree of their own, clocked well
 # ahead of the registers. Each macro's clock comes from a clock gate of its
 # own, so the gate's clock input is opened here and joined to the register
-# tree afterwards, with the gate beside the macro's clock pin.
+# tree afterwards, with the gate beside the macro's clock pin, on a tap of
+# the branch that the gate hung on.
 if {![info exists ::macro_clock_pins]} {
     set ::macro_clock_pins {}
+    set ::macro_gate_branch {}
+    set ::branch_gates [place_branch_gates $block $dbu]
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} {
             continue
@@ -34,10 +87,16 @@ if {![info exists ::macro_clock_pins]} {
         if {$gate eq ""} {
             error "Clock tree: macro [$inst getName] has no clock gate of its own"
         }
+        set branch [clock_driver [$gate findITerm CLK]]
+        if {$branch eq "" || [lsearch -exact $::branch_gates $branch] < 0} {
+            error "Clock tree: macro gate [$gate getName] is not below a branch gate"
+        }
+        dict set ::macro_gate_branch [$gate getName] [$branch getName]
         lappend ::macro_clock_pins $iterm
         [$gate findITerm CLK] disconnect
     }
-    puts "Clock tree: [llength $::macro_clock_pins] macro clock gates opened"
+    detailed_placement
+    puts "Clock tree: [llength $::macro_clock_pins] macro clock gates opened, [llength $::branch_gates] branch gates placed"
     return
 }
 
@@ -131,20 +190,55 @@ proc mean_register_arrival {} {
     expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
 }
 
+# Net at the top of the subtree that a clock net lies in: the port's net or
+# the output net of the clock gate above it
+proc subtree_root {net} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![is_clock_cell $driver]} {
+            return $net
+        }
+        foreach input [$driver getITerms] {
+            if {[$input isInputSignal]} {
+                set net [$input getNet]
+            }
+        }
+    }
+    return $net
+}
+
+# Taps of one subtree: its buffered nets with their arrival and place. The
+# root net itself is no tap: a gate hung on the port's net loads the port's
+# driver, which one run showed at 382 ps of slew, and a branch gate's output
+# is a single clock gate's drive.
+proc subtree_taps {root} {
+    set taps {}
+    foreach net [ungated_nets $root] {
+        if {$net eq $root} {
+            continue
+        }
+        set tap [net_tap $net]
+        if {$tap ne ""} {
+            dict set taps $net $tap
+        }
+    }
+    return $taps
+}
+
 set ::cts_dbu $dbu
 estimate_parasitics -placement
 set root [[$block findBTerm clk] getNet]
-set taps {}
-foreach net [ungated_nets $root] {
-    # The port net itself is no tap: a gate hung there loads the port's
-    # driver, which one run showed at 382 ps of slew.
-    if {$net eq $root} {
-        continue
-    }
-    set tap [net_tap $net]
-    if {$tap ne ""} {
-        dict set taps $net $tap
-    }
+set taps [subtree_taps $root]
+set branch_taps {}
+foreach gate $::branch_gates {
+    set branch_root [[$gate findITerm GCLK] getNet]
+    dict set branch_taps [$gate getName] [subtree_taps $branch_root]
+    set taps [dict merge $taps [dict get $branch_taps [$gate getName]]]
 }
 set mean [mean_register_arrival]
 
@@ -200,7 +294,8 @@ for {set pass 0} {$pass < 3} {incr pass} {
     foreach {buffer iterm} $macro_buffers {
         set input [$buffer findITerm CLK]
         lassign [$iterm getAvgXY] found pin_x pin_y
-        set feed [nearest_tap $taps $pin_x $pin_y $macro_target [dict get $delays $buffer] ""]
+        set candidates [dict get $branch_taps [dict get $::macro_gate_branch [$buffer getName]]]
+        set feed [nearest_tap $candidates $pin_x $pin_y $macro_target [dict get $delays $buffer] ""]
         if {[$input getNet] ne $feed} {
             if {[$input getNet] ne "NULL"} {
                 $input disconnect
@@ -238,6 +333,11 @@ proc clock_gate_of {iterm} {
             }
             set inst [$driver getInst]
             if {[string match ICG* [[$inst getMaster] getName]]} {
+                # A flag right below a branch gate is moved on its own, not
+                # with the whole branch
+                if {[lsearch -exact $::branch_gates $inst] >= 0} {
+                    return ""
+                }
                 return $inst
             }
             if {![is_clock_cell $inst]} {
@@ -279,11 +379,16 @@ proc group_offsets {mean} {
     return $offsets
 }
 
-set leaf_taps {}
-dict for {net tap} $taps {
-    if {[drives_registers $net]} {
-        dict set leaf_taps $net $tap
+# Leaf taps of the subtree that a clock pin lies in, so that a move never
+# takes a group out from under its branch gate
+proc leaf_taps_of {net taps} {
+    set leaves {}
+    foreach candidate [ungated_nets [subtree_root $net]] {
+        if {[dict exists $taps $candidate] && [drives_registers $candidate]} {
+            dict set leaves $candidate [dict get $taps $candidate]
+        }
     }
+    return $leaves
 }
 
 set mean    [mean_register_arrival]
@@ -297,7 +402,10 @@ dict for {iterm offset} $before {
     }
     lassign [$iterm getAvgXY] found x y
     set target [expr {[pin_arrival $iterm] - $offset}]
-    set feed   [nearest_tap $leaf_taps $x $y $target 0.0 [$iterm getNet]]
+    set feed   [nearest_tap [leaf_taps_of [$iterm getNet] $taps] $x $y $target 0.0 [$iterm getNet]]
+    if {$feed eq ""} {
+        continue
+    }
     dict set undo $iterm [$iterm getNet]
     $iterm disconnect
     $iterm connect $feed
