@@ -7,6 +7,8 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+source [file join [file dirname [info script]] clock_procs.tcl]
+
 # ------------------------------------------------------------------------------
 # Before the tree: branch gates to the clock entry, macros off the clock
 # ------------------------------------------------------------------------------
@@ -30,16 +32,7 @@ proc clock_driver {iterm} {
 # trunk above them stays short, and each branch then runs to its logic as a
 # subtree of its own.
 proc place_branch_gates {block dbu} {
-    set gates {}
-    foreach inst [$block getInsts] {
-        if {[string match *branch_gate* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
-            lappend gates $inst
-        }
-    }
-    if {[llength $gates] == 0} {
-        error "Clock tree: no branch gates found"
-    }
-    set gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates]
+    set gates [find_branch_gates $block]
     set pin    [[$block findBTerm clk] getBBox]
     set pin_x  [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set core   [$block getCoreArea]
@@ -104,15 +97,6 @@ if {![info exists ::macro_clock_pins]} {
 # Tree taps by arrival
 # ------------------------------------------------------------------------------
 
-proc is_clock_cell {inst} {
-    set inputs 0
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr inputs
-        }
-    }
-    expr {$inputs == 1 && ![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]}
-}
 
 # Nets of the tree below the root through buffers and inverters only, so
 # that none lies behind a clock gate
@@ -137,9 +121,6 @@ proc ungated_nets {root} {
     return $found
 }
 
-proc pin_arrival {iterm} {
-    get_property [sta::db_to_sta_pin $iterm] arrival_max
-}
 
 # Arrival and place of a net, taken at its first input pin
 proc net_tap {net} {
@@ -175,20 +156,6 @@ proc nearest_tap {taps x y target delay exclude} {
     return $best
 }
 
-proc mean_register_arrival {} {
-    set arrivals {}
-    foreach pin [get_pins -of_objects [all_registers -cells -clock clk -edge_triggered] -filter "is_register_clock==1"] {
-        set reference [get_property [get_cells -of_objects $pin] ref_name]
-        if {[string match fakeram* $reference] || [string match ICG* $reference]} {
-            continue
-        }
-        set arrival [get_property $pin arrival_max]
-        if {$arrival ne ""} {
-            lappend arrivals $arrival
-        }
-    }
-    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
-}
 
 # Net at the top of the subtree that a clock net lies in: the port's net or
 # the output net of the clock gate above it
@@ -317,44 +284,10 @@ for {set pass 0} {$pass < 3} {incr pass} {
 # The port budgets count from the mean register arrival, so the port
 # registers are kept within 30 ps of it. A group behind a clock gate is moved
 # by tapping the gate elsewhere, a register on an ungated leaf by tapping the
-# register itself.
-proc port_registers {} {
-    get_cells [concat \
-        [get_fanout -from [get_ports {key_*}] -endpoints_only -only_cells] \
-        [get_fanin -to [get_ports {result_* key_ready}] -startpoints_only -only_cells]]
-}
+# register itself. Only leaf nets, which drive registers or clock gates, are
+# taken, and a move that leaves its group further from the mean is undone.
 
-proc clock_gate_of {iterm} {
-    set net [$iterm getNet]
-    for {set depth 0} {$depth < 8} {incr depth} {
-        foreach driver [$net getITerms] {
-            if {![$driver isOutputSignal]} {
-                continue
-            }
-            set inst [$driver getInst]
-            if {[string match ICG* [[$inst getMaster] getName]]} {
-                # A flag right below a branch gate is moved on its own, not
-                # with the whole branch
-                if {[lsearch -exact $::branch_gates $inst] >= 0} {
-                    return ""
-                }
-                return $inst
-            }
-            if {![is_clock_cell $inst]} {
-                return ""
-            }
-            foreach input [$inst getITerms] {
-                if {[$input isInputSignal]} {
-                    set net [$input getNet]
-                }
-            }
-        }
-    }
-    return ""
-}
-
-# Only leaf nets, which drive registers or clock gates, are taken, and a move
-# that leaves its group further from the mean is undone.
+# Nets that drive a register
 proc drives_registers {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
@@ -362,21 +295,6 @@ proc drives_registers {net} {
         }
     }
     return 0
-}
-
-proc group_offsets {mean} {
-    set groups {}
-    foreach pin [get_pins -of_objects [port_registers] -filter "is_register_clock==1"] {
-        set clock [sta::sta_to_db_pin $pin]
-        set gate  [clock_gate_of $clock]
-        set key   [expr {$gate ne "" ? [$gate findITerm CLK] : $clock}]
-        dict lappend groups $key [expr {[pin_arrival $clock] - $mean}]
-    }
-    set offsets {}
-    dict for {key values} $groups {
-        dict set offsets $key [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    }
-    return $offsets
 }
 
 # Leaf taps of the subtree that a clock pin lies in, so that a move never
@@ -501,7 +419,7 @@ set mean  [mean_register_arrival]
 set worst 0.0
 set worst_pin ""
 foreach pin [get_pins -of_objects [port_registers] -filter "is_register_clock==1"] {
-    set offset [expr {[get_property $pin arrival_max] - $mean}]
+    set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
     if {abs($offset) > abs($worst)} {
         set worst $offset
         set worst_pin [get_full_name $pin]

@@ -11,6 +11,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
+source [file join [file dirname [info script]] clock_procs.tcl]
+
 # Margins in ps. The flow's extraction and sign-off's differed by up to
 # 13 ps in setup and a few ps in hold, and a routed setup repair costs little.
 set setup_margin 25.0
@@ -50,7 +52,26 @@ set before [report_slacks before]
 set worst_setup [tcl::mathfunc::min {*}[lmap {setup hold} $before {set setup}]]
 set worst_hold  [tcl::mathfunc::min {*}[lmap {setup hold} $before {set hold}]]
 
-if {$worst_setup >= $setup_margin && $worst_hold >= $hold_margin} {
+# ------------------------------------------------------------------------------
+# Port registers against the mean arrival
+# ------------------------------------------------------------------------------
+
+# The routed branches of the banks run later than the tree step's estimate,
+# and further than the short ones of the port registers beside the clock
+# entry. A group more than 20 ps early at the slow corner gets a clock buffer
+# in front of it, about 25 ps there, against the limit of 30 ps.
+set block [ord::get_db_block]
+set ::branch_gates [find_branch_gates $block]
+set port_delays {}
+dict for {iterm offset} [group_offsets [mean_register_arrival]] {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    puts [format "ECO port register %s %.1f ps from the mean" $name $offset]
+    if {$offset < -20.0} {
+        dict set port_delays $iterm $offset
+    }
+}
+
+if {$worst_setup >= $setup_margin && $worst_hold >= $hold_margin && [dict size $port_delays] == 0} {
     puts [format "ECO: setup %.1f ps and hold %.1f ps are within the margins (%s and %s ps), no change" \
         $worst_setup $worst_hold $setup_margin $hold_margin]
     orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
@@ -60,8 +81,6 @@ if {$worst_setup >= $setup_margin && $worst_hold >= $hold_margin} {
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
-
-set block [ord::get_db_block]
 
 # Pin positions of every net before the edit, to find the nets to route again
 proc net_signature {net} {
@@ -87,6 +106,16 @@ foreach inst [$block getInsts] {
 set cell_count [dict size $masters]
 
 global_route -start_incremental
+
+set delay_cell [get_lib_cells */BUFx2_ASAP7_75t_R]
+dict for {iterm offset} $port_delays {
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $delay_cell -load_pins [sta::db_to_sta_pin $iterm] \
+        -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+        -buffer_name port_eco_delay -net_name port_eco_delay
+    [$iterm getNet] setSigType CLOCK
+}
+puts "ECO: [dict size $port_delays] port register groups behind a clock buffer"
 
 if {$worst_hold < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose

@@ -78,9 +78,9 @@ FORCE:
 # The tree step's hash also takes the tree builder's options (tools/tools.mk).
 FLOW_FLOORPLAN_INPUTS = config.mk floorplan.tcl scan_swap.tcl pdn.tcl parasitics.tcl fastroute.tcl
 FLOW_PLACE_INPUTS     = pins.tcl place.tcl scan_stitch.tcl
-FLOW_CTS_INPUTS       = cts.tcl
+FLOW_CTS_INPUTS       = cts.tcl clock_procs.tcl
 FLOW_GRT_INPUTS       = grt.tcl
-FLOW_ECO_INPUTS       = eco.tcl
+FLOW_ECO_INPUTS       = eco.tcl clock_procs.tcl
 
 define flow_inputs
 	mkdir -p $(FLOW_RESULTS)

@@ -49,3 +49,11 @@ stage "next-hop address"               -to [get_pins u_result.u_nexthop.u_ram/ad
 stage "next-hop read to result"        -from [get_cells u_result.u_nexthop.u_ram] -to [get_pins -hierarchical {*result_*/D}]
 stage "result and key_ready outputs"   -to [get_ports {result_* key_ready}]
 stage "free-entry search"              -from [get_pins -hierarchical *quarter*/CLK] -to [get_pins -hierarchical {*slice_index_q*/D}]
+
+# ------------------------------------------------------------------------------
+# Clock-gate enables at the clock entry
+# ------------------------------------------------------------------------------
+
+stage "bank branch enables"            -to [get_pins {u_bank[*].u_match.u_branch_gate.u_cell/ENA}]
+stage "north branch enable"            -to [get_pins u_north_branch_gate.u_cell/ENA]
+stage "ingress gate enable"            -to [get_pins u_ingress.u_key_gate.u_cell/ENA]
