@@ -43,6 +43,15 @@ name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
 # ------------------------------------------------------------------------------
+# Benches
+# ------------------------------------------------------------------------------
+
+[[extra_bench]]
+top       = "lpm_result_hold_tb"
+files     = ["tests/bench/lpm_result_hold_tb.sv"]
+timescale = "1ns/1ps"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
@@ -112,10 +121,29 @@ says    = "reset_xcheck: FAIL an unknown control output"
 needs   = ["build/synth/lpm_slice.v", "build/flow/results/asap7/lpm_slice/base/6_final.v", "build/platform/asap7/lib/NLDM/*"]
 
 [[fault]]
+name  = "update_gate_unreset"
+patch = "tests/faults/update_gate_unreset.patch"
+fails = "bench"
+
+[[fault]]
+name  = "branch_term_removed"
+patch = "tests/faults/branch_term_removed.patch"
+fails = "bench"
+
+[[fault]]
 name    = "macro_gates_open"
 build   = "sed -i -f tests/faults/macro_gates_open.sed build/flow/results/asap7/lpm_slice/base/6_final.v"
 command = "make -f scripts/checks.mk check-idle"
-says    = "idle_ratio: FAIL idle"
+says    = "idle_ratio: FAIL ratio"
+needs   = ["build/flow/results/asap7/lpm_slice/base/6_final.v", "build/flow/results/asap7/lpm_slice/base/6_final.def",
+           "build/flow/results/asap7/lpm_slice/base/6_final.spef", "build/platform/asap7/lib/NLDM/*"]
+release = true
+
+[[fault]]
+name    = "branch_gate_open"
+build   = "sed -i -f tests/faults/branch_gate_open.sed build/flow/results/asap7/lpm_slice/base/6_final.v"
+command = "make -f scripts/checks.mk check-idle"
+says    = "idle_ratio: FAIL branch gate"
 needs   = ["build/flow/results/asap7/lpm_slice/base/6_final.v", "build/flow/results/asap7/lpm_slice/base/6_final.def",
            "build/flow/results/asap7/lpm_slice/base/6_final.spef", "build/platform/asap7/lib/NLDM/*"]
 release = true

@@ -307,9 +307,11 @@ foreach key [lsort [dict keys $groups]] {
 # ------------------------------------------------------------------------------
 
 # The classes must account for the report's cell total in both windows, to
-# within 0.01% of it.
+# within 0.0002 mW. The bound is absolute so that it does not shrink with the
+# idle total, which can be a few percent of the sustained one.
+set tolerance 2e-7
 foreach window $windows {
-    if {abs($total($window) - $sum($window)) > 1e-4 * $total($window)} {
+    if {abs($total($window) - $sum($window)) > $tolerance} {
         puts [format "power_classes: FAIL classes of the %s window sum to %.6f mW against %.6f mW" \
             $window [expr {1e3 * $sum($window)}] [expr {1e3 * $total($window)}]]
         exit 1
