@@ -54,11 +54,15 @@ proc time_design {} {
         read_verilog $top
         link_design lpm_slice_top
     }
-    set ::clock_tree_built 1
-    read_sdc $::env(COMPARE_SDC)
+    # The parasitics come ahead of the constraints, as sign-off reads them,
+    # since the original constraints choose their budget reference register
+    # by the arrivals when they are read. Read before the parasitics, they
+    # took a register 18 ps off sign-off's on layout F22.
     if {$design eq "flat"} {
         read_spef $::env(COMPARE_SPEF)
     }
+    set ::clock_tree_built 1
+    read_sdc $::env(COMPARE_SDC)
 
     set channel [open $::env(COMPARE_OUT) w]
     foreach port [lsort [lmap object [get_ports *] { get_full_name $object }]] {

@@ -17,9 +17,12 @@ foreach group {AO OA SIMPLE INVBUF SEQ} {
 read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_def $::env(LAYOUT_DEF)
+
+# The parasitics come first, as sign-off reads them, because the constraints
+# choose their budget reference register when they are read.
+read_spef $::env(LAYOUT_SPEF)
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-read_spef $::env(LAYOUT_SPEF)
 
 # ------------------------------------------------------------------------------
 # Stages of the lookup pipeline and the column write
