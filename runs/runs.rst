@@ -42,6 +42,7 @@ F18    placer aims at 85%        final       +27.1     0       +14.8    1       
 F19    tree slew aim 50 ps       final       +40.6     0       +11.9    19         0     2,855.9    ``global_route.rst``
 F20    output buffers kept       final       +35.9     0       +11.9    22         0     2,849.5    ``global_route.rst``
 F21    field write data, channel final       +50.6     0       +13.2    0          0     3,008.0    ``global_route.rst``
+F22    branch gates, rising edge final       +45.0     0       +12.1    0          0     3,102.0    ``branch_gates.rst``
 T2     F19, placer aims at 85%   final       +33.2     0       +14.2    3          0     2,987.1    ``global_route.rst``
 T3     F19, route w/o slack      global rte  .         .       .        18         .     .          ``global_route.rst``
 T5     F19, partial blockages    global rte  .         .       .        70         .     .          ``global_route.rst``
@@ -63,6 +64,7 @@ T20    F21, M7 mesh on channels  final       +32.3     0       +13.8    0       
 T21    F21, tree x8/x4/x2, 60 ps final       +46.5     0       +13.0    1          0     3,057.3    ``idle_power.rst``
 T22    T21, tree aim 65 ps       final       +54.7     0       +6.3     1          0     3,039.7    ``idle_power.rst``
 T23    T21 and T20               final       +26.2     0       +12.4    0          0     3,102.8    ``idle_power.rst``
+T24    branch gates, F21 flow    final       +28.3     0       +11.7    0          0     3,080.0    ``branch_gates.rst``
 ====== ========================= =========== ========= ======= ======== ========== ===== ========== ==========================
 
 F14 to F16 ran with four threads, F14 only to global route, and F15 and F16
@@ -91,6 +93,13 @@ AND). T20 to T23 are trials on the routing and idle margins of F21 and were
 not kept. T20, T21 and T22 ran with four threads, T21 and T22 from F21's
 placement, and T23 with eight from the floorplan.
 
+F22 is the RTL of release 1.1, with a branch clock gate above the gates of
+each bank and one above those of the north logic, and the tree step and ECO
+that place the branch gates at the clock entry and time the port registers by
+the rising edge. It is the flow's current setting. T24 ran the same RTL with
+eight threads and the tree step's first version, which timed the port
+registers by the later of both edges, and failed the clock check.
+
 A run between F11 and F12, with the port-register threshold of the clock-tree
 script lowered alone, was stopped before its end, when the hold miss of
 sign-off run S2 showed that the flow also had to time the scan inputs. F12
@@ -117,6 +126,7 @@ S14    F21      PASS, from ``make signoff`` in a clean clone                  ``
 S15    F21      PASS, with the new limits, goals and standing faults          ``signoff_last.rst``
 S16    F21      PASS, release 1.0, from ``make signoff`` in a clean clone     ``signoff_last.rst``
 S17    F21      PASS, release 1.0, ``--release`` on the build of S16          ``signoff_last.rst``
+S18    F22      PASS, with ``--record``, branch gates of release 1.1            ``signoff_last.rst``
 ====== ======== ============================================================ ==========================
 
 A dot marks a figure that the run did not reach or that was not recorded.

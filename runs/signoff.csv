@@ -6,16 +6,16 @@ lpm_slice,bench_latency_cycles,7
 lpm_slice,bench_lookups_per_kcycle,1000
 lpm_slice,bench_sustain_end_ns,105271
 lpm_slice,bench_sustain_start_ns,103496
-lpm_slice,cell_area_um2,2850.43
+lpm_slice,cell_area_um2,2944.61
 lpm_slice,core_area_um2,55692.3
 lpm_slice,die_area_um2,57808.7
 lpm_slice,excepted_endpoints,550
 lpm_slice,exceptions,16
-lpm_slice,hold_slack_ns,0.012692
+lpm_slice,hold_slack_ns,0.013113
 lpm_slice,max_delays_ns,0.74
 lpm_slice,period_ns,0.74
-lpm_slice,power_mw,76.0773
-lpm_slice,setup_slack_ns,0.059289
-lpm_slice,synth_cells,16924
-lpm_slice,timed_endpoints,14570
-lpm_slice,wire_length_um,469087
+lpm_slice,power_mw,76.1699
+lpm_slice,setup_slack_ns,0.063216
+lpm_slice,synth_cells,16968
+lpm_slice,timed_endpoints,14578
+lpm_slice,wire_length_um,466263

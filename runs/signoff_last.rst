@@ -391,3 +391,46 @@ them, and the other windows were not checked.
 CI (``bash .ci/run``) in a clean clone of commit 8ce4b82, which adds only
 these records to the release commit, passed all eight of its steps in 16.0
 minutes.
+
+12. Run S18
+===========
+
+S18 is the whole sign-off run on layout F22 of release 1.1, the RTL with the
+branch clock gates, on commit e274378 with eight jobs and ``--record``, which
+wrote the new figures to ``runs/signoff.csv`` in place of comparing them. It
+took 28.9 minutes and ended:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 277 s
+   PASS  clocks       16 of 16 items passed, 863 s
+   PASS  mutants      2 of 2 items passed, 1452 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 262 s
+           note: 3 faults are planted only at a release
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lpm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Its main figures against those of S15 on F21 are listed in the following
+table.
+
+=============================== ======================= ======================
+Figure                          S15 (F21)               S18 (F22)
+=============================== ======================= ======================
+Setup slack, func, SS           +59.3 ps                +63.2 ps
+Hold slack, func, FF            +12.7 ps                +13.1 ps
+Setup slack, shift, SS          +504 ps                 +506 ps
+Static IR drop, worst rail      0.75%                   0.75%
+Port skew of ``clk``, SS        .                       15.0 ps (limit 37)
+Synthesized cells               16,924                  16,968
+Mutants caught (all, control)   30/30, 20/20            30/30, 20/20
+Coverage (lines, branches)      99.4%, 97.7%            99.4%, 97.8%
+Standing faults caught          6 of 6                  8 of 8
+=============================== ======================= ======================
+
+The mutant figures count the extra testbench of the result fields, which
+catches the one mutant of the new draw that the locked testbench leaves. The
+three release-only faults (idle ratio, idle branch gate and clock insertion)
+were not planted in S18. The DRC deck ran on the windows that the sign-off
+command draws, and the others were not checked.
+
