@@ -6,6 +6,39 @@
 LPM Forwarding Slice: Changes
 =====================================
 
+1.1
+===
+
+Power recovery on release 1.0, on layout F22. The idle ratio falls from
+14.0% to 3.7% (target 10%, limit 15%), with every limit of 1.0 met and every
+port behaving cycle for cycle as in 1.0 under the locked testbench.
+
+* A branch clock gate beside the clock entry above the gates of each bank,
+  and one above those of the north logic. Each branch enable is the OR of the
+  enable nets below it. The pipeline valid and access flags move behind the
+  branch gates with their own terms.
+* The ingress gate opens only for a taken key (``key_valid`` and the
+  registered ``key_ready``). The status term of the banks reads "search
+  running, or a command between DECODE and DONE".
+* The reset term of the gate enables comes from a bypass cell of its own in
+  the core reset synchronizer, ahead of the reset tree.
+* Simulation-only assertions: no gate below a closed branch gate is enabled,
+  each flag below a branch gate changes only with its term set, and every
+  gate enable with a reset term is 1 in reset. Each has a standing fault.
+* The idle check fails when a branch gate's output changes in the idle
+  window, with a standing fault that holds one branch gate on.
+* The clock tree step places the branch gates at the clock entry and times
+  the port registers by the rising edge, and the ECO re-times them on the
+  routed database.
+* The clock insertion delay at SS rises from 317 to 404 ps (mean of the
+  registers), with 136 ps of skew. The port registers stay within 16 ps of
+  the mean arrival.
+* The plain SDC of the views counts each budget from the reference register
+  of the block's own constraints, and agrees with them within 0.1 ps at SS
+  setup and FF hold.
+* An extra testbench of the result fields, for the one mutant that the locked
+  testbench leaves. It does not count in a release run.
+
 1.0
 ===
 

@@ -372,6 +372,85 @@ that now covers each.
      - ``make check-views``, ``make compare-views`` (LPM Forwarding Slice:
        Integration, sections 6 and 11), and the check's standing fault
 
+5. Review of the Branch Clock Gates
+===================================
+
+The change of release 1.1, one branch gate above the gates of each bank and
+one above those of the north logic, was read against the specification, the
+idle power record of F21 and the budgets, in every mode change and
+transition, before the RTL was written. The cases found are listed in the
+following table, with the test or run that covers each. R5-1 and R5-2 were
+found in the plan of the branch enables, before it was built as an OR of the
+enable nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 27 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R5-1
+     - A single key after an idle gap loads the hit register at edge 4, and
+       in cycle 4 only ``hit_valid`` is high. A branch enable built from the
+       stage valids of ingress, address, match and encode held every term
+       low, so the bank's branch blocked edge 5 and the encode registers kept
+       the previous key's result. Each key at one in four cycles or slower
+       returned the previous key's pointer with its own tag.
+     - Serious
+     - Each branch enable is the OR of the enable nets of every gate below
+       it. A flag moved behind a branch gate adds its own term.
+     - The locked testbench's ``workload`` and random runs. The assertion
+       that no gate below a closed branch gate is enabled, which fails in
+       all ten runs with the encode gate's enable left out of the bank
+       branches (standing fault ``branch_term_removed``)
+   * - R5-2
+     - At a quiet port, INSERT of entry 5 and then DELETE of entry 7. During
+       DELETE's DECODE no key, macro access, valid write or search runs, so
+       bank 0's branch stays shut and its column registers keep entry 5.
+       CHECK then clears valid bit 5 and returns OK, and a READ returns the
+       valid bit of the wrong entry.
+     - Serious
+     - As R5-1, with the status term (search running, or a command between
+       DECODE and DONE) in every bank's branch enable.
+     - The locked testbench's ``updates`` and random runs, and the
+       assertion of R5-1
+   * - R5-3
+     - Release 1.0's four-state reset check passed the update unit's gate
+       enable without its reset term. Checking gate enables for unknown
+       values would pass it too, since the state that drives that enable is
+       reset in the same block and is known.
+     - Minor
+     - An assertion that every gate enable carrying a reset term is 1 in
+       each cycle with the synchronous reset asserted.
+     - The assertion, which fails in the ``core_reset``,
+       ``core_clock_stop`` and ``mgmt_reset`` runs on that defect
+       (standing fault ``update_gate_unreset``)
+   * - R5-4
+     - A branch enable whose reset term has the wrong polarity is open
+       whenever the core is out of reset. Results stay correct, the
+       assertions hold and the idle ratio stays under 15%, so the change
+       would gain nothing with no check showing it.
+     - Minor
+     - The idle check fails when the output of a branch gate changes in the
+       testbench's idle window.
+     - The idle check on F22 (no changes on the four branch outputs) and
+       the standing fault ``branch_gate_open``, which holds bank 1's branch
+       gate on and gives 4,397 changes at a ratio of 5.7%, under the limit
+   * - R5-5
+     - 10% of the sustained power leaves 0.465 mW at idle. The ingress
+       register and its tree (0.143 mW), the ungated flops, the
+       ``mgmt_clk`` tree and leakage already came to about 0.225 mW, so the
+       target had little margin unless every part of the change was made.
+     - Minor
+     - The branch gates sit beside the clock entry, the north logic has
+       its own branch gate, the pipeline flags move behind the branch
+       gates, and the ingress gate opens only for a taken key.
+     - ``make report-idle-classes`` on F21 and F22
+       (``runs/branch_gates.rst``)
+
 The following weaknesses remain open and are not covered by any test or run.
 
 * The mutant of run S10 that holds the next-hop macro's enable at 1 only
@@ -381,5 +460,18 @@ The following weaknesses remain open and are not covered by any test or run.
   invariant would pass them.
 * The four-state reset check passed both netlists with the synchronous reset
   removed from the enable of the update unit's clock gate (LPM Forwarding
-  Slice: Specification, section 11.3).
+  Slice: Specification, section 11.3). The reset-term assertion of R5-3 now
+  catches that defect in the testbench, and the four-state check is
+  unchanged.
 * The plain constraint files hold for setup at SS and hold at FF only.
+* The mutant that inverts the result enable's reset term changes only the
+  result fields while ``result_valid`` is 0. The extra testbench of the
+  result fields catches it, but extra testbenches do not count in a release
+  run, where it stays a survivor (19 of 20 in the control logic).
+* The simulation-only assertions of the branch enables are left out of the
+  mutant runs, so a mutant in an enable term that only the assertions would
+  see survives unless the ports show it.
+* The macro clocks of F22 arrive 33 to 115 ps ahead of the mean register
+  arrival at SS (F21 up to 66 ps), since a macro gate may tap only its own
+  bank's subtree. Sign-off timing passes, but the capture margin of the
+  macro address and write-data paths is smaller than in F21.

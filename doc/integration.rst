@@ -76,7 +76,7 @@ at RTL freeze at 304.128 x 190.080 um (die), with the core 2.16 um inside it,
 and is given by the ``SIZE`` line of ``lpm_slice.lef``. Its derivation is in
 LPM Forwarding Slice: Specification, sections 9.1 and 9.6.
 
-The floorplan is shown below, from the final layout of run F21 (``make
+The floorplan is shown below, from the final layout of run F22 (``make
 floorplan-picture``). The three banks of match macros stand in two columns
 each, with a channel of logic beside each bank, and the next-hop macro sits
 north of the middle channel.
@@ -131,11 +131,16 @@ Clock        Function mode Shift mode Pin          Domain
 
 The block assumes that ``clk`` runs at least twice as fast as ``mgmt_clk``,
 because the command handshake uses a one-bit alternating tag. No clock is
-divided or generated inside the block. On the signed-off layout (run S13) the
-insertion delay of ``clk`` averages 292 ps at the slow corner in the sign-off
-clock check, with 70 ps of skew. The port registers of ``clk`` lie within
-11 ps of the mean arrival at every corner, and those of ``mgmt_clk`` within
-23 ps.
+divided or generated inside the block. On layout F22 of release 1.1 the
+insertion delay of ``clk`` averages 404 ps at the slow corner in the
+project's clock check, with 136 ps of skew at the registers, because the
+registers of each bank lie behind a branch clock gate at the clock entry and a
+register gate in the bank's channel. The port registers of ``clk`` lie within
+16 ps of the mean arrival at every corner, and those of ``mgmt_clk`` within
+13 ps (sign-off run S18). At idle, with no key and no command, only the
+``clk`` trunk from the pin to the four branch gates, the ingress gate and 13
+flops beside the clock entry switches, and every other clock gate of the
+block is shut (LPM Forwarding Slice: Specification, section 8.1).
 
 6. Port Budgets
 ===============
@@ -160,36 +165,47 @@ The inputs are timed as driven by ``BUFx4_ASAP7_75t_R``. The clock arrival
 at each register on a port path must be within 30 ps of the mean arrival.
 
 In ``lpm_slice_func.sdc`` and ``lpm_slice_shift.sdc`` each port delay is the
-budget of the table above plus the mean clock arrival at the registers of the
-port's clock, so that both files are plain SDC. The mean is taken over the
-rising-edge registers, without the macros and clock gates, from the final DEF
-and parasitics with one corner loaded (``flow/port_budgets.tcl``). A ``-max``
-delay takes the mean late arrival at SS, where setup is signed off, and a
-``-min`` delay the mean early arrival at FF, where hold is signed off,
-because static timing refers a ``-max`` delay to the late arrival and a
-``-min`` delay to the early one. An output delay subtracts the arrival. The
-arrivals of run F21 are listed in the following table.
+budget of the table above plus a clock arrival, so that both files are plain
+SDC. The block's own constraints count each budget from one reference
+register of the port's clock, the rising-edge register, without the macros
+and clock gates, whose arrival midway between early and late lies nearest
+the mean of all of them. The plain files take that register's arrival from
+the final DEF and parasitics with one corner loaded
+(``flow/port_budgets.tcl``). A ``-max`` delay takes its late arrival at SS,
+where setup is signed off, and a ``-min`` delay its early arrival at FF,
+where hold is signed off, because static timing refers a ``-max`` delay to
+the late arrival and a ``-min`` delay to the early one. An output delay
+subtracts the arrival. The arrivals of run F22 are listed in the following
+table, with the mean over the registers for comparison.
 
-============ ============ ========= ========= ========= =========
-Clock        Registers    SS early  SS late   FF early  FF late
-============ ============ ========= ========= ========= =========
-``clk``      2,164        270.69 ps 316.89 ps 141.31 ps 164.28 ps
-``mgmt_clk`` 217          203.82 ps 236.77 ps 111.85 ps 128.96 ps
-============ ============ ========= ========= ========= =========
+============ ========= ============ ============ ============ ============
+Clock        Registers SS early     SS late      FF early     FF late
+============ ========= ============ ============ ============ ============
+``clk``      2,164     344.65 ps    401.70 ps    172.64 ps    199.64 ps
+(mean)                 342.76 ps    403.56 ps    171.70 ps    200.59 ps
+``mgmt_clk`` 217       207.45 ps    240.76 ps    113.38 ps    130.97 ps
+(mean)                 207.16 ps    241.10 ps    113.39 ps    130.96 ps
+============ ========= ============ ============ ============ ============
+
+Release 1.0 took the mean late and early arrivals themselves. On F22 the
+register nearest the mean has an early-to-late spread well under the mean
+spread at SS, and the plain files then gave the outputs 19.7 ps more setup
+slack at SS than the block's own constraints. With the reference register's
+arrival they agree exactly (section 11 and below).
 
 In shift mode the arrivals are taken as the sign-off constraints give them,
 with ``scan_en`` held at 1, where static timing passes no edge through a
-clock gate and only the 25 ``clk`` and 24 ``mgmt_clk`` registers that no gate
+clock gate and only the 13 ``clk`` and 24 ``mgmt_clk`` registers that no gate
 drives are counted. The written shift constraints leave ``scan_en`` free
 instead, so that the registers behind the gates are timed, with capture and
 shift paths both at the shift period.
 
-Timed on the flat block (``make compare-views``, run F21), the plain files
-give the port slack of the sign-off constraints within 3.1 ps at SS for setup
-and at FF for hold. At the other corners they do not apply, because one
+Timed on the flat block (``make compare-views``, run F22), the plain files
+give the port slack of the block's own constraints within 0.1 ps at SS for
+setup and at FF for hold. At the other corners they do not apply, because one
 number cannot follow the arrival of three corners. Input hold then reads up
-to 126 ps tighter at SS than the block was closed to, and output setup up to
-157 ps looser at FF. For timing at the other corners the timing models, which
+to 172 ps tighter at SS than the block was closed to, and output setup up to
+202 ps looser at FF. For timing at the other corners the timing models, which
 carry each corner's own arrivals, must be used.
 
 7. Resets
@@ -233,9 +249,9 @@ The block is full scan with eight chains, from ``scan_in[i]`` to
 ======== ============ ======================================================
 Chains   Clock        Length
 ======== ============ ======================================================
-0 to 5   ``clk``      309 flops each (runs F13, F17, F20 and F21)
-6        ``clk``      307 flops (runs F13, F17, F20 and F21)
-7        ``mgmt_clk`` 213 flops (runs F13, F17, F20 and F21)
+0 to 5   ``clk``      309 flops each (runs F13, F17, F20, F21 and F22)
+6        ``clk``      307 flops (runs F13, F17, F20, F21 and F22)
+7        ``mgmt_clk`` 213 flops (runs F13, F17, F20, F21 and F22)
 ======== ============ ======================================================
 
 The scan flops have only an inverted output, so a chain can return the
@@ -254,8 +270,8 @@ the chains shift at 10 ns on both clocks.
 The static IR drop limit is 3% per rail, and it is shared between the levels.
 The drop inside the block adds to the drop of the top grid at the block's M9
 pins, so the sum of the two must stay within 3% of each rail. The block's own
-worst static drop at sign-off (run S13) was 0.75% (5.27 mV, VSS), fed at its
-M9 pins, so the top gets the remaining 2.25%. The
+worst static drop at sign-off (run S18, release 1.1) was 0.75% (5.26 mV,
+VSS), fed at its M9 pins, so the top gets the remaining 2.25%. The
 block's analysis budgets 3 mW for each match macro and 2 mW for the next-hop
 macro, 56 mW in all.
 
@@ -288,29 +304,31 @@ GDS free of it.
 
 Each timing model was timed as the one instance of a top whose ports carry the
 plain functional budgets, and the flat block (routed netlist and parasitics)
-under the same budgets, at each corner (``make compare-views``, run F21). The
+under the same budgets, at each corner (``make compare-views``, run F22). The
 worst slack of each port group is listed in the following table, flat block
 first, then the model and the difference, in ps.
 
 ================ ===== ========================= ========================= =========================
 Ports            Check SS                        TT                        FF
 ================ ===== ========================= ========================= =========================
-Key inputs       Setup +153.3 / +153.1 / -0.2    +131.9 / +132.0 / +0.1    +116.8 / +116.8 / 0.0
-``key_ready``    Setup +110.4 / +108.8 / -1.6    +303.7 / +301.9 / -1.8    +410.1 / +408.3 / -1.8
-Result outputs   Setup +108.8 / +107.2 / -1.6    +302.6 / +300.8 / -1.8    +409.3 / +407.5 / -1.8
-Register inputs  Setup +1140.1 / +1140.1 / 0.0   +1343.8 / +1343.7 / -0.1  +1458.6 / +1458.6 / 0.0
-Register outputs Setup +1634.6 / +1634.1 / -0.5  +1819.3 / +1819.3 / -0.1  +1915.9 / +1915.8 / -0.2
-Key inputs       Hold  -86.5 / -87.7 / -1.2      -19.1 / -20.6 / -1.5      +19.2 / +17.8 / -1.4
-``key_ready``    Hold  +298.0 / +299.5 / +1.5    +155.3 / +157.1 / +1.7    +75.0 / +76.5 / +1.5
-Result outputs   Hold  +258.0 / +259.7 / +1.7    +126.6 / +128.4 / +1.8    +53.4 / +55.0 / +1.6
-Register inputs  Hold  -29.6 / -29.5 / +0.1      +8.1 / +8.3 / +0.2        +27.8 / +28.0 / +0.1
-Register outputs Hold  +276.9 / +277.2 / +0.2    +158.8 / +158.9 / +0.1    +92.5 / +92.6 / +0.1
+Key inputs       Setup +78.0 / +79.9 / +1.9      +53.4 / +55.2 / +1.8      +36.1 / +37.9 / +1.8
+``key_ready``    Setup +117.7 / +115.8 / -1.8    +340.2 / +338.1 / -2.1    +467.3 / +465.1 / -2.2
+Result outputs   Setup +114.5 / +112.8 / -1.8    +338.2 / +336.1 / -2.1    +466.0 / +463.8 / -2.2
+Register inputs  Setup +1175.5 / +1171.1 / -4.4  +1368.5 / +1368.4 / -0.2  +1470.7 / +1470.6 / -0.2
+Register outputs Setup +1521.8 / +1521.9 / +0.1  +1731.1 / +1731.0 / -0.1  +1848.3 / +1848.3 / 0.0
+Key inputs       Hold  -129.2 / -131.2 / -2.0    -37.8 / -39.7 / -1.9      +12.7 / +10.7 / -1.9
+``key_ready``    Hold  +342.9 / +344.7 / +1.8    +174.8 / +176.4 / +1.7    +78.8 / +80.5 / +1.7
+Result outputs   Hold  +301.1 / +303.1 / +2.0    +144.7 / +146.5 / +1.8    +56.4 / +58.3 / +1.8
+Register inputs  Hold  -27.5 / -27.3 / +0.2      +8.2 / +8.5 / +0.3        +27.4 / +27.7 / +0.3
+Register outputs Hold  +269.6 / +269.9 / +0.2    +155.1 / +155.0 / 0.0     +90.3 / +90.3 / 0.0
 ================ ===== ========================= ========================= =========================
 
-The models agree with the flat block within 1.8 ps on every group at every
-corner. They read setup up to 1.8 ps pessimistic and output hold up to 1.8 ps
-optimistic, so the top should keep 2 ps of hold margin at the block's
-outputs. The negative input hold at SS and TT comes from the plain budgets,
+The models agree with the flat block within 4.4 ps on every group at every
+corner, and within 2.2 ps on every group but the register inputs at SS. They
+read the key inputs' setup up to 1.9 ps and the outputs' hold up to 2.0 ps
+optimistic, and are pessimistic elsewhere, so the top should keep 2 ps of
+setup margin at the key inputs and 2 ps of hold margin at the outputs. The
+negative input hold at SS and TT comes from the plain budgets,
 whose ``-min`` delays hold the FF arrival (section 6), and is the same in
 the flat block. It is no miss of the block, which is signed off for hold at
 FF. No worst path of the table starts or ends at a macro, so none of these
@@ -333,13 +351,14 @@ The views have the following limits.
 * The macros have typical timing views only, and the kit has no layout for
   them, so every arc through a macro is an estimate and the GDS holds them as
   empty cells.
-* The plain constraint files hold for layout F21 only, and for setup at SS
+* The plain constraint files hold for layout F22 only, and for setup at SS
   and hold at FF (section 6).
 * The timing models leave out the path exceptions that name an end point or a
   through point, such as the bounds on the reset inputs, so they can be
   tighter than the block.
-* The models agree with the flat block within 1.8 ps, and are up to 1.8 ps
-  optimistic for hold at the outputs (section 11).
+* The models agree with the flat block within 4.4 ps, and are up to 1.9 ps
+  optimistic for setup at the key inputs and 2.0 ps for hold at the outputs
+  (section 11).
 * The abstract obstructs every layer over the whole outline, so no top-level
   wire can cross the block.
 * The macros are empty cells in the GDS, so LVS at the top can compare the

@@ -60,8 +60,9 @@ to 25,000 cells that the plan estimated and far below the estimate of 72,000
 instances. ``BANKS`` = 3 is the top of its range and the size nearest the
 estimate, so it stays, and no function was added or removed to approach it.
 The RTL has grown since that first synthesis. The frozen RTL of layout F21
-synthesizes to 16,924 cells (figure ``synth_cells`` of sign-off run S13), so the
-planned size of the slice is about 17,000 cells. The cell limit is 34,000,
+synthesized to 16,924 cells (figure ``synth_cells`` of sign-off run S13), and
+that of release 1.1 (layout F22), with the branch clock gates, to 16,968
+(run S18), so the planned size of the slice is about 17,000 cells. The cell limit is 34,000,
 twice that size, and the size check holds the synthesized netlist to 1.5 times
 the limit (51,000 cells).
 
@@ -578,74 +579,114 @@ nor the port's view, and leaves CORE_RESET as it is.
 Every register group has its own ``lpm_clock_gate``, placed beside it, and is
 enabled by the condition that loads it. For a data register of a pipeline
 stage that is the valid bit of the data entering the stage, not the one
-already held. The groups and their enables are listed in the following table.
+already held. Above these gates sit four branch gates beside the clock entry,
+one for each bank and one for the north logic, so that at idle the ``clk``
+tree switches only from the port to the branch gates, the ingress gate and a
+few ungated flops. The groups and their enables are listed in the following
+table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 30 20 50
 
    * - Group
+     - Branch
      - Enable
    * - Ingress data register (address, tag)
-     - Registered ``key_ready``
+     - None
+     - A key taken (``key_valid`` and the registered ``key_ready``)
    * - Bank address register
+     - Bank
      - Valid of the entering lookup, or an update access
    * - Hit register
+     - Bank
      - Valid of the entering lookup
-   * - Encode, combine, tag and result registers
+   * - Encode register
+     - Bank
      - Valid of the data entering the group
    * - Valid flops, in groups of 32
-     - An update of the group, or ``srst_n`` low
-   * - Update unit state and command copy
-     - A command in progress, or ``srst_n`` low
+     - Bank
+     - An update of the group, or the synchronous reset
+   * - Search and valid-read registers
+     - Bank
+     - Search running, or a command between DECODE and DONE
    * - Clock pin of each match macro
+     - Bank
      - The bank's registered access, which is also the macro's ``ce_in``
+   * - Bank access flags
+     - Bank
+     - None below the branch, with their own term in the branch enable
+   * - Tag, combine and result registers
+     - North
+     - Valid of the data entering the group, and the synchronous reset for
+       the result register
    * - Clock pin of the next-hop macro
+     - North
      - The macro's ``ce_in`` (a lookup that hit, or an update access)
-   * - One-bit pipeline valid flags
-     - None, on ungated branches
+   * - Pipeline valid flags
+     - North
+     - None below the branch, with their own term in the branch enable
+   * - Update unit state, command copy, entry and result
+     - North
+     - A command in progress, a capture, an allocation or a finish, and the
+       synchronous reset for the state
+   * - Ingress flags, synchronizers, lock flop
+     - None
+     - None, on the ungated trunk
+
+A branch enable is the OR of the enable nets of every gate below it, never a
+separate list of conditions, so it is 1 in every cycle in which any of them
+is, reset and command decode included. A one-bit flag below a branch gate
+needs an edge when it is set and when it clears, so its term is its input or
+its own value (``v[n] | v[n+1]``). The status term enters each bank's branch
+because every bank's search and valid-read registers load in every search
+cycle. It is written as "search running, or a command between DECODE and
+DONE", since ``core_busy`` is also 1 while the core is locked after a reset.
+The reset term of every gate enable comes from a bypass cell of its own in the
+core reset synchronizer, ahead of the reset tree of the registers, and carries
+the same level as ``srst_n``.
+
+The RTL holds three simulation-only assertions on these enables, which the
+testbench runs check in every cycle. No gate or flag below a closed branch
+gate is enabled. Each flag below a branch gate changes only in a cycle in
+which its term is 1. Every gate enable that carries a reset term (valid
+groups, update control, result register and the branch gates) is 1 in every
+cycle in which the synchronous reset is asserted.
+
+The ingress gate opens only for a key that is taken, so it is shut at idle.
+``key_valid`` drives this one gate enable and the valid flag, not a select on
+the 44 flops of the register, and the gate is placed beside the key pins. On
+layout F22 the path from ``key_valid`` to the gate's enable has 78.0 ps of
+setup slack at SS with the flow's parasitics (``runs/branch_gates.rst``).
 
 The macro clocks are gated because the idle power report of the first routed
 layout put the clock buffers of the 19 macros at 0.37 mW of the 0.99 mW that
-was left at idle. A macro with ``ce_in`` = 0 still switches its clock pin, and
-those pins were then the largest load on the tree.
-
-The ingress data register is the one group that stays clocked at idle,
-because it is enabled by the registered ``key_ready`` alone (DR-5 in LPM
-Forwarding Slice: Design Review) and ``key_ready`` stays 1 there. Leaving
-``key_valid`` out of its enable keeps the key input path short (section 10).
-In the core domain at idle, with no keys and no commands, the clock reaches
-only the tree up to the gates, the one-bit flags, the synchronizers and the
-ingress register. The match macros' ``ce_in`` is 0 when no lookup or update
-uses them, and their write-data selects give 0 outside write cycles, so
-``wd_in`` does not toggle under lookups.
+was left at idle. A macro with ``ce_in`` = 0 still switches its clock pin.
+The match macros' ``ce_in`` is 0 when no lookup or update uses them, and
+their write-data selects give 0 outside write cycles, so ``wd_in`` does not
+toggle under lookups.
 
 The idle limit is standard-cell power at most 15% of that under sustained
-lookups, with clocks running.
+lookups, with clocks running, and release 1.1 aims at 10%. In run F21, before
+the branch gates, the ungated trunk that reached all 66 gates of ``clk`` took
+0.418 mW of the 0.652 mW left at idle, 9.0 points of the 14.0% ratio, and the
+ingress register, open at idle, another 3.1 points. With the branch gates and
+the ingress enable, layout F22 reads 3.7% (0.1717 mW over 4.6670 mW), with
+the trunk at 2.7 points, as given by class in ``runs/branch_gates.rst``.
 
-At idle most of that power is the ungated trunk of the ``clk`` tree, which
-reaches the clock gates of all three channels and the ungated flags: 0.448 mW
-of 0.705 mW in run F17, whose tree was sized for 37.5 ps of clock slew at the
-registers at the slow corner. The tree is built for 50 ps there instead,
-against the sign-off limit of 60 ps at the typical corner. That took the
-``clk`` tree from 283 to 177 buffers and the idle ratio from 14.9% to 14.1%
-(run F19).
-
-The ungated trunk is the class that binds the idle ratio. In run F21 it took
-0.418 mW of the 0.652 mW left at idle, 9.0 points of the 14.0% ratio. The
-ingress register and the 10 tree buffers behind its gate, the one gate open
-at idle, took another 0.143 mW, or 3.1 points, and no other class reaches
-2 points (``runs/idle_power.rst``). Trials of smaller tree buffers and a
-higher slew aim did not give a layout that kept both the ratio and the global
-route, so the margin is 1.0 point.
-
-The port registers (the key ingress, ``key_ready``, the result registers and
-the core reset synchronizer behind the gated outputs) sit near the clock
-entry, where every tap of the tree arrives early. After the tree is built, a
-port group more than 10 ps from the mean register arrival is first moved to
-another tap. A group still more than 15 ps early then gets one or two
-``BUFx2`` clock buffers in front of its clock pin, each adding about 30 ps, so
-that it ends within 15 ps of the mean at the tree step (run F16).
+The tree is built with the branch gates as sinks of the trunk and roots of
+their own subtrees. Before the tree step the branch gates are found by name
+and placed side by side two rows under the ``clk`` pin. After the tree, each
+macro's clock gate is joined to a tap of its own bank's subtree, and a port
+group is moved only among taps of its own subtree. The registers' mean
+arrival lies later than in F21 by about one gate delay. The port registers
+(the key ingress, ``key_ready``, the result registers and the core reset
+synchronizer behind the gated outputs) sit near the clock entry, where every
+tap arrives early. A port group more than 10 ps from the mean register
+arrival of the rising edge is first moved to another tap, and one still more
+than 15 ps early then gets ``BUFx2`` clock buffers in front of its clock pin,
+each adding about 25 ps. The routed database gets one more such buffer for a
+group that is still more than 20 ps early (section 9.7).
 
 8.2 Scan
 --------
@@ -851,7 +892,8 @@ own middle groups (section 9.2). The AND of the bottom and middle rows' read
 data is kept as a net, so that one wire a column runs up to the hit register.
 The middle channel, which also carries the register port, is 3 um wider than
 the outer two. The tightest gcells still read 109% of what detailed routing
-fills, so the margin is small.
+fills on F21, and 105% on F22 of release 1.1, which also ends with no edge
+over, so the margin is small.
 
 9.6 Outline at RTL freeze
 -------------------------
@@ -871,9 +913,9 @@ Utilization, first placement 56.3% (cells, taps and macros)
 ============================ =======================================
 
 After the freeze an RTL change needs a reason from a report, a review or a
-failing test. Two have been made, as listed in the following table. The
+failing test. Three have been made, as listed in the following table. The
 outline stays as frozen, and the floorplan check reads 56.76% utilization at
-the first placement of run F21.
+the first placement of runs F21 and F22.
 
 =================================== =========================================
 Change                              Reason
@@ -882,6 +924,9 @@ Lock flop of the core reset         Review finding R3-1 (LPM Forwarding
                                     Slice: Design Review)
 Write data built by field, lower    Global-route overflow of run F20, 22
 rows' hit AND kept as a net         gcell edges (section 9.5)
+Branch clock gates, ingress gate    Idle power by class of run F21, the
+enabled by a taken key (release     ungated trunk at 9.0 of the 14.0% ratio
+1.1)                                (section 8.1)
 =================================== =========================================
 
 9.7 ECO after routing
@@ -895,6 +940,13 @@ pins were added or moved lose their wires. With no slack below the margins
 the database is kept unchanged. The margins cover the difference between the
 flow's extraction and that of sign-off, which was 12.6 ps of setup and 0.1 ps
 of hold on layout F13.
+
+The same step measures each port register group against the mean register
+arrival of the rising edge at the slow corner, with the extracted wires. A
+group more than 20 ps early gets one ``BUFx2`` clock buffer in front of its
+clock pin, which is placed and routed in the same way. The routed branches of
+the banks can run later than the tree step's estimate, and further than the
+short ones of the port registers beside the clock entry.
 
 10. Budgets
 ===========
@@ -1118,18 +1170,24 @@ fail once on a bad input, and fails when it cannot run.
      - At most 25% of cells
    * - Idle ratio
      - Standard-cell power in the idle window over that in the sustained
-       window, at most 15%, on the routed design
+       window, at most 15%, on the routed design, with the 10% target of
+       release 1.1 reported. The check also fails when the output of a
+       branch gate changes in the idle window
    * - Clock skew and insertion delay
      - Port registers within 30 ps of the mean arrival, and the tree's skew
        and insertion delay reported
 
 There is one level, so flat timing across a hierarchy does not apply.
 
-Each of these checks also has a standing fault in the sign-off configuration
-(``[[fault]]`` in ``signoff/lpm_slice.toml``), which plants one real defect in
-a copy of the project and its build and runs the check, which must fail with
-its own words. The defects are listed in the following table. The idle-ratio
-and clock faults take minutes each and are planted only in a release run.
+Each of these checks, and each of the two assertions of section 8.1 that a
+defect could silence, also has a standing fault in the sign-off configuration
+(``[[fault]]`` in ``signoff/lpm_slice.toml``). A fault plants one real defect
+in a copy of the project and its build and runs the check, which must fail
+with its own words, or the testbench, which must fail. The defects are listed
+in the following table. The idle-ratio and clock faults take minutes each and
+are planted only in a release run. In release 1.0 the idle fault tied the
+macro gates alone, which the branch gates now hide at idle, so the branch
+gates are tied with them.
 
 ================================ ==============================================
 Check                            Planted defect
@@ -1137,7 +1195,13 @@ Check                            Planted defect
 Scan shift                       One scan input of the routed netlist left open
 Four-state reset                 The port sequencer's state left out of the
                                  management reset (RTL patch, then synthesis)
-Idle ratio (release)             The enables of the 19 macro clock gates tied to 1
+Idle ratio (release)             The enables of the 19 macro clock gates and of
+                                 the four branch gates above them tied to 1
+Idle ratio, branch (release)     The enable of bank 1's branch gate tied to 1
+Reset-term assertion (bench)     The reset term left out of the update unit's
+                                 control gate enable (RTL patch)
+Branch-enable assertion (bench)  The encode gate's enable left out of each
+                                 bank's branch enable (RTL patch)
 Floorplan and scan targets       One match macro mirrored in the final DEF
 SLVT share                       Every cell of the routed netlist swapped to SLVT
 Withdrawn shape                  A macro of the hand-off netlist renamed to the
@@ -1149,10 +1213,12 @@ Clock insertion (release)        150 um of M2 added to the clock branch of one
 The four-state reset check has a known gap. With the synchronous reset
 removed from the enable of the update unit's clock gate, a core that starts
 with that gate closed would never load its reset values, yet the check passed
-both netlists. The likely cause, which was not confirmed, is that the
-simulator takes an unknown gated clock as an edge, so the registers behind the
-gate still load their reset values. The check stays as it is, and no project
-check catches that defect.
+both netlists of release 1.0. The likely cause, which was not confirmed, is
+that the simulator takes an unknown gated clock as an edge, so the registers
+behind the gate still load their reset values. The reset-term assertion of
+section 8.1 now catches that defect in the testbench runs (``core_reset``,
+``core_clock_stop`` and ``mgmt_reset`` fail on it), and it stands as a fault.
+The four-state check itself is unchanged.
 
 11.4 Results
 ------------
@@ -1188,11 +1254,21 @@ Figure                 Limit            Result
 ``holdoff_cycles``     at most 600      133
 ====================== ================ =======
 
-The sign-off tool's mutant check (run S13) caught 30 of 30 mutants drawn over
-all modules and 20 of 20 drawn in the control logic, against 26 and 14
-required. Its coverage check measured 99.4% of the RTL's lines and 97.7% of
-its branches, against 90% required. These figures are from the RTL. The
-netlist runs of section 11.1 are not among them.
+The sign-off tool's mutant check (run S18, release 1.1) caught 30 of 30
+mutants drawn over all modules and 20 of 20 drawn in the control logic,
+against 26 and 14 required. Its coverage check measured 99.4% of the RTL's
+lines and 97.8% of its branches, against 90% required. These figures are from
+the RTL. The netlist runs of section 11.1 are not among them.
+
+One mutant of the release 1.1 draw, the result enable's reset term inverted,
+passes every run of the locked testbench, because it changes only the result
+fields while ``result_valid`` is 0. The extra testbench
+``tests/bench/lpm_result_hold_tb.sv`` checks that those fields are 0 after a
+core reset until the first result and hold the last result between results,
+and catches it. The mutant check counts extra testbenches except in a release
+run, where the locked testbench alone gives 19 of 20 in the control logic.
+The simulation-only assertions of section 8.1 are not part of the mutant
+runs, which read the RTL without assertions.
 
 The mutants are drawn from the RTL, so each RTL change draws a new set. In
 run S10 the one mutant not caught held the next-hop macro's enable at 1. That
