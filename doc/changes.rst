@@ -9,9 +9,11 @@ LPM Forwarding Slice: Changes
 1.1
 ===
 
-Power recovery on release 1.0, on layout F22. The idle ratio falls from
-14.0% to 3.7% (target 10%, limit 15%), with every limit of 1.0 met and every
-port behaving cycle for cycle as in 1.0 under the locked testbench.
+Power recovery on release 1.0, on layout F22 at commit 5452c26. The idle
+ratio falls from 14.0% to 3.7% (target 10%, limit 15%), with every limit of
+1.0 met and every port behaving cycle for cycle as in 1.0 under the locked
+testbench. A clean-checkout ``make signoff`` (run S19) and a release run
+(S20) of that commit gave SIGNOFF PASS.
 
 * A branch clock gate beside the clock entry above the gates of each bank,
   and one above those of the north logic. Each branch enable is the OR of the

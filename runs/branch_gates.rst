@@ -68,7 +68,7 @@ registers use and the check reads, put them 36 ps early. T24 was not kept.
 =============
 
 F22 measures every arrival of the tree step by the rising edge. The port
-groups then read 45 to 70 ps early after the tree, and got two or three
+groups then read 45 to 70 ps early after the tree, and got one to three
 ``BUFx2`` clock buffers each, which left them within 15 ps. The ECO on the
 routed database now also measures each port group at the slow corner with
 the extracted wires and puts one more ``BUFx2`` in front of a group still
@@ -154,7 +154,8 @@ branch outputs do not change in the idle window. The 25 ungated ``clk`` flops
 of F21 are now 13 (the reset synchronizer, ``key_ready``, ``lookup_valid``,
 the lock flop and the request and unlock synchronizers), and the other 24
 ungated flops are those of the ``mgmt_clk`` domain, which has no branch gate.
-Leakage rose with the SLVT cells of the timing repair (68 to 364 cells).
+Leakage rose with the SLVT cells of the timing repair (272 cells in F21,
+364 in F22).
 
 The idle ratio of F22 is 3.7%, against the target of 10% and the limit of
 15%. The trunk, which bound F21, is now 2.7 points. Every part of the change

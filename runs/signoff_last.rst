@@ -434,3 +434,74 @@ three release-only faults (idle ratio, idle branch gate and clock insertion)
 were not planted in S18. The DRC deck ran on the windows that the sign-off
 command draws, and the others were not checked.
 
+13. Runs S19 and S20: Release 1.1
+=================================
+
+S19 is ``make signoff`` in a clean clone of commit 5452c26, the release
+commit of 1.1, with an empty HOME and an empty ``build`` folder, on a machine
+with 15 cores and none of the earlier build results. It rebuilt the platform
+copy, the netlist, layout F22 and the views, and ran the whole sign-off run
+with eight jobs and the project's checks. It took 22.3 minutes (1,335 s) and
+ended:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 25 s
+           note: the design has 16926 of the 34000 cells planned
+   PASS  mutants      2 of 2 items passed, 635 s
+           note: all: 100.0% by the design's own bench alone, which is what binds at a release
+           note: control: 95.0% by the design's own bench alone, which is what binds at a release
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 119 s
+           note: 3 faults are planted only at a release
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS lpm_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   check_clocks: PASS port registers within 30.0 ps of the mean arrival (slow 15.7 ps, fast 7.8 ps)
+   idle_ratio: PASS idle 0.1717 mW over sustained 4.6670 mW cell power = 3.7% (limit 15%, target 10%, typical corner, macros excluded)
+   check_views: PASS
+   checks: PASS
+
+Its figures equal those that S18 wrote to ``runs/signoff.csv`` (setup slack
+0.063216 ns, hold slack 0.013113 ns, cell area 2,944.61 um2, wire length
+466,263 um, 16,968 synthesized cells), and the record check compared all 22
+of them. The working build of F22 was not on this machine, so its DEF was
+not compared byte for byte; the SHA-256 of the DEF that S19 wrote is
+``c3af878262eb461f735fdb80d9e7c52e9261f98be51fc8bf7558cadf0adffeb4`` and that
+of its GDS ``be78b0c0a898cc59699cea204276dbcb8d67f825ccf6979826fdfa37da9aa698``
+(the same file as the view ``lpm_slice.gds``), for a later rebuild to compare.
+The project's checks gave utilization 56.76%, aspect 1.6000, 8 chains of 309,
+309, 309, 309, 309, 309, 307 and 213 flops shifting, SLVT 1.8% (364 of 20,328
+cells), port registers within 15.7 ps (SS) and 7.8 ps (FF) of the mean
+arrival, no unknown control output after reset, an idle ratio of 3.7% with no
+branch gate output changing in the idle window, no view naming the withdrawn
+shape, and every view read back. The mutant check counted 30 of 30 and 20 of
+20 with the extra testbench of the result fields; the locked testbench alone
+catches 19 of the 20 control mutants.
+
+S20 is ``signoff run signoff/lpm_slice.toml -j 8 --release`` in the same
+clone, with a new empty HOME, on what S19 built. It took 14.5 minutes (872 s)
+and ended:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 601 s
+           note: survivor 106 (control): rtl/lpm_result.sv:219: u_bank[0].u_match.gate_srst_n inverted in '!gate_srst_n', in the logic of u_result.result_enable
+   PASS  drc          3 of 3 items passed, 609 s
+           note: the deck ran on 124 of the die's 620 windows; --seed draws others
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       11 of 11 items passed, 261 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS lpm_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+At a release only the locked testbench counts: 30 of 30 mutants of the whole
+draw and 19 of 20 of the control draw (95%, limit 70%), with mutant 106 as
+the survivor that the extra testbench catches outside a release. All eleven
+standing faults were caught, the three release-only ones among them:
+``port_clock_detour`` (``check_clocks: FAIL``), ``branch_gate_open``
+(``idle_ratio: FAIL branch gate``) and ``macro_gates_open`` (``idle_ratio:
+FAIL ratio``). Coverage read 99.4% of lines (353 of 355) and 97.8% of
+branches (134 of 137). The DRC deck ran on 124 of the die's 620 windows in
+each run, as the sign-off command draws them, and the other windows were not
+checked.
