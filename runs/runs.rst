@@ -129,6 +129,7 @@ S17    F21      PASS, release 1.0, ``--release`` on the build of S16          ``
 S18    F22      PASS, with ``--record``, branch gates of release 1.1            ``signoff_last.rst``
 S19    F22      PASS, release 1.1, from ``make signoff`` in a clean clone     ``signoff_last.rst``
 S20    F22      PASS, release 1.1, ``--release`` on the build of S19          ``signoff_last.rst``
+S21    F21      PASS, release 1.0 again, ``make signoff`` in a clean clone    ``signoff_last.rst``
 ====== ======== ============================================================ ==========================
 
 A dot marks a figure that the run did not reach or that was not recorded.

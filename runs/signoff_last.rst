@@ -505,3 +505,28 @@ FAIL ratio``). Coverage read 99.4% of lines (353 of 355) and 97.8% of
 branches (134 of 137). The DRC deck ran on 124 of the die's 620 windows in
 each run, as the sign-off command draws them, and the other windows were not
 checked.
+
+CI (``bash .ci/run`` with an empty HOME) in a clean clone of commit 6f38a09,
+which adds only these records to the release commit, passed all eight of its
+steps in 6.6 minutes on the same machine.
+
+14. Run S21: Release 1.0 Rebuilt
+================================
+
+S21 is ``make signoff`` in a clean clone of commit ec01d95, the release
+commit of 1.0, with an empty HOME and an empty ``build`` folder, on the
+machine of S19. It took 20.6 minutes (1,235 s) and ended:
+
+.. code-block:: text
+
+   PASS  faults       6 of 6 items passed, 114 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS lpm_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   check_clocks: PASS port registers within 30.0 ps of the mean arrival (slow 11.7 ps, fast 12.7 ps)
+   idle_ratio: PASS idle 0.6516 mW over sustained 4.6514 mW cell power = 14.0% (limit 15%, typical corner, macros excluded)
+   checks: PASS
+
+Its setup slack (0.059289 ns) and hold slack (0.012692 ns) and its idle
+ratio equal those of S16 on layout F21, so release 1.0 still rebuilds from
+its own commit. Its record check compared it with the figures that commit
+holds in ``runs/signoff.csv``.
