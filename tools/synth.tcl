@@ -59,15 +59,20 @@ set_layout_estimate -figures {derate 0.05}
 # Design
 # ------------------------------------------------------------------------------
 
-# File list in compile order, one path from the root a line
-set list [open rtl/files.f]
+# File list in compile order, one path from the source root a line. The ECO
+# synthesizes a patched copy of the sources, whose root SYNTH_SOURCE_ROOT names.
+set source_root ""
+if {[info exists ::env(SYNTH_SOURCE_ROOT)]} {
+    set source_root $::env(SYNTH_SOURCE_ROOT)/
+}
+set list [open ${source_root}rtl/files.f]
 foreach line [split [read $list] "\n"] {
     regsub {(//|#).*} $line {} line
     foreach word $line {
         if {[regexp {^\+incdir\+(.*)} $word -> folder]} {
-            read_rtl -include $folder
+            read_rtl -include $source_root$folder
         } else {
-            read_rtl -top $top $word
+            read_rtl -top $top $source_root$word
         }
     }
 }

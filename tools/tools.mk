@@ -51,6 +51,22 @@ $(SYNTH_DIR)/lpm_slice.v: tools/synth.tcl rtl/files.f $(RTL_FILES) constraints/f
 	grep -h -e 'FLOW-040' -e 'PROOF-001' $(SYNTH_DIR)/lpm_slice.log
 	cat $(SYNTH_DIR)/lpm_slice.vt.rpt
 
+# Patched RTL of the ECO, synthesized again only when the text of its sources,
+# the script or the constraints changes
+ECO_SYNTH_DIR = build/eco/synth
+
+.PHONY: eco-synth
+
+eco-synth: eco-source
+	sum=$$(cat tools/synth.tcl constraints/func.sdc build/eco/src/rtl/* | sha256sum | cut -c1-16); \
+	if [ ! -f $(ECO_SYNTH_DIR)/lpm_slice.v ] || [ "$$(cat $(ECO_SYNTH_DIR)/inputs 2>/dev/null)" != "$$sum" ]; then \
+	    rm -rf $(ECO_SYNTH_DIR); mkdir -p $(ECO_SYNTH_DIR); \
+	    SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_SOURCE_ROOT=build/eco/src $(SYNTH_EXE) tools/synth.tcl \
+	        > $(ECO_SYNTH_DIR)/lpm_slice.log 2>&1 || { tail -40 $(ECO_SYNTH_DIR)/lpm_slice.log; exit 1; }; \
+	    echo $$sum > $(ECO_SYNTH_DIR)/inputs; \
+	    cat $(ECO_SYNTH_DIR)/lpm_slice.vt.rpt; \
+	fi
+
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
