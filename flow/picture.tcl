@@ -2,15 +2,7 @@
 # picture.tcl      layout picture of lpm_slice from a DEF
 # ==============================================================================
 
-set platform $::env(FLOW_PLATFORM)
-
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach lef [lsort [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef]] {
-    read_lef $lef
-}
-read_lef $platform/lef/fakeram7_64x256.lef
-read_lef $platform/lef/fakeram_256x64.lef
-read_def $::env(FLOW_DEF)
+source [file join [file dirname [info script]] read_layout.tcl]
 
 # Without a window the picture needs its area given, or nothing is drawn.
 set die   [[ord::get_db_block] getDieArea]
