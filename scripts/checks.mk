@@ -16,6 +16,9 @@ CHECK_DEF      ?= $(CHECK_RESULTS)/6_final.def
 CHECK_SPEF     ?= $(CHECK_RESULTS)/6_final.spef
 CHECK_GDS      ?= $(CHECK_RESULTS)/6_final.gds
 CHECK_SYNTH    ?= $(SYNTH_DIR)/lpm_slice.v
+CHECK_PLACED   ?= $(CHECK_RESULTS)/3_place.def
+CHECK_BENCH    ?= tb
+CHECK_IDLE_BAR ?= 15
 
 OPENROAD     = openroad -no_splash -exit
 LAYOUT_ENV   = PLATFORM_DIR=$(CHECK_PLATFORM) LAYOUT_DEF=$(CHECK_DEF) LAYOUT_SPEF=$(CHECK_SPEF)
@@ -41,7 +44,7 @@ checks:
 
 check-floorplan:
 	mkdir -p $(CHECK_WORK)
-	$(LAYOUT_ENV) PLACED_DEF=$(CHECK_RESULTS)/3_place.def FLOW_CONFIG=flow/config.mk \
+	$(LAYOUT_ENV) PLACED_DEF=$(CHECK_PLACED) FLOW_CONFIG=flow/config.mk \
 	    $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -v -e '^\[INFO' -e '^\[WARNING ODB' \
 	    | tee $(CHECK_WORK)/floorplan.log | grep -e '^FAIL' -e '^check_floorplan' ; \
 	grep -q '^check_floorplan: PASS' $(CHECK_WORK)/floorplan.log
@@ -62,7 +65,8 @@ check-reset-x:
 	$(SCRIPT_ENV) scripts/reset_xcheck $(CHECK_SYNTH) $(CHECK_NETLIST)
 
 check-idle:
-	$(SCRIPT_ENV) LAYOUT_DEF=$(CHECK_DEF) LAYOUT_SPEF=$(CHECK_SPEF) scripts/idle_ratio $(CHECK_NETLIST)
+	$(SCRIPT_ENV) LAYOUT_DEF=$(CHECK_DEF) LAYOUT_SPEF=$(CHECK_SPEF) BENCH_DIR=$(CHECK_BENCH) IDLE_LIMIT=$(CHECK_IDLE_BAR) \
+	    scripts/idle_ratio $(CHECK_NETLIST)
 
 # The hand-off views are checked too, once make views has written them.
 CHECK_VIEWS ?= build/views
