@@ -7,6 +7,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk
+include eco/eco.mk
 -include scripts/checks.mk
 
 SIGNOFF_CONFIG = signoff/lpm_slice.toml
