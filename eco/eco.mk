@@ -74,6 +74,24 @@ $(ECO_RESULTS)/6_final.def: eco/eco.tcl $(ECO_PATCH) $(FLOW_RESULTS)/6_final.odb
 	test -f $(ECO_RESULTS)/6_final.gds
 
 # ------------------------------------------------------------------------------
+# Sign-off of the 1.2 layout
+# ------------------------------------------------------------------------------
+
+ECO_SIGNOFF_CONFIG = signoff/lpm_slice_eco1.toml
+
+.PHONY: eco-bench eco-early eco-layout-check
+
+eco-bench: eco-source
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/eco1-bench
+
+eco-early:
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(ECO_RESULTS)/6_final.def --out $(SIGNOFF_OUT)/eco1-early
+
+eco-layout-check:
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,frozen,placement,routing,slack,goals \
+	    --out $(SIGNOFF_OUT)/eco1-layout
+
+# ------------------------------------------------------------------------------
 # Views and checks of the 1.2 layout
 # ------------------------------------------------------------------------------
 

@@ -183,7 +183,7 @@ proc legalize_new_cells {} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![dict exists $::is_new [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
+            $inst setPlacementStatus FIXED
             lappend locked $inst
         }
     }

@@ -107,14 +107,14 @@ reason = "the results are held while done is high, and the port loads them only 
 # ------------------------------------------------------------------------------
 
 # Ports, pins, outline, placement and clock tree of the signed-off 1.1 layout
-# stay as they are. The exceptions are the sinks and the gate of the miss
-# pointer, and the filler, which is removed around the new cells and placed
-# again.
+# stay as they are. The exceptions are the miss pointer's flops, new sinks of
+# the north branch, and their new clock gate. Filler is removed around the
+# new cells and placed again, which the placement check allows.
 [frozen]
 start  = "$start/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_update.miss_pointer*", "u_update.u_miss_gate.u_cell", "FILLER*"]
-reason = "the miss pointer's 16 scan flops are new sinks of the north branch, clocked by their own new gate, and filler makes room for the new cells"
+except = ["u_update.miss_pointer*", "u_update.u_miss_gate.u_cell"]
+reason = "the miss pointer's 16 scan flops are new sinks of the north branch, clocked by their own new gate"
 
 [[goal]]
 figure = "cells_added"
