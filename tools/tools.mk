@@ -84,22 +84,32 @@ equivalence: $(SYNTH_DIR)/lpm_slice.v
 	cd "$$(realpath $(EQUIV_DIR)/synth)" && $(EQUIV_EXE) --config job.yaml
 
 # A netlist with scan compares in functional mode, without the scan outputs.
+# The ECO's netlist compares with its patched RTL in a folder of its own.
 ROUTED_NETLIST ?= build/flow/results/asap7/lpm_slice/base/6_final.v
+ROUTED_RTL     ?= $(RTL_FILES)
+ROUTED_CASE    ?= routed
 
 equivalence-routed: $(SYNTH_DIR)/lpm_slice.v
-	rm -rf $(EQUIV_DIR)/routed
-	mkdir -p $(EQUIV_DIR)/routed/in
+	rm -rf $(EQUIV_DIR)/$(ROUTED_CASE)
+	mkdir -p $(EQUIV_DIR)/$(ROUTED_CASE)/in
 	$(SYNTH_EXE) ref --top lpm_slice --remove-port scan_out \
 	    --lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
 	    --lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
 	    --lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
 	    --lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
 	    --lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
-	    -o $(EQUIV_DIR)/routed/in/lpm_slice.ref.v $(RTL_FILES)
+	    -o $(EQUIV_DIR)/$(ROUTED_CASE)/in/lpm_slice.ref.v $(ROUTED_RTL)
 	perl -0pe 's/,\s*scan_out\s*\)\s*;/);/ or s/\bscan_out\s*,\s*//; s/^(\s*)output(.*)\bscan_out\s*;/$$1wire$$2scan_out;/m' \
-	    $(ROUTED_NETLIST) > $(EQUIV_DIR)/routed/in/lpm_slice.v
-	sed "s|@LIBDIR@|$$(realpath $(PLATFORM_DIR)/lib/NLDM)|" tools/eqcheck/routed.yaml > $(EQUIV_DIR)/routed/job.yaml
-	cd "$$(realpath $(EQUIV_DIR)/routed)" && $(EQUIV_EXE) --config job.yaml
+	    $(ROUTED_NETLIST) > $(EQUIV_DIR)/$(ROUTED_CASE)/in/lpm_slice.v
+	sed "s|@LIBDIR@|$$(realpath $(PLATFORM_DIR)/lib/NLDM)|" tools/eqcheck/routed.yaml > $(EQUIV_DIR)/$(ROUTED_CASE)/job.yaml
+	cd "$$(realpath $(EQUIV_DIR)/$(ROUTED_CASE))" && $(EQUIV_EXE) --config job.yaml
+
+.PHONY: eco-equivalence
+
+eco-equivalence:
+	$(MAKE) --no-print-directory equivalence-routed ROUTED_CASE=eco1 \
+	    ROUTED_NETLIST=build/flow/results/asap7/lpm_slice/eco1/6_final.v \
+	    ROUTED_RTL="$(addprefix build/eco/src/,$(RTL_FILES))"
 
 # ------------------------------------------------------------------------------
 # Simulation
