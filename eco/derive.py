@@ -351,6 +351,27 @@ def main():
             continue
         by_value[bits].append(net)
 
+    # Of the start layout's nets that carry one value, a term takes the one
+    # whose driver lies nearest to the register that it feeds, among drivers
+    # of full strength. The weakest copy of the core reset, a hold buffer,
+    # slowed the reset paths of the banks by 150 ps at SS when it took 16
+    # more loads, and the strongest, far away, drew the new cells away from
+    # their registers.
+    def drive(net):
+        master = old.insts[old_driver[net][0]][0]
+        match = re.search(r"x(\d+)(?:p(\d+))?", master.split("_ASAP7")[0].replace("xp", "x0p"))
+        return float("%s.%s" % (match.group(1), match.group(2) or 0)) if match else 1.0
+
+    def start_net(bits, near=None):
+        nets = [net for net in by_value[bits] if drive(net) >= 1.0] or by_value[bits]
+        if near is None:
+            return min(nets, key=lambda net: (-drive(net), len(old_loads.get(net, [])), net))
+
+        def distance(net):
+            x, y = old.location.get(old_driver[net][0], near)
+            return abs(x - near[0]) + abs(y - near[1])
+        return min(nets, key=lambda net: (distance(net), len(old_loads.get(net, [])), net))
+
     # State cells pair by name, without the suffix that synthesis appends
     old_state = {}
     for name, (master, pins) in old.insts.items():
@@ -421,12 +442,12 @@ def main():
             return resolved[net]
         if MIN_COUNT <= ones <= VECTORS - MIN_COUNT:
             if bits in by_value:
-                resolved[net] = ("old", by_value[bits][0])
+                resolved[net] = ("old", start_net(bits))
                 return resolved[net]
             inverse = ~bits & MASK
             if inverse in by_value:
                 wire = new_net()
-                create("INVx1_ASAP7_75t_R", {"A": ("old", by_value[inverse][0]), "Y": ("net", wire)})
+                create("INVx1_ASAP7_75t_R", {"A": ("old", start_net(inverse)), "Y": ("net", wire)})
                 resolved[net] = ("net", wire)
                 return resolved[net]
         if source is None:
@@ -459,13 +480,41 @@ def main():
 
     def literal(value):
         if value in literal_nets:
+            if literal_nets[value][0] == "old" and value in by_value:
+                literal_nets[value] = ("old", start_net(value, place[0]))
+            return literal_nets[value]
+        if value in cone_nets:
+            literal_nets[value] = resolve(cone_nets[value])
             return literal_nets[value]
         inverse = ~value & MASK
+        if inverse not in literal_nets and inverse in cone_nets:
+            literal_nets[inverse] = resolve(cone_nets[inverse])
         if inverse in literal_nets and inverse not in inverters:
             wire = new_net()
             create("INVx1_ASAP7_75t_R", {"A": literal_nets[inverse], "Y": ("net", wire)})
             inverters[inverse] = ("net", wire)
         return inverters[inverse]
+
+    # Cells that resolve() would add for a net, for the choice of terms
+    copy_costs = {}
+
+    def copy_cost(net, depth=0):
+        if net in resolved or net in copy_costs:
+            return 0 if net in resolved else copy_costs[net]
+        bits = new_value.get(net, 0)
+        source = new_driver.get(net)
+        ones = bin(bits).count("1")
+        if MIN_COUNT <= ones <= VECTORS - MIN_COUNT and (bits in by_value or bits in literal_nets):
+            cost = 0
+        elif MIN_COUNT <= ones <= VECTORS - MIN_COUNT and (~bits & MASK) in by_value:
+            cost = 1
+        elif source is None or source[0] in new_state or cells[new.insts[source[0]][0]].state or depth > 20:
+            cost = 0 if source is None or source[0] in new_state else CELL_LIMIT
+        else:
+            master, pins = new.insts[source[0]]
+            cost = 1 + sum(copy_cost(pins[pin], depth + 1) for pin in cells[master].inputs if pin in pins)
+        copy_costs[net] = cost
+        return cost
 
     def cone_literals(net, depth=12):
         found = {}
@@ -483,14 +532,22 @@ def main():
                 found[bits] = 0
             elif MIN_COUNT <= ones <= VECTORS - MIN_COUNT and bits in by_value:
                 found[bits] = 0
+            elif MIN_COUNT <= ones <= VECTORS - MIN_COUNT and source:
+                found.setdefault(bits, copy_cost(current))
+                cone_nets.setdefault(bits, current)
             if source and source[0] not in new_state and not cells[new.insts[source[0]][0]].state:
                 master, pins = new.insts[source[0]]
                 for pin in cells[master].inputs:
                     if pin in pins:
                         queue.append((pins[pin], level + 1))
         for bits in list(found):
-            found.setdefault(~bits & MASK, 1)
+            found.setdefault(~bits & MASK, found[bits] + 1)
         return found
+
+    # Terms other than a multiplexer's select take only nets that exist,
+    # since a copied net would bring its logic back in front of the register.
+    def direct(bits):
+        return bits in literal_nets or (~bits & MASK) in literal_nets
 
     def product(values):
         result = MASK
@@ -498,13 +555,14 @@ def main():
             result &= value
         return result
 
-    def template(old_net, net):
+    def template(old_net, net, near):
+        place[0] = near
         new_bits = new_value.get(net, 0)
         old_bits = old_value.get(old_net, 0)
         literals = cone_literals(net)
         if old_bits & ~new_bits & MASK == 0:
             added = new_bits & ~old_bits & MASK
-            usable = [bits for bits in literals if added & ~bits & MASK == 0]
+            usable = [bits for bits in literals if added & ~bits & MASK == 0 and direct(bits)]
             best = None
             for count in (1, 2, 3):
                 for chosen in itertools.combinations(usable, count):
@@ -535,7 +593,7 @@ def main():
                 wire = new_net()
                 create("AND2x2_ASAP7_75t_R", {"A": ("old", old_net), "B": literal(~select & MASK), "Y": ("net", wire)})
                 return ("net", wire), "and"
-            usable = [bits for bits in literals if wanted & ~bits & MASK == 0]
+            usable = [bits for bits in literals if wanted & ~bits & MASK == 0 and direct(bits)]
             for count in (1, 2):
                 for chosen in itertools.combinations(usable, count):
                     if product(chosen) & select == wanted:
@@ -551,10 +609,13 @@ def main():
                         return ("net", wire), "mux"
         return None, None
 
-    # Nets that a term can use: the start layout's, and the new registers'
+    # Nets that a term can use: the start layout's, the new registers', and
+    # nets of the new logic, which are copied when a term takes them
+    cone_nets = {}
     literal_nets = {}
+    place = [None]
     for bits, nets in by_value.items():
-        literal_nets[bits] = ("old", nets[0])
+        literal_nets[bits] = ("old", start_net(bits))
 
     state_nets = {}
     edits = []
@@ -571,7 +632,8 @@ def main():
             continue
         else:
             old_net = old.insts[counterpart[name]][1].get(pin)
-            target, form = template(old_net, net) if old_net else (None, None)
+            near = old.location.get(counterpart[name])
+            target, form = template(old_net, net, near) if old_net else (None, None)
             if target is None:
                 target, form = resolve(net), "copy"
             forms[form] += 1

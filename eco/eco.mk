@@ -9,6 +9,7 @@ ECO_RESULTS  = $(FLOW_WORK)/results/asap7/lpm_slice/$(ECO_VARIANT)
 ECO_LOGS     = $(FLOW_WORK)/logs/asap7/lpm_slice/$(ECO_VARIANT)
 ECO_REPORTS  = $(FLOW_WORK)/reports/asap7/lpm_slice/$(ECO_VARIANT)
 ECO_PATCH    = $(ECO_DIR)/patch.tcl
+ECO_SCRIPT  ?= $(FLOW_ROOT)/eco/eco.tcl
 ECO_LIBS     = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE, \
                    $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_*.lib.gz))) \
                $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_*.lib) \
@@ -65,7 +66,7 @@ $(ECO_RESULTS)/6_final.def: eco/eco.tcl $(ECO_PATCH) $(FLOW_RESULTS)/6_final.odb
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_start.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_start.sdc
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
-	$(ECO_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	$(ECO_MAKE) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_0_eco \
 	    ECO_PATCH=$(abspath $(ECO_PATCH)) > /dev/null || { tail -30 $(ECO_LOGS)/6_0_eco.log; exit 1; }
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	grep '^ECO' $(ECO_LOGS)/6_0_eco.log

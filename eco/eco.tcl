@@ -12,6 +12,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_start.odb 6_start.sdc
 set_propagated_clock [all_clocks]
 
+# Repair picks from the flow's cells. The patch's scan flops and clock gate
+# are created by name and need no exception.
+set_dont_use $::env(DONT_USE_CELLS)
+
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
@@ -105,6 +109,15 @@ proc eco_port {name target} {
 source $::env(ECO_PATCH)
 puts "ECO: [llength $new_cells] cells created"
 
+# A new clock gate drives its registers with no tree below it. At x1 the
+# miss pointer's gate gave 99 ps of slew on its 16 sinks at TT, against the
+# limit of 60 ps, so new gates get the x3 cell.
+foreach inst $new_cells {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster [$db findMaster ICGx3_ASAP7_75t_R]
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
@@ -178,17 +191,23 @@ foreach inst $new_cells {
     $inst setPlacementStatus PLACED
 }
 
-# Only the new cells move in legalization.
-proc legalize_new_cells {} {
-    set locked {}
+# Only the new cells move in legalization and repair. A locked start cell
+# was moved by a site in both.
+proc fix_start_cells {} {
+    set fixed {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![dict exists $::is_new [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus FIXED
-            lappend locked $inst
+            $inst setPlacementStatus FIRM
+            lappend fixed $inst
         }
     }
+    return $fixed
+}
+
+proc legalize_new_cells {} {
+    set fixed [fix_start_cells]
     detailed_placement
-    foreach inst $locked {
+    foreach inst $fixed {
         $inst setPlacementStatus PLACED
     }
     check_placement
@@ -397,6 +416,8 @@ proc extract_all {round} {
         puts [format "ECO round %d: corner %s setup %.1f ps hold %.1f ps" $round [$corner name] $setup $hold]
         lappend result $setup $hold
     }
+    report_checks -path_delay max -corner slow -fields {fanout cap slew} -format full_clock_expanded
+    report_checks -path_delay min -corner fast -fields {fanout cap slew} -format full_clock_expanded
     return $result
 }
 
@@ -405,17 +426,37 @@ route_changed 0
 set slacks [extract_all 0]
 
 # Margins in ps. Setup keeps the 1.1 flow's margin on the routed layout.
-# Hold is repaired only where it is missed, because the repair works on the
-# whole block: a margin of 5 ps took 65 buffers, on paths that the ECO had
-# not touched. Repair sizes and buffers the new cells alone, and every start
-# cell is held.
+# Repair sizes and buffers the new cells and their nets alone: every start
+# cell, and every net that no new cell touches, is held. Without that a hold
+# margin took 65 buffers on paths that the ECO had not touched. The flow's
+# hold figure read 3 ps better than sign-off's on the new paths, so hold keeps
+# 10 ps.
 set setup_margin 25.0
-set hold_margin  0.0
-set held {}
-foreach inst [$block getInsts] {
-    if {![dict exists $is_new [$inst getName]] && ![$inst isDoNotTouch]} {
-        lappend held $inst
+set hold_margin  10.0
+
+proc hold_start_objects {} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $::is_new [$inst getName]] && ![$inst isDoNotTouch]} {
+            lappend held $inst
+        }
     }
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net isDoNotTouch]} {
+            continue
+        }
+        set touched 0
+        foreach iterm [$net getITerms] {
+            if {[dict exists $::is_new [[$iterm getInst] getName]]} {
+                set touched 1
+                break
+            }
+        }
+        if {!$touched} {
+            lappend held $net
+        }
+    }
+    return $held
 }
 
 for {set round 1} {$round <= 2} {incr round} {
@@ -426,17 +467,22 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     remove_fillers
     global_route -start_incremental
-    foreach inst $held {
-        $inst setDoNotTouch 1
+    set held [hold_start_objects]
+    foreach object $held {
+        $object setDoNotTouch 1
     }
+    set fixed [fix_start_cells]
     if {$worst_setup < $setup_margin} {
         repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
     }
     if {$worst_hold < $hold_margin} {
         repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
     }
-    foreach inst $held {
-        $inst setDoNotTouch 0
+    foreach object $held {
+        $object setDoNotTouch 0
+    }
+    foreach inst $fixed {
+        $inst setPlacementStatus PLACED
     }
     foreach inst [$block getInsts] {
         if {![dict exists $start_cells [$inst getName]]} {
