@@ -11,14 +11,20 @@ LPM Forwarding Slice: Interface
 
 ``lpm_slice`` looks up a 32-bit IPv4 destination address in a table of up to
 ``ENTRIES`` = 256 x ``BANKS`` disjoint route prefixes (768 with ``BANKS`` = 3)
-and returns the 16-bit next-hop pointer of the one entry that matches. It
-accepts one key in every ``clk`` cycle on a valid/ready link and returns each
-result exactly 7 cycles after the key was accepted on a valid-only link. The
-table is changed by commands written over a four-phase register port on the
-asynchronous management clock ``mgmt_clk``.
+and returns the 16-bit next-hop pointer of the one entry that matches, or the
+miss pointer when no entry matches. It accepts one key in every ``clk`` cycle
+on a valid/ready link and returns each result exactly 7 cycles after the key
+was accepted on a valid-only link. The table and the miss pointer are changed
+by commands written over a four-phase register port on the asynchronous
+management clock ``mgmt_clk``.
 
 Everything that a user of the block can observe is defined here. The internal
 structure is described in the specification.
+
+This document describes release 1.2. It adds the miss pointer, which
+SET_POINTER and READ reach with ENTRY 1023, and a REVISION field in ID. With
+the miss pointer at 0 the slice behaves at its key, result and register ports
+exactly as release 1.1, apart from those two commands and the ID value.
 
 2. Ports
 ========
@@ -36,7 +42,7 @@ Port                Dir   Width Clock     Function
 ``key_tag``         in    12    clk       Tag, returned with the result
 ``key_ready``       out   1     clk       The slice accepts a key in this cycle
 ``result_valid``    out   1     clk       A result is present in this cycle
-``result_pointer``  out   16    clk       Next-hop pointer of the matching entry
+``result_pointer``  out   16    clk       Next-hop pointer, or the miss pointer
 ``result_hit``      out   1     clk       At least one valid entry matched
 ``result_error``    out   1     clk       More than one valid entry matched
 ``result_tag``      out   12    clk       ``key_tag`` of the key
@@ -91,7 +97,7 @@ bits (bit 31 first).
 ========================= ================ ================ ==================
 Matching valid entries    ``result_hit``   ``result_error`` ``result_pointer``
 ========================= ================ ================ ==================
-none                      0                0                0
+none                      0                0                miss pointer
 exactly one, entry ``e``  1                0                pointer of ``e``
 two or more               1                1                0
 ========================= ================ ================ ==================
@@ -99,6 +105,11 @@ two or more               1                1                0
 Software keeps the prefixes disjoint, so two or more matches indicate a fault
 in the table contents. The slice detects it both within a bank and across
 banks. A prefix of length 0 matches every address.
+
+The miss pointer is a 16-bit value held in the core. It is written by
+SET_POINTER with ENTRY 1023 (section 5.1) and cleared by a core reset
+(section 6.1), and the order of a change against lookups is given in section
+5.5. In release 1.1 a miss always returned pointer 0.
 
 4. Register Port
 ================
@@ -125,23 +136,25 @@ The registers are listed in the following table. Addresses are byte addresses
 of 32-bit registers. A read of an address that is not listed returns 0, and a
 write to it is acknowledged and has no effect. Bits not listed read as 0.
 
-======= ============ ===== ========== ================================================
+======= ============ ===== ========== ==========================================================
 Address Name         Type  Reset      Fields
-======= ============ ===== ========== ================================================
-0x00    ID           RO    0x4C500300 [31:16] 0x4C50, [9:0] ``ENTRIES``
+======= ============ ===== ========== ==========================================================
+0x00    ID           RO    0x4C501300 [31:16] 0x4C50, [15:12] REVISION, [9:0] ``ENTRIES``
 0x04    PREFIX       RW    0          [31:0] prefix of INSERT, bit 31 first
 0x08    LENGTH       RW    0          [5:0] prefix length of INSERT
-0x0C    ENTRY        RW    0          [9:0] entry of DELETE, SET_POINTER and READ
+0x0C    ENTRY        RW    0          [9:0] entry of DELETE, SET_POINTER and READ, 1023 for
+                                      the miss pointer
 0x10    POINTER      RW    0          [15:0] pointer of INSERT and SET_POINTER
 0x14    COMMAND      WO    .          [1:0] opcode, see 5.1. Reads return 0
 0x18    RESULT       RO    0          Result word of the last command, see 5.2
 0x1C    CONTROL      RW1C  1          [0] CORE_RESET, see section 6
-======= ============ ===== ========== ================================================
+======= ============ ===== ========== ==========================================================
 
-The ID value is given for ``BANKS`` = 3. A write to a read-only register has
-no effect. The Reset column gives the value after a management reset, except
-for CONTROL, which a management reset does not change and which is 1 after
-power-up (section 6.1).
+The ID value is given for ``BANKS`` = 3. REVISION is 1 in release 1.2 and 0
+in release 1.1, whose parts read 0x4C500300. A write to a read-only register
+has no effect. The Reset column gives the value after a management reset,
+except for CONTROL, which a management reset does not change and which is 1
+after power-up (section 6.1).
 
 5. Commands
 ===========
@@ -164,8 +177,10 @@ Opcode Name          Action
 0      INSERT        Allocates the lowest-numbered invalid entry, writes its prefix
                      (PREFIX, LENGTH) and pointer (POINTER), and then sets it valid
 1      DELETE        Clears the valid bit of entry ENTRY
-2      SET_POINTER   Writes POINTER as the pointer of entry ENTRY, valid or not
-3      READ          Returns the valid bit and the pointer of entry ENTRY
+2      SET_POINTER   Writes POINTER as the pointer of entry ENTRY, valid or not. With
+                     ENTRY 1023 it writes POINTER to the miss pointer
+3      READ          Returns the valid bit and the pointer of entry ENTRY. With ENTRY
+                     1023 it returns the miss pointer
 ====== ============= ====================================================================
 
 5.2 Result word
@@ -178,9 +193,11 @@ Bits    Field     Meaning
 ======= ========= ===============================================================
 [3:0]   STATUS    Status code, see the table below
 [13:4]  ENTRY     INSERT: the allocated entry. Others: the ENTRY argument
-[14]    VALID     INSERT: 1. Others: the entry's valid bit before the command
+[14]    VALID     INSERT: 1. ENTRY 1023: 0. Others: the entry's valid bit before
+                  the command
 [15]    .         0
-[31:16] POINTER   READ: the entry's pointer. Others: 0
+[31:16] POINTER   READ: the entry's pointer, or the miss pointer with ENTRY 1023.
+                  Others: 0
 ======= ========= ===============================================================
 
 With STATUS other than OK, every field except STATUS is 0, except ENTRY for
@@ -191,7 +208,8 @@ Code Name        Meaning
 ==== =========== =====================================================================
 0    OK          The command was carried out
 1    FULL        INSERT found no invalid entry. Nothing was changed
-2    BAD_ENTRY   ENTRY is not below ``ENTRIES``. Nothing was changed
+2    BAD_ENTRY   ENTRY is out of range for the command (section 5.3). Nothing was
+                 changed
 3    BAD_LENGTH  LENGTH is above 32. Nothing was changed
 4    ABORTED     A core reset occurred while the command was pending, or CORE_RESET
                  was 1 when COMMAND was written. See section 6
@@ -207,18 +225,24 @@ is the value 5.
 ------------------
 
 Bits of PREFIX beyond the first LENGTH bits are ignored. An INSERT with
-LENGTH above 32 returns BAD_LENGTH. DELETE, SET_POINTER and READ with ENTRY
-at or above ``ENTRIES`` return BAD_ENTRY. INSERT checks LENGTH before looking
-for a free entry.
+LENGTH above 32 returns BAD_LENGTH. INSERT checks LENGTH before looking for a
+free entry, and it takes no ENTRY.
+
+DELETE, SET_POINTER and READ with ENTRY from ``ENTRIES`` to 1022 return
+BAD_ENTRY, and so does DELETE with ENTRY 1023. The range is 768 to 1022 with
+``BANKS`` = 3 and 512 to 1022 with ``BANKS`` = 2. SET_POINTER and READ with
+ENTRY 1023 act on the miss pointer and return OK. In release 1.1 every ENTRY
+at or above ``ENTRIES``, 1023 included, returned BAD_ENTRY.
 
 5.4 Effect on lookups
 ---------------------
 
 An INSERT holds ``key_ready`` low for at most 140 consecutive cycles in the
-middle of the command. SET_POINTER and READ hold it low for at most 16 cycles.
-DELETE and every command that returns a status other than OK do not hold it
-low. Once accepted, a key is never delayed, so every result leaves in cycle 7
-of its key whether or not a command is running.
+middle of the command. SET_POINTER and READ of an entry hold it low for at
+most 16 cycles. DELETE, SET_POINTER and READ with ENTRY 1023, and every
+command that returns a status other than OK, do not hold it low. Once
+accepted, a key is never delayed, so every result leaves in cycle 7 of its
+key whether or not a command is running.
 
 5.5 Order between commands and lookups
 --------------------------------------
@@ -227,28 +251,51 @@ The outcome wherever a command and a lookup meet on one entry, one macro or
 one resource is given in the following table. "Before" and "after" refer to
 the edge at which the key is accepted.
 
-=========================================== ===========================================================
-Case                                        Outcome
-=========================================== ===========================================================
-INSERT of entry ``e``                       Keys accepted before ``key_ready`` falls for the INSERT
-                                            never match ``e``. Keys accepted after it rises again
-                                            see ``e`` valid with its new prefix and pointer
-DELETE of entry ``e``                       The valid bit is cleared at one edge, with no hold-off.
-                                            Keys accepted before ``reg_req`` rises for the COMMAND
-                                            write still match ``e`` and return its old pointer. Keys
-                                            accepted after ``reg_ack`` rises never match ``e``. For
-                                            keys in between the order is free
-DELETE of an invalid entry                  STATUS OK, VALID 0. Nothing changes
-SET_POINTER of entry ``e`` while keys hit   Keys accepted before ``key_ready`` falls return the old
-it                                          pointer, keys accepted after it rises return the new one
-SET_POINTER of an invalid entry             STATUS OK, VALID 0. The pointer is written. An INSERT
-                                            that later takes the entry writes its own pointer
-READ while keys hit the entry               No effect on the results
-INSERT into a full table                    STATUS FULL, no hold-off, nothing changes
-Two INSERTs of the same prefix              Both are carried out. Lookups of that prefix then
-                                            return ``result_error`` = 1
-Lookup during a column write                Cannot occur: ``key_ready`` is 0
-=========================================== ===========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Case
+     - Outcome
+   * - INSERT of entry ``e``
+     - Keys accepted before ``key_ready`` falls for the INSERT never match
+       ``e``. Keys accepted after it rises again see ``e`` valid with its new
+       prefix and pointer
+   * - DELETE of entry ``e``
+     - The valid bit is cleared at one edge, with no hold-off. Keys accepted
+       before ``reg_req`` rises for the COMMAND write still match ``e`` and
+       return its old pointer. Keys accepted after ``reg_ack`` rises never
+       match ``e``. For keys in between the order is free
+   * - DELETE of an invalid entry
+     - STATUS OK, VALID 0. Nothing changes
+   * - SET_POINTER of entry ``e`` while keys hit it
+     - Keys accepted before ``key_ready`` falls return the old pointer, keys
+       accepted after it rises return the new one
+   * - SET_POINTER of an invalid entry
+     - STATUS OK, VALID 0. The pointer is written. An INSERT that later takes
+       the entry writes its own pointer
+   * - SET_POINTER with ENTRY 1023 while keys miss
+     - The miss pointer changes at one ``clk`` edge, as a whole, with no
+       hold-off. Keys accepted before ``reg_req`` rises for the COMMAND write
+       return the old value. Keys accepted after ``reg_ack`` rises return the
+       new value. For keys in between the order is free, but each result
+       carries the old or the new value whole, never a mix of their bits.
+       Hits and errors are not affected
+   * - READ while keys hit the entry
+     - No effect on the results
+   * - READ with ENTRY 1023 while keys miss
+     - No effect on the results, and no hold-off
+   * - Core reset during SET_POINTER with ENTRY 1023
+     - The reset wins. The miss pointer is 0 after the reset whatever status
+       the command returns. The command returns ABORTED, or OK when it was
+       acknowledged before the port saw the reset (section 6.1)
+   * - INSERT into a full table
+     - STATUS FULL, no hold-off, nothing changes
+   * - Two INSERTs of the same prefix
+     - Both are carried out. Lookups of that prefix then return
+       ``result_error`` = 1
+   * - Lookup during a column write
+     - Cannot occur, because ``key_ready`` is 0
 
 The allocated entry of an INSERT is the lowest-numbered entry that is invalid
 when the COMMAND write reaches the core. An entry freed by DELETE can be
@@ -263,8 +310,9 @@ allocated by the next INSERT.
 ``rst_n`` may fall at any time. From the moment it falls, ``key_ready`` and
 ``result_valid`` are 0, with no clock edge needed, so no key is accepted at
 the edge after it falls. The core clears every valid bit, so the table is
-empty, and drops every key in flight without a result. The pointer memory is
-not cleared.
+empty, and drops every key in flight without a result. It also sets the miss
+pointer to 0, so every miss accepted after the reset returns pointer 0 until
+the next SET_POINTER with ENTRY 1023. The pointer memory is not cleared.
 
 Let E1, E2, ... be the rising edges of ``clk`` after ``rst_n`` rises.
 ``key_ready`` is 0 until E5 and 1 from E5 on, unless a command holds lookups
@@ -292,9 +340,9 @@ A core reset, however short, sets CONTROL.CORE_RESET. While CORE_RESET is 1:
 The port learns of a core reset through a synchronizer, so CORE_RESET is 1 no
 later than the fourth rising edge of ``mgmt_clk`` after ``rst_n`` falls. A
 command acknowledged before that edge may return its own status, OK included,
-although the reset has since cleared the table. CORE_RESET then reads 1, and
-the next COMMAND write is answered ABORTED, so software always learns of the
-reset before its next command is carried out.
+although the reset has since cleared the table and the miss pointer.
+CORE_RESET then reads 1, and the next COMMAND write is answered ABORTED, so
+software always learns of the reset before its next command is carried out.
 
 After a core reset the core takes no command until the port has seen the reset
 and software has cleared CORE_RESET. A command can therefore never be carried
@@ -302,8 +350,10 @@ out after a core reset of which software has not been told.
 
 Such a command may have been carried out in part or in full before the reset.
 The reset clears every valid bit, so its only lasting effect can be a pointer
-written by an INSERT or a SET_POINTER. A READ of that entry may then return
-either the old pointer or the command's pointer.
+written to an entry by an INSERT or a SET_POINTER. A READ of that entry may
+then return either the old pointer or the command's pointer. A SET_POINTER
+with ENTRY 1023 leaves no lasting effect, because the reset clears the miss
+pointer.
 
 Software clears CORE_RESET by writing 1 to CONTROL bit 0. The write has effect
 only once the port sees the core out of reset, which it does only after the
@@ -323,11 +373,13 @@ change CORE_RESET.
 ``mgmt_rst_n`` may fall at any time. From the moment it falls, ``reg_ack`` is
 0 with no clock edge needed. At the following edges the registers PREFIX,
 LENGTH, ENTRY, POINTER and RESULT return to 0, and ``reg_rdata`` to 0.
-Lookups continue without interruption.
+Lookups continue without interruption. A management reset alone does not
+change the miss pointer.
 
 A command that the core has already taken is carried out completely with the
 arguments that it was sent with, and its result is discarded. Software can find
-the entry with READ. A write to COMMAND after the reset is acknowledged only
+the outcome with READ, of the entry or, for a SET_POINTER with ENTRY 1023, of
+the miss pointer. A write to COMMAND after the reset is acknowledged only
 once the core has finished any such command. A COMMAND write that had not been
 acknowledged when ``mgmt_rst_n`` fell may therefore have been carried out. If
 its ``reg_req`` is still 1 at M4, it is answered STALE as described below, and
