@@ -38,6 +38,10 @@ The block is implemented flat, as one level, on ASAP7 and is timed at SS,
 outside are specified in LPM Forwarding Slice: Interface and are not repeated
 here.
 
+Release 1.2 adds a 16-bit miss pointer, which a lookup that matches no valid
+entry returns in place of 0. It is made by a functional ECO on the routed
+layout F22 of release 1.1 (section 13).
+
 2. Parameters and Sizes
 =======================
 
@@ -101,7 +105,7 @@ scripts refer to them.
    * - ``lpm_result``
      - 1, ``u_result``
      - Combines the banks, addresses the next-hop macro, selects the lane,
-       result register
+       result register with the miss term
    * - ``lpm_nexthop_ram``
      - 1, ``u_result.u_nexthop``
      - Wrapper of ``fakeram_256x64``
@@ -109,7 +113,7 @@ scripts refer to them.
      - 1
      - Command sequencer, free-entry search, column writer, valid set and
        clear, next-hop read-modify-write, lookup hold-off, core side of the
-       command handshake
+       command handshake, miss pointer
    * - ``lpm_reg_port``
      - 1
      - Registers of the register port, CORE_RESET and STALE rules, management
@@ -167,13 +171,17 @@ it.
        and tag
    * - 7
      - Result register
-     - Next-hop read, lane select, pointer forced to 0 on a miss or an error
+     - Next-hop read, lane select, pointer forced to 0 on an error and to
+       the miss pointer on a miss
 
 ``result_valid`` is 1 in cycle 7, so the latency is 7 cycles against the limit
 of 9. The combine register holds hit (any bank has a hit), error (a bank has
 two or more hits, or two or more banks have a hit), the index of the hitting
 bank as lane, and the tag. The result pointer is the selected lane when hit is
-1 and error is 0, and 0 otherwise.
+1 and error is 0, the miss pointer when hit is 0, and 0 on an error. Its input
+is the term of release 1.1 ORed with the miss pointer ANDed with the inverted
+combined hit. The OR is one gate level ahead of the result register and adds
+no stage. In release 1.1 a miss returned 0.
 
 Once accepted, a key is never stalled, and the result link has no ready, so
 the latency does not depend on updates. The two spare cycles are held for
@@ -246,7 +254,9 @@ The update unit runs one command at a time, from its own copy of the command
 LENGTH above 32 gives BAD_LENGTH and then no free entry gives FULL. For
 DELETE, SET_POINTER and READ, ENTRY at or above ``ENTRIES`` gives BAD_ENTRY. A
 command that fails its check changes nothing and does not hold lookups off.
-The result words are defined in LPM Forwarding Slice: Interface, section 5.2.
+SET_POINTER and READ with ENTRY 1023 take the same path and act on the miss
+pointer (section 6.7). The result words are defined in LPM Forwarding Slice:
+Interface, section 5.2.
 
 6.1 INSERT
 ----------
@@ -326,6 +336,34 @@ every change of a valid bit: an INSERT's valid set, a DELETE, and a core
 reset. An INSERT waits until the search is current, so the entry it takes is
 the lowest invalid one when the command reaches the core. An entry freed by a
 DELETE is found by the next INSERT.
+
+6.7 Miss pointer
+----------------
+
+The miss pointer is a 16-bit register of the update unit
+(``u_update.miss_pointer``), placed in the north logic beside the result
+register. It is loaded in two cases:
+
+* with POINTER from the command copy at the finish of a SET_POINTER with
+  ENTRY 1023;
+* with 0 in every cycle in which the synchronous core reset is asserted.
+
+A management reset does not reach it.
+
+SET_POINTER and READ with ENTRY 1023 fail the entry check in CHECK and finish
+there, as a BAD_ENTRY does, without DRAIN or a macro access, so they hold no
+lookup off. The command result registers have an override at their inputs for
+these two commands, which gives STATUS OK, ENTRY 1023, VALID 0, and POINTER 0
+for SET_POINTER or the miss pointer for READ. A DELETE with ENTRY 1023 has no
+override and returns BAD_ENTRY.
+
+The miss pointer loads at the edge that ends CHECK, together with the command
+result registers, all 16 bits at once. That edge follows the request's
+synchronizer, the capture and three cycles of DECODE, so a key accepted before
+``reg_req`` rose has already loaded its result. Done rises after it, so a key
+accepted after the acknowledge sees the new value. A core reset wins over the
+command. The reset loads 0 whatever the command did, and a command that the
+port acknowledged before it saw the reset (section 7.5) may return OK.
 
 7. Clocks and Resets
 ====================
@@ -408,20 +446,21 @@ section 6.
 The visible outcome of each reset is given in LPM Forwarding Slice:
 Interface, section 6. Inside the slice they act as follows.
 
-A core reset alone clears every valid bit, drops every key in flight, and
-restarts the free-entry search. The valid flops are grouped by 32 behind clock
-gates that open while ``srst_n`` is low, so that they are clocked during reset.
-The next-hop macro is not cleared, so a command that was cut short can have
-written a pointer, which a later READ shows. CORE_RESET is set through the
-third ``lpm_reset_sync``, a command pending in the port ends with ABORTED, and
-the update unit takes no command until software has cleared CORE_RESET
-(section 7.5).
+A core reset alone clears every valid bit and the miss pointer, drops every
+key in flight, and restarts the free-entry search. The valid flops are grouped
+by 32 behind clock gates that open while ``srst_n`` is low, so that they are
+clocked during reset, and the miss pointer has such a gate of its own
+(section 8.1). The next-hop macro is not cleared, so a command that was cut
+short can have written a pointer, which a later READ shows. CORE_RESET is set
+through the third ``lpm_reset_sync``, a command pending in the port ends with
+ABORTED, and the update unit takes no command until software has cleared
+CORE_RESET (section 7.5).
 
 A management reset alone returns the port registers to their reset values and
-drops the request level. Lookups continue. A command that the core has
-already copied runs to the end with its copy, and its done is discarded
-because the port no longer waits for it. The port launches no new command
-until the core is idle (section 7.5).
+drops the request level. Lookups continue, and the miss pointer is kept. A
+command that the core has already copied runs to the end with its copy, and
+its done is discarded because the port no longer waits for it. The port
+launches no new command until the core is idle (section 7.5).
 
 When both resets are asserted, each domain behaves as it does alone. No rule
 of one domain depends on the reset state of the other, except through the
@@ -630,6 +669,9 @@ table.
      - North
      - A command in progress, a capture, an allocation or a finish, and the
        synchronous reset for the state
+   * - Miss pointer (release 1.2)
+     - North
+     - The finish of a SET_POINTER with ENTRY 1023, or the synchronous reset
    * - Ingress flags, synchronizers, lock flop
      - None
      - None, on the ungated trunk
@@ -646,12 +688,22 @@ The reset term of every gate enable comes from a bypass cell of its own in the
 core reset synchronizer, ahead of the reset tree of the registers, and carries
 the same level as ``srst_n``.
 
+The miss pointer of release 1.2 has a gate of its own
+(``u_update.u_miss_gate``) below the north branch gate, and its enable is one
+of the inputs of the north branch enable. Its flops are scan flops without
+asynchronous reset, so they need edges in reset to load 0, and the enable
+carries the reset term for that. The update unit's result gate
+(``u_update.u_result_gate``), which opens at the finish of every command,
+must not be used for the miss pointer. It has no reset term and must not get
+one, because it clocks the command result registers, which hold the answer
+for the crossing to the port while the core is in reset (section 7.4).
+
 The RTL holds three simulation-only assertions on these enables, which the
 testbench runs check in every cycle. No gate or flag below a closed branch
 gate is enabled. Each flag below a branch gate changes only in a cycle in
 which its term is 1. Every gate enable that carries a reset term (valid
-groups, update control, result register and the branch gates) is 1 in every
-cycle in which the synchronous reset is asserted.
+groups, update control, result register, miss pointer and the branch gates)
+is 1 in every cycle in which the synchronous reset is asserted.
 
 The ingress gate opens only for a key that is taken, so it is shut at idle.
 ``key_valid`` drives this one gate enable and the valid flag, not a select on
@@ -694,10 +746,12 @@ group that is still more than 20 ps early (section 9.7).
 The design is full scan with eight chains. Chains 0 to 6 shift on ``clk`` and
 chain 7 on ``mgmt_clk``, so no chain crosses a clock. The flops are swapped to
 scan flops after the floorplan and stitched by location after a first global
-placement. In the RTL ``scan_out`` is tied to 0 until the chains are
-stitched. The stitch drives each ``scan_out`` from its chain's last flop
-through an AND with ``scan_mode`` and a port buffer, so the outputs stay at 0
-in functional operation. Each clock gate's test enable has a buffer of its own
+placement. The 16 miss pointer flops of release 1.2 are stitched by the ECO
+into the nearest chain of ``clk``, which grows by 16 (section 13.4). In the
+RTL ``scan_out`` is tied to 0 until the chains are stitched. The stitch drives
+each ``scan_out`` from its chain's last flop through an AND with
+``scan_mode`` and a port buffer, so the outputs stay at 0 in functional
+operation. Each clock gate's test enable has a buffer of its own
 beside the gate, fed from the ``scan_en`` tree.
 
 ``scan_en`` drives the test enable of every clock gate, through a buffer tree.
@@ -917,17 +971,22 @@ failing test. Three have been made, as listed in the following table. The
 outline stays as frozen, and the floorplan check reads 56.76% utilization at
 the first placement of runs F21 and F22.
 
-=================================== =========================================
-Change                              Reason
-=================================== =========================================
-Lock flop of the core reset         Review finding R3-1 (LPM Forwarding
-                                    Slice: Design Review)
-Write data built by field, lower    Global-route overflow of run F20, 22
-rows' hit AND kept as a net         gcell edges (section 9.5)
-Branch clock gates, ingress gate    Idle power by class of run F21, the
-enabled by a taken key (release     ungated trunk at 9.0 of the 14.0% ratio
-1.1)                                (section 8.1)
-=================================== =========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Change
+     - Reason
+   * - Lock flop of the core reset
+     - Review finding R3-1 (LPM Forwarding Slice: Design Review)
+   * - Write data built by field, lower rows' hit AND kept as a net
+     - Global-route overflow of run F20, 22 gcell edges (section 9.5)
+   * - Branch clock gates, ingress gate enabled by a taken key (release 1.1)
+     - Idle power by class of run F21, the ungated trunk at 9.0 of the 14.0%
+       ratio (section 8.1)
+
+Release 1.2 leaves the frozen RTL as it is. Its change is a patch applied to a
+copy, and it reaches the layout by the ECO of section 13.
 
 9.7 ECO after routing
 ---------------------
@@ -1093,6 +1152,9 @@ are listed in the following table.
        STALE, lookups throughout
    * - ``test=random`` (seeds 1 and 2)
      - Random commands and lookups with random gaps in ``key_valid``
+
+Release 1.2 runs a patched copy of this testbench, whose model holds the miss
+pointer, with two more runs (section 13.5).
 
 The testbench prints the figures below. The sign-off goals hold the first
 three to their limits.
@@ -1320,3 +1382,170 @@ Simulation uses the project's own models of the two macros, with the kit's
 port names. A read with ``ce_in`` = 1 and ``we_in`` = 0 loads ``rd_out`` at
 the edge, a write stores ``wd_in`` unchanged and leaves ``rd_out`` as it was,
 and ``rd_out`` holds while ``ce_in`` is 0.
+
+13. Release 1.2 and ECO 1
+=========================
+
+13.1 Change
+-----------
+
+Release 1.2 adds the miss pointer (sections 4, 6.7 and 8.1) and the REVISION
+field of the ID register, which reads 1. It is made as a functional ECO on
+layout F22, the signed-off routed layout of release 1.1, so that the cells,
+placement, clock tree and wiring of F22 stay as they are apart from the new
+cells and the nets that they touch. The RTL changes are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Change
+   * - ``lpm_update``
+     - Miss pointer register (``u_update.miss_pointer``) and its clock gate
+       (``u_update.u_miss_gate``), the ENTRY 1023 override at the inputs of
+       the command result registers, the miss pointer gate's enable among
+       the gate enables and in the reset-term assertion
+   * - ``lpm_result``
+     - Miss term ORed into the input of the result pointer register
+   * - ``lpm_reg_port``
+     - REVISION field of ID (bits 15 to 12) set to 1
+   * - ``lpm_slice``
+     - Miss pointer from the update unit to the result unit, and the new
+       enable in the north branch enable
+
+13.2 Sources
+------------
+
+The RTL, testbench, constraints and flow of release 1.1 stay as they are, so
+``make`` still rebuilds the signed-off layout F22. The change is held as two
+patches, ``eco/rtl.patch`` and ``eco/tb.patch``, which make applies to copies
+of ``rtl/`` and ``tb/`` under ``build/eco/src``. A copied file is replaced
+only where its text changed, so that synthesis and the layout see no new date
+without a new text. The patched RTL is synthesized with the synthesis script
+of release 1.1 into ``build/eco/synth``.
+
+13.3 Netlist patch
+------------------
+
+``eco/derive.py`` writes the netlist edits that give F22's routed netlist the
+function of the synthesized patched RTL. It simulates both netlists in
+functional mode (``scan_en`` and ``scan_mode`` at 0) from the same random
+register states and inputs, 16,384 vectors in all. The probability of a 1 is
+drawn for each block of vectors and shared by the bits of one bus, so that
+wide decodes such as ENTRY = 1023 occur often. Every register, clock gate and
+macro input, and every output, whose value changes or that F22 lacks, is an
+endpoint of the patch.
+
+Where the new value of an endpoint is its old value with some vectors set,
+cleared or selected from another term, the endpoint keeps its start logic
+and gets one gate in front of it (an OR, an AND or a multiplexer). This form
+serves the 16 result pointer bits and two read-data bits. Every other
+endpoint gets a copy of its new logic, gate by gate, back to nets that F22
+already carries in either polarity. New registers become scan flops under
+their RTL names.
+
+Simulation only chooses the cut points. The proof is equivalence: the
+equivalence check of the 1.2 sign-off configuration, and
+``make eco-equivalence``, which proves the routed 1.2 netlist equal to the
+patched RTL.
+
+13.4 Layout edit
+----------------
+
+``eco/eco.tcl`` runs in a flow variant of its own (``eco1``) and takes the
+steps below.
+
+#. Open F22's final database and remove the filler.
+#. Create the cells and connections of the patch.
+#. Place each new cell at the mean of the start cells that it connects to,
+   and legalize with every start cell held fixed.
+#. Connect the new clock gate to the north branch net of the nearest clock
+   gate of the same clock.
+#. Stitch the new scan flops into the chain at the nearest flop.
+#. Route only the nets whose pins changed, by an incremental global route and
+   then a detailed route.
+#. Repair setup and hold on the new cells alone, with every start cell held
+   as don't-touch, and route the changed nets again.
+#. Fill, and write the 1.2 database.
+
+The setup margin of the repair is the 25 ps of section 9.7. Hold is repaired
+only where it is missed, with no margin, because the hold repair works on the
+whole block and a margin would add buffers on paths that the ECO did not
+touch. The flow's final report and GDS steps then finish the layout as for
+release 1.1.
+
+13.5 Sign-off
+-------------
+
+The 1.2 layout has its own sign-off configuration,
+``signoff/lpm_slice_eco1.toml``, with the same locked limits as release 1.1.
+It reads the patched sources, the synthesized patched netlist and the 1.2
+layout. Its ``[frozen]`` table keeps the ports, pins, pin order, outline,
+placement and clock tree of F22, with the 16 miss pointer flops and the new
+gate as the only exceptions. The goals of the ECO are listed in the following
+table.
+
+======================== ===========
+Goal                     Limit
+======================== ===========
+Cells added              at most 200
+Start cells moved        0
+Start cells removed      0
+======================== ===========
+
+The patched testbench runs the ten runs of section 11.1 and the two listed in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - Covers
+   * - ``test=miss``
+     - ID with REVISION 1, the miss pointer 0 after power-up, SET_POINTER
+       with ENTRY 1023 for six values and READ with ENTRY 1023, each with a
+       miss in every cycle from before the request to after the acknowledge
+       and no hold-off, hits and multiple hits beside misses under a nonzero
+       miss pointer, SET_POINTER and DELETE of table entries leaving the miss
+       pointer, BAD_ENTRY for DELETE, SET_POINTER and READ at 768, 769, 805,
+       896, 1000, 1021 and 1022 and for DELETE at 1023, with no hold-off,
+       and INSERT with ENTRY left at 1023
+   * - ``test=miss_reset``
+     - Core resets of three cycles and one cycle with a nonzero miss pointer,
+       the first key after the reset missing with pointer 0, SET_POINTER and
+       READ with ENTRY 1023 cut by a one-cycle core reset at 13 offsets from
+       0 to 24 ns after the request (OK or ABORTED, the miss pointer 0
+       after), a management reset with a miss in every cycle through it that
+       keeps the miss pointer, and a READ with ENTRY 1023 held through a
+       management reset and answered STALE
+
+The configuration has the standing fault ``miss_gate_unreset``, which
+removes the reset term from the miss pointer gate's enable and on which the
+testbench must fail. The project's checks (section 11.3) run on the 1.2
+layout with the patched testbench, and the idle ratio is held to 10%, the
+target of release 1.1.
+
+``make signoff`` builds release 1.1, signs it off and runs its checks, then
+applies the ECO, writes the 1.2 views, signs release 1.2 off and runs its
+checks. CI applies the ECO after the 1.1 layout, and runs the patched
+testbench, early sign-off on the 1.2 layout and its equivalence proof. The
+make targets of the ECO are listed in the following table.
+
+======================== =====================================================
+Target                   Result
+======================== =====================================================
+``eco-source``           Patched copies of the RTL and testbench
+``eco-synth``            Synthesized patched netlist in ``build/eco/synth``
+``eco-derive``           Netlist patch ``build/eco/patch.tcl``
+``eco-layout``           1.2 layout and GDS in the ``eco1`` flow variant
+``eco-views``            Hand-off views of the 1.2 layout in
+                         ``build/eco/views``
+``eco-bench``            Patched testbench on the patched RTL (sign-off)
+``eco-early``            Early sign-off on the 1.2 layout
+``eco-layout-check``     Frozen table, placement, routing, slack and goals
+``eco-equivalence``      Routed 1.2 netlist against the patched RTL
+``eco-checks``           The project's checks on the 1.2 layout
+======================== =====================================================
