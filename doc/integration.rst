@@ -16,11 +16,16 @@ eight scan chains. It is timed at SS, 0.63 V, 100 C, and for hold also at
 FF. Its ports, registers and reset behaviour are specified in LPM Forwarding
 Slice: Interface, and its structure in LPM Forwarding Slice: Specification.
 
+This document covers release 1.2, which adds a miss pointer to release 1.1
+by an ECO on the routed layout F22. What changes for the chip is given in
+section 14. The measured figures of sections 5, 6, 9 and 11 are those of F22.
+
 2. Hand-off Views
 =================
 
 ``make views`` writes the views from the routed layout of ``make layout``
-into ``build/views/``, as listed in the following table.
+into ``build/views/``, as listed in the following table. The views of release
+1.2 carry the same names (section 14.2).
 
 ======================== =====================================================
 File                     Content
@@ -254,6 +259,8 @@ Chains   Clock        Length
 7        ``mgmt_clk`` 213 flops (runs F13, F17, F20, F21 and F22)
 ======== ============ ======================================================
 
+In release 1.2 one of chains 0 to 6 holds 16 more flops (section 14.3).
+
 The scan flops have only an inverted output, so a chain can return the
 complement of the pattern shifted in. The inversion of each chain is fixed by
 the routed netlist. In functional operation ``scan_mode``, ``scan_en`` and
@@ -341,7 +348,8 @@ that passes a macro is an estimate.
 The register port, its handshake, the register map and the commands are
 specified in LPM Forwarding Slice: Interface, sections 4 and 5, and the reset
 behaviour of the port in section 6.2. A request that is already high while
-the port is in reset is answered STALE.
+the port is in reset is answered STALE. The register changes of release 1.2
+are given in section 14.1.
 
 13. Known Limits of the Views
 =============================
@@ -351,8 +359,9 @@ The views have the following limits.
 * The macros have typical timing views only, and the kit has no layout for
   them, so every arc through a macro is an estimate and the GDS holds them as
   empty cells.
-* The plain constraint files hold for layout F22 only, and for setup at SS
-  and hold at FF (section 6).
+* The plain constraint files hold only for the layout that they were written
+  from (F22 for release 1.1, the ECO layout for release 1.2), and for setup
+  at SS and hold at FF (section 6).
 * The timing models leave out the path exceptions that name an end point or a
   through point, such as the bounds on the reset inputs, so they can be
   tighter than the block.
@@ -364,3 +373,75 @@ The views have the following limits.
 * The macros are empty cells in the GDS, so LVS at the top can compare the
   block's wiring and cells with ``lpm_slice_pg.v`` but not the macros'
   contents.
+
+14. Release 1.2
+===============
+
+14.1 Registers and commands
+---------------------------
+
+Release 1.2 adds a 16-bit miss pointer. A lookup that matches no valid entry
+returns it on ``result_pointer``, with ``result_hit`` and ``result_error`` at
+0. Hits and errors return as in release 1.1, and the latency stays 7 cycles.
+The changes at the register port are listed in the following table and
+specified in LPM Forwarding Slice: Interface, sections 3.2, 4.2 and 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 48
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - ID with ``BANKS`` = 3
+     - 0x4C500300
+     - 0x4C501300, with REVISION (bits 15 to 12) at 1
+   * - SET_POINTER with ENTRY 1023
+     - BAD_ENTRY
+     - Writes POINTER to the miss pointer, returns OK with ENTRY 1023,
+       VALID 0 and POINTER 0
+   * - READ with ENTRY 1023
+     - BAD_ENTRY
+     - Returns OK with ENTRY 1023, VALID 0 and the miss pointer in POINTER
+   * - Pointer of a miss
+     - 0
+     - The miss pointer
+
+Neither new command holds lookups off. DELETE with ENTRY 1023, and DELETE,
+SET_POINTER and READ with ENTRY from ``ENTRIES`` to 1022, still return
+BAD_ENTRY. A driver that compares the whole ID word, or requires bits 15 to
+10 of it to be 0, must be changed to accept REVISION 1.
+
+The miss pointer is 0 after every core reset, power-up included, and a
+management reset alone leaves it as it is. A 1.1 driver that never writes
+ENTRY 1023 therefore sees pointer 0 on every miss, as before. Software that
+sets the miss pointer must set it again after every core reset, of which
+CONTROL.CORE_RESET tells it. A SET_POINTER with ENTRY 1023 that a core reset
+cuts can still return OK, and the miss pointer is 0 after the reset in every
+case.
+
+14.2 Views
+----------
+
+``make eco-views`` writes the views of the 1.2 layout into
+``build/eco/views``, with the same file names as the views of section 2, and
+``make views`` goes on writing those of release 1.1 into ``build/views``. The
+plain constraint files of 1.2 are written from the 1.2 layout's clock
+arrivals, so the files of one release must not be used with the netlist of
+the other. ``make eco-checks`` runs the project's checks, the view check
+included, on the 1.2 layout and its views.
+
+14.3 Layout, clocks and scan
+----------------------------
+
+The sign-off of release 1.2 holds the ports, pins, pin order, outline,
+placement and clock tree to those of F22. The only exceptions are a new clock
+gate (``u_update.u_miss_gate``) and its 16 sinks, the flops of the miss
+pointer, which sit in the north logic beside the result register. The gate
+hangs on the north branch of ``clk`` below the branch gate at the clock entry,
+and it is shut at idle. The goals of the 1.2 sign-off allow at most 200 added
+cells and no moved or removed cell of F22.
+
+The 16 flops are stitched into the ``clk`` chain nearest to them, which grows
+by 16 flops. The other chains keep the lengths of section 8. The routed
+netlist of the 1.2 views gives the chain and its inversion.
