@@ -475,3 +475,82 @@ The following weaknesses remain open and are not covered by any test or run.
   arrival at SS (F21 up to 66 ps), since a macro gate may tap only its own
   bank's subtree. Sign-off timing passes, but the capture margin of the
   macro address and write-data paths is smaller than in F21.
+
+6. Review of ECO 1
+==================
+
+The plan of the miss pointer for release 1.2 was read against the
+specification before the RTL patch was written. The cases found are listed in
+the following table, with the fix now in LPM Forwarding Slice: Specification
+or LPM Forwarding Slice: Interface and the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 27 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R6-1
+     - The miss pointer kept its value through a core reset. SET_POINTER with
+       ENTRY 1023 loads 0x1234 through the update unit's result gate, which
+       opens at the finish of a command. A core reset then arrives while the
+       sequencer is idle. The finish is 0 in IDLE, LOCKED and the wait
+       states, so that gate passes no edge, and the scan flops, which have
+       no asynchronous reset, keep 0x1234. The first key after the reset
+       misses and returns 0x1234 where 0 is required. At power-up a 1.1
+       driver that never writes ENTRY 1023 would get a random miss pointer.
+       Two-state simulation starts the register at a fixed value, and
+       four-state gate simulation takes an unknown gated clock as an edge,
+       so neither would show it. Adding the reset term to the result gate
+       would reload the command result registers in reset, and they hold
+       the answer for the crossing to the port.
+     - Serious
+     - The miss pointer is clocked by a new gate (``u_update.u_miss_gate``)
+       whose enable is the load or the reset term. The enable is joined to
+       the north branch enable, the gate is listed in the ``[frozen]`` table
+       of the 1.2 sign-off, and the register loads 0 in reset.
+     - The reset-term assertion extended to the new enable, with the
+       message ``lpm_update: the miss pointer gate enable is low in reset``.
+       It fails in every run of the patched testbench with the reset term
+       removed (standing fault ``miss_gate_unreset`` of the 1.2
+       configuration). The ``miss_reset`` run, which sets a nonzero miss
+       pointer and checks that a miss accepted at E6 after a core reset
+       returns 0. It also fails with the assertion removed, and with the
+       register not cleared in reset.
+   * - R6-2
+     - A core reset did not always abort the command. A SET_POINTER with
+       ENTRY 1023 that is acknowledged before CORE_RESET is set returns OK,
+       while the reset has already cleared the miss pointer.
+     - Minor
+     - The specification states that the reset wins, and the testbench's
+       model accepts OK followed by a miss pointer of 0.
+     - The ``miss_reset`` run, which cuts SET_POINTER and READ with ENTRY
+       1023 by a core reset at 13 offsets
+   * - R6-3
+     - The testbench's ID checks were left out of the test change. The 1.1
+       testbench checks ID in its error, reset and random runs, so every ID
+       read fails once REVISION is 1. Run on the patched RTL, the unpatched
+       testbench fails all ten runs with ``BENCH FAIL ID 4c501300``.
+     - Minor
+     - The test patch changes the expected ID together with the model.
+     - Those runs on the patched testbench
+   * - R6-4
+     - The BAD_ENTRY range was given for three banks only. With ``BANKS`` =
+       2 the range is 512 to 1022, and INSERT takes no ENTRY.
+     - Minor
+     - DELETE, SET_POINTER and READ with ENTRY from ``ENTRIES`` to 1022
+       return BAD_ENTRY, and so does DELETE with ENTRY 1023.
+     - The boundary checks of the ``miss`` run (768, 769, 805, 896, 1000,
+       1021, 1022 and DELETE of 1023). The testbench runs with ``BANKS`` = 3
+       only, so the range of ``BANKS`` = 2 is not simulated.
+
+The following weaknesses remain open in release 1.2.
+
+* The random runs never name ENTRY 1023, so their misses are checked only
+  against a miss pointer of 0.
+* A SET_POINTER with ENTRY 1023 left pending by a management reset is not
+  exercised.
+* A stopped ``clk`` with a nonzero miss pointer is not exercised.
