@@ -1440,11 +1440,17 @@ endpoint of the patch.
 
 Where the new value of an endpoint is its old value with some vectors set,
 cleared or selected from another term, the endpoint keeps its start logic
-and gets one gate in front of it (an OR, an AND or a multiplexer). This form
-serves the 16 result pointer bits and two read-data bits. Every other
-endpoint gets a copy of its new logic, gate by gate, back to nets that F22
-already carries in either polarity. New registers become scan flops under
-their RTL names.
+and gets one gate in front of it (an OR, an AND or a multiplexer). Its terms
+are ANDs of at most three nets that F22 carries in either polarity, or of
+new registers, and a multiplexer's select may be copied logic. This form
+serves the 16 result pointer bits (OR), the 16 command result pointer bits
+(multiplexer), one status bit (AND) and two read-data bits (OR). The inputs
+of the new registers and of the new gate get a copy of their new logic, gate
+by gate, back to nets that F22 already carries. Of several start nets with
+one value, a term takes the one whose driver of full strength lies nearest
+to the register, because a hold buffer of the core reset with 16 more loads
+slowed the reset paths of the banks by 150 ps at SS. New registers become
+scan flops under their RTL names.
 
 Simulation only chooses the cut points. The proof is equivalence: the
 equivalence check of the 1.2 sign-off configuration, and
@@ -1458,7 +1464,9 @@ patched RTL.
 steps below.
 
 #. Open F22's final database and remove the filler.
-#. Create the cells and connections of the patch.
+#. Create the cells and connections of the patch. The new clock gate is the
+   x3 cell, because at x1 its 16 sinks had 99 ps of slew at TT against the
+   limit of 60 ps.
 #. Place each new cell at the mean of the start cells that it connects to,
    and legalize with every start cell held fixed.
 #. Connect the new clock gate to the north branch net of the nearest clock
@@ -1467,14 +1475,15 @@ steps below.
 #. Route only the nets whose pins changed, by an incremental global route and
    then a detailed route.
 #. Repair setup and hold on the new cells alone, with every start cell held
-   as don't-touch, and route the changed nets again.
+   fixed and don't-touch and every net that no new cell touches held
+   don't-touch, and route the changed nets again.
 #. Fill, and write the 1.2 database.
 
-The setup margin of the repair is the 25 ps of section 9.7. Hold is repaired
-only where it is missed, with no margin, because the hold repair works on the
-whole block and a margin would add buffers on paths that the ECO did not
-touch. The flow's final report and GDS steps then finish the layout as for
-release 1.1.
+The setup margin of the repair is the 25 ps of section 9.7, and the hold
+margin is 10 ps, because the flow's hold figure on the new paths read 3 ps
+better than sign-off's. Before the start nets were held, a hold margin of
+5 ps added 65 buffers on paths that the ECO did not touch. The flow's final
+report and GDS steps then finish the layout as for release 1.1.
 
 13.5 Sign-off
 -------------
