@@ -191,6 +191,33 @@ foreach inst $new_cells {
     $inst setPlacementStatus PLACED
 }
 
+# Repair works on the new cells and their nets alone: every start cell, and
+# every net that no new cell touches, is held.
+proc hold_start_objects {} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $::is_new [$inst getName]] && ![$inst isDoNotTouch]} {
+            lappend held $inst
+        }
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net isDoNotTouch]} {
+            continue
+        }
+        set touched 0
+        foreach iterm [$net getITerms] {
+            if {[dict exists $::is_new [[$iterm getInst] getName]]} {
+                set touched 1
+                break
+            }
+        }
+        if {!$touched} {
+            lappend held $net
+        }
+    }
+    return $held
+}
+
 # Only the new cells move in legalization and repair. A locked start cell
 # was moved by a site in both.
 proc fix_start_cells {} {
@@ -213,6 +240,29 @@ proc legalize_new_cells {} {
     check_placement
 }
 
+legalize_new_cells
+
+# Slew, capacitance and fanout of the new nets, on placement estimates. The
+# select of the multiplexer form drives 16 registers' gates and read 323 ps
+# of slew at SS, against the limit of 320 ps, without this step.
+set held [hold_start_objects]
+foreach object $held {
+    $object setDoNotTouch 1
+}
+set fixed [fix_start_cells]
+estimate_parasitics -placement
+repair_design
+foreach object $held {
+    $object setDoNotTouch 0
+}
+foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+    if {![dict exists $start_cells [$inst getName]]} {
+        dict set is_new [$inst getName] 1
+    }
+}
 legalize_new_cells
 
 # ------------------------------------------------------------------------------
@@ -425,39 +475,13 @@ set rerouted {}
 route_changed 0
 set slacks [extract_all 0]
 
-# Margins in ps. Setup keeps the 1.1 flow's margin on the routed layout.
-# Repair sizes and buffers the new cells and their nets alone: every start
-# cell, and every net that no new cell touches, is held. Without that a hold
-# margin took 65 buffers on paths that the ECO had not touched. The flow's
-# hold figure read 3 ps better than sign-off's on the new paths, so hold keeps
-# 10 ps.
+# Margins in ps. Setup keeps the 1.1 flow's margin on the routed layout. The
+# flow's hold figure read 3 ps better than sign-off's on the new paths, so
+# hold keeps 10 ps. Without the held nets a hold margin took 65 buffers on
+# paths that the ECO had not touched.
 set setup_margin 25.0
 set hold_margin  10.0
 
-proc hold_start_objects {} {
-    set held {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![dict exists $::is_new [$inst getName]] && ![$inst isDoNotTouch]} {
-            lappend held $inst
-        }
-    }
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [$net isDoNotTouch]} {
-            continue
-        }
-        set touched 0
-        foreach iterm [$net getITerms] {
-            if {[dict exists $::is_new [[$iterm getInst] getName]]} {
-                set touched 1
-                break
-            }
-        }
-        if {!$touched} {
-            lappend held $net
-        }
-    }
-    return $held
-}
 
 for {set round 1} {$round <= 2} {incr round} {
     set worst_setup [tcl::mathfunc::min {*}[lmap {setup hold} $slacks {set setup}]]
