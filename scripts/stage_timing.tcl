@@ -60,3 +60,10 @@ stage "free-entry search"              -from [get_pins -hierarchical *quarter*/C
 stage "bank branch enables"            -to [get_pins {u_bank[*].u_match.u_branch_gate.u_cell/ENA}]
 stage "north branch enable"            -to [get_pins u_north_branch_gate.u_cell/ENA]
 stage "ingress gate enable"            -to [get_pins u_ingress.u_key_gate.u_cell/ENA]
+
+# ------------------------------------------------------------------------------
+# Registers that ECO 1 changes
+# ------------------------------------------------------------------------------
+
+stage "into the result pointer"        -to [get_pins {u_result.result_pointer*/D}]
+stage "into the command result pointer" -to [get_pins {u_update.core_pointer*/D}]
