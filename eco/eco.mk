@@ -116,3 +116,5 @@ eco-picture:
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(ECO_RESULTS)/6_final.def FLOW_IMAGE=$(FLOW_ROOT)/runs/eco1_region.png \
 	FLOW_PLATFORM=$(FLOW_PLATFORM) ECO_CELLS=$(ECO_REPORTS)/eco_cells.txt \
 	openroad -gui -exit $(FLOW_ROOT)/eco/picture.tcl > $(ECO_LOGS)/picture.log 2>&1
+	grep '^ECO picture' $(ECO_LOGS)/picture.log
+	convert $(FLOW_ROOT)/runs/eco1_region.png -strip +dither -colors 64 PNG8:$(FLOW_ROOT)/runs/eco1_region.png

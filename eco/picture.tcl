@@ -11,12 +11,12 @@ set dbu   [$block getDbUnitsPerMicron]
 set boxes {}
 set stream [open $::env(ECO_CELLS)]
 foreach line [split [read $stream] "\n"] {
-    if {[llength $line] == 0} {
+    if {![regexp {^(\S+)} $line -> name]} {
         continue
     }
-    set inst [$block findInst [lindex $line 0]]
+    set inst [$block findInst $name]
     lappend boxes [$inst getBBox]
-    select -type Inst -name [lindex $line 0] -highlight 0
+    select -type Inst -name $name -highlight 0
 }
 close $stream
 if {[llength $boxes] == 0} {
