@@ -6,6 +6,35 @@
 LPM Forwarding Slice: Changes
 =====================================
 
+1.2
+===
+
+Functional ECO 1 on layout F22 of release 1.1, giving layout E3. The RTL,
+testbench and flow of 1.1 stay as they are, and the change is held as
+patches that make applies to copies. Sign-off run S24 of the 1.2
+configuration gave SIGNOFF PASS.
+
+* A 16-bit miss pointer in the update unit, 0 after every core reset and
+  kept through a management reset alone. A lookup that matches no valid
+  entry returns it as its pointer, with hit and error 0.
+* SET_POINTER with ENTRY 1023 writes the miss pointer, and READ with ENTRY
+  1023 reads it, both with STATUS OK, ENTRY 1023 and VALID 0, and neither
+  holds lookups off. DELETE 1023, and DELETE, SET_POINTER and READ with ENTRY
+  from ``ENTRIES`` to 1022, still return BAD_ENTRY.
+* The ID register has a REVISION field in bits 15 to 12, which reads 1
+  (0x4C501300 for three banks).
+* The miss pointer's flops are scan flops in chain 4, which grows from 309
+  to 325 flops. Their clock gate is new, below the north branch gate, with
+  the reset term in its enable and in the reset-term assertion.
+* The ECO added 107 cells (89 of the derived patch, 17 hold buffers and one
+  slew buffer) and moved or removed no start cell. Setup at SS reads +42.4
+  ps and hold at FF +8.6 ps (1.1: +63.2 and +13.1), and the idle ratio stays
+  at 3.7%.
+* Sign-off of the 1.2 layout has its own configuration,
+  ``signoff/lpm_slice_eco1.toml``, with a ``[frozen]`` table on F22, goals on
+  the cells added, moved and removed, and the standing fault
+  ``miss_gate_unreset``. ``make signoff`` signs both releases off.
+
 1.1
 ===
 

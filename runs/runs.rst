@@ -65,6 +65,9 @@ T21    F21, tree x8/x4/x2, 60 ps final       +46.5     0       +13.0    1       
 T22    T21, tree aim 65 ps       final       +54.7     0       +6.3     1          0     3,039.7    ``idle_power.rst``
 T23    T21 and T20               final       +26.2     0       +12.4    0          0     3,102.8    ``idle_power.rst``
 T24    branch gates, F21 flow    final       +28.3     0       +11.7    0          0     3,080.0    ``branch_gates.rst``
+E1     ECO 1, OR form and copies final       +45.7     0       +1.5     .          0     .          ``eco1.rst``
+E2     ECO 1, forms, start held  final       +31.9     0       +10.3    .          0     .          ``eco1.rst``
+E3     E2, slew repair of nets   final       +31.7     0       +9.4     .          0     .          ``eco1.rst``
 ====== ========================= =========== ========= ======= ======== ========== ===== ========== ==========================
 
 F14 to F16 ran with four threads, F14 only to global route, and F15 and F16
@@ -100,6 +103,12 @@ the rising edge. It is the flow's current setting. T24 ran the same RTL with
 eight threads and the tree step's first version, which timed the port
 registers by the later of both edges, and failed the clock check.
 
+E1 to E3 are ECO 1 of release 1.2 on F22's final database (``make
+eco-layout``), with the patched RTL, eight threads and no stage of the flow
+before it run again. Their slacks are those of the ECO script's last round,
+their DRC the detailed router's count, and they have no global-route
+overflow of their own. E3 is the layout of release 1.2.
+
 A run between F11 and F12, with the port-register threshold of the clock-tree
 script lowered alone, was stopped before its end, when the hold miss of
 sign-off run S2 showed that the flow also had to time the scan inputs. F12
@@ -130,6 +139,9 @@ S18    F22      PASS, with ``--record``, branch gates of release 1.1            
 S19    F22      PASS, release 1.1, from ``make signoff`` in a clean clone     ``signoff_last.rst``
 S20    F22      PASS, release 1.1, ``--release`` on the build of S19          ``signoff_last.rst``
 S21    F21      PASS, release 1.0 again, ``make signoff`` in a clean clone    ``signoff_last.rst``
+S22    E1       FAIL: frozen, slack, clocks, goals, record                    ``eco1.rst``
+S23    E2       stopped after: electrical failed on the slew of one new net   ``eco1.rst``
+S24    E3       PASS, with ``--record``, release 1.2 configuration            ``eco1.rst``
 ====== ======== ============================================================ ==========================
 
 A dot marks a figure that the run did not reach or that was not recorded.
