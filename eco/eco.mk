@@ -15,9 +15,9 @@ ECO_LIBS     = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE, \
                $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_*.lib) \
                $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
-.PHONY: eco-source eco-derive eco-layout eco-picture eco
-
-eco: eco-layout
+# The flow's own ECO stage of 1.1 is the target eco (flow/flow.mk), so every
+# target of ECO 1 has a name of its own.
+.PHONY: eco-source eco-derive eco-layout eco-picture
 
 # ------------------------------------------------------------------------------
 # Patched sources
