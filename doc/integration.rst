@@ -437,11 +437,13 @@ included, on the 1.2 layout and its views.
 The sign-off of release 1.2 holds the ports, pins, pin order, outline,
 placement and clock tree to those of F22. The only exceptions are a new clock
 gate (``u_update.u_miss_gate``) and its 16 sinks, the flops of the miss
-pointer, which sit in the north logic beside the result register. The gate
-hangs on the north branch of ``clk`` below the branch gate at the clock entry,
-and it is shut at idle. The goals of the 1.2 sign-off allow at most 200 added
+pointer, which sit in the north logic about 45 um from the result register,
+where legalization found free rows (Runs E1 to E3 and S22 to S24: ECO 1,
+Miss Pointer, section 4). The gate hangs on the north branch of ``clk``
+below the branch gate at the clock entry, and it is shut at idle. The goals of the 1.2 sign-off allow at most 200 added
 cells and no moved or removed cell of F22.
 
-The 16 flops are stitched into the ``clk`` chain nearest to them, which grows
-by 16 flops. The other chains keep the lengths of section 8. The routed
-netlist of the 1.2 views gives the chain and its inversion.
+The 16 flops are stitched into chain 4 (``scan_in[4]`` to ``scan_out[4]``)
+between two flops of bank 1, which grows from 309 to 325 flops in layout E3.
+The other chains keep the lengths of section 8. The routed netlist of the
+1.2 views gives the order and the inversion of each chain.
