@@ -11,8 +11,9 @@ LPM Forwarding Slice: Changes
 
 Functional ECO 1 on layout F22 of release 1.1, giving layout E3. The RTL,
 testbench and flow of 1.1 stay as they are, and the change is held as
-patches that make applies to copies. Sign-off run S24 of the 1.2
-configuration gave SIGNOFF PASS.
+patches that make applies to copies. A clean-checkout ``make signoff`` of
+commit 1c0b44e (run S25), which signs off 1.1 and then 1.2, and the release
+runs of both configurations (S26, S27) gave SIGNOFF PASS.
 
 * A 16-bit miss pointer in the update unit, 0 after every core reset and
   kept through a management reset alone. A lookup that matches no valid

@@ -142,6 +142,9 @@ S21    F21      PASS, release 1.0 again, ``make signoff`` in a clean clone    ``
 S22    E1       FAIL: frozen, slack, clocks, goals, record                    ``eco1.rst``
 S23    E2       stopped after: electrical failed on the slew of one new net   ``eco1.rst``
 S24    E3       PASS, with ``--record``, release 1.2 configuration            ``eco1.rst``
+S25    F22, E3  PASS twice, release 1.2, ``make signoff`` in a clean clone    ``signoff_last.rst``
+S26    F22      PASS, ``--release`` of the 1.1 configuration on S25's build   ``signoff_last.rst``
+S27    E3       PASS, ``--release`` of the 1.2 configuration on S25's build   ``signoff_last.rst``
 ====== ======== ============================================================ ==========================
 
 A dot marks a figure that the run did not reach or that was not recorded.

@@ -530,3 +530,86 @@ Its setup slack (0.059289 ns) and hold slack (0.012692 ns) and its idle
 ratio equal those of S16 on layout F21, so release 1.0 still rebuilds from
 its own commit. Its record check compared it with the figures that commit
 holds in ``runs/signoff.csv``.
+
+15. Runs S25 to S27: Release 1.2
+================================
+
+S25 is ``make signoff`` in a clean clone of commit 1c0b44e, the release
+commit of 1.2, with an empty HOME and an empty ``build`` folder. It rebuilt
+the platform copy, the 1.1 netlist, layout F22 and its views, ran the whole
+1.1 sign-off run and the project's checks, then applied ECO 1 (patched
+sources, their synthesis, the netlist patch and layout E3), wrote the 1.2
+views, ran the whole 1.2 sign-off run and the project's checks on E3. It took
+90.5 minutes (5,430 s), the first 25 of them beside the CI run below and the
+last 10 beside S26, and its sign-off and check lines read:
+
+.. code-block:: text
+
+   SIGNOFF PASS lpm_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   check_clocks: PASS port registers within 30.0 ps of the mean arrival (slow 15.7 ps, fast 7.8 ps)
+   idle_ratio: PASS idle 0.1717 mW over sustained 4.6670 mW cell power = 3.7% (limit 15%, target 10%, typical corner, macros excluded)
+   checks: PASS
+   ECO: 107 cells added, 177 nets routed again
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 88 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS lpm_slice_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+   scan_shift: PASS 8 chains of 309/309/309/309/325/309/307/213 flops shift through 6_final.v
+   check_clocks: PASS port registers within 30.0 ps of the mean arrival (slow 15.4 ps, fast 7.5 ps)
+   idle_ratio: PASS idle 0.1718 mW over sustained 4.6978 mW cell power = 3.7% (limit 10%, target 10%, typical corner, macros excluded)
+   checks: PASS
+
+The DEF of F22 that S25 wrote has the SHA-256 that S19 recorded
+(``c3af878262eb461f...``), so release 1.1 rebuilt to the same layout. Layout
+E3 came out byte for byte as in the working build of S24: its DEF has the
+SHA-256 ``3fc3d6cb166b7e07c2e68d600910dd62a6c1047dee67a107c8b828d63bdbf8f5``
+and its GDS ``0b88ce5d2840a66d4404c29d06ec033e018d3ed5437091c3e85a97b82f800ced``,
+and the derived patch differs from S24's only in the paths of its first
+line. The record check compared all 22 figures of each configuration with
+``runs/signoff.csv``. The 1.2 figures are setup +42.4 ps at SS, hold +8.6 ps
+at FF, 107 cells added, no start cell moved or removed, and 30 of 30 and 20
+of 20 mutants with the extra testbench of the result fields.
+
+S26 is ``signoff run signoff/lpm_slice.toml -j 6 --release`` in the same
+clone, with a new empty HOME, on what S25 built. It took 39.9 minutes
+(2,395 s), beside the end of S25 and the start of S27, and ended:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1626 s
+           note: survivor 106 (control): rtl/lpm_result.sv:219: u_bank[0].u_match.gate_srst_n inverted in '!gate_srst_n', in the logic of u_result.result_enable
+   PASS  drc          3 of 3 items passed, 1730 s
+           note: the deck ran on 124 of the die's 620 windows; --seed draws others
+   PASS  faults       11 of 11 items passed, 658 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS lpm_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+S27 is ``signoff run signoff/lpm_slice_eco1.toml -j 6 --release`` in the same
+clone, with a new empty HOME, on what S25 built. It took 28.7 minutes
+(1,721 s), beside the end of S26, and ended:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1628 s
+           note: survivor 106 (control): ../../var/cache/lpm-rel12/eco/src/rtl/lpm_result.sv:221: u_bank[0].u_match.gate_srst_n inverted in '!gate_srst_n', in the logic of u_result.result_enable
+   PASS  drc          3 of 3 items passed, 1639 s
+           note: the deck ran on 124 of the die's 620 windows; --seed draws others
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 73 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS lpm_slice_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+
+At both releases only the locked testbench (1.1) or its patched copy (1.2)
+counts: 30 of 30 mutants of the whole draw and 19 of 20 of the control draw
+(95%, limit 70%), with mutant 106, the result enable's reset term inverted,
+as the survivor in each, which the extra testbench of the result fields
+catches outside a release. The standing fault of 1.2, ``miss_gate_unreset``,
+was caught by the assertion of the new gate's reset term. The DRC deck ran on
+124 of the die's 620 windows in each run, and the other windows were not
+checked.
+
+CI (``bash .ci/run`` with an empty HOME) in a clean clone of commit 1c0b44e
+passed all twelve of its steps, the four of ECO 1 among them, in 25.0
+minutes (1,497 s). It ran beside S25, with the flow pinned to cores 8 to 14
+and six sign-off jobs (``FLOW_CPUS`` and ``SIGNOFF_CORES`` in its
+environment), so its time is longer than it would be alone.
