@@ -7,7 +7,6 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk
-include eco/eco.mk
 -include scripts/checks.mk
 
 SIGNOFF_CONFIG = signoff/lpm_slice.toml
@@ -55,16 +54,11 @@ layout-check:
 # Sign-off from a clean build
 # ------------------------------------------------------------------------------
 
-# Release 1.1 is built and signed off first, and release 1.2 is made from its
-# routed layout by ECO 1 and signed off after it.
 signoff:
-	rm -rf build/synth build/flow build/views build/platform build/eco build/checks build/checks-eco1
+	rm -rf build/synth build/flow build/views build/platform build/checks
 	$(MAKE) layout views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full
 	$(MAKE) checks
-	$(MAKE) eco-views
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/eco1
-	$(MAKE) eco-checks
 
 ci:
 	bash .ci/run

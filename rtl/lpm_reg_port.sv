@@ -48,7 +48,8 @@ module lpm_reg_port #(
   localparam logic [7:0]  RESULT_ADDRESS  = 8'h18;
   localparam logic [7:0]  CONTROL_ADDRESS = 8'h1C;
 
-  localparam logic [31:0] ID_VALUE        = {16'h4C50, 6'd0, 10'(ENTRIES)};
+  localparam logic [3:0]  REVISION        = 4'd1;   // 1.2: miss pointer
+  localparam logic [31:0] ID_VALUE        = {16'h4C50, REVISION, 2'd0, 10'(ENTRIES)};
   localparam logic [3:0]  ABORTED         = 4'd4;
   localparam logic [31:0] STALE_WORD      = 32'd5;
 

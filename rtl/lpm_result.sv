@@ -29,6 +29,8 @@ module lpm_result #(
   input  logic [1:0]            nexthop_lane,
   input  logic [15:0]           nexthop_pointer,
   output logic [15:0]           stored_pointer,
+  // pointer of a lookup that matches no valid entry
+  input  logic [15:0]           miss_pointer,
 
   // enables of the gates and flags below the north branch gate
   output logic [7:0]            gate_enables,
@@ -232,7 +234,8 @@ module lpm_result #(
       result_error   <= 1'b0;
       result_tag     <= '0;
     end else begin
-      result_pointer <= {16{combine_hit_q & !combine_error_q}} & read_word[16*combine_lane_q +: 16];
+      result_pointer <= ({16{combine_hit_q & !combine_error_q}} & read_word[16*combine_lane_q +: 16])
+                      | ({16{!combine_hit_q}} & miss_pointer);
       result_hit     <= combine_hit_q;
       result_error   <= combine_error_q;
       result_tag     <= combine_tag_q;

@@ -100,8 +100,9 @@ module lpm_slice #(
   logic                  north_clk;
   logic                  north_enable;
   logic [7:0]            result_gate_enables;
-  logic [3:0]            update_gate_enables;
-  logic [11:0]           north_gate_enables;
+  logic [4:0]            update_gate_enables;
+  logic [12:0]           north_gate_enables;
+  logic [15:0]           miss_pointer;
 
   // ==========================================================================
   // Resets
@@ -247,6 +248,7 @@ module lpm_slice #(
     .nexthop_lane    (nexthop_lane),
     .nexthop_pointer (nexthop_pointer),
     .stored_pointer  (stored_pointer),
+    .miss_pointer    (miss_pointer),
     .gate_enables    (result_gate_enables),
     .result_valid    (result_valid),
     .result_pointer  (result_pointer),
@@ -285,6 +287,7 @@ module lpm_slice #(
     .core_entry      (core_entry),
     .core_valid      (core_valid),
     .core_pointer    (core_pointer),
+    .miss_pointer    (miss_pointer),
     .holdoff         (holdoff),
     .bank_select     (bank_select),
     .update_column   (update_column),
@@ -313,7 +316,7 @@ module lpm_slice #(
   // The tag pipeline, combine, result register, next-hop macro gate, stage
   // flags and the update unit hang on one branch gate beside the clock entry,
   // enabled by the OR of the enable nets below it. The reset terms among them
-  // (result register, update control) keep it open in reset.
+  // (result register, update control, miss pointer) keep it open in reset.
   assign north_gate_enables = {result_gate_enables, update_gate_enables};
   assign north_enable       = |north_gate_enables;
 

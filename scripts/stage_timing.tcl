@@ -62,7 +62,7 @@ stage "north branch enable"            -to [get_pins u_north_branch_gate.u_cell/
 stage "ingress gate enable"            -to [get_pins u_ingress.u_key_gate.u_cell/ENA]
 
 # ------------------------------------------------------------------------------
-# Registers that ECO 1 changes
+# Miss pointer paths (release 1.2 function)
 # ------------------------------------------------------------------------------
 
 stage "into the result pointer"        -to [get_pins {u_result.result_pointer*/D}]

@@ -131,6 +131,11 @@ patch = "tests/faults/branch_term_removed.patch"
 fails = "bench"
 
 [[fault]]
+name  = "miss_gate_unreset"
+patch = "tests/faults/miss_gate_unreset.patch"
+fails = "bench"
+
+[[fault]]
 name    = "macro_gates_open"
 build   = "sed -i -f tests/faults/macro_gates_open.sed build/flow/results/asap7/lpm_slice/base/6_final.v"
 command = "make -f scripts/checks.mk check-idle"

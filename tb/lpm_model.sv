@@ -20,6 +20,7 @@ package lpm_model_pkg;
   localparam bit [7:0]  ADDR_CONTROL = 8'h1C;
 
   localparam bit [15:0] ID_CODE      = 16'h4C50;
+  localparam bit [3:0]  ID_REVISION  = 4'd1;
 
   localparam bit [1:0]  OP_INSERT      = 2'd0;
   localparam bit [1:0]  OP_DELETE      = 2'd1;
@@ -32,6 +33,9 @@ package lpm_model_pkg;
   localparam bit [3:0]  ST_BAD_LENGTH = 4'd3;
   localparam bit [3:0]  ST_ABORTED    = 4'd4;
   localparam bit [3:0]  ST_STALE      = 4'd5;
+
+  // ENTRY of SET_POINTER and READ that names the miss pointer
+  localparam bit [9:0]  MISS_ENTRY    = 10'h3FF;
 
   typedef struct packed {
     logic        hit;
@@ -54,6 +58,10 @@ package lpm_model_pkg;
   function automatic bit [31:0] result_word(bit [3:0] status, bit [9:0] entry, bit valid,
                                             bit [15:0] pointer);
     return {pointer, 1'b0, valid, entry, status};
+  endfunction
+
+  function automatic bit [31:0] id_word(int entries);
+    return {ID_CODE, ID_REVISION, 2'b0, entries[9:0]};
   endfunction
 
   function automatic string op_name(bit [1:0] op);
@@ -134,6 +142,7 @@ package lpm_model_pkg;
     bit        holdoff_done = 0;
     int        holdoff_cycles = 0;
     bit        delete_seen = 0;
+    bit        miss_seen = 0;
     int        target = -1;
 
     bit [31:0] result = 0;
@@ -145,6 +154,10 @@ package lpm_model_pkg;
         OP_SET_POINTER: return $sformatf("SET_POINTER entry %0d pointer %04h", entry, pointer);
         default: return $sformatf("%s entry %0d", op_name(op), entry);
       endcase
+    endfunction
+
+    function bit names_miss();
+      return entry == MISS_ENTRY && (op == OP_SET_POINTER || op == OP_READ);
     endfunction
   endclass
 
@@ -159,6 +172,8 @@ package lpm_model_pkg;
     lookup_t     expected = 0;
     lookup_t     other = 0;
     lpm_command  deleting = null;
+    lookup_t     fresh = 0;
+    lpm_command  setting = null;
   endclass
 
   // ==========================================================================
@@ -172,6 +187,7 @@ package lpm_model_pkg;
     bit [5:0]  length[];
     bit [15:0] pointer[];
     bit        pointer_known[];
+    bit [15:0] miss_pointer = 0;
 
     function new(int entries);
       this.entries = entries;
@@ -195,8 +211,9 @@ package lpm_model_pkg;
     endfunction
 
     // An entry given as hidden is taken as invalid, for keys that may or may
-    // not see a DELETE in progress.
-    function lookup_t lookup(bit [31:0] addr, int hidden = -1);
+    // not see a DELETE in progress. A miss given as 0 or more replaces the
+    // miss pointer, for keys that may or may not see a SET_POINTER 1023.
+    function lookup_t lookup(bit [31:0] addr, int hidden = -1, int miss = -1);
       lookup_t r;
       int count = 0;
       int found = -1;
@@ -207,7 +224,12 @@ package lpm_model_pkg;
         end
       r.hit = count > 0;
       r.error = count > 1;
-      r.pointer = (count == 1) ? pointer[found] : 16'h0;
+      if (count == 1)
+        r.pointer = pointer[found];
+      else if (count == 0)
+        r.pointer = (miss >= 0) ? miss[15:0] : miss_pointer;
+      else
+        r.pointer = 16'h0;
       return r;
     endfunction
 
@@ -245,6 +267,8 @@ package lpm_model_pkg;
           return ST_FULL;
         return ST_OK;
       end
+      if (c.names_miss())
+        return ST_OK;
       if (c.entry >= entries)
         return ST_BAD_ENTRY;
       return ST_OK;
@@ -252,7 +276,7 @@ package lpm_model_pkg;
 
     // Commands that access a macro and hold lookups off
     function bit holds_off(lpm_command c);
-      return predict(c) == ST_OK && c.op != OP_DELETE;
+      return predict(c) == ST_OK && c.op != OP_DELETE && !c.names_miss();
     endfunction
 
     // Result word and target entry on the current table, which is not changed
@@ -267,6 +291,10 @@ package lpm_model_pkg;
       end
       if (status != ST_OK) begin
         result = result_word(status, 0, 0, 0);
+        return;
+      end
+      if (c.names_miss()) begin
+        result = result_word(ST_OK, MISS_ENTRY, 0, (c.op == OP_READ) ? miss_pointer : 16'h0);
         return;
       end
       target = (c.op == OP_INSERT) ? lowest_free() : int'(c.entry);
@@ -286,6 +314,8 @@ package lpm_model_pkg;
       preview(c, c.result, c.result_mask, e);
       c.executed = 1;
       c.target = e;
+      if (c.names_miss() && c.op == OP_SET_POINTER)
+        miss_pointer = c.pointer;
       if (e < 0)
         return;
       case (c.op)
@@ -305,10 +335,11 @@ package lpm_model_pkg;
       endcase
     endfunction
 
-    // A command cut by a core reset may have written its pointer or not.
+    // A command cut by a core reset may have written its pointer or not. The
+    // miss pointer is cleared by the reset either way.
     function void forget(lpm_command c);
       int e = -1;
-      if (c.executed || predict(c) != ST_OK)
+      if (c.executed || predict(c) != ST_OK || c.names_miss())
         return;
       if (c.op == OP_INSERT)
         e = lowest_free();
@@ -318,10 +349,12 @@ package lpm_model_pkg;
         pointer_known[e] = 0;
     endfunction
 
-    // Core reset clears the valid bits and keeps the pointer memory
+    // Core reset clears the valid bits and the miss pointer, and keeps the
+    // pointer memory
     function void core_reset();
       foreach (valid[e])
         valid[e] = 0;
+      miss_pointer = 0;
     endfunction
   endclass
 
