@@ -51,22 +51,6 @@ $(SYNTH_DIR)/lpm_slice.v: tools/synth.tcl rtl/files.f $(RTL_FILES) constraints/f
 	grep -h -e 'FLOW-040' -e 'PROOF-001' $(SYNTH_DIR)/lpm_slice.log
 	cat $(SYNTH_DIR)/lpm_slice.vt.rpt
 
-# Patched RTL of the ECO, synthesized again only when the text of its sources,
-# the script or the constraints changes
-ECO_SYNTH_DIR = build/eco/synth
-
-.PHONY: eco-synth
-
-eco-synth: eco-source
-	sum=$$(cat tools/synth.tcl constraints/func.sdc build/eco/src/rtl/* | sha256sum | cut -c1-16); \
-	if [ ! -f $(ECO_SYNTH_DIR)/lpm_slice.v ] || [ "$$(cat $(ECO_SYNTH_DIR)/inputs 2>/dev/null)" != "$$sum" ]; then \
-	    rm -rf $(ECO_SYNTH_DIR); mkdir -p $(ECO_SYNTH_DIR); \
-	    SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_SOURCE_ROOT=build/eco/src $(SYNTH_EXE) tools/synth.tcl \
-	        > $(ECO_SYNTH_DIR)/lpm_slice.log 2>&1 || { tail -40 $(ECO_SYNTH_DIR)/lpm_slice.log; exit 1; }; \
-	    echo $$sum > $(ECO_SYNTH_DIR)/inputs; \
-	    cat $(ECO_SYNTH_DIR)/lpm_slice.vt.rpt; \
-	fi
-
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
@@ -84,7 +68,6 @@ equivalence: $(SYNTH_DIR)/lpm_slice.v
 	cd "$$(realpath $(EQUIV_DIR)/synth)" && $(EQUIV_EXE) --config job.yaml
 
 # A netlist with scan compares in functional mode, without the scan outputs.
-# The ECO's netlist compares with its patched RTL in a folder of its own.
 ROUTED_NETLIST ?= build/flow/results/asap7/lpm_slice/base/6_final.v
 ROUTED_RTL     ?= $(RTL_FILES)
 ROUTED_CASE    ?= routed
@@ -103,13 +86,6 @@ equivalence-routed: $(SYNTH_DIR)/lpm_slice.v
 	    $(ROUTED_NETLIST) > $(EQUIV_DIR)/$(ROUTED_CASE)/in/lpm_slice.v
 	sed "s|@LIBDIR@|$$(realpath $(PLATFORM_DIR)/lib/NLDM)|" tools/eqcheck/routed.yaml > $(EQUIV_DIR)/$(ROUTED_CASE)/job.yaml
 	cd "$$(realpath $(EQUIV_DIR)/$(ROUTED_CASE))" && $(EQUIV_EXE) --config job.yaml
-
-.PHONY: eco-equivalence
-
-eco-equivalence:
-	$(MAKE) --no-print-directory equivalence-routed ROUTED_CASE=eco1 \
-	    ROUTED_NETLIST=build/flow/results/asap7/lpm_slice/eco1/6_final.v \
-	    ROUTED_RTL="$(addprefix build/eco/src/,$(RTL_FILES))"
 
 # ------------------------------------------------------------------------------
 # Simulation
