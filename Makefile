@@ -4,16 +4,21 @@
 
 SHELL := /bin/bash
 
+include constraints/grades.mk
 include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk
 -include scripts/checks.mk
 
-SIGNOFF_CONFIG = signoff/lpm_slice.toml
+# The product and the speed grade sign off the same layout, each against its
+# own limits and at its own core clock.
+PRODUCT_CONFIG = signoff/lpm_slice.toml
+GRADE_CONFIG   = signoff/lpm_slice_1500.toml
+SIGNOFF_CONFIG = $(PRODUCT_CONFIG)
 SIGNOFF_OUT    = build/signoff
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 6
 
-.PHONY: all platform layout bench mutants early layout-check model views signoff ci clean
+.PHONY: all platform layout bench bench-grade mutants early layout-check model views signoff ci clean
 
 all: layout views
 
@@ -33,6 +38,9 @@ layout: platform synth final picture
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
+bench-grade:
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/bench_1500
+
 mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/mutants
 
@@ -44,20 +52,32 @@ model:
 # ------------------------------------------------------------------------------
 
 early: $(FLOW_RESULTS)/3_place.def
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
+	signoff run $(PRODUCT_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early_1500
 
-# Legal placement, supplies, routing and slack of the routed layout
+# Legal placement, supplies, routing and slack of the routed layout, whose
+# slack the grade's constraints bind
 layout-check:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,placement,macros,grid,routing,slack --out $(SIGNOFF_OUT)/layout
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) --only lock,placement,macros,grid,routing,slack --out $(SIGNOFF_OUT)/layout
 
 # ------------------------------------------------------------------------------
 # Sign-off from a clean build
 # ------------------------------------------------------------------------------
 
+# Both configurations run side by side, and each one's log ends with its
+# verdict.
 signoff:
-	rm -rf build/synth build/flow build/views build/platform build/checks
+	rm -rf build/synth build/flow build/views build/platform build/checks build/constraints
 	$(MAKE) layout views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run $(PRODUCT_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1 & \
+	product=$$!; \
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full_1500 > $(SIGNOFF_OUT)/full_1500.log 2>&1 & \
+	grade=$$!; \
+	wait $$product; product_status=$$?; \
+	wait $$grade; grade_status=$$?; \
+	tail -4 $(SIGNOFF_OUT)/full.log $(SIGNOFF_OUT)/full_1500.log; \
+	[ $$product_status -eq 0 ] && [ $$grade_status -eq 0 ]
 	$(MAKE) checks
 
 ci:

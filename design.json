@@ -47,7 +47,7 @@
   "model": "tb/lpm_model.sv",
   "macros": ["fakeram7_64x256", "fakeram_256x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/grade_1350.sdc", "constraints/func.sdc"]},
   "goal": {"figure": "bench_lookups_per_kcycle", "claimed": 1000},
   "lineage": {"kind": "own", "documents": ["G. Wang and N.-F. Tzeng, TCAM-Based Forwarding Engine with Minimum Independent Prefix Set (MIPS) for Fast Updating"]}
 }

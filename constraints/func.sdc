@@ -6,8 +6,11 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-# Core clock, 1.35 GHz
-create_clock -name clk -period 740 [get_ports clk]
+# Core clock
+if {![info exists core_period]} {
+    error "func.sdc: core_period is not set, read a grade's file first"
+}
+create_clock -name clk -period $core_period [get_ports clk]
 
 # Management clock, asynchronous to the core
 create_clock -name mgmt_clk -period 4000 [get_ports mgmt_clk]
@@ -115,13 +118,13 @@ if {[info exists ::env(LPM_FLOW_SCAN_PATHS)]} {
 # its scan bypass is off. Its travel there is bounded to one core cycle. The
 # port's view of the core reset is cleared by the core's lock flop, a clk
 # path into mgmt_clk that the bound between the clocks below covers.
-set_max_delay 740 -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -async_pins]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -async_pins]
 # rst_n has no phase relation to either clock, so it has no hold check.
 set_false_path -hold -from [get_ports rst_n]
 
 # mgmt_rst_n reaches only the clear pins of the management reset synchronizer
 # here. Its travel there is bounded to one core cycle.
-set_max_delay 740 -ignore_clock_latency -from [get_ports mgmt_rst_n] -to [all_registers -async_pins]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports mgmt_rst_n] -to [all_registers -async_pins]
 # mgmt_rst_n has no phase relation to mgmt_clk, so it has no hold check.
 set_false_path -hold -from [get_ports mgmt_rst_n]
 
@@ -131,12 +134,12 @@ set_false_path -hold -from [get_ports mgmt_rst_n]
 
 # Command registers are held while the request level crosses through a
 # two-flop synchronizer, so their skew is bounded to one core cycle.
-set_max_delay 740 -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clocks clk]
 # The clocks have no phase relation, so a hold check between them means nothing.
 set_false_path -hold -from [get_clocks mgmt_clk] -to [get_clocks clk]
 
 # Results and status are held while done crosses through a two-flop
 # synchronizer, so their skew is bounded to one core cycle.
-set_max_delay 740 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks mgmt_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks mgmt_clk]
 # The clocks have no phase relation, so a hold check between them means nothing.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks mgmt_clk]

@@ -6,7 +6,11 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-# Both clocks shift at 100 MHz
+# Both clocks shift at 100 MHz. The functional core period comes from the
+# grade's file (grade_1350.sdc or grade_1500.sdc).
+if {![info exists core_period]} {
+    error "shift.sdc: core_period is not set, read a grade's file first"
+}
 create_clock -name clk      -period 10000 [get_ports clk]
 create_clock -name mgmt_clk -period 10000 [get_ports mgmt_clk]
 
@@ -87,12 +91,12 @@ set_output_delay {*}$management -min 0    $management_outputs
 
 # No chain crosses the domains, so these are functional paths that shift does
 # not use. They keep the functional bound of one core cycle.
-set_max_delay 740 -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clocks clk]
 # The tester gives the two clocks no phase relation, so they have no hold check.
 set_false_path -hold -from [get_clocks mgmt_clk] -to [get_clocks clk]
 
 # No chain crosses the domains, so these are functional paths that shift does
 # not use. They keep the functional bound of one core cycle.
-set_max_delay 740 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks mgmt_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks mgmt_clk]
 # The tester gives the two clocks no phase relation, so they have no hold check.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks mgmt_clk]

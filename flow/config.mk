@@ -15,14 +15,14 @@ export PLATFORM_DIR   ?= $(PROJECT_ROOT)/build/platform/asap7
 # ------------------------------------------------------------------------------
 
 export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/lpm_slice.v
-export SDC_FILE            ?= $(PROJECT_ROOT)/constraints/func.sdc
+export SDC_FILE            ?= $(PROJECT_ROOT)/build/constraints/func_1500.sdc
 
 # The tree step sources the SDC again once the clocks are propagated, and the
 # flow has dropped SDC_FILE by then.
 export LPM_SDC_FILE = $(SDC_FILE)
 
 # The flow times the scan inputs in functional mode too, so that hold repair
-# covers the path into the first flop of each chain (see func.sdc).
+# covers the path into the first flop of each chain (see constraints/func.sdc).
 export LPM_FLOW_SCAN_PATHS = 1
 
 # ------------------------------------------------------------------------------

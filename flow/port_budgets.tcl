@@ -57,6 +57,20 @@ proc rewrite {file offset_of} {
             set comment {}
             continue
         }
+        # The grade's period becomes a number, and the check that it was read
+        # goes, leaving its comment to the next command.
+        if {[regexp {^\s*set\s+core_period\s+(\d+)\s*$} $text -> period]} {
+            set core_period $period
+            set comment {}
+            continue
+        }
+        if {[regexp {^\s*if\s+\{!\[info exists core_period\]\}} $text]} {
+            continue
+        }
+        if {[string first {$core_period} $text] >= 0} {
+            if {![info exists core_period]} { error "port_budgets: $file uses the core period before setting it" }
+            set text [string map [list {$core_period} $core_period] $text]
+        }
         if {[regexp {^\s*if\s+\{\[info exists ::env\(\w+\)\]\}\s*\{.*\}\s*else\s*\{(.*)\}\s*$} $text -> body]} {
             lappend out "# Scan inputs are held at 0 in functional operation"
             lappend out {*}[outdent $body]

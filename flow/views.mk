@@ -7,30 +7,38 @@ VIEW_BUDGETS  = $(VIEWS_DIR)/budgets
 
 .PHONY: views
 
-views:
+views: $(foreach grade,$(GRADES),$(CONSTRAINTS_BUILD)/func_$(grade).sdc $(CONSTRAINTS_BUILD)/shift_$(grade).sdc)
 	for file in 6_final.odb 6_final.def 6_final.spef 6_final.gds; do \
 	    test -f $(FLOW_RESULTS)/$$file || { echo "views: no $$file of the routed layout"; exit 1; }; \
 	done
-	mkdir -p $(VIEW_BUDGETS)
 
-# Plain constraints of each mode, with the port budgets as numbers. The clock
-# arrivals are read in openroad from the final DEF, as sign-off reads them.
-	for mode in func shift; do \
-	    for corner in SS FF; do \
-	        BUDGET_MODE=$$mode BUDGET_SOURCE=$(FLOW_ROOT)/constraints/$$mode.sdc BUDGET_CORNER=$$corner \
-	        BUDGET_PLATFORM=$(FLOW_PLATFORM) BUDGET_DEF=$(FLOW_RESULTS)/6_final.def \
-	        BUDGET_SPEF=$(FLOW_RESULTS)/6_final.spef BUDGET_OUT=$(VIEW_BUDGETS) \
-	        openroad -no_splash -exit $(FLOW_ROOT)/flow/port_budgets.tcl > $(VIEW_BUDGETS)/$${mode}_$$corner.log 2>&1 \
-	            || { tail -20 $(VIEW_BUDGETS)/$${mode}_$$corner.log; exit 1; }; \
-	        grep '^port_budgets:' $(VIEW_BUDGETS)/$${mode}_$$corner.log; \
-	    done; \
-	    BUDGET_MODE=$$mode BUDGET_SOURCE=$(FLOW_ROOT)/constraints/$$mode.sdc BUDGET_ARRIVALS=$(VIEW_BUDGETS) \
-	    BUDGET_SDC=$(VIEWS_DIR)/lpm_slice_$$mode.sdc tclsh $(FLOW_ROOT)/flow/port_budgets.tcl || exit 1; \
-	done
+# Plain constraints of each grade and mode, with the port budgets as numbers,
+# the two grades side by side. The clock arrivals are read in openroad from
+# the final DEF, as sign-off reads them.
+	rm -f $(VIEWS_DIR)/lpm_slice*
+	for grade in $(GRADES); do ( \
+	    mkdir -p $(VIEW_BUDGETS)/$$grade; \
+	    for mode in func shift; do \
+	        source=$(CONSTRAINTS_BUILD)/$${mode}_$$grade.sdc; \
+	        for corner in SS FF; do \
+	            BUDGET_MODE=$$mode BUDGET_SOURCE=$$source BUDGET_CORNER=$$corner \
+	            BUDGET_PLATFORM=$(FLOW_PLATFORM) BUDGET_DEF=$(FLOW_RESULTS)/6_final.def \
+	            BUDGET_SPEF=$(FLOW_RESULTS)/6_final.spef BUDGET_OUT=$(VIEW_BUDGETS)/$$grade \
+	            openroad -no_splash -exit $(FLOW_ROOT)/flow/port_budgets.tcl \
+	                > $(VIEW_BUDGETS)/$$grade/$${mode}_$$corner.log 2>&1 \
+	                || { tail -20 $(VIEW_BUDGETS)/$$grade/$${mode}_$$corner.log; exit 1; }; \
+	            grep '^port_budgets:' $(VIEW_BUDGETS)/$$grade/$${mode}_$$corner.log; \
+	        done; \
+	        BUDGET_MODE=$$mode BUDGET_SOURCE=$$source BUDGET_ARRIVALS=$(VIEW_BUDGETS)/$$grade \
+	        BUDGET_SDC=$(VIEWS_DIR)/lpm_slice_$${mode}_$$grade.sdc tclsh $(FLOW_ROOT)/flow/port_budgets.tcl || exit 1; \
+	    done ) & \
+	done; \
+	for grade in $(GRADES); do wait -n || exit 1; done
 
-# The timing models are written without set_driving_cell, which they would
-# otherwise count into every arc.
-	grep -v '^set_driving_cell' $(VIEWS_DIR)/lpm_slice_func.sdc > $(VIEWS_DIR)/lpm_slice.sdc
+# The timing models are written from the layout grade's constraints without
+# set_driving_cell, which they would otherwise count into every arc. Their
+# arcs do not depend on the period.
+	grep -v '^set_driving_cell' $(VIEWS_DIR)/lpm_slice_func_$(LAYOUT_GRADE).sdc > $(VIEWS_DIR)/lpm_slice.sdc
 
 # Timing model of each corner, abstract and netlists
 	for corner in SS TT FF; do \

@@ -21,7 +21,8 @@ set pg_file      [view VIEW_PG_NETLIST lpm_slice_pg.v]
 set gds_file     [view VIEW_GDS lpm_slice.gds]
 set spef_file    [view VIEW_SPEF lpm_slice.spef]
 foreach corner $corners { set lib_file($corner) [view VIEW_LIB_$corner lpm_slice_$corner.lib] }
-foreach mode $modes { set sdc_file($mode) [view VIEW_SDC_[string toupper $mode] lpm_slice_$mode.sdc] }
+set grade    $::env(VIEW_GRADE)
+foreach mode $modes { set sdc_file($mode) [view VIEW_SDC_[string toupper $mode] lpm_slice_${mode}_$grade.sdc] }
 
 # ------------------------------------------------------------------------------
 # Outline, pin map and clock domains

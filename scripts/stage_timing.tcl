@@ -2,7 +2,8 @@
 # stage_timing.tcl      worst setup slack of each pipeline stage at SS
 # ==============================================================================
 
-# Environment: PLATFORM_DIR, LAYOUT_DEF, LAYOUT_SPEF. Prints one line a stage.
+# Environment: PLATFORM_DIR, LAYOUT_DEF, LAYOUT_SPEF, SDC_FILE. Prints one line
+# a stage.
 
 set platform $::env(PLATFORM_DIR)
 foreach lef [concat [glob $platform/lef/asap7_tech_*.lef] [glob $platform/lef/asap7sc7p5t_28_*_1x_*.lef] \
@@ -22,7 +23,7 @@ read_def $::env(LAYOUT_DEF)
 # choose their budget reference register when they are read.
 read_spef $::env(LAYOUT_SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(SDC_FILE)
 
 # ------------------------------------------------------------------------------
 # Stages of the lookup pipeline and the column write
