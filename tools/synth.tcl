@@ -59,20 +59,15 @@ set_layout_estimate -figures {derate 0.05}
 # Design
 # ------------------------------------------------------------------------------
 
-# File list in compile order, one path from the source root a line. The ECO
-# synthesizes a patched copy of the sources, whose root SYNTH_SOURCE_ROOT names.
-set source_root ""
-if {[info exists ::env(SYNTH_SOURCE_ROOT)]} {
-    set source_root $::env(SYNTH_SOURCE_ROOT)/
-}
-set list [open ${source_root}rtl/files.f]
+# File list in compile order, one path a line
+set list [open rtl/files.f]
 foreach line [split [read $list] "\n"] {
     regsub {(//|#).*} $line {} line
     foreach word $line {
         if {[regexp {^\+incdir\+(.*)} $word -> folder]} {
-            read_rtl -include $source_root$folder
+            read_rtl -include $folder
         } else {
-            read_rtl -top $top $source_root$word
+            read_rtl -top $top $word
         }
     }
 }
@@ -92,7 +87,9 @@ set_design_rules -needed_arms
 # Constraints
 # ------------------------------------------------------------------------------
 
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+# The layout grade's functional constraints, the grade's period file joined to
+# func.sdc (constraints/grades.mk)
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Clock gates of lpm_clock_gate stay, also where an enable is constant.
 set_dont_touch [get_cells -hierarchical *.u_cell]

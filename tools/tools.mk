@@ -45,9 +45,11 @@ $(PLATFORM_DIR)/config.mk: flow/setup_platform.sh
 
 synth: $(SYNTH_DIR)/lpm_slice.v
 
-$(SYNTH_DIR)/lpm_slice.v: tools/synth.tcl rtl/files.f $(RTL_FILES) constraints/func.sdc $(PLATFORM_DIR)/config.mk
+SYNTH_SDC = $(CONSTRAINTS_BUILD)/func_$(LAYOUT_GRADE).sdc
+
+$(SYNTH_DIR)/lpm_slice.v: tools/synth.tcl rtl/files.f $(RTL_FILES) $(SYNTH_SDC) $(PLATFORM_DIR)/config.mk
 	mkdir -p $(SYNTH_DIR)
-	SYNTH_DIR=$(SYNTH_DIR) $(SYNTH_EXE) tools/synth.tcl > $(SYNTH_DIR)/lpm_slice.log 2>&1 || { tail -40 $(SYNTH_DIR)/lpm_slice.log; exit 1; }
+	SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) $(SYNTH_EXE) tools/synth.tcl > $(SYNTH_DIR)/lpm_slice.log 2>&1 || { tail -40 $(SYNTH_DIR)/lpm_slice.log; exit 1; }
 	grep -h -e 'FLOW-040' -e 'PROOF-001' $(SYNTH_DIR)/lpm_slice.log
 	cat $(SYNTH_DIR)/lpm_slice.vt.rpt
 
