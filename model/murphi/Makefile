@@ -3,12 +3,14 @@
 # ============================================================================
 
 BUILD   ?= ../../build/murphi
-THREADS ?= 2
+THREADS ?= 4
 LIMIT   ?= 600
 RUMUR   ?= rumur
 CC      ?= cc
 
-MODELS  := handshake handshake-two-resets handshake-clock-stop pipeline
+MODELS  := handshake handshake-two-resets handshake-clock-stop pipeline \
+           handshake-liveness handshake-two-commands-liveness \
+           handshake-two-resets-liveness pipeline-liveness
 
 # The second handshake run takes two core resets and a CONTROL clear between
 # them. It leaves out the management reset to stay within the time limit.
@@ -18,16 +20,31 @@ TWO_RESETS := CORE_RESETS:2 CONTROLS:2 MGMT_RESETS:0
 # to stay within the time limit.
 CLOCK_STOP := CLOCK_RUNS_TO_CLEAR:false COMMANDS:1
 
-# Each entry names a model, the switches set to false (joined by +), and the
-# failure expected. With SEEN_AFTER_LOCK the model also passes without
+# Rumur proves liveness after the search on one thread, so the liveness runs
+# are smaller than the safety runs. A second clk stop only adds behaviour, so
+# the two-command run keeps it.
+LIVENESS              := CHECK_LIVENESS:true COMMANDS:1
+TWO_COMMANDS_LIVENESS := CHECK_LIVENESS:true COMMANDS:2 MGMT_RESETS:0 CLOCK_RUNS_TO_CLEAR:false
+TWO_RESETS_LIVENESS   := CHECK_LIVENESS:true $(TWO_RESETS) COMMANDS:1
+
+# No transition of the pipeline depends on a pointer value, so one is enough
+PIPELINE_LIVENESS     := CHECK_LIVENESS:true POINTERS:1
+
+# Each entry names a model or run, the switches set to false (joined by +),
+# and the failure expected. With SEEN_AFTER_LOCK the model also passes without
 # LOCK_IN_ORDER, and SEEN_FROM_CORE acts only with SEEN_AFTER_LOCK off.
+# Without FIX_PENDING_ABORT only the liveness property fails.
 COUNTEREXAMPLES := \
   handshake:FIX_ACK_GATE:acknowledged.without.a.status \
   handshake:FIX_LOCK:command.ran.after.a.core.reset \
   handshake:LOCK_IN_ORDER+SEEN_AFTER_LOCK:core.not.locked.on.a.reset \
   handshake:SEEN_AFTER_LOCK+SEEN_FROM_CORE:core.not.locked.on.a.reset \
   handshake:SEEN_AFTER_LOCK+CLOCK_RUNS_TO_CLEAR:core.not.locked \
-  pipeline:DRAIN_SET_POINTER:next-hop.macro.accessed.twice
+  pipeline:DRAIN_SET_POINTER:next-hop.macro.accessed.twice \
+  handshake-two-commands-liveness:CORE_FINISHES:every.command.ends..violated \
+  handshake-two-commands-liveness:FIX_PENDING_ABORT:every.command.ends..violated \
+  pipeline-liveness:COLUMN_WRITE_ENDS:every.command.ends..violated \
+  pipeline-liveness:LAST_KEY_KEPT:every.accepted.key.returns.a.result..violated
 
 .PHONY: all model counterexamples clean
 .SECONDARY:
@@ -43,18 +60,29 @@ $(BUILD)/%.c: %.m
 $(BUILD)/%.c: $(BUILD)/%.m
 	$(RUMUR) --threads $(THREADS) $< -o $@
 
-$(BUILD)/handshake-two-resets.m: SIZES = $(TWO_RESETS)
-$(BUILD)/handshake-clock-stop.m: SIZES = $(CLOCK_STOP)
+$(BUILD)/handshake-two-resets.m:            SIZES = $(TWO_RESETS)
+$(BUILD)/handshake-clock-stop.m:            SIZES = $(CLOCK_STOP)
+$(BUILD)/handshake-liveness.m:              SIZES = $(LIVENESS)
+$(BUILD)/handshake-two-commands-liveness.m: SIZES = $(TWO_COMMANDS_LIVENESS)
+$(BUILD)/handshake-two-resets-liveness.m:   SIZES = $(TWO_RESETS_LIVENESS)
+$(BUILD)/pipeline-liveness.m:               SIZES = $(PIPELINE_LIVENESS)
+
+define resize
+mkdir -p $(BUILD)
+cp $< $@.tmp
+@for size in $(SIZES); do \
+  name=$${size%%:*}; value=$${size#*:}; \
+  sed -i "s/^\( *$$name *: *\)[0-9a-z]*;/\1$$value;/" $@.tmp; \
+  grep -q "^ *$$name *: *$$value;" $@.tmp || { echo "$$name not found in $<"; exit 1; }; \
+done
+mv $@.tmp $@
+endef
 
 $(BUILD)/handshake-%.m: handshake.m
-	mkdir -p $(BUILD)
-	cp $< $@.tmp
-	@for size in $(SIZES); do \
-	  name=$${size%%:*}; value=$${size#*:}; \
-	  sed -i "s/^\( *$$name *: *\)[0-9a-z]*;/\1$$value;/" $@.tmp; \
-	  grep -q "^ *$$name *: *$$value;" $@.tmp || { echo "$$name not found in $<"; exit 1; }; \
-	done
-	mv $@.tmp $@
+	$(resize)
+
+$(BUILD)/pipeline-%.m: pipeline.m
+	$(resize)
 
 $(BUILD)/%.bin: $(BUILD)/%.c
 	$(CC) -O2 -mcx16 $< -o $@ -lpthread
@@ -67,12 +95,14 @@ $(BUILD)/%.log: $(BUILD)/%.bin
 	grep "states, " $@
 
 # Every switch turned off must make its model fail with the expected message.
-counterexamples:
+# A liveness failure prints no error trace header, only the property.
+counterexamples: $(BUILD)/handshake-two-commands-liveness.m $(BUILD)/pipeline-liveness.m
 	mkdir -p $(BUILD)
 	@for case in $(COUNTEREXAMPLES); do \
 	  model=$${case%%:*}; rest=$${case#*:}; switch=$${rest%%:*}; expect=$${rest#*:}; \
 	  name=$(BUILD)/$$model-no-$$(echo $$switch | tr + -); \
-	  cp $$model.m $$name.m; \
+	  source=$$model.m; [ -f $$source ] || source=$(BUILD)/$$model.m; \
+	  cp $$source $$name.m; \
 	  for one in $$(echo $$switch | tr + ' '); do \
 	    sed -i "s/^\( *$$one *: *\)true/\1false/" $$name.m; \
 	    grep -q "^ *$$one *: *false" $$name.m || { echo "$$one not found in $$model.m"; exit 1; }; \
@@ -82,7 +112,9 @@ counterexamples:
 	  if timeout $(LIMIT) $$name.bin > $$name.log 2>&1; then \
 	    echo "$$model without $$switch: no error found"; exit 1; fi; \
 	  grep -Eq "$$expect" $$name.log || { echo "$$model without $$switch: unexpected result"; tail -20 $$name.log; exit 1; }; \
-	  echo "$$model without $$switch: $$(grep -A2 'error trace for' $$name.log | tail -1 | sed 's/^[[:space:]]*//')"; \
+	  message=$$(grep -A2 'error trace for' $$name.log | tail -1); \
+	  [ -n "$$message" ] || message=$$(grep -m1 'liveness property' $$name.log); \
+	  echo "$$model without $$switch: $$(echo "$$message" | sed 's/^[[:space:]]*//; s/:$$//')"; \
 	done
 
 clean:

@@ -30,6 +30,14 @@ const
   -- CORE_RESET. When false, clk may stop once more before the clear.
   CLOCK_RUNS_TO_CLEAR : true;
 
+  -- Planted stall, set to false by the liveness counterexample
+  CORE_FINISHES : true;       -- the core ends every command that it takes
+
+  -- Only the liveness runs set CHECK_LIVENESS. The resets and clock stops
+  -- left may then be given up at any point, so that a reset that may never
+  -- come cannot end a command that is stuck.
+  CHECK_LIVENESS : false;
+
 type
   command_id : 0..COMMANDS;           -- 0 is no command
   tag_t      : 0..1;
@@ -402,6 +410,19 @@ rule "clk starts"
 endrule;
 
 -- ============================================================================
+-- End of resets and clock stops
+-- ============================================================================
+
+rule "no further resets or clock stops"
+  CHECK_LIVENESS & (core_reset_left > 0 | mgmt_reset_left > 0 | stops_left > 0 | restop_left)
+==>
+  core_reset_left := 0;
+  mgmt_reset_left := 0;
+  stops_left := 0;
+  restop_left := false;
+endrule;
+
+-- ============================================================================
 -- Requester
 -- ============================================================================
 
@@ -533,7 +554,7 @@ ruleset req_pick : boolean; level_pick : boolean; flag_pick : boolean;
         if !req_seen then
           seen_low := true;
         endif;
-        if finish then
+        if finish & CORE_FINISHES then
           assert issued[copy_id] "core ran a command that software never issued";
           assert runs[copy_id] = 0 "command ran twice";
           -- With clk stopped when rst_n fell, the reset reaches the sequencer
@@ -777,3 +798,8 @@ invariant "core not locked on a CORE_RESET already cleared"
   (FIX_LOCK & core = C_LOCK_FLAG & !core_in_reset() & rst_n & !core_reset_flag
    & seen_rsync.clear0 & seen_rsync.clear1 & seen_rsync.plain0 & seen_rsync.plain1)
   -> (reset_flag_sync.first | reset_flag_sync.second | flag_changed);
+
+-- The port is idle and software has seen the acknowledge fall, so the last
+-- COMMAND or CONTROL write has ended
+liveness "every command ends"
+  !CHECK_LIVENESS | (sw = S_IDLE & port = P_IDLE);

@@ -19,12 +19,19 @@ const
   DRAIN_SET_POINTER    : true;  -- SET_POINTER waits for keys ahead of its hold-off
   HOLD_WAIT            : 1;  -- cycles between key_ready falling and the first row access
 
+  -- Planted stalls, each set to false by one liveness counterexample
+  LAST_KEY_KEPT        : true;  -- a key accepted as key_ready falls goes on
+  COLUMN_WRITE_ENDS    : true;  -- the column write stops after the last row
+
+  CHECK_LIVENESS       : false; -- set by the liveness run only
+
 type
   column_t  : 0..COLUMNS - 1;
   row_t     : 0..ROWS - 1;
   pointer_t : 0..POINTERS;
   wait_t    : 0..HOLD_WAIT;
   count_t   : 0..COMMANDS;
+  due_t     : 0..6 + COMMANDS;  -- six stages, one lost key per command at most
 
   answer_t : record
     hit     : boolean;
@@ -95,6 +102,8 @@ var
   combine_hit   : boolean;
   combine_error : boolean;
   combine_exp   : expect_t;
+
+  keys_due      : due_t;              -- keys accepted and not yet answered
 
   -- ==========================================================================
   -- Update unit
@@ -181,6 +190,7 @@ startstate "after reset"
   undefine encode_column; undefine encode_exp;
   combine_valid := false; undefine combine_hit; undefine combine_error;
   undefine combine_exp;
+  keys_due := 0;
 
   update := U_IDLE;
   undefine opcode; undefine column; undefine accept; undefine pointer;
@@ -232,6 +242,7 @@ ruleset offer : 0..ROWS; op : opcode_t; target : column_t;
       endif;
       assert same(result, combine_exp.first) | same(result, combine_exp.second)
         "lookup result matches no allowed table state";
+      keys_due := keys_due - 1;
     endif;
 
     ----------------------------------------------------------------------------
@@ -367,6 +378,7 @@ ruleset offer : 0..ROWS; op : opcode_t; target : column_t;
     accepted := key_ready_q & offer > 0;
     ingress_valid := accepted;
     if accepted then
+      keys_due := keys_due + 1;
       ingress_row := offer - 1;
       exp.first := answer(table, offer - 1);
       exp.second := exp.first;
@@ -449,13 +461,16 @@ ruleset offer : 0..ROWS; op : opcode_t; target : column_t;
       update := U_ROW_WRITE;
 
     case U_ROW_WRITE:
-      if row = ROWS - 1 then
+      if row = ROWS - 1 & COLUMN_WRITE_ENDS then
         undefine row;
         if DRAIN_BEFORE_NEXTHOP then
           update := U_DRAIN;
         else
           update := U_NEXTHOP_READ;
         endif;
+      elsif row = ROWS - 1 then
+        row := 0;
+        update := U_ROW_READ;
       else
         row := row + 1;
         update := U_ROW_READ;
@@ -486,6 +501,13 @@ ruleset offer : 0..ROWS; op : opcode_t; target : column_t;
       undefine opcode; undefine column; undefine accept; undefine pointer;
       undefine hold_wait;
     endswitch;
+
+    -- planted stall, key lost as key_ready falls
+    if !LAST_KEY_KEPT & accepted & !key_ready_q then
+      ingress_valid := false;
+      undefine ingress_row;
+      undefine ingress_exp;
+    endif;
   endrule;
 endruleset;
 
@@ -500,4 +522,7 @@ invariant "no lookup accepted during a column write"
   (update = U_ROW_READ | update = U_ROW_WRITE) -> !ingress_valid;
 
 liveness "every command ends"
-  update = U_IDLE;
+  !CHECK_LIVENESS | update = U_IDLE;
+
+liveness "every accepted key returns a result"
+  !CHECK_LIVENESS | keys_due = 0;
