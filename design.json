@@ -40,7 +40,9 @@
       "+test=core_clock_stop",
       "+test=mgmt_reset",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=miss",
+      "+test=miss_reset"
     ]
   },
   "spec": "doc/specification.rst",
