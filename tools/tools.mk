@@ -96,7 +96,7 @@ equivalence-routed: $(SYNTH_DIR)/lpm_slice.v
 SIM_DIR     = build/sim
 BENCH_FILES = tb/models/fakeram7_64x256.sv tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv tb/models/AO22x1_ASAP7_75t_R.sv tb/models/INVx1_ASAP7_75t_R.sv \
               tb/lpm_model.sv tb/lpm_slice_tb.sv
-SIM_RUNS    = workload updates full columns error core_reset core_clock_stop mgmt_reset random:1 random:2
+SIM_RUNS    = workload updates full columns error core_reset core_clock_stop mgmt_reset random:1 random:2 miss miss_reset
 
 simulation: $(RTL_FILES) $(BENCH_FILES)
 	mkdir -p $(SIM_DIR)
