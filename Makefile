@@ -76,7 +76,7 @@ signoff:
 	grade=$$!; \
 	wait $$product; product_status=$$?; \
 	wait $$grade; grade_status=$$?; \
-	tail -4 $(SIGNOFF_OUT)/full.log $(SIGNOFF_OUT)/full_1500.log; \
+	tail -n 4 $(SIGNOFF_OUT)/full.log $(SIGNOFF_OUT)/full_1500.log; \
 	[ $$product_status -eq 0 ] && [ $$grade_status -eq 0 ]
 	$(MAKE) checks
 
