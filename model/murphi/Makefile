@@ -4,13 +4,14 @@
 
 BUILD   ?= ../../build/murphi
 THREADS ?= 4
-LIMIT   ?= 600
+LIMIT   ?= 300
 RUMUR   ?= rumur
 CC      ?= cc
 
 MODELS  := handshake handshake-two-resets handshake-clock-stop pipeline \
-           handshake-liveness handshake-two-commands-liveness \
-           handshake-two-resets-liveness pipeline-liveness
+           pipeline-miss pipeline-miss-table handshake-liveness \
+           handshake-two-commands-liveness handshake-two-resets-liveness \
+           pipeline-liveness pipeline-miss-liveness
 
 # The second handshake run takes two core resets and a CONTROL clear between
 # them. It leaves out the management reset to stay within the time limit.
@@ -30,10 +31,22 @@ TWO_RESETS_LIVENESS   := CHECK_LIVENESS:true $(TWO_RESETS) COMMANDS:1
 # No transition of the pipeline depends on a pointer value, so one is enough
 PIPELINE_LIVENESS     := CHECK_LIVENESS:true POINTERS:1
 
+# The miss runs add SET_POINTER and READ with ENTRY 1023. These change neither
+# the table nor key_ready and never run beside another command, so the table
+# commands only decide which keys miss. The first run takes two of them, for a
+# change away from a value already set and a READ after a SET_POINTER, with
+# one table command. The second takes one with two table commands, so that a
+# DELETE or a second entry meets a miss pointer other than 0. With two of each
+# the run did not finish in five minutes.
+PIPELINE_MISS          := MISS_COMMANDS:2 COMMANDS:1
+PIPELINE_MISS_TABLE    := MISS_COMMANDS:1 COMMANDS:2
+PIPELINE_MISS_LIVENESS := CHECK_LIVENESS:true POINTERS:1 $(PIPELINE_MISS)
+
 # Each entry names a model or run, the switches set to false (joined by +),
 # and the failure expected. With SEEN_AFTER_LOCK the model also passes without
 # LOCK_IN_ORDER, and SEEN_FROM_CORE acts only with SEEN_AFTER_LOCK off.
-# Without FIX_PENDING_ABORT only the liveness property fails.
+# Without FIX_PENDING_ABORT only the liveness property fails. Without
+# MISS_AT_FINISH the miss pointer loads at the capture.
 COUNTEREXAMPLES := \
   handshake:FIX_ACK_GATE:acknowledged.without.a.status \
   handshake:FIX_LOCK:command.ran.after.a.core.reset \
@@ -41,6 +54,7 @@ COUNTEREXAMPLES := \
   handshake:SEEN_AFTER_LOCK+SEEN_FROM_CORE:core.not.locked.on.a.reset \
   handshake:SEEN_AFTER_LOCK+CLOCK_RUNS_TO_CLEAR:core.not.locked \
   pipeline:DRAIN_SET_POINTER:next-hop.macro.accessed.twice \
+  pipeline-miss:MISS_AT_FINISH:miss.returned.a.miss.pointer.its.key.may.not.see \
   handshake-two-commands-liveness:CORE_FINISHES:every.command.ends..violated \
   handshake-two-commands-liveness:FIX_PENDING_ABORT:every.command.ends..violated \
   pipeline-liveness:COLUMN_WRITE_ENDS:every.command.ends..violated \
@@ -66,6 +80,9 @@ $(BUILD)/handshake-liveness.m:              SIZES = $(LIVENESS)
 $(BUILD)/handshake-two-commands-liveness.m: SIZES = $(TWO_COMMANDS_LIVENESS)
 $(BUILD)/handshake-two-resets-liveness.m:   SIZES = $(TWO_RESETS_LIVENESS)
 $(BUILD)/pipeline-liveness.m:               SIZES = $(PIPELINE_LIVENESS)
+$(BUILD)/pipeline-miss.m:                   SIZES = $(PIPELINE_MISS)
+$(BUILD)/pipeline-miss-table.m:             SIZES = $(PIPELINE_MISS_TABLE)
+$(BUILD)/pipeline-miss-liveness.m:          SIZES = $(PIPELINE_MISS_LIVENESS)
 
 define resize
 mkdir -p $(BUILD)
@@ -96,7 +113,8 @@ $(BUILD)/%.log: $(BUILD)/%.bin
 
 # Every switch turned off must make its model fail with the expected message.
 # A liveness failure prints no error trace header, only the property.
-counterexamples: $(BUILD)/handshake-two-commands-liveness.m $(BUILD)/pipeline-liveness.m
+counterexamples: $(BUILD)/handshake-two-commands-liveness.m $(BUILD)/pipeline-liveness.m \
+                 $(BUILD)/pipeline-miss.m
 	mkdir -p $(BUILD)
 	@for case in $(COUNTEREXAMPLES); do \
 	  model=$${case%%:*}; rest=$${case#*:}; switch=$${rest%%:*}; expect=$${rest#*:}; \

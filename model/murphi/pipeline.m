@@ -7,16 +7,18 @@
 -- ============================================================================
 
 const
-  COLUMNS  : 2;      -- entries of the one bank
-  ROWS     : 2;      -- rows of the one field
-  POINTERS : 2;      -- pointer values 1..POINTERS, 0 is no pointer
-  COMMANDS : 3;      -- commands sent to the update unit
+  COLUMNS       : 2;  -- entries of the one bank
+  ROWS          : 2;  -- rows of the one field
+  POINTERS      : 2;  -- pointer values 1..POINTERS, 0 is no pointer
+  COMMANDS      : 3;  -- INSERT, DELETE and SET_POINTER sent to the update unit
+  MISS_COMMANDS : 0;  -- SET_POINTER and READ with ENTRY 1023 sent as well
 
   -- The column write of a full-size bank (128 cycles) drains the pipeline
   -- before the next-hop access. At two rows it does not, so the update unit
   -- waits for the drain as SET_POINTER does.
   DRAIN_BEFORE_NEXTHOP : true;
   DRAIN_SET_POINTER    : true;  -- SET_POINTER waits for keys ahead of its hold-off
+  MISS_AT_FINISH       : true;  -- the miss pointer loads at the finish, not the capture
   HOLD_WAIT            : 1;  -- cycles between key_ready falling and the first row access
 
   -- Planted stalls, each set to false by one liveness counterexample
@@ -26,12 +28,14 @@ const
   CHECK_LIVENESS       : false; -- set by the liveness run only
 
 type
-  column_t  : 0..COLUMNS - 1;
-  row_t     : 0..ROWS - 1;
-  pointer_t : 0..POINTERS;
-  wait_t    : 0..HOLD_WAIT;
-  count_t   : 0..COMMANDS;
-  due_t     : 0..6 + COMMANDS;  -- six stages, one lost key per command at most
+  column_t     : 0..COLUMNS - 1;
+  row_t        : 0..ROWS - 1;
+  pointer_t    : 0..POINTERS;
+  wait_t       : 0..HOLD_WAIT;
+  count_t      : 0..COMMANDS;
+  miss_count_t : 0..MISS_COMMANDS;
+  due_t        : 0..6 + COMMANDS;  -- six stages, one lost key per command at most
+  step_t       : 0..2;
 
   answer_t : record
     hit     : boolean;
@@ -39,10 +43,12 @@ type
     pointer : pointer_t;
   end;
 
-  -- allowed results of a key in flight
+  -- allowed results of a key in flight, and its allowed miss pointers
   expect_t : record
-    first  : answer_t;
-    second : answer_t;
+    first    : answer_t;
+    second   : answer_t;
+    miss_old : pointer_t;
+    miss_new : pointer_t;
   end;
 
   entry_t : record
@@ -53,11 +59,14 @@ type
 
   table_t : array [column_t] of entry_t;
 
-  opcode_t : enum { OP_INSERT, OP_DELETE, OP_SET_POINTER };
+  -- SET_MISS and READ_MISS are SET_POINTER and READ with ENTRY 1023
+  opcode_t : enum { OP_NONE, OP_INSERT, OP_DELETE, OP_SET_POINTER,
+                    OP_SET_MISS, OP_READ_MISS };
 
   update_state : enum { U_IDLE, U_HOLD_WAIT, U_ROW_READ, U_ROW_WRITE,
                         U_DRAIN, U_NEXTHOP_READ, U_NEXTHOP_WRITE,
-                        U_VALID, U_RELEASE };
+                        U_VALID, U_RELEASE,
+                        U_SYNC, U_DECODE, U_CHECK };
 
 var
   -- ==========================================================================
@@ -115,12 +124,16 @@ var
   pointer       : pointer_t;
   row           : row_t;
   hold_wait     : wait_t;
+  step          : step_t;             -- synchronizer flops high, or DECODE cycle
   commands_left : count_t;
+  misses_left   : miss_count_t;
+  miss_pointer  : pointer_t;
 
   -- ==========================================================================
   -- Table as software sees it
   -- ==========================================================================
   table         : table_t;
+  miss_written  : pointer_t;          -- POINTER of the last finished SET_POINTER 1023
 
 -- ============================================================================
 -- Reference answer
@@ -150,6 +163,20 @@ end;
 function same(a : answer_t; b : answer_t) : boolean;
 begin
   return a.hit = b.hit & a.multiple = b.multiple & a.pointer = b.pointer;
+end;
+
+-- a SET_POINTER 1023 between its request and its finish
+function miss_window() : boolean;
+begin
+  if update = U_SYNC | update = U_DECODE | update = U_CHECK then
+    return opcode = OP_SET_MISS;
+  endif;
+  return false;
+end;
+
+function on_miss_pointer(op : opcode_t) : boolean;
+begin
+  return op = OP_SET_MISS | op = OP_READ_MISS;
 end;
 
 function in_flight() : boolean;
@@ -194,8 +221,11 @@ startstate "after reset"
 
   update := U_IDLE;
   undefine opcode; undefine column; undefine accept; undefine pointer;
-  undefine row; undefine hold_wait;
+  undefine row; undefine hold_wait; undefine step;
   commands_left := COMMANDS;
+  misses_left := MISS_COMMANDS;
+  miss_pointer := 0;
+  miss_written := 0;
 endstartstate;
 
 -- ============================================================================
@@ -203,17 +233,16 @@ endstartstate;
 -- ============================================================================
 
 -- offer: 0 no key, 1 key row 0, 2 key row 1
--- command: 0 none, else opcode with its arguments
+-- op: OP_NONE, else a command with its arguments
 ruleset offer : 0..ROWS; op : opcode_t; target : column_t;
-        accept0 : boolean; accept1 : boolean; new_pointer : 1..POINTERS;
-        send : boolean do
+        accept0 : boolean; accept1 : boolean; new_pointer : 1..POINTERS do
   rule "clk edge"
-    (!send | (update = U_IDLE & commands_left > 0))
-    & (send | (op = OP_SET_POINTER & target = 0 & new_pointer = 1))
+    (op = OP_NONE | (update = U_IDLE & on_miss_pointer(op) & misses_left > 0)
+                  | (update = U_IDLE & !on_miss_pointer(op) & commands_left > 0))
     & (op = OP_INSERT | (!accept0 & !accept1))
     & (op != OP_INSERT | accept0 | accept1)
-    & (op = OP_INSERT | op = OP_SET_POINTER | new_pointer = 1)
-    & (op != OP_INSERT | target = 0)
+    & (op = OP_INSERT | op = OP_SET_POINTER | op = OP_SET_MISS | new_pointer = 1)
+    & (op = OP_DELETE | op = OP_SET_POINTER | target = 0)
   ==>
   var
     accepted    : boolean;
@@ -235,13 +264,19 @@ ruleset offer : 0..ROWS; op : opcode_t; target : column_t;
     if combine_valid then
       result.hit := combine_hit;
       result.multiple := combine_error;
+      result.pointer := 0;
       if combine_hit & !combine_error then
         result.pointer := nexthop_rd;
-      else
-        result.pointer := 0;
       endif;
       assert same(result, combine_exp.first) | same(result, combine_exp.second)
         "lookup result matches no allowed table state";
+
+      -- miss pointer on a miss, as sampled at this edge
+      if !combine_hit then
+        result.pointer := miss_pointer;
+        assert result.pointer = combine_exp.miss_old | result.pointer = combine_exp.miss_new
+          "miss returned a miss pointer its key may not see";
+      endif;
       keys_due := keys_due - 1;
     endif;
 
@@ -382,6 +417,11 @@ ruleset offer : 0..ROWS; op : opcode_t; target : column_t;
       ingress_row := offer - 1;
       exp.first := answer(table, offer - 1);
       exp.second := exp.first;
+      exp.miss_old := miss_written;
+      exp.miss_new := miss_written;
+      if miss_window() then
+        exp.miss_new := pointer;
+      endif;
       ingress_exp := exp;
     else
       undefine ingress_row;
@@ -393,8 +433,12 @@ ruleset offer : 0..ROWS; op : opcode_t; target : column_t;
     ----------------------------------------------------------------------------
     switch update
     case U_IDLE:
-      if send then
+      if on_miss_pointer(op) then
+        misses_left := misses_left - 1;
+      elsif op != OP_NONE then
         commands_left := commands_left - 1;
+      endif;
+      if op != OP_NONE then
         opcode := op;
         switch op
         case OP_INSERT:
@@ -446,8 +490,52 @@ ruleset offer : 0..ROWS; op : opcode_t; target : column_t;
             update := U_NEXTHOP_READ;
           endif;
           table[target].pointer := new_pointer;
+
+        -- This edge sets the first synchronizer flop. The request rose
+        -- before it, so a key accepted here may already see the new value.
+        case OP_SET_MISS, OP_READ_MISS:
+          if op = OP_SET_MISS then
+            pointer := new_pointer;
+            if accepted then
+              ingress_exp.miss_new := new_pointer;
+            endif;
+          endif;
+          step := 1;
+          update := U_SYNC;
         endswitch;
       endif;
+
+    -- ENTRY 1023 fails the entry check and finishes in CHECK, with no hold-off
+    case U_SYNC:
+      if step = 2 then
+        step := 0;
+        update := U_DECODE;
+        if !MISS_AT_FINISH & opcode = OP_SET_MISS then
+          miss_pointer := pointer;
+        endif;
+      else
+        step := step + 1;
+      endif;
+
+    case U_DECODE:
+      if step = 2 then
+        undefine step;
+        update := U_CHECK;
+      else
+        step := step + 1;
+      endif;
+
+    case U_CHECK:
+      if opcode = OP_SET_MISS then
+        if MISS_AT_FINISH then
+          miss_pointer := pointer;
+        endif;
+        miss_written := pointer;
+      else
+        assert miss_pointer = miss_written "READ 1023 returned another miss pointer";
+      endif;
+      update := U_IDLE;
+      undefine opcode; undefine pointer;
 
     case U_HOLD_WAIT:
       if hold_wait = HOLD_WAIT - 1 then
@@ -520,6 +608,9 @@ invariant "valid bits agree with the table when idle"
 
 invariant "no lookup accepted during a column write"
   (update = U_ROW_READ | update = U_ROW_WRITE) -> !ingress_valid;
+
+invariant "no hold-off for a command on the miss pointer"
+  (update = U_SYNC | update = U_DECODE | update = U_CHECK) -> key_ready_q;
 
 liveness "every command ends"
   !CHECK_LIVENESS | update = U_IDLE;
