@@ -6,12 +6,49 @@
 LPM Forwarding Slice: Changes
 =====================================
 
+2.0
+===
+
+A new implementation of the slice, layout G1, signed off on one layout at
+two core clocks: 1.35 GHz (0.740 ns) for the product against its limits, and
+1.5 GHz (0.666 ns) for a second part number against the speed grade's
+limits, which differ only in the period of ``clk``. The function, ports,
+outline, pin order and memories are those of release 1.2.
+
+* ECO 1 is folded in: the miss-pointer change is part of ``rtl/`` and the
+  testbench's change part of ``tb/``, which equals the locked testbench of
+  release 1.2. The ECO's patches, flow, configuration and CI steps are gone,
+  and release 1.2 is built from its own commit (1c0b44e). Its standing
+  fault ``miss_gate_unreset`` joins the faults of both configurations.
+* The clock period and every one-cycle ``set_max_delay`` bound (resets and
+  the crossings between ``clk`` and ``mgmt_clk``, formerly a literal 740 ps)
+  come from a grade's period file, ``constraints/grade_1350.sdc`` or
+  ``constraints/grade_1500.sdc``, read ahead of the mode's file.
+* Two sign-off configurations read the same build,
+  ``signoff/lpm_slice.toml`` and ``signoff/lpm_slice_1500.toml``, each with
+  its own design description (``design.json``, ``design_1500.json``), so its
+  testbench and power workload run at its own period. ``make signoff`` runs
+  them side by side.
+* Synthesis and the layout aim at 0.666 ns. The flow's settings are those of
+  release 1.1, and no clock, Vt, placement or RTL lever of the plan was
+  needed. Setup at SS reads +37.3 ps at 0.666 ns and +111.3 ps at 0.740 ns,
+  and hold at FF +8.0 ps (run S28).
+* The clock, idle and view checks run once per grade. The idle check runs
+  the testbench at the grade's period, names it, and holds the ratio to 10%.
+  It reads 3.6% at 0.740 ns and 3.5% at 0.666 ns.
+* The hand-off views carry plain constraints of each mode and grade. One set
+  of timing models serves both grades.
+* The testbench's ``miss`` and ``miss_reset`` runs are in both design
+  descriptions.
+* The protocol models have liveness properties, each seen to fail on a
+  planted stall.
+
 1.2
 ===
 
 Functional ECO 1 on layout F22 of release 1.1, giving layout E3. The RTL,
-testbench and flow of 1.1 stay as they are, and the change is held as
-patches that make applies to copies. A clean-checkout ``make signoff`` of
+testbench and flow of 1.1 stay as they are in this release, and the change is
+held as patches that make applies to copies. A clean-checkout ``make signoff`` of
 commit 1c0b44e (run S25), which signs off 1.1 and then 1.2, and the release
 runs of both configurations (S26, S27) gave SIGNOFF PASS.
 

@@ -455,9 +455,6 @@ The following weaknesses remain open and are not covered by any test or run.
 
 * The mutant of run S10 that holds the next-hop macro's enable at 1 only
   raises power, and the bench, which watches the ports alone, cannot see it.
-* The Murphi protocol models check safety properties only, with no liveness
-  check, so a protocol that stops making progress without breaking an
-  invariant would pass them.
 * The four-state reset check passed both netlists with the synchronous reset
   removed from the enable of the update unit's clock gate (LPM Forwarding
   Slice: Specification, section 11.3). The reset-term assertion of R5-3 now
@@ -554,3 +551,110 @@ The following weaknesses remain open in release 1.2.
 * A SET_POINTER with ENTRY 1023 left pending by a management reset is not
   exercised.
 * A stopped ``clk`` with a nonzero miss pointer is not exercised.
+
+7. Review of Release 2.0
+========================
+
+The plan of the 1.5 GHz speed grade was read against the requirements, the
+locked limits and testbench, the 1.1 constraints and the sign-off timing of
+F22 at 0.740 ns, with every budget worked again at 0.666 ns, before the
+configurations were written. The cases found are listed in the following
+table, with the test or run that covers each on layout G1 of release 2.0
+(``runs/speed_grade.rst``). The key input, result outputs, match reads, macro
+minimum period, scan shift, IR drop and idle ratio were found sound at the
+grade's clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 27 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R7-1
+     - One design description could not serve both configurations.
+       Sign-off runs the testbench at the period of the description's first
+       clock, and its power check needs the workload at the SDC's period
+       within 1%. With 0.740 ns the grade's workload runs 11% slow against a
+       0.666 ns SDC, and with 0.666 ns the product fails power and its
+       target instead. The idle script passed no period, so it measured at
+       the testbench default of 0.74 ns.
+     - Serious
+     - Each configuration names its own description (``design.json`` at
+       0.740 ns, ``design_1500.json`` at 0.666 ns). The idle and clock checks
+       take the period of their grade (``make checks`` runs them once for
+       each), and the idle check passes it to the testbench.
+     - The whole sign-off runs of both configurations on layout G1 (S28).
+       The idle check's first line names its period, for example
+       ``idle_ratio: core clock period 0.666 ns (func_1500.sdc)``.
+   * - R7-2
+     - The RTL fallback failed the locked testbench. The testbench fails
+       every result whose latency is not exactly 7 cycles and every INSERT
+       held off more than 140 cycles (133 today). Moving the encode into a
+       spare cycle returns every result in cycle 8, and a write-data stage
+       that costs a cycle per row makes the column write 192 cycles longer.
+     - Serious
+     - The latency stays exactly 7 cycles, and a write-data stage is allowed
+       only in a form that adds at most 7 cycles to an INSERT. G1 met timing
+       without an RTL change, so the RTL is release 1.2's.
+     - The testbench's latency and hold-off figures in every sign-off run
+       (``bench_latency_cycles=7``, ``bench_holdoff_cycles=133`` in S28 at
+       both clocks)
+   * - R7-3
+     - The ingress gate enable falls to about +5 ps. ``key_valid`` to the
+       ingress gate's enable read +79.5 ps at 0.740 ns on F22. Its 330 ps
+       budget counts from the mean register arrival, and the port registers
+       must stay within 30 ps of that, so a shorter register tree gains the
+       path nothing.
+     - Minor
+     - The path joins the stage budgets of LPM Forwarding Slice:
+       Specification, section 10. The planned stronger gate, a level fewer
+       below it, was not built, because on G1 the path met with margin:
+       the gate's clock pin arrives 124 ps before the register it is
+       measured against at SS, behind one port-delay buffer, and its two
+       buffer levels below stay.
+     - The stage timing report (``make report-stages``, +36.3 ps at
+       0.666 ns with the flow's parasitics) and sign-off's worst setup path
+       of the grade, which is this path at +37.3 ps. The idle check reads
+       3.5% at 0.666 ns.
+   * - R7-4
+     - The macro clock offset was overstated, and balancing it costs hold.
+       F22's match macro clocks sit 79 ps before the mean register arrival at
+       SS (33 to 115 ps) and 38 ps at FF. Adding 69 ps at SS to balance reads
+       and writes adds about 34 ps at FF, which takes ``addr_in`` hold from
+       +21 to about -13 ps over 108 pins.
+     - Minor
+     - The figures were corrected and hold buffers budgeted on ``addr_in``.
+       On G1 the tree puts the macro clocks 35.4 ps before the register mean
+       at SS (69 ps early to 20 ps late) and 17.1 ps at FF, and no macro
+       clock delay was added, so the budgeted buffers were not needed.
+     - Hold at FF in both sign-off runs (+8.0 ps in S28 at both clocks), and
+       the macro clock offsets in the run record of G1
+   * - R7-5
+     - The crossing bounds were a literal 740 ps. Both the functional and
+       the shift constraints bound the reset and crossing paths with
+       ``set_max_delay 740``, whose reason is one core cycle. With only the
+       period changed they are 1.11 grade cycles.
+     - Minor
+     - Each bound is ``$core_period``, set by the grade's file
+       (``constraints/grade_1350.sdc`` or ``grade_1500.sdc``), which each
+       configuration reads ahead of its mode's file.
+     - The sdc check of both configurations (S28), and the effective
+       constraints of the grade in the run record, where every bound reads
+       0.666 ns
+
+The following weaknesses remain open in release 2.0.
+
+* The ingress enable is the grade's worst setup path, at +37.3 ps. It has
+  no fix in reserve short of the stronger gate of R7-3.
+* Hold at FF is +8.0 ps in both configurations, 5 ps less than F22's.
+* The idle case of the project checks' self-test opens every clock gate, and
+  the check fails on it because the workload run breaks, before the ratio is
+  taken. The ratio and the branch-gate test are seen to fail only by the
+  standing faults of a release run.
+* The pipeline model's miss-pointer check places the request and the
+  acknowledge at the core, without the register port's launch cycle. It is
+  therefore stricter than the interface, and its counterexample, a load at
+  the capture, would still meet the interface.

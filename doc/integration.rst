@@ -16,58 +16,78 @@ eight scan chains. It is timed at SS, 0.63 V, 100 C, and for hold also at
 FF. Its ports, registers and reset behaviour are specified in LPM Forwarding
 Slice: Interface, and its structure in LPM Forwarding Slice: Specification.
 
-This document covers release 1.2, which adds a miss pointer to release 1.1
-by an ECO on the routed layout F22. What changes for the chip is given in
-section 14. The measured figures of sections 5, 6, 9 and 11 are those of F22.
+This document covers release 2.0. One layout, G1, is signed off at two core
+clocks, 1.35 GHz for the product and 1.5 GHz for the speed grade, each
+against its own constraints. The function is that of release 1.2, whose miss
+pointer is now built by the normal flow, and the ports, pins, pin order and
+outline are those of release 1.0. The measured figures of sections 5, 6, 8, 9
+and 11 are those of G1, and section 14 is the history of release 1.2.
 
 2. Hand-off Views
 =================
 
 ``make views`` writes the views from the routed layout of ``make layout``
-into ``build/views/``, as listed in the following table. The views of release
-1.2 carry the same names (section 14.2).
+into ``build/views/``, as listed in the following table. One set serves both
+grades, apart from the plain constraint files, of which each mode has one for
+each grade.
 
-======================== =====================================================
-File                     Content
-======================== =====================================================
-``lpm_slice.gds``        Layout of the block, with the macros as empty cells
-``lpm_slice.lef``        Abstract with pins, supply pins and obstructions
-``lpm_slice_SS.lib``     Timing model at the slow corner
-``lpm_slice_TT.lib``     Timing model at the typical corner
-``lpm_slice_FF.lib``     Timing model at the fast corner
-``lpm_slice.v``          Routed netlist for timing and simulation, with the
-                         scan chains stitched and without the fill, decap and
-                         tap cells, which have no timing view
-``lpm_slice_pg.v``       Routed netlist with supply ports and every physical
-                         cell, for the top's LVS
-``lpm_slice.spef``       Parasitics extracted from the routed layout
-``lpm_slice_func.sdc``   Constraints of the functional mode, plain SDC
-``lpm_slice_shift.sdc``  Constraints of the scan shift mode, plain SDC
-``lpm_slice.sdc``        Functional constraints used to write the timing models
-======================== =====================================================
+============================ =================================================
+File                         Content
+============================ =================================================
+``lpm_slice.gds``            Layout of the block, with the macros as empty cells
+``lpm_slice.lef``            Abstract with pins, supply pins and obstructions
+``lpm_slice_SS.lib``         Timing model at the slow corner, both grades
+``lpm_slice_TT.lib``         Timing model at the typical corner, both grades
+``lpm_slice_FF.lib``         Timing model at the fast corner, both grades
+``lpm_slice.v``              Routed netlist for timing and simulation, with the
+                             scan chains stitched and without the fill, decap
+                             and tap cells, which have no timing view
+``lpm_slice_pg.v``           Routed netlist with supply ports and every
+                             physical cell, for the top's LVS
+``lpm_slice.spef``           Parasitics extracted from the routed layout
+``lpm_slice_func_1350.sdc``  Functional mode of the product, plain SDC
+``lpm_slice_func_1500.sdc``  Functional mode of the speed grade, plain SDC
+``lpm_slice_shift_1350.sdc`` Scan shift mode of the product, plain SDC
+``lpm_slice_shift_1500.sdc`` Scan shift mode of the speed grade, plain SDC
+``lpm_slice.sdc``            Functional constraints used to write the timing
+                             models
+============================ =================================================
 
 Each timing model is written in a session that loads the one corner alone,
 because a session with several corners gives every model the slow clock to
-output delays. The models are written from the functional constraints without
-``set_driving_cell``, so the drive of a clock port is not counted into every
-arc. The macros have a typical view only, which serves all three corners, so
-every arc that passes a macro is an estimate. The models leave out the path
-exceptions that name an end point or a through point, such as the bounds on
-the reset inputs, so they can be tighter than the block.
+output delays. The models are written once, from the speed grade's plain
+functional constraints without ``set_driving_cell`` (``lpm_slice.sdc``), so
+the drive of a clock port is not counted into every arc. Their arcs do not
+depend on the clock period, so the same three models serve both grades. An SS
+model written from the product's constraints was byte-identical to the one
+delivered. The TT and FF models were not compared in that way. The macros have
+a typical view only, which serves all three corners, so every arc that passes
+a macro is an estimate. The models leave out the path exceptions that name an
+end point or a through point, such as the bounds on the reset inputs, so they
+can be tighter than the block.
 
-The two mode constraints are written by ``make views`` from
-``constraints/func.sdc`` and ``constraints/shift.sdc``, with every port delay
-turned into a number for the routed layout's clock arrivals (section 6). They
-need no procedure of the block's own flow and hold for this layout only.
+The four plain constraint files are written by ``make views`` from each
+grade's period file read ahead of ``constraints/func.sdc`` or
+``constraints/shift.sdc``, with every port delay turned into a number for the
+routed layout's clock arrivals (section 6). They need no procedure of the
+block's own flow and hold for this layout only. The files of the two grades
+differ only in the period of ``clk`` and in the bounds of one core cycle,
+which are the maximum delays from ``rst_n`` and ``mgmt_rst_n`` and those
+between ``clk`` and ``mgmt_clk``. The port budgets are the same in both
+(section 6). In shift mode both clocks stay at 10 ns, and only the bounds
+between the clocks follow the grade. The top must use the files of the grade
+that it builds.
 
 ``make check-views`` reads every view back and fails unless the abstract's
-size equals the die, every signal pin lies on its edge of section 3 on M5,
-the supply pins lie on M8 and M9 only, each timing model holds every port
-with the arcs of its clock, the netlist and both constraint files load in
+size equals the die, every signal pin lies on its edge of section 3 on M5, the
+supply pins lie on M8 and M9 only, each timing model holds every port with the
+arcs of its clock, the netlist and both constraint files of the grade load in
 static timing with no unmatched object and no unconstrained endpoint, and the
 GDS's top cell is ``lpm_slice`` and no view names the withdrawn shape. It was
 seen to fail on an abstract with ``clk`` moved to the south edge, and a
-standing fault of the sign-off configuration repeats that case.
+standing fault of the sign-off configurations repeats that case. ``make
+checks`` runs it once for each grade, and it passed for both on the views of
+G1.
 
 The kit has no layout for the fakeram macros, so ``lpm_slice.gds`` holds each
 of them as an empty cell of its own name. The layouts of the two shapes must
@@ -81,7 +101,7 @@ at RTL freeze at 304.128 x 190.080 um (die), with the core 2.16 um inside it,
 and is given by the ``SIZE`` line of ``lpm_slice.lef``. Its derivation is in
 LPM Forwarding Slice: Specification, sections 9.1 and 9.6.
 
-The floorplan is shown below, from the final layout of run F22 (``make
+The floorplan is shown below, from the final layout of G1 (``make
 floorplan-picture``). The three banks of match macros stand in two columns
 each, with a channel of logic beside each bank, and the next-hop macro sits
 north of the middle channel.
@@ -123,29 +143,34 @@ so no top-level signal is routed across the block.
 5. Clocks
 =========
 
-The block has two clocks, listed in the following table. They are
-asynchronous to each other, and every crossing between them is synchronized
-inside the block, so the top must not time paths between them.
+The block has two clocks, listed in the following table with the period of
+each grade. They are asynchronous to each other, and every crossing between
+them is synchronized inside the block, so the top must not time paths between
+them.
 
-============ ============= ========== ============ ============================
-Clock        Function mode Shift mode Pin          Domain
-============ ============= ========== ============ ============================
-``clk``      0.740 ns      10 ns      North centre Lookup pipeline, update unit
-``mgmt_clk`` 4.0 ns        10 ns      South        Register port
-============ ============= ========== ============ ============================
+============ ========= =========== ========== ============ ============================
+Clock        Product   Speed grade Shift mode Pin          Domain
+============ ========= =========== ========== ============ ============================
+``clk``      0.740 ns  0.666 ns    10 ns      North centre Lookup pipeline, update unit
+``mgmt_clk`` 4.0 ns    4.0 ns      10 ns      South        Register port
+============ ========= =========== ========== ============ ============================
 
 The block assumes that ``clk`` runs at least twice as fast as ``mgmt_clk``,
 because the command handshake uses a one-bit alternating tag. No clock is
-divided or generated inside the block. On layout F22 of release 1.1 the
-insertion delay of ``clk`` averages 404 ps at the slow corner in the
-project's clock check, with 136 ps of skew at the registers, because the
+divided or generated inside the block. The clock trees are the same for both
+grades. On layout G1 the insertion delay of ``clk`` averages 361.3 ps at the
+slow corner over its 2,180 register pins (323.3 to 388.5 ps), and 184.4 ps at
+the fast corner, in the project's clock check. The 19 macro clock pins
+average 325.9 ps at the slow corner, 35.4 ps ahead of the registers. The
 registers of each bank lie behind a branch clock gate at the clock entry and a
-register gate in the bank's channel. The port registers of ``clk`` lie within
-16 ps of the mean arrival at every corner, and those of ``mgmt_clk`` within
-13 ps (sign-off run S18). At idle, with no key and no command, only the
-``clk`` trunk from the pin to the four branch gates, the ingress gate and 13
-flops beside the clock entry switches, and every other clock gate of the
-block is shut (LPM Forwarding Slice: Specification, section 8.1).
+register gate in the bank's channel. The port registers of ``clk`` lie
+between 10.2 ps before and 5.7 ps after the mean arrival at the slow corner,
+and between 7.5 ps and 0.5 ps before it at the fast corner. The registers of
+``mgmt_clk`` average 236.2 ps at the slow corner. At idle, with no key and no
+command, only the ``clk`` trunk from the pin to the four branch gates, the
+ingress gate and 13 flops beside the clock entry switches, and every other
+clock gate of the block is shut (LPM Forwarding Slice: Specification, section
+8.1).
 
 6. Port Budgets
 ===============
@@ -153,7 +178,10 @@ block is shut (LPM Forwarding Slice: Specification, section 8.1).
 The block is timed against the port budgets listed in the following table.
 Each is counted from the mean clock arrival at the block's registers at each
 corner, not from the clock pin. The top must keep the logic outside each port
-within its budget.
+within its budget. The budgets are absolute times and are the same for both
+grades. They do not scale with the clock, so at 1.5 GHz the top has the same
+330 ps before the key inputs and 300 ps after the outputs as at 1.35 GHz,
+and the block's share of the cycle shrinks by 74 ps.
 
 ======================================================= ========= ======= =====
 Ports                                                   Direction Budget  Load
@@ -169,34 +197,34 @@ Every port in shift mode                                Both      2.0 ns  10 fF
 The inputs are timed as driven by ``BUFx4_ASAP7_75t_R``. The clock arrival
 at each register on a port path must be within 30 ps of the mean arrival.
 
-In ``lpm_slice_func.sdc`` and ``lpm_slice_shift.sdc`` each port delay is the
-budget of the table above plus a clock arrival, so that both files are plain
-SDC. The block's own constraints count each budget from one reference
-register of the port's clock, the rising-edge register, without the macros
-and clock gates, whose arrival midway between early and late lies nearest
-the mean of all of them. The plain files take that register's arrival from
-the final DEF and parasitics with one corner loaded
-(``flow/port_budgets.tcl``). A ``-max`` delay takes its late arrival at SS,
-where setup is signed off, and a ``-min`` delay its early arrival at FF,
-where hold is signed off, because static timing refers a ``-max`` delay to
-the late arrival and a ``-min`` delay to the early one. An output delay
-subtracts the arrival. The arrivals of run F22 are listed in the following
-table, with the mean over the registers for comparison.
+In the four plain files each port delay is the budget of the table above plus
+a clock arrival, so that the files are plain SDC. The block's own constraints
+count each budget from one reference register of the port's clock, the
+rising-edge register, without the macros and clock gates, whose arrival midway
+between early and late lies nearest the mean of all of them. The plain files
+take that register's arrival from the final DEF and parasitics with one corner
+loaded (``flow/port_budgets.tcl``). A ``-max`` delay takes its late arrival at
+SS, where setup is signed off, and a ``-min`` delay its early arrival at FF,
+where hold is signed off, because static timing refers a ``-max`` delay to the
+late arrival and a ``-min`` delay to the early one. An output delay subtracts
+the arrival. The arrivals of layout G1 are listed in the following table, with
+the mean over the registers for comparison. They are the same in the files of
+both grades, because the clock period does not change an arrival.
 
 ============ ========= ============ ============ ============ ============
 Clock        Registers SS early     SS late      FF early     FF late
 ============ ========= ============ ============ ============ ============
-``clk``      2,164     344.65 ps    401.70 ps    172.64 ps    199.64 ps
-(mean)                 342.76 ps    403.56 ps    171.70 ps    200.59 ps
-``mgmt_clk`` 217       207.45 ps    240.76 ps    113.38 ps    130.97 ps
-(mean)                 207.16 ps    241.10 ps    113.39 ps    130.96 ps
+``clk``      2,180     309.16 ps    358.28 ps    157.22 ps    184.62 ps
+(mean)                 306.10 ps    361.34 ps    157.49 ps    184.36 ps
+``mgmt_clk`` 217       203.07 ps    236.03 ps    112.31 ps    130.05 ps
+(mean)                 202.90 ps    236.18 ps    112.50 ps    129.87 ps
 ============ ========= ============ ============ ============ ============
 
 Release 1.0 took the mean late and early arrivals themselves. On F22 the
-register nearest the mean has an early-to-late spread well under the mean
+register nearest the mean had an early-to-late spread well under the mean
 spread at SS, and the plain files then gave the outputs 19.7 ps more setup
 slack at SS than the block's own constraints. With the reference register's
-arrival they agree exactly (section 11 and below).
+arrival they agreed exactly on F22 (section 11 and below).
 
 In shift mode the arrivals are taken as the sign-off constraints give them,
 with ``scan_en`` held at 1, where static timing passes no edge through a
@@ -205,13 +233,14 @@ drives are counted. The written shift constraints leave ``scan_en`` free
 instead, so that the registers behind the gates are timed, with capture and
 shift paths both at the shift period.
 
-Timed on the flat block (``make compare-views``, run F22), the plain files
-give the port slack of the block's own constraints within 0.1 ps at SS for
-setup and at FF for hold. At the other corners they do not apply, because one
-number cannot follow the arrival of three corners. Input hold then reads up
-to 172 ps tighter at SS than the block was closed to, and output setup up to
-202 ps looser at FF. For timing at the other corners the timing models, which
-carry each corner's own arrivals, must be used.
+Timed on the flat block (``make compare-views`` on G1, at both grades), the
+plain files gave the port slack of the block's own constraints within 0.1 ps
+at SS for setup and at FF for hold. At the other corners the plain files do
+not apply, because one number cannot follow the arrival of three corners. On
+G1 input hold then read up to 151.9 ps tighter at SS than the block was closed
+to, and output setup up to 173.7 ps looser at FF (172 and 202 ps on F22).
+For timing at the other corners the timing models, which carry each corner's
+own arrivals, must be used.
 
 7. Resets
 =========
@@ -252,14 +281,15 @@ The block is full scan with eight chains, from ``scan_in[i]`` to
 ``scan_out[i]``, as listed in the following table.
 
 ======== ============ ======================================================
-Chains   Clock        Length
+Chains   Clock        Length on layout G1
 ======== ============ ======================================================
-0 to 5   ``clk``      309 flops each (runs F13, F17, F20, F21 and F22)
-6        ``clk``      307 flops (runs F13, F17, F20, F21 and F22)
-7        ``mgmt_clk`` 213 flops (runs F13, F17, F20, F21 and F22)
+0 to 6   ``clk``      311 flops each
+7        ``mgmt_clk`` 213 flops
 ======== ============ ======================================================
 
-In release 1.2 one of chains 0 to 6 holds 16 more flops (section 14.3).
+The chains hold 2,390 flops, the 16 flops of the miss pointer among them,
+which are stitched by the flow with the rest. The project's scan check shifted
+a pattern through every chain of G1 at these lengths.
 
 The scan flops have only an inverted output, so a chain can return the
 complement of the pattern shifted in. The inversion of each chain is fixed by
@@ -277,10 +307,22 @@ the chains shift at 10 ns on both clocks.
 The static IR drop limit is 3% per rail, and it is shared between the levels.
 The drop inside the block adds to the drop of the top grid at the block's M9
 pins, so the sum of the two must stay within 3% of each rail. The block's own
-worst static drop at sign-off (run S18, release 1.1) was 0.75% (5.26 mV,
-VSS), fed at its M9 pins, so the top gets the remaining 2.25%. The
-block's analysis budgets 3 mW for each match macro and 2 mW for the next-hop
-macro, 56 mW in all.
+worst static drop at sign-off of layout G1 (run S28), fed at its M9 pins, is
+given in the following table for each grade.
+
+=========== ================ ================ ================
+Grade       VDD              VSS              Left for the top
+=========== ================ ================ ================
+Product     1.18% (8.25 mV)  1.07% (7.51 mV)  1.82%
+Speed grade 1.27% (8.88 mV)  1.16% (8.09 mV)  1.73%
+=========== ================ ================ ================
+
+The drop is higher at 1.5 GHz, where the block draws 77.08 mW in the
+sign-off workload at TT against 76.01 mW at 1.35 GHz (run S28). A chip that
+is also sold at the speed grade must keep the drop of its top grid within
+1.73%. The block's analysis budgets 3 mW for each match macro and 2 mW for
+the next-hop macro, 56 mW in all, and the macro power rests on their
+Liberty and these budgets, so the drop is an estimate in that part.
 
 10. Memory Plan
 ===============
@@ -310,37 +352,41 @@ GDS free of it.
 ========================================
 
 Each timing model was timed as the one instance of a top whose ports carry the
-plain functional budgets, and the flat block (routed netlist and parasitics)
-under the same budgets, at each corner (``make compare-views``, run F22). The
-worst slack of each port group is listed in the following table, flat block
+plain functional budgets of a grade, and the flat block (routed netlist and
+parasitics) under the same budgets, at each corner (``make compare-views``,
+once for each grade, on layout G1 as rebuilt by run S30). The worst slack of
+each port group at 0.666 ns is listed in the following table, flat block
 first, then the model and the difference, in ps.
 
 ================ ===== ========================= ========================= =========================
 Ports            Check SS                        TT                        FF
 ================ ===== ========================= ========================= =========================
-Key inputs       Setup +78.0 / +79.9 / +1.9      +53.4 / +55.2 / +1.8      +36.1 / +37.9 / +1.8
-``key_ready``    Setup +117.7 / +115.8 / -1.8    +340.2 / +338.1 / -2.1    +467.3 / +465.1 / -2.2
-Result outputs   Setup +114.5 / +112.8 / -1.8    +338.2 / +336.1 / -2.1    +466.0 / +463.8 / -2.2
-Register inputs  Setup +1175.5 / +1171.1 / -4.4  +1368.5 / +1368.4 / -0.2  +1470.7 / +1470.6 / -0.2
-Register outputs Setup +1521.8 / +1521.9 / +0.1  +1731.1 / +1731.0 / -0.1  +1848.3 / +1848.3 / 0.0
-Key inputs       Hold  -129.2 / -131.2 / -2.0    -37.8 / -39.7 / -1.9      +12.7 / +10.7 / -1.9
-``key_ready``    Hold  +342.9 / +344.7 / +1.8    +174.8 / +176.4 / +1.7    +78.8 / +80.5 / +1.7
-Result outputs   Hold  +301.1 / +303.1 / +2.0    +144.7 / +146.5 / +1.8    +56.4 / +58.3 / +1.8
-Register inputs  Hold  -27.5 / -27.3 / +0.2      +8.2 / +8.5 / +0.3        +27.4 / +27.7 / +0.3
-Register outputs Hold  +269.6 / +269.9 / +0.2    +155.1 / +155.0 / 0.0     +90.3 / +90.3 / 0.0
+Key inputs       Setup +36.3 / +37.5 / +1.2      +13.2 / +14.1 / +1.0      -1.6 / -0.8 / +0.8
+``key_ready``    Setup +94.5 / +92.6 / -2.0      +292.4 / +290.9 / -1.5    +403.1 / +401.8 / -1.3
+Result outputs   Setup +87.9 / +85.8 / -2.1      +292.6 / +291.0 / -1.6    +400.6 / +399.4 / -1.2
+Register inputs  Setup +1132.4 / +1131.9 / -0.6  +1340.9 / +1340.4 / -0.5  +1454.0 / +1453.6 / -0.4
+Register outputs Setup +1589.4 / +1589.8 / +0.5  +1774.9 / +1774.8 / -0.1  +1876.9 / +1877.0 / +0.1
+Key inputs       Hold  -100.7 / -101.5 / -0.8    -24.9 / -25.6 / -0.7      +16.8 / +16.3 / -0.5
+``key_ready``    Hold  +295.7 / +296.7 / +1.0    +156.0 / +156.7 / +0.6    +76.2 / +76.9 / +0.7
+Result outputs   Hold  +290.7 / +292.0 / +1.3    +143.3 / +144.1 / +0.8    +59.9 / +60.7 / +0.8
+Register inputs  Hold  -19.6 / -19.4 / +0.3      +12.2 / +12.6 / +0.4      +29.3 / +29.7 / +0.4
+Register outputs Hold  +282.5 / +282.6 / +0.2    +161.9 / +161.9 / 0.0     +94.2 / +94.2 / +0.1
 ================ ===== ========================= ========================= =========================
 
-The models agree with the flat block within 4.4 ps on every group at every
-corner, and within 2.2 ps on every group but the register inputs at SS. They
-read the key inputs' setup up to 1.9 ps and the outputs' hold up to 2.0 ps
-optimistic, and are pessimistic elsewhere, so the top should keep 2 ps of
-setup margin at the key inputs and 2 ps of hold margin at the outputs. The
-negative input hold at SS and TT comes from the plain budgets,
-whose ``-min`` delays hold the FF arrival (section 6), and is the same in
-the flat block. It is no miss of the block, which is signed off for hold at
-FF. No worst path of the table starts or ends at a macro, so none of these
-figures rests on the macros' typical-only views, but every arc of a model
-that passes a macro is an estimate.
+At 0.740 ns every setup figure of the key inputs, ``key_ready`` and the result
+outputs is 74.0 ps higher on both sides, and every difference and every other
+figure is the same, so the models agree with the flat block equally at both
+grades. They agreed within 2.1 ps on every group at every corner. They read
+the key inputs' setup up to 1.2 ps and the outputs' hold up to 1.3 ps
+optimistic, and the outputs' setup up to 2.1 ps pessimistic, so the top should
+keep 2 ps of setup margin at the key inputs and 2 ps of hold margin at the
+outputs. The negative input hold at SS and TT, and the key inputs' setup at
+FF under the plain budgets, come from the plain budgets, whose delays hold one
+corner's arrivals (section 6), and are the same in the flat block. They are
+no miss of the block, which is signed off for setup at SS and hold at FF. No
+worst path of the table starts or ends at a macro, so none of these figures
+rests on the macros' typical-only views, but every arc of a model that passes
+a macro is an estimate.
 
 12. Registers
 =============
@@ -360,27 +406,32 @@ The views have the following limits.
   them, so every arc through a macro is an estimate and the GDS holds them as
   empty cells.
 * The plain constraint files hold only for the layout that they were written
-  from (F22 for release 1.1, the ECO layout for release 1.2), and for setup
-  at SS and hold at FF (section 6).
+  from (G1 for release 2.0) and for the grade named in the file, and for
+  setup at SS and hold at FF (section 6).
 * The timing models leave out the path exceptions that name an end point or a
   through point, such as the bounds on the reset inputs, so they can be
   tighter than the block.
-* The models agree with the flat block within 4.4 ps, and are up to 1.9 ps
-  optimistic for setup at the key inputs and 2.0 ps for hold at the outputs
-  (section 11).
+* The models of G1 agreed with the flat block within 2.1 ps at both grades,
+  and were up to 1.2 ps optimistic for setup at the key inputs and 1.3 ps
+  for hold at the outputs (section 11).
 * The abstract obstructs every layer over the whole outline, so no top-level
   wire can cross the block.
 * The macros are empty cells in the GDS, so LVS at the top can compare the
   block's wiring and cells with ``lpm_slice_pg.v`` but not the macros'
   contents.
 
-14. Release 1.2
-===============
+14. Release 1.2 and ECO 1
+=========================
+
+This section is the history of release 1.2. Its register and command changes
+(section 14.1) hold for release 2.0 as well. Its layout method, ECO 1 on
+layout F22, applies to release 1.2 only, which is rebuilt from its own commit
+(1c0b44e).
 
 14.1 Registers and commands
 ---------------------------
 
-Release 1.2 adds a 16-bit miss pointer. A lookup that matches no valid entry
+Release 1.2 added a 16-bit miss pointer. A lookup that matches no valid entry
 returns it on ``result_pointer``, with ``result_hit`` and ``result_error`` at
 0. Hits and errors return as in release 1.1, and the latency stays 7 cycles.
 The changes at the register port are listed in the following table and
@@ -392,7 +443,7 @@ specified in LPM Forwarding Slice: Interface, sections 3.2, 4.2 and 5.
 
    * - Item
      - Release 1.1
-     - Release 1.2
+     - Releases 1.2 and 2.0
    * - ID with ``BANKS`` = 3
      - 0x4C500300
      - 0x4C501300, with REVISION (bits 15 to 12) at 1
@@ -410,7 +461,8 @@ specified in LPM Forwarding Slice: Interface, sections 3.2, 4.2 and 5.
 Neither new command holds lookups off. DELETE with ENTRY 1023, and DELETE,
 SET_POINTER and READ with ENTRY from ``ENTRIES`` to 1022, still return
 BAD_ENTRY. A driver that compares the whole ID word, or requires bits 15 to
-10 of it to be 0, must be changed to accept REVISION 1.
+10 of it to be 0, must be changed to accept REVISION 1. The ID word does not
+tell the grades apart.
 
 The miss pointer is 0 after every core reset, power-up included, and a
 management reset alone leaves it as it is. A 1.1 driver that never writes
@@ -420,30 +472,20 @@ CONTROL.CORE_RESET tells it. A SET_POINTER with ENTRY 1023 that a core reset
 cuts can still return OK, and the miss pointer is 0 after the reset in every
 case.
 
-14.2 Views
-----------
+14.2 Layout of release 1.2
+--------------------------
 
-``make eco-views`` writes the views of the 1.2 layout into
-``build/eco/views``, with the same file names as the views of section 2, and
-``make views`` goes on writing those of release 1.1 into ``build/views``. The
-plain constraint files of 1.2 are written from the 1.2 layout's clock
-arrivals, so the files of one release must not be used with the netlist of
-the other. ``make eco-checks`` runs the project's checks, the view check
-included, on the 1.2 layout and its views.
+Release 1.2 was made by ECO 1 on the routed layout F22, which gave layout E3.
+Its sign-off held the ports, pins, pin order, outline, placement and clock
+tree to those of F22, apart from a new clock gate (``u_update.u_miss_gate``)
+and its 16 sinks, the flops of the miss pointer, which were stitched into
+chain 4 and made it 325 flops long (Runs E1 to E3 and S22 to S24: ECO 1,
+Miss Pointer, section 4). Its views were written from E3 by the ECO's own
+make targets, with the file names of release 1.1.
 
-14.3 Layout, clocks and scan
-----------------------------
-
-The sign-off of release 1.2 holds the ports, pins, pin order, outline,
-placement and clock tree to those of F22. The only exceptions are a new clock
-gate (``u_update.u_miss_gate``) and its 16 sinks, the flops of the miss
-pointer, which sit in the north logic about 45 um from the result register,
-where legalization found free rows (Runs E1 to E3 and S22 to S24: ECO 1,
-Miss Pointer, section 4). The gate hangs on the north branch of ``clk``
-below the branch gate at the clock entry, and it is shut at idle. The goals of the 1.2 sign-off allow at most 200 added
-cells and no moved or removed cell of F22.
-
-The 16 flops are stitched into chain 4 (``scan_in[4]`` to ``scan_out[4]``)
-between two flops of bank 1, which grows from 309 to 325 flops in layout E3.
-The other chains keep the lengths of section 8. The routed netlist of the
-1.2 views gives the order and the inversion of each chain.
+In release 2.0 the miss pointer is ordinary RTL, and the normal flow
+synthesizes, places, stitches and routes it with the rest of the block. The
+gate still hangs below the north branch gate and is shut at idle, but the
+placement, clock tree and scan chains of G1 are new, and the views of
+section 2 replace those of E3. A top built on the views of release 1.2 must
+take all the views of release 2.0, not some of them.

@@ -21,10 +21,15 @@ management clock ``mgmt_clk``.
 Everything that a user of the block can observe is defined here. The internal
 structure is described in the specification.
 
-This document describes release 1.2. It adds the miss pointer, which
-SET_POINTER and READ reach with ENTRY 1023, and a REVISION field in ID. With
-the miss pointer at 0 the slice behaves at its key, result and register ports
-exactly as release 1.1, apart from those two commands and the ID value.
+This document describes release 2.0, whose ports, registers and commands
+are those of release 1.2. The core clock is 1.35 GHz (0.740 ns) for the
+product and 1.5 GHz (0.666 ns) for the speed grade. Every figure in this
+document that is given in cycles, the latency and the hold-offs included,
+holds at both clocks, and REVISION in ID stays 1. Release 1.2 added the miss
+pointer, which SET_POINTER and READ reach with ENTRY 1023, and the REVISION
+field. With the miss pointer at 0 the slice behaves at its key, result and
+register ports exactly as release 1.1, apart from those two commands and the
+ID value.
 
 2. Ports
 ========
@@ -35,7 +40,7 @@ sampled on the rising edge of the named clock, and outputs change after it.
 =================== ===== ===== ========= ==========================================
 Port                Dir   Width Clock     Function
 =================== ===== ===== ========= ==========================================
-``clk``             in    1     .         Core clock, 1.35 GHz (0.740 ns)
+``clk``             in    1     .         Core clock of the grade (section 1)
 ``rst_n``           in    1     async     Core reset, active low
 ``key_valid``       in    1     clk       A key is offered
 ``key_addr``        in    32    clk       IPv4 destination address
@@ -150,11 +155,11 @@ Address Name         Type  Reset      Fields
 0x1C    CONTROL      RW1C  1          [0] CORE_RESET, see section 6
 ======= ============ ===== ========== ==========================================================
 
-The ID value is given for ``BANKS`` = 3. REVISION is 1 in release 1.2 and 0
-in release 1.1, whose parts read 0x4C500300. A write to a read-only register
-has no effect. The Reset column gives the value after a management reset,
-except for CONTROL, which a management reset does not change and which is 1
-after power-up (section 6.1).
+The ID value is given for ``BANKS`` = 3. REVISION is 1 from release 1.2 on
+and 0 in release 1.1, whose parts read 0x4C500300. A write to a read-only
+register has no effect. The Reset column gives the value
+after a management reset, except for CONTROL, which a management reset does
+not change and which is 1 after power-up (section 6.1).
 
 5. Commands
 ===========

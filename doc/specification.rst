@@ -25,11 +25,14 @@ six macros of every bank, and an entry hits when its six bits and its valid bit
 are all 1. The hit of each bank is encoded to a column number, and that column
 addresses the next-hop macro, which holds a 16-bit pointer for every entry.
 
-The slice accepts one key in every ``clk`` cycle, which is 1.35 G lookups/s at
-0.740 ns and above the port's 1.19 G minimum-size packets/s. It returns each
-result 7 cycles after the key is accepted. Inserts, deletes and pointer
-changes arrive as commands on a register port clocked by the 250 MHz
-management clock, which is asynchronous to ``clk``. The update unit writes a
+The slice accepts one key in every ``clk`` cycle. The product runs ``clk`` at
+1.35 GHz (0.740 ns) and the speed grade at 1.5 GHz (0.666 ns), which gives
+1.35 G and 1.5 G lookups/s, both above the port's 1.19 G minimum-size
+packets/s. Both are the same layout and differ only in the clock at which they
+are signed off (section 14). The slice returns each result 7 cycles after the
+key is accepted. Inserts, deletes and pointer changes arrive as commands on a
+register port clocked by the 250 MHz management clock, which is asynchronous
+to ``clk``. The update unit writes a
 new entry while the entry is invalid and sets it valid last, so a lookup never
 sees a half-written entry.
 
@@ -38,9 +41,10 @@ The block is implemented flat, as one level, on ASAP7 and is timed at SS,
 outside are specified in LPM Forwarding Slice: Interface and are not repeated
 here.
 
-Release 1.2 adds a 16-bit miss pointer, which a lookup that matches no valid
-entry returns in place of 0. It is made by a functional ECO on the routed
-layout F22 of release 1.1 (section 13).
+Release 1.2 added a 16-bit miss pointer, which a lookup that matches no valid
+entry returns in place of 0, by a functional ECO on the routed layout F22 of
+release 1.1 (section 13). In release 2.0 the miss pointer is part of the RTL
+and is built by the normal flow, and the function is that of release 1.2.
 
 2. Parameters and Sizes
 =======================
@@ -66,9 +70,10 @@ estimate, so it stays, and no function was added or removed to approach it.
 The RTL has grown since that first synthesis. The frozen RTL of layout F21
 synthesized to 16,924 cells (figure ``synth_cells`` of sign-off run S13), and
 that of release 1.1 (layout F22), with the branch clock gates, to 16,968
-(run S18), so the planned size of the slice is about 17,000 cells. The cell limit is 34,000,
-twice that size, and the size check holds the synthesized netlist to 1.5 times
-the limit (51,000 cells).
+(run S18), so the planned size of the slice is about 17,000 cells. The RTL of
+release 2.0, with the miss pointer, synthesized at 0.666 ns to 16,369 cells
+(run S28). The cell limit is 34,000, twice the planned size, and the size
+check holds the synthesized netlist to 1.5 times the limit (51,000 cells).
 
 3. Units
 ========
@@ -187,9 +192,10 @@ Once accepted, a key is never stalled, and the result link has no ready, so
 the latency does not depend on updates. The two spare cycles are held for
 fixes that the placed design calls for: a capture register at the match
 macros' outputs, a repeater stage on the key distribution, or a split of the
-bank encode, which has the least margin (section 10). A spare cycle that is
-taken changes the latency stated in LPM Forwarding Slice: Interface, section
-3.2, and both documents change together.
+bank encode, which had the least margin in the plan (section 10). Neither
+grade has taken one. A spare cycle that is taken changes the latency stated
+in LPM Forwarding Slice: Interface, section 3.2, and both documents change
+together.
 
 5. Field and Lane Maps
 ======================
@@ -374,12 +380,16 @@ port acknowledged before it saw the reset (section 7.5) may return OK.
 The two clocks are listed in the following table. They are asynchronous to
 each other, and neither is divided inside the slice.
 
-============= ============== ============= ==========================================
-Clock         Function mode  Shift mode    Domain
-============= ============== ============= ==========================================
-``clk``       0.740 ns       10 ns         Lookup pipeline, update unit, chains 0 to 6
-``mgmt_clk``  4.0 ns         10 ns         Register port, chain 7
-============= ============== ============= ==========================================
+============= ============ ============ ========== ==========================================
+Clock         Product      Speed grade  Shift mode Domain
+============= ============ ============ ========== ==========================================
+``clk``       0.740 ns     0.666 ns     10 ns      Lookup pipeline, update unit, chains 0 to 6
+``mgmt_clk``  4.0 ns       4.0 ns       10 ns      Register port, chain 7
+============= ============ ============ ========== ==========================================
+
+The product and the speed grade are the functional mode at 1.35 GHz and at
+1.5 GHz. The period of ``clk`` is set by the grade's own constraint file,
+which is read ahead of the mode's constraints (section 14.2).
 
 7.2 Reset synchronizer
 ----------------------
@@ -535,8 +545,8 @@ constraints and are not false paths.
 The design assumes that ``clk`` is at least twice as fast as ``mgmt_clk``.
 The tag only alternates, and it tells a new done from the previous one only
 under that assumption, on which the handshake model is also built. The
-function-mode ratio is 5.4. In shift mode both clocks run at 10 ns, but no
-command is carried out there.
+function-mode ratio is 5.4 for the product and 6.0 for the speed grade. In
+shift mode both clocks run at 10 ns, but no command is carried out there.
 
 7.5 Command handshake rules
 ---------------------------
@@ -718,13 +728,17 @@ The match macros' ``ce_in`` is 0 when no lookup or update uses them, and
 their write-data selects give 0 outside write cycles, so ``wd_in`` does not
 toggle under lookups.
 
-The idle limit is standard-cell power at most 15% of that under sustained
-lookups, with clocks running, and release 1.1 aims at 10%. In run F21, before
+The idle limit is standard-cell power at most 10% of that under sustained
+lookups, with clocks running, at the core clock of each grade. Releases 1.0
+and 1.1 had a limit of 15%, and release 1.1 aimed at 10%. In run F21, before
 the branch gates, the ungated trunk that reached all 66 gates of ``clk`` took
 0.418 mW of the 0.652 mW left at idle, 9.0 points of the 14.0% ratio, and the
 ingress register, open at idle, another 3.1 points. With the branch gates and
 the ingress enable, layout F22 reads 3.7% (0.1717 mW over 4.6670 mW), with
 the trunk at 2.7 points, as given by class in ``runs/branch_gates.rst``.
+Layout G1 of release 2.0 reads 3.6% at 0.740 ns and 3.5% at 0.666 ns
+(section 14.4). Idle and sustained power both rise with the clock, so the
+ratio hardly changes between the grades.
 
 The tree is built with the branch gates as sinks of the trunk and roots of
 their own subtrees. Before the tree step the branch gates are found by name
@@ -746,13 +760,13 @@ group that is still more than 20 ps early (section 9.7).
 The design is full scan with eight chains. Chains 0 to 6 shift on ``clk`` and
 chain 7 on ``mgmt_clk``, so no chain crosses a clock. The flops are swapped to
 scan flops after the floorplan and stitched by location after a first global
-placement. The 16 miss pointer flops of release 1.2 are stitched by the ECO
-into the nearest chain of ``clk``, which grows by 16 (section 13.4). In the
-RTL ``scan_out`` is tied to 0 until the chains are stitched. The stitch drives
-each ``scan_out`` from its chain's last flop through an AND with
-``scan_mode`` and a port buffer, so the outputs stay at 0 in functional
-operation. Each clock gate's test enable has a buffer of its own
-beside the gate, fed from the ``scan_en`` tree.
+placement. The 16 miss pointer flops are stitched with the others, and the
+chains of layout G1 hold 311 flops each on ``clk`` (chains 0 to 6) and 213 on
+``mgmt_clk`` (chain 7), 2,390 in all. In the RTL ``scan_out`` is tied to 0
+until the chains are stitched. The stitch drives each ``scan_out`` from its
+chain's last flop through an AND with ``scan_mode`` and a port buffer, so the
+outputs stay at 0 in functional operation. Each clock gate's test enable has a
+buffer of its own beside the gate, fed from the ``scan_en`` tree.
 
 ``scan_en`` drives the test enable of every clock gate, through a buffer tree.
 With ``scan_mode`` = 1 the reset synchronizers are bypassed, so the reset
@@ -985,8 +999,10 @@ the first placement of runs F21 and F22.
      - Idle power by class of run F21, the ungated trunk at 9.0 of the 14.0%
        ratio (section 8.1)
 
-Release 1.2 leaves the frozen RTL as it is. Its change is a patch applied to a
-copy, and it reaches the layout by the ECO of section 13.
+Release 1.2 left the frozen RTL as it was and reached its layout by the ECO
+of section 13. Release 2.0 folds that change into the RTL as it stood and
+makes no other, and on layout G1 the floorplan check reads 56.67% within the
+same outline.
 
 9.7 ECO after routing
 ---------------------
@@ -1017,45 +1033,90 @@ gives about 240 ps from clock to ``rd_out`` and 55 ps of setup and hold. Every
 figure that involves a macro rests on that typical-only model and is an
 estimate until placed timing replaces it.
 
+The estimates do not depend on the clock, so each margin at 666 ps is 74 ps
+less than at 740 ps. The stage margins are given in the following table, with
+the worst setup slack of each stage on layout G1 at 0.666 ns, at SS with the
+flow's parasitics (``make -f scripts/checks.mk report-stages
+CHECK_GRADE=1500``).
+
 .. list-table::
    :header-rows: 1
-   :widths: 36 46 18
+   :widths: 30 34 12 12 12
 
    * - Stage
      - Estimate (ps)
      - Margin at 740 ps
+     - Margin at 666 ps
+     - G1 at 666 ps
    * - Key input to ingress register
      - 330 input + 90 port and input buffers + 35 setup + 22 + 30 port
        register skew
      - 230
+     - 156
+     - +36.3
    * - Ingress to bank address (up to 200 um)
      - 120 + 170 wire + 40 select + 35 + 22
      - 350
+     - 276
+     - +209.0
    * - Bank address to macro ``addr_in``
      - 120 + 30 + 55 + 22
      - 510
+     - 436
+     - +183.6
    * - Match (macro, 81 um wire, AND of seven, setup)
      - 240 + 70 + 110 + 35 + 22
      - 260
+     - 186
+     - +81.8
    * - Read-modify-write (``rd_out`` to ``wd_in``)
      - 240 + 40 + 55 + 22
      - 380
+     - 306
+     - +30.2
    * - Bank encode (256 inputs, any and multi)
      - 120 + 60 wire + 350 + 35 + 22
      - 150
+     - 76
+     - +40.9
    * - Combine and next-hop address (up to 200 um)
      - 120 + 170 + 50 + 55 + 22
      - 320
+     - 246
+     - +101.5
    * - Next-hop read, lane select, result register
      - 240 + 50 + 35 + 22
      - 390
+     - 316
+     - +268.9
    * - Result register to port
      - 120 + 50 + 300 output + 22
      - 250
+     - 176
+     - +87.9
 
-The bank encode has the least margin. Its any and multi trees are built as
-balanced trees in the channel next to the hit register, and the spare latency
-cycles are its fallback.
+The worst key input path of G1 ends at the enable of the ingress clock gate
+(section 8.1), not at the ingress register that the estimate covers, and the
+worst path into the next-hop address starts at the update unit's state, not at
+the combine register. In the plan the bank encode had the least margin. On G1
+at 0.666 ns the column write into the macros (+30.2 ps) and the key input
+(+36.3 ps) are the tightest, and the bank encode follows at +40.9 ps. Every
+measured slack is below the estimated margin at 666 ps, so the estimates are
+no bound on the layout, and the spare latency cycles stay the fallback of any
+stage.
+
+The paths that the plan did not budget are listed in the following table,
+from the same report.
+
+======================================= ============
+Path                                    G1 at 666 ps
+======================================= ============
+Free-entry search                       +42.2
+Bank branch clock gate enables          +68.8
+North branch clock gate enable          +62.0
+Into the result pointer register        +75.2
+Into the command result pointer         +100.2
+======================================= ============
 
 The other budgets are given in the following table, against the limits of the
 specification.
@@ -1068,7 +1129,7 @@ Key to result latency (cycles)       at most 9       7
 Hold-off of one entry write (cycles) at most 600     under 140
 SLVT share of cells                  at most 25%     RVT first, SLVT where
                                                      needed
-Idle standard-cell power             at most 15% of  Gated groups (section 8.1)
+Idle standard-cell power             at most 10% of  Gated groups (section 8.1)
                                      sustained
 Static IR drop per rail              at most 3%      Macros at 3 mW and 2 mW
 Port register clock arrival          within 30 ps    Balanced by the clock tree
@@ -1153,8 +1214,43 @@ are listed in the following table.
    * - ``test=random`` (seeds 1 and 2)
      - Random commands and lookups with random gaps in ``key_valid``
 
-Release 1.2 runs a patched copy of this testbench, whose model holds the miss
-pointer, with two more runs (section 13.5).
+The testbench of release 2.0 is the locked testbench of release 1.2. Its
+model holds the miss pointer, and it has the two further runs listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - Covers
+   * - ``test=miss``
+     - ID with REVISION 1, the miss pointer 0 after power-up, SET_POINTER
+       with ENTRY 1023 for six values and READ with ENTRY 1023, each with a
+       miss in every cycle from before the request to after the acknowledge
+       and no hold-off, hits and multiple hits beside misses under a nonzero
+       miss pointer, SET_POINTER and DELETE of table entries leaving the miss
+       pointer, BAD_ENTRY for DELETE, SET_POINTER and READ at 768, 769, 805,
+       896, 1000, 1021 and 1022 and for DELETE at 1023, with no hold-off,
+       and INSERT with ENTRY left at 1023
+   * - ``test=miss_reset``
+     - Core resets of three cycles and one cycle with a nonzero miss pointer,
+       the first key after the reset missing with pointer 0, SET_POINTER and
+       READ with ENTRY 1023 cut by a one-cycle core reset at 13 offsets from
+       0 to 24 ns after the request (OK or ABORTED, the miss pointer 0
+       after), a management reset with a miss in every cycle through it that
+       keeps the miss pointer, and a READ with ENTRY 1023 held through a
+       management reset and answered STALE
+
+Both design descriptions of release 2.0 (``design.json`` and
+``design_1500.json``) list all twelve runs, so the sign-off bench check runs
+``miss`` and ``miss_reset`` at both clocks. Run S28 was made before they were
+listed and ran the first ten only. The miss pointer's reset term is also
+covered by the reset-term assertion, which fails the ``workload`` run when it
+is missing (section 11.3).
+
+Each sign-off configuration runs the testbench at its own ``clk`` period,
+0.740 ns or 0.666 ns, which the testbench takes from ``+period_ns``.
 
 The testbench prints the figures below. The sign-off goals hold the first
 three to their limits.
@@ -1182,21 +1278,29 @@ random starts and from all ones, and for coverage and mutants.
 
 The command handshake and the update and lookup ordering are model-checked in
 Murphi before ``lpm_update`` and ``lpm_reg_port`` are written. The models are
-run by ``make model``, outside CI, and a model that runs past five minutes is
-cut down.
+run by ``make model`` with Rumur, outside CI, and no run of a model may take
+more than five minutes.
 
 * ``model/murphi/handshake.m`` holds the management port, the update unit's
   command sequencer, the crossing levels with their synchronizer delay, the
   held command and results, the core-reset flag, the STALE rule and the
   settle count, with either reset at any point. It checks that a command runs
   at most once and only as issued, that software never gets another command's
-  result, that a command acknowledged ABORTED never runs afterwards, and that
-  every request ends.
+  result, and that a command acknowledged ABORTED never runs afterwards. Its
+  liveness runs check that every command ends.
 * ``model/murphi/pipeline.m`` holds the update unit and the seven lookup
   stages cycle by cycle, at the smallest size at which a lookup and an entry
   write collide, with only the stalls that this specification states. It
-  checks that no lookup sees a half-written entry, that no macro sees two
-  accesses at one edge, and that nothing deadlocks.
+  checks that no lookup sees a half-written entry and that no macro sees two
+  accesses at one edge. Its liveness runs check that every command ends and
+  that every accepted key returns a result. Three of its runs add SET_POINTER
+  and READ with ENTRY 1023 and check that every miss returns a miss pointer
+  that its key may see (section 6.7).
+
+A liveness property holds when a state in which it is true can be reached
+from every reachable state, so a protocol that stops making progress without
+breaking an invariant fails it. Each property was seen to fail once on a
+stall planted by a switch of the model.
 
 Each counterexample found by the models becomes a directed case in a
 testbench run (LPM Forwarding Slice: Design Review, section 3).
@@ -1230,22 +1334,33 @@ fail once on a bad input, and fails when it cannot run.
        routing layers of the placed design and the flow's settings
    * - SLVT share
      - At most 25% of cells
-   * - Idle ratio
+   * - Idle ratio (each grade)
      - Standard-cell power in the idle window over that in the sustained
-       window, at most 15%, on the routed design, with the 10% target of
-       release 1.1 reported. The check also fails when the output of a
-       branch gate changes in the idle window
-   * - Clock skew and insertion delay
+       window, at most 10%, on the routed design, with the bench and the
+       power analysis at the grade's core clock. The check also fails when
+       the output of a branch gate changes in the idle window
+   * - Clock skew and insertion delay (each grade)
      - Port registers within 30 ps of the mean arrival, and the tree's skew
        and insertion delay reported
+   * - Hand-off views (each grade)
+     - Every view reads back, with the grade's two plain constraint files
+       (LPM Forwarding Slice: Integration, section 2)
 
 There is one level, so flat timing across a hierarchy does not apply.
 
+The clock, idle and view checks run once for each grade, with that grade's
+constraints, and the others run once on the layout. ``make checks``
+runs both grades and keeps the work of each in ``build/checks/1350`` and
+``build/checks/1500``. The idle check's log line names the core clock period
+at which it ran, for example ``core clock 0.666 ns``, so that the ratios of
+the two grades cannot be confused.
+
 Each of these checks, and each of the two assertions of section 8.1 that a
-defect could silence, also has a standing fault in the sign-off configuration
-(``[[fault]]`` in ``signoff/lpm_slice.toml``). A fault plants one real defect
-in a copy of the project and its build and runs the check, which must fail
-with its own words, or the testbench, which must fail. The defects are listed
+defect could silence, also has a standing fault in the sign-off
+configurations (``[[fault]]`` in ``signoff/lpm_slice_common.toml``, which
+both grades include). A fault plants one real defect in a copy of the project
+and its build and runs the check, which must fail with its own words, or the
+testbench, which must fail. The defects are listed
 in the following table. The idle-ratio and clock faults take minutes each and
 are planted only in a release run. In release 1.0 the idle fault tied the
 macro gates alone, which the branch gates now hide at idle, so the branch
@@ -1264,10 +1379,14 @@ Reset-term assertion (bench)     The reset term left out of the update unit's
                                  control gate enable (RTL patch)
 Branch-enable assertion (bench)  The encode gate's enable left out of each
                                  bank's branch enable (RTL patch)
+Miss pointer reset term (bench)  The reset term left out of the miss pointer
+                                 gate's enable (RTL patch)
 Floorplan and scan targets       One match macro mirrored in the final DEF
 SLVT share                       Every cell of the routed netlist swapped to SLVT
 Withdrawn shape                  A macro of the hand-off netlist renamed to the
                                  withdrawn shape
+Hand-off views                   ``clk`` moved to the south edge in the
+                                 abstract
 Clock insertion (release)        150 um of M2 added to the clock branch of one
                                  port register in the extracted parasitics
 ================================ ==============================================
@@ -1285,16 +1404,26 @@ The four-state check itself is unchanged.
 11.4 Results
 ------------
 
-The protocol models were run by ``make model`` on two threads, with the
-results listed in the following table.
+The protocol models were run by ``make model`` on four threads, with the
+results listed in the following table. Rumur proves liveness after the search
+on one thread, so the liveness runs are smaller than the safety runs (Protocol
+Models of the Slice, section 1).
 
-============================== ========== ======= ===========================
-Run                            States     Time    Result
-============================== ========== ======= ===========================
-Handshake                      4,682,624  83 s    No error
-Handshake, two core resets     4,013,812  71 s    No error
-Pipeline                       1,208,184  224 s   No error
-============================== ========== ======= ===========================
+================================= ========== ======= ===========
+Run                               States     Time    Result
+================================= ========== ======= ===========
+Handshake                         16,198,692 107 s   No error
+Handshake, two core resets        14,299,365 92 s    No error
+Handshake, clock stop             16,164,958 91 s    No error
+Pipeline                          1,208,184  25 s    No error
+Pipeline, two miss commands       1,149,544  20 s    No error
+Pipeline, miss and table commands 3,058,428  58 s    No error
+Handshake, liveness               6,149,555  146 s   No error
+Handshake, two commands, liveness 2,250,183  37 s    No error
+Handshake, two resets, liveness   4,702,216  82 s    No error
+Pipeline, liveness                262,154    37 s    No error
+Pipeline, miss, liveness          262,292    28 s    No error
+================================= ========== ======= ===========
 
 With each fix turned off in turn, the models report the expected
 counterexample. Without the reset levels on ``reg_ack`` a COMMAND write is
@@ -1302,24 +1431,28 @@ acknowledged without a status, without the core's lock a command runs after a
 core reset, and without the ordered waits the core stays locked on a reset
 that the port has passed. Without the drain before the next-hop access of
 SET_POINTER, the pipeline model finds two accesses to the next-hop macro at
-one edge. What the models leave out is listed in Protocol Models of the
-Slice, section 5.
+one edge. With a core that never finishes, an abort that is lost, a column
+write that never ends or a last key that is dropped, the liveness property
+that covers it is reported violated. With the miss pointer loaded when the command is
+taken instead of at its finish, a key that misses returns a miss pointer that
+it may not see. What the models leave out is listed in
+Protocol Models of the Slice, section 5.
 
 The testbench figures from the sign-off bench check on the RTL are listed in
-the following table.
+the following table, for both configurations of run S28.
 
-====================== ================ =======
-Figure                 Limit            Result
-====================== ================ =======
-``lookups_per_kcycle`` at least 1,000   1,000
-``latency_cycles``     at most 9        7
-``holdoff_cycles``     at most 600      133
-====================== ================ =======
+====================== ================ ========== ==========
+Figure                 Limit            0.740 ns   0.666 ns
+====================== ================ ========== ==========
+``lookups_per_kcycle`` at least 1,000   1,000      1,000
+``latency_cycles``     at most 9        7          7
+``holdoff_cycles``     at most 600      133        133
+====================== ================ ========== ==========
 
-The sign-off tool's mutant check (run S18, release 1.1) caught 30 of 30
-mutants drawn over all modules and 20 of 20 drawn in the control logic,
+The sign-off mutant check of run S28 caught 30 of 30 mutants drawn over all
+modules and 20 of 20 drawn in the control logic, in both configurations,
 against 26 and 14 required. Its coverage check measured 99.4% of the RTL's
-lines and 97.8% of its branches, against 90% required. These figures are from
+lines and 97.9% of its branches, against 90% required. These figures are from
 the RTL. The netlist runs of section 11.1 are not among them.
 
 One mutant of the release 1.1 draw, the result enable's reset term inverted,
@@ -1329,6 +1462,8 @@ fields while ``result_valid`` is 0. The extra testbench
 core reset until the first result and hold the last result between results,
 and catches it. The mutant check counts extra testbenches except in a release
 run, where the locked testbench alone gives 19 of 20 in the control logic.
+Run S28 gives the same 19 of 20 without the extra testbench, and it was not
+checked whether its survivor is the same mutant.
 The simulation-only assertions of section 8.1 are not part of the mutant
 runs, which read the RTL without assertions.
 
@@ -1389,12 +1524,9 @@ and ``rd_out`` holds while ``ce_in`` is 0.
 13.1 Change
 -----------
 
-Release 1.2 adds the miss pointer (sections 4, 6.7 and 8.1) and the REVISION
-field of the ID register, which reads 1. It is made as a functional ECO on
-layout F22, the signed-off routed layout of release 1.1, so that the cells,
-placement, clock tree and wiring of F22 stay as they are apart from the new
-cells and the nets that they touch. The RTL changes are listed in the
-following table.
+Release 1.2 added the miss pointer (sections 4, 6.7 and 8.1) and the
+REVISION field of the ID register, which reads 1. The RTL changes are listed
+in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -1415,146 +1547,206 @@ following table.
      - Miss pointer from the update unit to the result unit, and the new
        enable in the north branch enable
 
-13.2 Sources
-------------
+13.2 ECO 1 of release 1.2
+-------------------------
 
-The RTL, testbench, constraints and flow of release 1.1 stay as they are, so
-``make`` still rebuilds the signed-off layout F22. The change is held as two
-patches, ``eco/rtl.patch`` and ``eco/tb.patch``, which make applies to copies
-of ``rtl/`` and ``tb/`` under ``build/eco/src``. A copied file is replaced
-only where its text changed, so that synthesis and the layout see no new date
-without a new text. The patched RTL is synthesized with the synthesis script
-of release 1.1 into ``build/eco/synth``.
+Release 1.2 was made as functional ECO 1 on layout F22, the signed-off routed
+layout of release 1.1, so that the cells, placement, clock tree and wiring of
+F22 stayed as they were apart from the new cells and the nets that they
+touched. The RTL and testbench of release 1.1 were left unchanged, and the
+change was held as patches applied to copies of them. A netlist patch, chosen
+by simulating both netlists and proved by equivalence, was placed beside its
+start cells and routed incrementally, and its 16 flops were stitched into
+chain 4. The result was layout E3, with 107 cells added and no cell of F22
+moved or removed (run S24). The method, its goals and its runs are described
+in Runs E1 to E3 and S22 to S24: ECO 1, Miss Pointer.
 
-13.3 Netlist patch
-------------------
+Release 1.2 is rebuilt from its own commit (1c0b44e), which holds the ECO
+flow, its sign-off configuration and its make targets. The ECO method applies
+to release 1.2 only.
 
-``eco/derive.py`` writes the netlist edits that give F22's routed netlist the
-function of the synthesized patched RTL. It simulates both netlists in
-functional mode (``scan_en`` and ``scan_mode`` at 0) from the same random
-register states and inputs, 16,384 vectors in all. The probability of a 1 is
-drawn for each block of vectors and shared by the bits of one bus, so that
-wide decodes such as ENTRY = 1023 occur often. Every register, clock gate and
-macro input, and every output, whose value changes or that F22 lacks, is an
-endpoint of the patch.
+13.3 The miss pointer in release 2.0
+------------------------------------
 
-Where the new value of an endpoint is its old value with some vectors set,
-cleared or selected from another term, the endpoint keeps its start logic
-and gets one gate in front of it (an OR, an AND or a multiplexer). Its terms
-are ANDs of at most three nets that F22 carries in either polarity, or of
-new registers, and a multiplexer's select may be copied logic. This form
-serves the 16 result pointer bits (OR), the 16 command result pointer bits
-(multiplexer), one status bit (AND) and two read-data bits (OR). The inputs
-of the new registers and of the new gate get a copy of their new logic, gate
-by gate, back to nets that F22 already carries. Of several start nets with
-one value, a term takes the one whose driver of full strength lies nearest
-to the register, because a hold buffer of the core reset with 16 more loads
-slowed the reset paths of the banks by 150 ps at SS. New registers become
-scan flops under their RTL names.
+Release 2.0 folds both patches into ``rtl/`` and ``tb/`` as they stood, and
+the ECO flow is no longer part of the main line. The miss pointer is ordinary
+RTL, which is synthesized, placed, stitched into the scan chains and routed
+by the normal flow together with the rest of the slice, and it is signed off
+with the slice. The testbench is the locked testbench of release 1.2, whose
+model holds the miss pointer (section 11.1), and ``miss_gate_unreset`` is one
+of the standing faults of section 11.3.
 
-Simulation only chooses the cut points. The proof is equivalence: the
-equivalence check of the 1.2 sign-off configuration, and
-``make eco-equivalence``, which proves the routed 1.2 netlist equal to the
-patched RTL.
+14. Release 2.0 and the 1.5 GHz Speed Grade
+===========================================
 
-13.4 Layout edit
+14.1 Configurations
+-------------------
+
+Release 2.0 adds a speed grade that runs ``clk`` at 1.5 GHz. One layout, G1,
+is signed off at both clocks, each in a configuration of its own, as listed
+in the following table.
+
+============================ ============================== ==============================
+Item                         Product                        Speed grade
+============================ ============================== ==============================
+Core clock                   1.35 GHz (0.740 ns)            1.5 GHz (0.666 ns)
+Sign-off configuration       ``signoff/lpm_slice.toml``     ``signoff/lpm_slice_1500.toml``
+Locked limits                ``lpm_slice.limits.toml``      ``lpm_slice_1500.limits.toml``
+Period file                  ``constraints/grade_1350.sdc`` ``constraints/grade_1500.sdc``
+Design description           ``design.json``                ``design_1500.json``
+============================ ============================== ==============================
+
+The limits of the speed grade differ from those of the product only in the
+period of ``clk``. Everything else that the two configurations use (views,
+macros, benches, crossings and standing faults) is held once in
+``signoff/lpm_slice_common.toml``. Each design description names its own
+period, so the testbench and the power workload of each configuration run at
+its clock. ``make signoff`` builds the layout once and then runs both
+configurations side by side, and each log ends with its own verdict.
+
+14.2 Constraints
 ----------------
 
-``eco/eco.tcl`` runs in a flow variant of its own (``eco1``) and takes the
-steps below.
+A grade's period file sets ``core_period`` (740 or 666 ps) and is read ahead
+of ``constraints/func.sdc`` or ``constraints/shift.sdc``. Both take the
+period of ``clk`` in functional mode and every bound of one core cycle from
+it: the maximum delays from ``rst_n`` and ``mgmt_rst_n`` to the asynchronous
+pins, and those between ``clk`` and ``mgmt_clk``. Until release 1.2 these
+bounds were a literal 740. Either file stops with an error when no period
+file was read first. In shift mode both clocks stay at 10 ns, and only the
+bounds between the clocks follow the grade. For tools that read one file,
+``constraints/grades.mk`` joins the period file and the mode's file into
+``build/constraints/func_1350.sdc``, ``shift_1350.sdc``, ``func_1500.sdc``
+and ``shift_1500.sdc``.
 
-#. Open F22's final database and remove the filler.
-#. Create the cells and connections of the patch. The new clock gate is the
-   x3 cell, because at x1 its 16 sinks had 99 ps of slew at TT against the
-   limit of 60 ps.
-#. Place each new cell at the mean of the start cells that it connects to,
-   and legalize with every start cell held fixed.
-#. Connect the new clock gate to the north branch net of the nearest clock
-   gate of the same clock.
-#. Stitch the new scan flops into the chain at the nearest flop.
-#. Route only the nets whose pins changed, by an incremental global route and
-   then a detailed route.
-#. Repair setup and hold on the new cells alone, with every start cell held
-   fixed and don't-touch and every net that no new cell touches held
-   don't-touch, and route the changed nets again.
-#. Fill, and write the 1.2 database.
+Every other target is the same at both clocks. These are the 5% derate, the
+22 ps setup and 10 ps hold uncertainty, hold at FF, the port budgets, which
+are absolute times and are not scaled with the clock (330 ps at the key
+inputs, 300 ps at the result outputs, 2.0 ns at the register port), the
+250 MHz management clock, the 100 MHz scan shift, 3% IR drop, at most 25%
+SLVT cells, the 10% idle ratio, the outline, the pins and their order, the
+signal layers M2 to M7, the latency of 7 cycles against the limit of 9, one
+key a cycle, and the hold-off of section 6.1.
 
-The setup margin of the repair is the 25 ps of section 9.7, and the hold
-margin is 10 ps, because the flow's hold figure on the new paths read 3 ps
-better than sign-off's. Before the start nets were held, a hold margin of
-5 ps added 65 buffers on paths that the ECO did not touch. The flow's final
-report and GDS steps then finish the layout as for release 1.1.
+14.3 Layout
+-----------
 
-13.5 Sign-off
--------------
+Synthesis and the layout read the speed grade's joined constraints, so G1 is
+built and repaired at 0.666 ns (``make layout``, 4.7 minutes on 8 threads).
+The product's timing is then met with the 74 ps that its longer cycle adds.
+After routing, the repair of section 9.7 found setup at the slow corner at
++20.8 ps, under its 25 ps margin, and raised it to +30.1 ps. Hold at the fast
+corner read +5.7 ps and needed no repair. The global route ends with one
+gcell edge one track over its reserve, which still has free tracks, and its
+tightest gcells read 106% of what detailed routing fills. Detailed routing
+ends with no violation.
 
-The 1.2 layout has its own sign-off configuration,
-``signoff/lpm_slice_eco1.toml``, with the same locked limits as release 1.1.
-It reads the patched sources, the synthesized patched netlist and the 1.2
-layout. Its ``[frozen]`` table keeps the ports, pins, pin order, outline,
-placement and clock tree of F22, with the 16 miss pointer flops and the new
-gate as the only exceptions. The goals of the ECO are listed in the following
-table.
+Four levers were held in reserve for closing at 0.666 ns: the clock plan, Vt
+swaps, placement and the RTL, the last including the two spare latency cycles
+of section 4. None of them was needed, because the flow's own repair at
+0.666 ns met timing. The RTL is therefore that of release 1.2 apart from the
+fold of section 13.3, and the floorplan, clock tree settings and flow settings
+are those of release 1.1 apart from the constraint files that they read.
 
-======================== ===========
-Goal                     Limit
-======================== ===========
-Cells added              at most 200
-Start cells moved        0
-Start cells removed      0
-======================== ===========
+14.4 Figures
+------------
 
-The patched testbench runs the ten runs of section 11.1 and the two listed in
-the following table.
+The figures of layout G1 at both clocks are listed in the following table,
+with the run that gave each. G1 stands for the flow and for the project's
+checks (``make checks``) on its routed layout, and S28 for the whole sign-off
+of each configuration on G1. S28 gave SIGNOFF PASS in both configurations. It
+was not a release run, so the three standing faults that are planted only in
+a release run (section 11.3) were not planted.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 46 22 22 10
 
-   * - Run
-     - Covers
-   * - ``test=miss``
-     - ID with REVISION 1, the miss pointer 0 after power-up, SET_POINTER
-       with ENTRY 1023 for six values and READ with ENTRY 1023, each with a
-       miss in every cycle from before the request to after the acknowledge
-       and no hold-off, hits and multiple hits beside misses under a nonzero
-       miss pointer, SET_POINTER and DELETE of table entries leaving the miss
-       pointer, BAD_ENTRY for DELETE, SET_POINTER and READ at 768, 769, 805,
-       896, 1000, 1021 and 1022 and for DELETE at 1023, with no hold-off,
-       and INSERT with ENTRY left at 1023
-   * - ``test=miss_reset``
-     - Core resets of three cycles and one cycle with a nonzero miss pointer,
-       the first key after the reset missing with pointer 0, SET_POINTER and
-       READ with ENTRY 1023 cut by a one-cycle core reset at 13 offsets from
-       0 to 24 ns after the request (OK or ABORTED, the miss pointer 0
-       after), a management reset with a miss in every cycle through it that
-       keeps the miss pointer, and a READ with ENTRY 1023 held through a
-       management reset and answered STALE
+   * - Figure
+     - 0.740 ns
+     - 0.666 ns
+     - Run
+   * - Cells of the synthesized netlist
+     - 16,369
+     - 16,369
+     - S28
+   * - Standard cells placed, beside 19 macros
+     - 19,483
+     - 19,483
+     - G1
+   * - SLVT, LVT and RVT cells
+     - 809 (4.2%), 1,152, 17,522
+     - 809 (4.2%), 1,152, 17,522
+     - G1
+   * - Utilization at the floorplan check
+     - 56.67%
+     - 56.67%
+     - G1
+   * - Die area (limit 57,810 um2)
+     - 57,808.7 um2
+     - 57,808.7 um2
+     - S28
+   * - Detailed-route violations
+     - 0
+     - 0
+     - G1
+   * - Global-route edges over their reserve after the full route
+     - 1, by one track
+     - 1, by one track
+     - G1
+   * - Scan chains (flops)
+     - 7 x 311 and 213
+     - 7 x 311 and 213
+     - G1
+   * - Setup slack, func, SS, flow extraction after routing
+     - not measured
+     - +30.1 ps
+     - G1
+   * - Hold slack, func, FF, flow extraction after routing
+     - not measured
+     - +5.7 ps
+     - G1
+   * - Setup slack, func, SS
+     - +111.3 ps
+     - +37.3 ps
+     - S28
+   * - Hold slack, func, FF
+     - +8.0 ps
+     - +8.0 ps
+     - S28
+   * - Setup slack, shift, SS
+     - +494.9 ps
+     - +420.9 ps
+     - S28
+   * - Static IR drop, worst rail (VDD)
+     - 1.18% (8.25 mV)
+     - 1.27% (8.88 mV)
+     - S28
+   * - Power of the workload at TT, macros included
+     - 76.01 mW
+     - 77.08 mW
+     - S28
+   * - Idle over sustained standard-cell power
+     - 3.6%
+     - 3.5%
+     - G1
+   * - Port registers of ``clk`` from the mean arrival, SS
+     - -10.2 to +5.7 ps
+     - -10.2 to +5.7 ps
+     - G1
+   * - Lookups per 1,000 cycles, latency, hold-off (cycles)
+     - 1,000, 7, 133
+     - 1,000, 7, 133
+     - S28
 
-The configuration has the standing fault ``miss_gate_unreset``, which
-removes the reset term from the miss pointer gate's enable and on which the
-testbench must fail. The project's checks (section 11.3) run on the 1.2
-layout with the patched testbench, and the idle ratio is held to 10%, the
-target of release 1.1.
-
-``make signoff`` builds release 1.1, signs it off and runs its checks, then
-applies the ECO, writes the 1.2 views, signs release 1.2 off and runs its
-checks. CI applies the ECO after the 1.1 layout, and runs the patched
-testbench, early sign-off on the 1.2 layout and its equivalence proof. The
-make targets of the ECO are listed in the following table.
-
-======================== =====================================================
-Target                   Result
-======================== =====================================================
-``eco-source``           Patched copies of the RTL and testbench
-``eco-synth``            Synthesized patched netlist in ``build/eco/synth``
-``eco-derive``           Netlist patch ``build/eco/patch.tcl``
-``eco-layout``           1.2 layout and GDS in the ``eco1`` flow variant
-``eco-views``            Hand-off views of the 1.2 layout in
-                         ``build/eco/views``
-``eco-bench``            Patched testbench on the patched RTL (sign-off)
-``eco-early``            Early sign-off on the 1.2 layout
-``eco-layout-check``     Frozen table, placement, routing, slack and goals
-``eco-equivalence``      Routed 1.2 netlist against the patched RTL
-``eco-checks``           The project's checks on the 1.2 layout
-======================== =====================================================
+The worst setup path in functional mode runs from ``key_valid`` to the enable
+of the ingress clock gate at both clocks. Its slack at 0.666 ns is 74.0 ps
+below that at 0.740 ns, the difference of the periods, and hold does not
+depend on the period. The worst setup path in shift mode is a bound of one
+core cycle between the clocks, so it too follows the grade. The power figures
+include 73.43 mW and 74.32 mW of macro power, which rests on the macros'
+Liberty and the budgets of section 12 and is an estimate. The idle check
+measured 0.1669 mW over 4.6860 mW at 0.740 ns and 0.1800 mW over 5.2014 mW at
+0.666 ns, so sustained standard-cell power rises by 11% with the clock and
+the ratio stays within the 10% limit at both. The stage slack of G1 at
+0.666 ns is given in section 10.

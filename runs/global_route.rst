@@ -271,7 +271,7 @@ The RTL therefore stayed as frozen, and F20 kept its 22 edges. Section 8
 gives the cheaper change that replaced T6.
 
 8. Run F21: Write Data by Field, Lower-Row AND and Middle Channel
-================================================================
+=================================================================
 
 8.1 Changes
 -----------

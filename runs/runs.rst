@@ -68,6 +68,7 @@ T24    branch gates, F21 flow    final       +28.3     0       +11.7    0       
 E1     ECO 1, OR form and copies final       +45.7     0       +1.5     .          0     .          ``eco1.rst``
 E2     ECO 1, forms, start held  final       +31.9     0       +10.3    .          0     .          ``eco1.rst``
 E3     E2, slew repair of nets   final       +31.7     0       +9.4     .          0     .          ``eco1.rst``
+G1     2.0, built at 0.666 ns    final       +30.1     0       +5.7     1          0     2,953.2    ``speed_grade.rst``
 ====== ========================= =========== ========= ======= ======== ========== ===== ========== ==========================
 
 F14 to F16 ran with four threads, F14 only to global route, and F15 and F16
@@ -109,6 +110,12 @@ before it run again. Their slacks are those of the ECO script's last round,
 their DRC the detailed router's count, and they have no global-route
 overflow of their own. E3 is the layout of release 1.2.
 
+G1 is the first layout of release 2.0: the RTL of release 1.2 with ECO 1
+folded in, synthesized and laid out at the speed grade's period of 0.666 ns
+with every setting of F22, eight threads from synthesis. Its slacks are the
+flow's at 0.666 ns, after the ECO stage, which raised setup from +20.8 ps.
+It is the layout of release 2.0.
+
 A run between F11 and F12, with the port-register threshold of the clock-tree
 script lowered alone, was stopped before its end, when the hold miss of
 sign-off run S2 showed that the flow also had to time the scan inputs. F12
@@ -145,6 +152,9 @@ S24    E3       PASS, with ``--record``, release 1.2 configuration            ``
 S25    F22, E3  PASS twice, release 1.2, ``make signoff`` in a clean clone    ``signoff_last.rst``
 S26    F22      PASS, ``--release`` of the 1.1 configuration on S25's build   ``signoff_last.rst``
 S27    E3       PASS, ``--release`` of the 1.2 configuration on S25's build   ``signoff_last.rst``
+S28    G1       PASS twice, ``--record``, product and grade side by side      ``speed_grade.rst``
+S29    F22      FAIL: slack at 0.666 ns (only slack and clocks run)          ``speed_grade.rst``
+S30    G1       FAIL twice: record, clean clone of 1dded75, S28 not recorded     ``speed_grade.rst``
 ====== ======== ============================================================ ==========================
 
 A dot marks a figure that the run did not reach or that was not recorded.

@@ -1,0 +1,240 @@
+.. ============================================================================
+.. speed_grade.rst      layout G1 of release 2.0 at two clocks
+.. ============================================================================
+
+==================================================
+Runs G1, S28 and S29: the 1.5 GHz Speed Grade
+==================================================
+
+1. Start
+========
+
+Release 2.0 signs off one new layout at 1.35 GHz (0.740 ns) against the
+product's limits and at 1.5 GHz (0.666 ns) against the speed grade's. Layout
+F22 of release 1.1 meets 0.740 ns with +63.2 ps. To see where the grade
+starts, F22's routed layout was timed by sign-off with only the period and
+the one-cycle bounds set to 666 ps (run S29, slack and clock checks only, on
+the build of run S25). Three paths read as the plan had estimated them:
+
+.. code-block:: text
+
+   -0.0108  u_bank[0].u_match.hit_vector[15] -> u_bank[0].u_encode.multiple_hit
+   -0.0035  u_bank[0].u_match.column_low_q[3] -> u_bank[0].u_match.u_field[5].u_match_ram.u_ram/wd_in
+   +0.0055  key_valid -> u_ingress.u_key_gate.u_cell/ENA
+
+F22's core registers sit 404 ps down the tree at SS (335 to 471 ps) and its
+match macros 79 ps before them, so the plan held four levers in reserve: the
+clock plan, Vt and sizing, placement of the column-share registers, and an
+RTL change within the locked latency and hold-off.
+
+2. Layout G1
+============
+
+G1 is the RTL of release 1.2 with ECO 1 folded in, synthesized and laid out
+with every setting of F22 except the constraints, which are the speed
+grade's (``build/constraints/func_1500.sdc``). Synthesis, placement, the tree,
+timing repair and the ECO stage after routing therefore all aim at 0.666 ns.
+The flow ran on eight threads from synthesis to GDS in 4.7 minutes. Its own
+figures are listed in the following table.
+
+======================================= ===================================
+Figure                                  G1
+======================================= ===================================
+Synthesized cells                       16,369 (SLVT 3.2%)
+Standard cells after routing            19,483 (RVT 17,522, LVT 1,152,
+                                        SLVT 809 = 4.2%)
+Standard-cell area                      2,953.2 um2 (tap cells included)
+Setup, slow corner, tree step           +22.2 ps
+Setup, slow corner, before the ECO      +20.8 ps
+Setup, slow corner, after the ECO       +30.1 ps (six nets routed again)
+Hold, fast corner, after routing        +5.7 ps
+Global route, last overflow             1 track on one M4 edge
+Detailed route violations               0
+======================================= ===================================
+
+.. image:: layout.png
+   :width: 600
+   :alt: routed layout G1
+
+The routed layout is shown above (``make layout``, ``runs/layout.png``).
+No lever was needed. The flow's repair, aimed at 0.666 ns, took the three
+paths of S29 past +37 ps at sign-off (section 3), and the tree came out
+shorter: the core registers sit 361 ps down the tree at SS, 42 ps earlier
+than in F22, and spread over 65 ps instead of 136. Their clocks were measured
+by the project's clock check at each corner:
+
+.. code-block:: text
+
+   corner clock     group           pins    min ps   mean ps    max ps   skew ps
+   slow   clk       registers       2180     323.3     361.3     388.5      65.2
+   slow   clk       macros            19     292.0     325.9     381.1      89.1
+   slow   clk       port_offsets      79     -10.2      -3.8       5.7      15.9
+   fast   clk       registers       2180     163.3     184.4     202.6      39.3
+   fast   clk       macros            19     143.7     167.3     198.1      54.4
+   fast   clk       port_offsets      79      -7.5      -4.9      -0.5       7.0
+
+The match macros' clocks sit 35.4 ps before the register mean at SS (69 ps
+early to 20 ps late) and 17.1 ps before it at FF, against 79 and 38 ps in
+F22. No delay was added to them, so the hold buffers that the plan budgeted
+on ``addr_in`` were not needed.
+
+3. Sign-off
+===========
+
+Both configurations were signed off on G1 side by side with ``--record``,
+six cores each (run S28, 37 minutes), and both gave SIGNOFF PASS with 29
+checks passed and frozen, antenna, rebuilt, levels and record not
+applicable. The worst paths at each clock are listed in the following table,
+before (F22, run S29 for 0.666 ns) and after (G1, run S28).
+
+=============================================== ============ ============ ============
+Path (sign-off, func)                           F22 0.666 ns G1 0.666 ns  G1 0.740 ns
+=============================================== ============ ============ ============
+``key_valid`` to the ingress gate enable, SS    +5.5 ps      +37.3 ps     +111.3 ps
+Write data into a match macro, SS               -3.5 ps      +41.6 ps     .
+Free-entry count into ``accept_q``, SS          .            +44.7 ps     .
+Bank encode into ``multiple_hit``, SS           -10.8 ps     +46.0 ps     .
+Hold, scan hop between banks, FF                .            +8.0 ps      +8.0 ps
+Setup, shift, SS                                .            +420.9 ps    +494.9 ps
+=============================================== ============ ============ ============
+
+A dot marks a path that the run did not report among its worst. The worst
+setup path at both clocks is the ingress enable, whose input budget of
+330 ps counts from the reference register's clock arrival while the gate's
+clock pin arrives 124 ps earlier. Timed as the stage timing report times G1
+(openroad, the flow's parasitics, 0.666 ns), the gate's clock pin sees the edge at 233.9 ps,
+behind one port-delay buffer, and the reference register
+``u_ingress.lookup_address[14]`` at 358.3 ps, two buffer levels below the
+gate:
+
+.. code-block:: text
+
+   30.8  843.3 ^ clkbuf_leaf_1_clk/Y (BUFx4_ASAP7_75t_R)
+   26.3  869.7 ^ port_delay2463/Y (BUFx2_ASAP7_75t_R)
+    0.1  869.8 ^ u_ingress.u_key_gate.u_cell/CLK (ICGx1_ASAP7_75t_R)
+  -22.0  847.8   clock uncertainty
+  -63.5  784.2   library setup time
+         36.3   slack (MET)
+
+Hold binds on the scan hop from
+``u_bank[0].u_match.row_address_q[4][3]`` to the scan input of
+``u_bank[1].u_match.row_address_q[1][3]``, which the functional mode times
+too. Shift setup differs because
+its crossing bounds follow the grade's period.
+
+The other sign-off figures of S28 are listed in the following table.
+
+======================================= =============== ===============
+Figure                                  0.740 ns        0.666 ns
+======================================= =============== ===============
+Static IR drop, VDD                     1.18%           1.27%
+Power of the workload at TT             76.01 mW        77.08 mW
+Macro power in it (an estimate)         73.43 mW        74.32 mW
+Clock latency at SS (mean)              332.5 ps        332.5 ps
+Port registers from the mean, SS        8.6 ps          8.6 ps
+Clock slew at TT, worst                 33.0 ps         33.0 ps
+Bench figures                           1000/7/133      1000/7/133
+Mutants (all, control)                  30/30, 20/20    30/30, 20/20
+Coverage (lines, branches)              99.4%, 97.9%    99.4%, 97.9%
+======================================= =============== ===============
+
+The IR drop rose from 0.75% in E3 to 1.18%, and its worst point is the first
+buffer below a branch gate at (65.2, 111.0) um. It stays under the 3% limit.
+The power check ran each workload at its own period, as its items say:
+
+.. code-block:: text
+
+   period/clk  the workload test=workload runs clk at 0.666 ns, and the mode func signs it off at 0.666 ns
+
+The effective constraints of the grade carry the period into every bound
+of one core cycle:
+
+.. code-block:: text
+
+   create_clock -name clk -period 0.666000 [get_ports {clk}]
+   set_max_delay -ignore_clock_latency -from [get_clocks {clk}] -to [get_clocks {mgmt_clk}] 0.666000
+   set_max_delay -ignore_clock_latency -from [get_clocks {mgmt_clk}] -to [get_clocks {clk}] 0.666000
+
+4. Project Checks
+=================
+
+``make checks`` on G1 ran the clock, idle and view checks once for each
+grade and the others once, and passed. The idle check runs the testbench's
+workload at the grade's period and names it:
+
+.. code-block:: text
+
+   idle_ratio: core clock period 0.74 ns (func_1350.sdc)
+   idle_ratio: PASS idle 0.1669 mW over sustained 4.6860 mW cell power = 3.6% (limit 10%, core clock 0.74 ns, typical corner, macros excluded)
+   idle_ratio: core clock period 0.666 ns (func_1500.sdc)
+   idle_ratio: PASS idle 0.1800 mW over sustained 5.2014 mW cell power = 3.5% (limit 10%, core clock 0.666 ns, typical corner, macros excluded)
+
+The idle power by class (``make report-idle-classes``) is listed in the
+following table. The 16 ungated buffers of the ``clk`` trunk take about 2.5
+of the 3.5 points at both clocks, and no clock gate is open at idle.
+
+================ ===== ============= ============= ============= =============
+Class            Cells Sustain 0.74  Idle 0.74     Sustain 0.666 Idle 0.666
+================ ===== ============= ============= ============= =============
+Ungated tree     41    0.1172 mW     0.1172 mW     0.1276 mW     0.1276 mW
+Gated tree       187   1.4312 mW     0             1.5904 mW     0
+Register gates   59    0.0567 mW     0.0030 mW     0.0629 mW     0.0032 mW
+Macro gates      19    0.3614 mW     0             0.4016 mW     0
+Gated flops      2360  1.9864 mW     0             2.2072 mW     0
+Ungated flops    37    0.0293 mW     0.0293 mW     0.0317 mW     0.0317 mW
+Other            .     0.6867 mW     0             0.7629 mW     0
+Leakage          .     0.0172 mW     0.0175 mW     0.0172 mW     0.0175 mW
+================ ===== ============= ============= ============= =============
+
+The views' SS timing model written from the product's plain constraints was
+the same file as the one written from the grade's, so one set of models
+serves both grades.
+
+5. Clean-Clone Rehearsal
+========================
+
+Run S30 was ``make signoff`` in a clean clone of commit 1dded75, with an
+empty HOME and build folder, on a new machine with 15 cores. The flow rebuilt
+G1 with the same clock arrivals (port registers of ``clk`` at a mean of
+361.34 ps, SS) and the same sign-off figures as S28, and the bench check now
+ran all twelve runs, ``miss`` and ``miss_reset`` among them, at both clocks
+(16 of 16 items each). Every check passed in both configurations but the
+record check, which failed in both:
+
+.. code-block:: text
+
+   FAIL  record       18 of 22 items passed, 0 s
+           fail cell_area_um2: 2795.6, recorded as 2944.6 (within 58.9)
+           fail setup_slack_ns: 0.11133, recorded as 0.063216 (within 0.0148)
+           fail synth_cells: 16369, recorded as 16968 (within 339)
+           fail wire_length_um: 4.5242e+05, recorded as 4.6626e+05 (within 9.33e+03)
+   SIGNOFF FAIL lpm_slice (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels
+
+The committed ``runs/signoff.csv`` still held F22's figures for the product
+and no row for the grade, because S28's record had not been committed. It is
+now (commit 89149ee), and its figures equal those of S30 in both
+configurations. The run also showed that ``make signoff`` stopped on ``tail
+-4`` with two files before printing either verdict, and it now uses ``tail -n
+4``. The whole ``make signoff`` took 23.9 minutes, and ``make checks`` did not
+run, because the sign-off step failed. Run by hand on S30's build afterwards,
+``make checks`` passed with the figures of section 4, and ``make
+compare-views`` passed at both grades, with the timing models within 2.1 ps
+of the flat block at every corner (LPM Forwarding Slice: Integration, section
+11).
+
+6. Unchecked
+============
+
+* S28 ran the testbench without its ``miss`` and ``miss_reset`` runs, which
+  the design descriptions did not list. Both are listed now, and the release
+  runs include them.
+* S28 was not a release run, so the three faults planted only at a release
+  were not planted.
+* Only the SS models of the two grades were compared byte for byte.
+* The self-test of the project checks (``make -f scripts/checks.mk
+  checks-selftest CHECK_GRADE=1500``, on S30's build, 105 s) saw every check
+  fail on its bad input. Its idle case, with every clock gate open, failed
+  because the workload run broke (``BENCH FAIL reg_rdata changed from
+  00000000 to 4c501300 with no acknowledge``), so the ratio itself was not
+  taken. The standing faults ``macro_gates_open`` and ``branch_gate_open``,
+  planted at a release, test the ratio and the branch gates.
