@@ -13,7 +13,9 @@ A new implementation of the slice, layout G1, signed off on one layout at
 two core clocks: 1.35 GHz (0.740 ns) for the product against its limits, and
 1.5 GHz (0.666 ns) for a second part number against the speed grade's
 limits, which differ only in the period of ``clk``. The function, ports,
-outline, pin order and memories are those of release 1.2.
+outline, pin order and memories are those of release 1.2. A clean-checkout
+``make signoff`` of commit 8a13208 (run S32) and the ``--release`` runs of
+both configurations (S33, S34) gave SIGNOFF PASS.
 
 * ECO 1 is folded in: the miss-pointer change is part of ``rtl/`` and the
   testbench's change part of ``tb/``, which equals the locked testbench of
@@ -41,7 +43,9 @@ outline, pin order and memories are those of release 1.2.
 * The testbench's ``miss`` and ``miss_reset`` runs are in both design
   descriptions.
 * The protocol models have liveness properties, each seen to fail on a
-  planted stall.
+  planted stall, and the pipeline model holds the miss pointer.
+* The routed equivalence proof reads the flip-flops of every Vt, since G1
+  holds an SLVT flip-flop.
 
 1.2
 ===

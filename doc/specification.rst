@@ -1462,8 +1462,9 @@ fields while ``result_valid`` is 0. The extra testbench
 core reset until the first result and hold the last result between results,
 and catches it. The mutant check counts extra testbenches except in a release
 run, where the locked testbench alone gives 19 of 20 in the control logic.
-Run S28 gives the same 19 of 20 without the extra testbench, and it was not
-checked whether its survivor is the same mutant.
+The release runs of 2.0 (S33 and S34) give the same 19 of 20 at both clocks
+and name the survivor as mutant 106, this same reset term inverted
+(``rtl/lpm_result.sv``, line 221), as in release 1.1.
 The simulation-only assertions of section 8.1 are not part of the mutant
 runs, which read the RTL without assertions.
 

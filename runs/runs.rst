@@ -155,6 +155,10 @@ S27    E3       PASS, ``--release`` of the 1.2 configuration on S25's build   ``
 S28    G1       PASS twice, ``--record``, product and grade side by side      ``speed_grade.rst``
 S29    F22      FAIL: slack at 0.666 ns (only slack and clocks run)          ``speed_grade.rst``
 S30    G1       FAIL twice: record, clean clone of 1dded75, S28 not recorded     ``speed_grade.rst``
+S31    G1       PASS twice, ``make signoff`` in a clean clone of 8bc65de      ``speed_grade.rst``
+S32    G1       PASS twice, release 2.0, ``make signoff`` in a clean clone    ``speed_grade.rst``
+S33    G1       PASS, release 2.0, ``--release`` of the product, S32's build  ``speed_grade.rst``
+S34    G1       PASS, release 2.0, ``--release`` of the grade, S32's build    ``speed_grade.rst``
 ====== ======== ============================================================ ==========================
 
 A dot marks a figure that the run did not reach or that was not recorded.

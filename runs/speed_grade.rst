@@ -222,14 +222,86 @@ compare-views`` passed at both grades, with the timing models within 2.1 ps
 of the flat block at every corner (LPM Forwarding Slice: Integration, section
 11).
 
-6. Unchecked
+6. Release Runs
+===============
+
+Four clean clones were made on the machine of S30, each with an empty HOME
+and its own empty build folder, as listed in the following table.
+
+====== ============================================ ======== ==================================
+Run    Command                                      Commit   Result
+====== ============================================ ======== ==================================
+S31    ``make signoff``                             8bc65de  SIGNOFF PASS twice, 30 checks
+                                                             each; ``checks: PASS``; 34.4 min
+CI     ``bash .ci/run``                             8bc65de  8 passed, 1 failed (routed
+                                                             equivalence); 13.4 min
+S32    ``make signoff``                             8a13208  SIGNOFF PASS twice, 30 checks
+                                                             each; ``checks: PASS``; 31.2 min
+CI     ``bash .ci/run``                             8a13208  9 passed, 0 failed; 11.9 min
+S33    ``signoff run signoff/lpm_slice.toml         8a13208  SIGNOFF PASS, 30 checks,
+       --release`` on S32's build                            12 of 12 faults; 20.9 min
+S34    ``signoff run signoff/lpm_slice_1500.toml    8a13208  SIGNOFF PASS, 30 checks,
+       --release`` on S32's build                            12 of 12 faults; 21.1 min
+====== ============================================ ======== ==================================
+
+S31 was meant as the release run of commit 8bc65de. Both configurations
+passed with the figures of S28, and ``make checks`` passed at both clocks
+with the figures of section 4. The CI run beside it failed its routed
+equivalence step, because the proof's job named only the RVT flip-flops and
+G1, repaired at 0.666 ns, holds one SLVT flip-flop, the first stage of the
+core reset synchronizer:
+
+.. code-block:: text
+
+   Verdict: REJECTED (exit 3): candidate-undefined-module in/lpm_slice.v:130569:
+   instance u_core_reset.arst_q$_DFF_PN0_ (DFFASRHQNx1_ASAP7_75t_SL)
+
+The job now names the flip-flops of all three Vts (commit 8a13208), and the
+proof on that CI build then ended equivalent in 5 s. Sign-off's own
+equivalence check had passed on the same netlist. Commit 8a13208 changes only
+that job, and it is the release commit of 2.0. S32 repeated ``make
+signoff`` on it, and S33 and S34 ran ``--release`` on S32's build side by
+side, five cores each. The second CI run shared the machine with the end of
+S32 and the first ten minutes of S33 and S34. S32 ended as follows:
+
+.. code-block:: text
+
+   SIGNOFF PASS lpm_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS lpm_slice_1500: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   idle_ratio: PASS idle 0.1669 mW over sustained 4.6860 mW cell power = 3.6% (limit 10%, core clock 0.74 ns, typical corner, macros excluded)
+   idle_ratio: PASS idle 0.1800 mW over sustained 5.2014 mW cell power = 3.5% (limit 10%, core clock 0.666 ns, typical corner, macros excluded)
+   checks: PASS
+
+S33 and S34 planted all twelve standing faults, the three that are planted
+only at a release among them, and each was caught. At a release only the
+locked testbench counts for mutants, and both runs caught 30 of 30 mutants of
+the whole draw and 19 of 20 of the control draw, with the same survivor:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 913 s
+           note: survivor 106 (control): rtl/lpm_result.sv:221: u_bank[0].u_match.gate_srst_n inverted in '!gate_srst_n', in the logic of u_result.result_enable
+   PASS  faults       12 of 12 items passed, 299 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS lpm_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+   PASS  faults       12 of 12 items passed, 306 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS lpm_slice_1500: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Mutant 106 is the one that the extra testbench of the result fields catches
+outside a release (LPM Forwarding Slice: Specification, section 11.4). Every
+figure of S31 to S34 equals that of S28 in both configurations, and the
+record check passed with 22 of 22 items in each. The DRC deck ran on 124 of
+the die's 620 windows in each run, as the sign-off command draws them, and
+the other windows were not checked.
+
+7. Unchecked
 ============
 
 * S28 ran the testbench without its ``miss`` and ``miss_reset`` runs, which
-  the design descriptions did not list. Both are listed now, and the release
-  runs include them.
-* S28 was not a release run, so the three faults planted only at a release
-  were not planted.
+  the design descriptions did not list. Both are listed now, and S30 to S34
+  ran them at both clocks.
 * Only the SS models of the two grades were compared byte for byte.
 * The self-test of the project checks (``make -f scripts/checks.mk
   checks-selftest CHECK_GRADE=1500``, on S30's build, 105 s) saw every check
