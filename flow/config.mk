@@ -99,6 +99,7 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
+export LPM_PIN_POSITIONS             = $(FLOW_DIR)/pin_positions.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/place.tcl
 export IO_PLACER_H                   = M4
 export IO_PLACER_V                   = M5

@@ -77,7 +77,7 @@ FORCE:
 # are hashed, and a stage whose scripts changed is removed with those after it.
 # The tree step's hash also takes the tree builder's options (tools/tools.mk).
 FLOW_FLOORPLAN_INPUTS = config.mk floorplan.tcl scan_swap.tcl pdn.tcl parasitics.tcl fastroute.tcl
-FLOW_PLACE_INPUTS     = pins.tcl place.tcl scan_stitch.tcl
+FLOW_PLACE_INPUTS     = pins.tcl pin_positions.tcl place.tcl scan_stitch.tcl
 FLOW_CTS_INPUTS       = cts.tcl clock_procs.tcl
 FLOW_GRT_INPUTS       = grt.tcl
 FLOW_ECO_INPUTS       = eco.tcl clock_procs.tcl

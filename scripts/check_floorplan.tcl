@@ -3,7 +3,8 @@
 # ==============================================================================
 
 # Environment: PLATFORM_DIR, PLACED_DEF (first placement), LAYOUT_DEF (the
-# layout to check, usually the final DEF) and FLOW_CONFIG (flow/config.mk).
+# layout to check, usually the final DEF), FLOW_CONFIG (flow/config.mk) and
+# PIN_POSITIONS (flow/pin_positions.tcl).
 
 set target_utilization 56.0
 set utilization_margin 1.0
@@ -35,7 +36,7 @@ proc finish {} {
     exit 0
 }
 
-foreach name {PLATFORM_DIR PLACED_DEF LAYOUT_DEF FLOW_CONFIG} {
+foreach name {PLATFORM_DIR PLACED_DEF LAYOUT_DEF FLOW_CONFIG PIN_POSITIONS} {
     if {![info exists ::env($name)] || ![file exists $::env($name)]} {
         fail "$name not set or not found"
         finish
@@ -383,6 +384,53 @@ foreach bterm [$block getBTerms] {
     incr pin_count
 }
 note "$pin_count signal pins on their sides"
+
+# ------------------------------------------------------------------------------
+# Pin positions of release 1.0
+# ------------------------------------------------------------------------------
+
+# The header parser and the next-hop resolver abut the block, so every signal
+# pin must lie where release 1.0 placed it.
+set positions {}
+set handle [open $::env(PIN_POSITIONS)]
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^place_pin -pin_name \{([^\}]+)\} -layer (\S+) -location \{(\S+) (\S+)\}} $line -> name layer x y]} {
+        dict set positions $name [list $layer $x $y]
+    } elseif {[regexp {^\s*[^#\s]} $line]} {
+        fail "unparsed line in [file tail $::env(PIN_POSITIONS)]: $line"
+    }
+}
+close $handle
+
+set units [$block getDbUnitsPerMicron]
+set placed_count 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {![dict exists $positions $name]} {
+        fail "port $name has no position in [file tail $::env(PIN_POSITIONS)]"
+        continue
+    }
+    lassign [dict get $positions $name] layer x y
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set box_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+            set box_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+            set box_layer [[$box getTechLayer] getName]
+            if {abs($box_x - $x) > 0.0005 || abs($box_y - $y) > 0.0005 || $box_layer ne $layer} {
+                fail [format "port %s at (%.3f, %.3f) on %s, not at (%s, %s) on %s" \
+                    $name $box_x $box_y $box_layer $x $y $layer]
+            }
+        }
+    }
+    incr placed_count
+}
+if {$placed_count != [dict size $positions]} {
+    fail "$placed_count signal ports, [dict size $positions] positions in [file tail $::env(PIN_POSITIONS)]"
+}
+note "$placed_count signal pins at the positions of release 1.0"
 
 # ------------------------------------------------------------------------------
 # Routing layers

@@ -58,7 +58,7 @@ checks:
 
 check-floorplan:
 	mkdir -p $(CHECK_WORK)
-	$(LAYOUT_ENV) PLACED_DEF=$(CHECK_PLACED) FLOW_CONFIG=flow/config.mk \
+	$(LAYOUT_ENV) PLACED_DEF=$(CHECK_PLACED) FLOW_CONFIG=flow/config.mk PIN_POSITIONS=flow/pin_positions.tcl \
 	    $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -v -e '^\[INFO' -e '^\[WARNING ODB' \
 	    | tee $(CHECK_WORK)/floorplan.log | grep -e '^FAIL' -e '^check_floorplan' ; \
 	grep -q '^check_floorplan: PASS' $(CHECK_WORK)/floorplan.log
@@ -156,8 +156,11 @@ checks-selftest: $(CHECK_SDC)
 	sed -f tests/cases/scan_retied.sed $(CHECK_NETLIST) > $(CASES)/scan_retied.v
 	sed -f tests/cases/reset_removed.sed $(CHECK_SYNTH) > $(CASES)/reset_removed.v
 	sed -f tests/cases/gates_open.sed $(CHECK_NETLIST) > $(CASES)/gates_open.v
-	$(call expect_failure,$(LAYOUT_ENV) PLACED_DEF=$(CHECK_RESULTS)/3_place.def \
+	$(call expect_failure,$(LAYOUT_ENV) PLACED_DEF=$(CHECK_RESULTS)/3_place.def PIN_POSITIONS=flow/pin_positions.tcl \
 	    FLOW_CONFIG=tests/cases/floorplan_settings.mk $(OPENROAD) scripts/check_floorplan.tcl,floorplan)
+	sed -f tests/cases/pin_moved.sed $(CHECK_DEF) > $(CASES)/pin_moved.def
+	$(call expect_failure,$(LAYOUT_ENV) LAYOUT_DEF=$(CASES)/pin_moved.def PLACED_DEF=$(CHECK_RESULTS)/3_place.def \
+	    PIN_POSITIONS=flow/pin_positions.tcl FLOW_CONFIG=flow/config.mk $(OPENROAD) scripts/check_floorplan.tcl,pins)
 	$(call expect_failure,NETLIST=tests/cases/slvt_heavy.v tclsh scripts/check_slvt.tcl,slvt)
 	$(call expect_failure,$(LAYOUT_ENV) SDC_FILE=tests/cases/clocks_unclocked.sdc \
 	    $(OPENROAD) scripts/check_clocks.tcl,clocks)
