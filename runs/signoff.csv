@@ -6,19 +6,19 @@ lpm_slice,bench_latency_cycles,7
 lpm_slice,bench_lookups_per_kcycle,1000
 lpm_slice,bench_sustain_end_ns,105271
 lpm_slice,bench_sustain_start_ns,103496
-lpm_slice,cell_area_um2,2795.64
+lpm_slice,cell_area_um2,2781.97
 lpm_slice,core_area_um2,55692.3
 lpm_slice,die_area_um2,57808.7
 lpm_slice,excepted_endpoints,550
 lpm_slice,exceptions,16
-lpm_slice,hold_slack_ns,0.007998
+lpm_slice,hold_slack_ns,0.011984
 lpm_slice,max_delays_ns,0.74
 lpm_slice,period_ns,0.74
-lpm_slice,power_mw,76.0111
-lpm_slice,setup_slack_ns,0.11133
+lpm_slice,power_mw,76.0081
+lpm_slice,setup_slack_ns,0.106982
 lpm_slice,synth_cells,16369
 lpm_slice,timed_endpoints,14644
-lpm_slice,wire_length_um,452424
+lpm_slice,wire_length_um,450796
 lpm_slice_1500,bench_holdoff_cycles,133
 lpm_slice_1500,bench_idle_end_ns,100905
 lpm_slice_1500,bench_idle_start_ns,99441
@@ -26,16 +26,16 @@ lpm_slice_1500,bench_latency_cycles,7
 lpm_slice_1500,bench_lookups_per_kcycle,1000
 lpm_slice_1500,bench_sustain_end_ns,99432
 lpm_slice_1500,bench_sustain_start_ns,97835
-lpm_slice_1500,cell_area_um2,2795.64
+lpm_slice_1500,cell_area_um2,2781.97
 lpm_slice_1500,core_area_um2,55692.3
 lpm_slice_1500,die_area_um2,57808.7
 lpm_slice_1500,excepted_endpoints,550
 lpm_slice_1500,exceptions,16
-lpm_slice_1500,hold_slack_ns,0.007998
+lpm_slice_1500,hold_slack_ns,0.011984
 lpm_slice_1500,max_delays_ns,0.666
 lpm_slice_1500,period_ns,0.666
-lpm_slice_1500,power_mw,77.0848
-lpm_slice_1500,setup_slack_ns,0.03733
+lpm_slice_1500,power_mw,77.0804
+lpm_slice_1500,setup_slack_ns,0.032982
 lpm_slice_1500,synth_cells,16369
 lpm_slice_1500,timed_endpoints,14644
-lpm_slice_1500,wire_length_um,452424
+lpm_slice_1500,wire_length_um,450796
