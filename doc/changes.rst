@@ -9,13 +9,14 @@ LPM Forwarding Slice: Changes
 2.0
 ===
 
-A new implementation of the slice, layout G1, signed off on one layout at
+A new implementation of the slice, layout G2, signed off on one layout at
 two core clocks: 1.35 GHz (0.740 ns) for the product against its limits, and
 1.5 GHz (0.666 ns) for a second part number against the speed grade's
-limits, which differ only in the period of ``clk``. The function, ports,
-outline, pin order and memories are those of release 1.2. A clean-checkout
-``make signoff`` of commit 8a13208 (run S32) and the ``--release`` runs of
-both configurations (S33, S34) gave SIGNOFF PASS.
+limits, which differ only in the period of ``clk``. The function and
+memories are those of release 1.2, and the ports, outline and signal pin
+positions those of release 1.0. A clean-checkout ``make signoff`` of commit
+53073b6 (run S36) and the ``--release`` runs of both configurations (S37,
+S38) gave SIGNOFF PASS.
 
 * ECO 1 is folded in: the miss-pointer change is part of ``rtl/`` and the
   testbench's change part of ``tb/``, which equals the locked testbench of
@@ -33,19 +34,25 @@ both configurations (S33, S34) gave SIGNOFF PASS.
   them side by side.
 * Synthesis and the layout aim at 0.666 ns. The flow's settings are those of
   release 1.1, and no clock, Vt, placement or RTL lever of the plan was
-  needed. Setup at SS reads +37.3 ps at 0.666 ns and +111.3 ps at 0.740 ns,
-  and hold at FF +8.0 ps (run S28).
+  needed. Setup at SS reads +33.0 ps at 0.666 ns and +107.0 ps at 0.740 ns,
+  and hold at FF +12.0 ps (run S35).
+* Every signal pin is placed at its position in release 1.0, from
+  ``flow/pin_positions.tcl``, and the floorplan check fails on a pin that
+  lies elsewhere. Releases 1.1 and 1.2, and G1, the first layout of 2.0, had
+  let the io placer move them within their regions (152 and 163 of 174
+  pins). G1 was signed off and released (runs S28 to S34) before this was
+  found, and is withdrawn.
 * The clock, idle and view checks run once per grade. The idle check runs
   the testbench at the grade's period, names it, and holds the ratio to 10%.
-  It reads 3.6% at 0.740 ns and 3.5% at 0.666 ns.
+  It reads 3.9% at 0.740 ns and 3.8% at 0.666 ns.
 * The hand-off views carry plain constraints of each mode and grade. One set
   of timing models serves both grades.
 * The testbench's ``miss`` and ``miss_reset`` runs are in both design
   descriptions.
 * The protocol models have liveness properties, each seen to fail on a
   planted stall, and the pipeline model holds the miss pointer.
-* The routed equivalence proof reads the flip-flops of every Vt, since G1
-  holds an SLVT flip-flop.
+* The routed equivalence proof reads the flip-flops of every Vt, since the
+  layouts of 2.0 hold an SLVT flip-flop.
 
 1.2
 ===

@@ -559,7 +559,7 @@ The plan of the 1.5 GHz speed grade was read against the requirements, the
 locked limits and testbench, the 1.1 constraints and the sign-off timing of
 F22 at 0.740 ns, with every budget worked again at 0.666 ns, before the
 configurations were written. The cases found are listed in the following
-table, with the test or run that covers each on layout G1 of release 2.0
+table, with the test or run that covers each on layout G2 of release 2.0
 (``runs/speed_grade.rst``). The key input, result outputs, match reads, macro
 minimum period, scan shift, IR drop and idle ratio were found sound at the
 grade's clock.
@@ -586,7 +586,8 @@ grade's clock.
        0.740 ns, ``design_1500.json`` at 0.666 ns). The idle and clock checks
        take the period of their grade (``make checks`` runs them once for
        each), and the idle check passes it to the testbench.
-     - The whole sign-off runs of both configurations on layout G1 (S28).
+     - The whole sign-off runs of both configurations on layout G2 (S35,
+       and the release runs S36 to S38).
        The idle check's first line names its period, for example
        ``idle_ratio: core clock period 0.666 ns (func_1500.sdc)``.
    * - R7-2
@@ -597,10 +598,10 @@ grade's clock.
        that costs a cycle per row makes the column write 192 cycles longer.
      - Serious
      - The latency stays exactly 7 cycles, and a write-data stage is allowed
-       only in a form that adds at most 7 cycles to an INSERT. G1 met timing
-       without an RTL change, so the RTL is release 1.2's.
+       only in a form that adds at most 7 cycles to an INSERT. G1 and G2 met
+       timing without an RTL change, so the RTL is release 1.2's.
      - The testbench's latency and hold-off figures in every sign-off run
-       (``bench_latency_cycles=7``, ``bench_holdoff_cycles=133`` in S28 at
+       (``bench_latency_cycles=7``, ``bench_holdoff_cycles=133`` in S35 at
        both clocks)
    * - R7-3
      - The ingress gate enable falls to about +5 ps. ``key_valid`` to the
@@ -611,14 +612,14 @@ grade's clock.
      - Minor
      - The path joins the stage budgets of LPM Forwarding Slice:
        Specification, section 10. The planned stronger gate, a level fewer
-       below it, was not built, because on G1 the path met with margin:
-       the gate's clock pin arrives 124 ps before the register it is
-       measured against at SS, behind one port-delay buffer, and its two
-       buffer levels below stay.
-     - The stage timing report (``make report-stages``, +36.3 ps at
+       below it, was not built, because on G2 the path met with margin:
+       the gate's clock pin sees the capturing edge at 212.8 ps at SS,
+       157 ps before the reference register sees the launching edge, behind
+       one port-delay buffer, and its two buffer levels below stay.
+     - The stage timing report (``make report-stages``, +32.9 ps at
        0.666 ns with the flow's parasitics) and sign-off's worst setup path
-       of the grade, which is this path at +37.3 ps. The idle check reads
-       3.5% at 0.666 ns.
+       of the grade, which is this path at +33.0 ps (S35). The idle check
+       reads 3.8% at 0.666 ns.
    * - R7-4
      - The macro clock offset was overstated, and balancing it costs hold.
        F22's match macro clocks sit 79 ps before the mean register arrival at
@@ -627,11 +628,13 @@ grade's clock.
        +21 to about -13 ps over 108 pins.
      - Minor
      - The figures were corrected and hold buffers budgeted on ``addr_in``.
-       On G1 the tree puts the macro clocks 35.4 ps before the register mean
-       at SS (69 ps early to 20 ps late) and 17.1 ps at FF, and no macro
-       clock delay was added, so the budgeted buffers were not needed.
-     - Hold at FF in both sign-off runs (+8.0 ps in S28 at both clocks), and
-       the macro clock offsets in the run record of G1
+       On G2 the tree puts the macro clocks 55.6 ps before the register mean
+       at SS (77.7 to 26.9 ps early) and 26.2 ps at FF, and no macro clock
+       delay was added. The flow's hold repair covered ``addr_in``, whose
+       paths are now the worst hold paths at +12.0 ps.
+     - Hold at FF in both sign-off runs (+12.0 ps in S35 at both clocks,
+       from ``row_address_q`` to ``addr_in``), and the macro clock offsets
+       in the run record of G2
    * - R7-5
      - The crossing bounds were a literal 740 ps. Both the functional and
        the shift constraints bound the reset and crossing paths with
@@ -641,15 +644,19 @@ grade's clock.
      - Each bound is ``$core_period``, set by the grade's file
        (``constraints/grade_1350.sdc`` or ``grade_1500.sdc``), which each
        configuration reads ahead of its mode's file.
-     - The sdc check of both configurations (S28), and the effective
+     - The sdc check of both configurations (S35), and the effective
        constraints of the grade in the run record, where every bound reads
        0.666 ns
 
 The following weaknesses remain open in release 2.0.
 
-* The ingress enable is the grade's worst setup path, at +37.3 ps. It has
+* The ingress enable is the grade's worst setup path, at +33.0 ps. It has
   no fix in reserve short of the stronger gate of R7-3.
-* Hold at FF is +8.0 ps in both configurations, 5 ps less than F22's.
+* Hold at FF is +12.0 ps in both configurations, on the match macros'
+  ``addr_in``, whose clocks sit 26 ps before the registers' at FF.
+* Releases 1.1 and 1.2 placed 152 of the 174 signal pins elsewhere than
+  release 1.0, and no check compared the positions until release 2.0. A top
+  built against their views must be checked against the 2.0 abstract.
 * The idle case of the project checks' self-test opens every clock gate, and
   the check fails on it because the workload run breaks, before the ratio is
   taken. The ratio and the branch-gate test are seen to fail only by the

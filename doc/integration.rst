@@ -16,12 +16,12 @@ eight scan chains. It is timed at SS, 0.63 V, 100 C, and for hold also at
 FF. Its ports, registers and reset behaviour are specified in LPM Forwarding
 Slice: Interface, and its structure in LPM Forwarding Slice: Specification.
 
-This document covers release 2.0. One layout, G1, is signed off at two core
+This document covers release 2.0. One layout, G2, is signed off at two core
 clocks, 1.35 GHz for the product and 1.5 GHz for the speed grade, each
 against its own constraints. The function is that of release 1.2, whose miss
 pointer is now built by the normal flow, and the ports, pins, pin order and
 outline are those of release 1.0. The measured figures of sections 5, 6, 8, 9
-and 11 are those of G1, and section 14 is the history of release 1.2.
+and 11 are those of G2, and section 14 is the history of release 1.2.
 
 2. Hand-off Views
 =================
@@ -87,7 +87,7 @@ GDS's top cell is ``lpm_slice`` and no view names the withdrawn shape. It was
 seen to fail on an abstract with ``clk`` moved to the south edge, and a
 standing fault of the sign-off configurations repeats that case. ``make
 checks`` runs it once for each grade, and it passed for both on the views of
-G1.
+G2.
 
 The kit has no layout for the fakeram macros, so ``lpm_slice.gds`` holds each
 of them as an empty cell of its own name. The layouts of the two shapes must
@@ -101,7 +101,7 @@ at RTL freeze at 304.128 x 190.080 um (die), with the core 2.16 um inside it,
 and is given by the ``SIZE`` line of ``lpm_slice.lef``. Its derivation is in
 LPM Forwarding Slice: Specification, sections 9.1 and 9.6.
 
-The floorplan is shown below, from the final layout of G1 (``make
+The floorplan is shown below, from the final layout of G2 (``make
 floorplan-picture``). The three banks of match macros stand in two columns
 each, with a channel of logic beside each bank, and the next-hop macro sits
 north of the middle channel.
@@ -127,6 +127,15 @@ and 2 um west of the next-hop macro, where the header parser and the next-hop
 resolver abut the block. On the south edge all 95 pins lie at the mouth of the
 middle bank channel, beside the register port. The exact pin positions are
 those of the LEF.
+
+Every signal pin of release 2.0 lies exactly where release 1.0 placed it. The
+flow places the pins from ``flow/pin_positions.tcl``, which was written from
+the final DEF of release 1.0, and the floorplan check fails on any pin that
+lies elsewhere. Releases 1.1 and 1.2 let the io placer choose positions
+within the same regions, so 152 of their 174 signal pins lay elsewhere along the same
+edges, in another order. A top that was built against the views of release
+1.1 or 1.2 must be checked against the 2.0 abstract at the key, result and
+register port pins.
 
 4. Power and Layers
 ===================
@@ -158,15 +167,15 @@ Clock        Product   Speed grade Shift mode Pin          Domain
 The block assumes that ``clk`` runs at least twice as fast as ``mgmt_clk``,
 because the command handshake uses a one-bit alternating tag. No clock is
 divided or generated inside the block. The clock trees are the same for both
-grades. On layout G1 the insertion delay of ``clk`` averages 361.3 ps at the
-slow corner over its 2,180 register pins (323.3 to 388.5 ps), and 184.4 ps at
+grades. On layout G2 the insertion delay of ``clk`` averages 370.8 ps at the
+slow corner over its 2,180 register pins (325.1 to 394.4 ps), and 187.3 ps at
 the fast corner, in the project's clock check. The 19 macro clock pins
-average 325.9 ps at the slow corner, 35.4 ps ahead of the registers. The
+average 315.2 ps at the slow corner, 55.6 ps ahead of the registers. The
 registers of each bank lie behind a branch clock gate at the clock entry and a
 register gate in the bank's channel. The port registers of ``clk`` lie
-between 10.2 ps before and 5.7 ps after the mean arrival at the slow corner,
-and between 7.5 ps and 0.5 ps before it at the fast corner. The registers of
-``mgmt_clk`` average 236.2 ps at the slow corner. At idle, with no key and no
+between 13.2 ps before and 8.0 ps after the mean arrival at the slow corner,
+and between 8.6 ps before and 2.1 ps after it at the fast corner. The
+registers of ``mgmt_clk`` average 232.2 ps at the slow corner. At idle, with no key and no
 command, only the ``clk`` trunk from the pin to the four branch gates, the
 ingress gate and 13 flops beside the clock entry switches, and every other
 clock gate of the block is shut (LPM Forwarding Slice: Specification, section
@@ -207,17 +216,17 @@ loaded (``flow/port_budgets.tcl``). A ``-max`` delay takes its late arrival at
 SS, where setup is signed off, and a ``-min`` delay its early arrival at FF,
 where hold is signed off, because static timing refers a ``-max`` delay to the
 late arrival and a ``-min`` delay to the early one. An output delay subtracts
-the arrival. The arrivals of layout G1 are listed in the following table, with
+the arrival. The arrivals of layout G2 are listed in the following table, with
 the mean over the registers for comparison. They are the same in the files of
 both grades, because the clock period does not change an arrival.
 
 ============ ========= ============ ============ ============ ============
 Clock        Registers SS early     SS late      FF early     FF late
 ============ ========= ============ ============ ============ ============
-``clk``      2,180     309.16 ps    358.28 ps    157.22 ps    184.62 ps
-(mean)                 306.10 ps    361.34 ps    157.49 ps    184.36 ps
-``mgmt_clk`` 217       203.07 ps    236.03 ps    112.31 ps    130.05 ps
-(mean)                 202.90 ps    236.18 ps    112.50 ps    129.87 ps
+``clk``      2,180     315.05 ps    369.93 ps    159.62 ps    187.74 ps
+(mean)                 314.19 ps    370.84 ps    160.05 ps    187.30 ps
+``mgmt_clk`` 217       199.22 ps    232.10 ps    110.03 ps    127.20 ps
+(mean)                 199.13 ps    232.19 ps    110.02 ps    127.21 ps
 ============ ========= ============ ============ ============ ============
 
 Release 1.0 took the mean late and early arrivals themselves. On F22 the
@@ -233,12 +242,12 @@ drives are counted. The written shift constraints leave ``scan_en`` free
 instead, so that the registers behind the gates are timed, with capture and
 shift paths both at the shift period.
 
-Timed on the flat block (``make compare-views`` on G1, at both grades), the
+Timed on the flat block (``make compare-views`` on G2, at both grades), the
 plain files gave the port slack of the block's own constraints within 0.1 ps
 at SS for setup and at FF for hold. At the other corners the plain files do
 not apply, because one number cannot follow the arrival of three corners. On
-G1 input hold then read up to 151.9 ps tighter at SS than the block was closed
-to, and output setup up to 173.7 ps looser at FF (172 and 202 ps on F22).
+G2 input hold then read up to 155.4 ps tighter at SS than the block was closed
+to, and output setup up to 182.2 ps looser at FF (172 and 202 ps on F22).
 For timing at the other corners the timing models, which carry each corner's
 own arrivals, must be used.
 
@@ -281,7 +290,7 @@ The block is full scan with eight chains, from ``scan_in[i]`` to
 ``scan_out[i]``, as listed in the following table.
 
 ======== ============ ======================================================
-Chains   Clock        Length on layout G1
+Chains   Clock        Length on layout G2
 ======== ============ ======================================================
 0 to 6   ``clk``      311 flops each
 7        ``mgmt_clk`` 213 flops
@@ -289,7 +298,7 @@ Chains   Clock        Length on layout G1
 
 The chains hold 2,390 flops, the 16 flops of the miss pointer among them,
 which are stitched by the flow with the rest. The project's scan check shifted
-a pattern through every chain of G1 at these lengths.
+a pattern through every chain of G2 at these lengths.
 
 The scan flops have only an inverted output, so a chain can return the
 complement of the pattern shifted in. The inversion of each chain is fixed by
@@ -307,20 +316,22 @@ the chains shift at 10 ns on both clocks.
 The static IR drop limit is 3% per rail, and it is shared between the levels.
 The drop inside the block adds to the drop of the top grid at the block's M9
 pins, so the sum of the two must stay within 3% of each rail. The block's own
-worst static drop at sign-off of layout G1 (run S28), fed at its M9 pins, is
+worst static drop at sign-off of layout G2 (run S35), fed at its M9 pins, is
 given in the following table for each grade.
 
 =========== ================ ================ ================
 Grade       VDD              VSS              Left for the top
 =========== ================ ================ ================
-Product     1.18% (8.25 mV)  1.07% (7.51 mV)  1.82%
-Speed grade 1.27% (8.88 mV)  1.16% (8.09 mV)  1.73%
+Product     0.72% (5.07 mV)  0.75% (5.27 mV)  2.25%
+Speed grade 0.73% (5.14 mV)  0.76% (5.33 mV)  2.24%
 =========== ================ ================ ================
 
 The drop is higher at 1.5 GHz, where the block draws 77.08 mW in the
-sign-off workload at TT against 76.01 mW at 1.35 GHz (run S28). A chip that
+sign-off workload at TT against 76.01 mW at 1.35 GHz (run S35). A chip that
 is also sold at the speed grade must keep the drop of its top grid within
-1.73%. The block's analysis budgets 3 mW for each match macro and 2 mW for
+2.24%. On G1, the first layout of 2.0, the worst drop was 1.27% (VDD, 8.88
+mV), beside the first buffer under a branch gate. On G2 the worst points lie
+at the match macros of banks 0 and 2. The block's analysis budgets 3 mW for each match macro and 2 mW for
 the next-hop macro, 56 mW in all, and the macro power rests on their
 Liberty and these budgets, so the drop is an estimate in that part.
 
@@ -354,32 +365,33 @@ GDS free of it.
 Each timing model was timed as the one instance of a top whose ports carry the
 plain functional budgets of a grade, and the flat block (routed netlist and
 parasitics) under the same budgets, at each corner (``make compare-views``,
-once for each grade, on layout G1 as rebuilt by run S30). The worst slack of
+once for each grade, on layout G2). The worst slack of
 each port group at 0.666 ns is listed in the following table, flat block
 first, then the model and the difference, in ps.
 
 ================ ===== ========================= ========================= =========================
 Ports            Check SS                        TT                        FF
 ================ ===== ========================= ========================= =========================
-Key inputs       Setup +36.3 / +37.5 / +1.2      +13.2 / +14.1 / +1.0      -1.6 / -0.8 / +0.8
-``key_ready``    Setup +94.5 / +92.6 / -2.0      +292.4 / +290.9 / -1.5    +403.1 / +401.8 / -1.3
-Result outputs   Setup +87.9 / +85.8 / -2.1      +292.6 / +291.0 / -1.6    +400.6 / +399.4 / -1.2
-Register inputs  Setup +1132.4 / +1131.9 / -0.6  +1340.9 / +1340.4 / -0.5  +1454.0 / +1453.6 / -0.4
-Register outputs Setup +1589.4 / +1589.8 / +0.5  +1774.9 / +1774.8 / -0.1  +1876.9 / +1877.0 / +0.1
-Key inputs       Hold  -100.7 / -101.5 / -0.8    -24.9 / -25.6 / -0.7      +16.8 / +16.3 / -0.5
-``key_ready``    Hold  +295.7 / +296.7 / +1.0    +156.0 / +156.7 / +0.6    +76.2 / +76.9 / +0.7
-Result outputs   Hold  +290.7 / +292.0 / +1.3    +143.3 / +144.1 / +0.8    +59.9 / +60.7 / +0.8
-Register inputs  Hold  -19.6 / -19.4 / +0.3      +12.2 / +12.6 / +0.4      +29.3 / +29.7 / +0.4
-Register outputs Hold  +282.5 / +282.6 / +0.2    +161.9 / +161.9 / 0.0     +94.2 / +94.2 / +0.1
+Key inputs       Setup +32.9 / +33.8 / +1.0      +6.1 / +7.1 / +1.0        -10.3 / -9.5 / +0.8
+``key_ready``    Setup +84.8 / +83.3 / -1.5      +284.7 / +282.9 / -1.8    +397.1 / +395.6 / -1.5
+Result outputs   Setup +88.8 / +87.3 / -1.4      +287.4 / +285.7 / -1.7    +399.1 / +397.7 / -1.4
+Register inputs  Setup +1172.1 / +1167.9 / -4.2  +1370.0 / +1369.3 / -0.7  +1475.4 / +1475.0 / -0.5
+Register outputs Setup +1539.2 / +1539.6 / +0.4  +1736.9 / +1737.0 / +0.1  +1846.5 / +1846.7 / +0.1
+Key inputs       Hold  -102.0 / -103.3 / -1.4    -24.3 / -25.7 / -1.4      +16.8 / +15.7 / -1.1
+``key_ready``    Hold  +333.8 / +335.0 / +1.2    +178.0 / +179.2 / +1.3    +86.8 / +87.8 / +1.0
+Result outputs   Hold  +288.0 / +289.3 / +1.3    +140.0 / +141.3 / +1.3    +56.9 / +58.0 / +1.1
+Register inputs  Hold  -9.8 / -9.3 / +0.5        +18.1 / +18.7 / +0.7      +36.9 / +37.6 / +0.7
+Register outputs Hold  +269.3 / +269.4 / 0.0     +154.1 / +154.0 / -0.1    +88.8 / +88.9 / +0.1
 ================ ===== ========================= ========================= =========================
 
 At 0.740 ns every setup figure of the key inputs, ``key_ready`` and the result
 outputs is 74.0 ps higher on both sides, and every difference and every other
 figure is the same, so the models agree with the flat block equally at both
-grades. They agreed within 2.1 ps on every group at every corner. They read
-the key inputs' setup up to 1.2 ps and the outputs' hold up to 1.3 ps
-optimistic, and the outputs' setup up to 2.1 ps pessimistic, so the top should
-keep 2 ps of setup margin at the key inputs and 2 ps of hold margin at the
+grades. They agreed within 4.2 ps on every group at every corner, and within
+1.8 ps on every group but the register inputs at SS. They read the key
+inputs' setup up to 1.0 ps and the outputs' hold up to 1.3 ps optimistic,
+and were pessimistic elsewhere, so the top should keep 1 ps of setup margin
+at the key inputs and 2 ps of hold margin at the
 outputs. The negative input hold at SS and TT, and the key inputs' setup at
 FF under the plain budgets, come from the plain budgets, whose delays hold one
 corner's arrivals (section 6), and are the same in the flat block. They are
@@ -406,13 +418,13 @@ The views have the following limits.
   them, so every arc through a macro is an estimate and the GDS holds them as
   empty cells.
 * The plain constraint files hold only for the layout that they were written
-  from (G1 for release 2.0) and for the grade named in the file, and for
+  from (G2 for release 2.0) and for the grade named in the file, and for
   setup at SS and hold at FF (section 6).
 * The timing models leave out the path exceptions that name an end point or a
   through point, such as the bounds on the reset inputs, so they can be
   tighter than the block.
-* The models of G1 agreed with the flat block within 2.1 ps at both grades,
-  and were up to 1.2 ps optimistic for setup at the key inputs and 1.3 ps
+* The models of G2 agreed with the flat block within 4.2 ps at both grades,
+  and were up to 1.0 ps optimistic for setup at the key inputs and 1.3 ps
   for hold at the outputs (section 11).
 * The abstract obstructs every layer over the whole outline, so no top-level
   wire can cross the block.
@@ -486,6 +498,6 @@ make targets, with the file names of release 1.1.
 In release 2.0 the miss pointer is ordinary RTL, and the normal flow
 synthesizes, places, stitches and routes it with the rest of the block. The
 gate still hangs below the north branch gate and is shut at idle, but the
-placement, clock tree and scan chains of G1 are new, and the views of
+placement, clock tree and scan chains of G2 are new, and the views of
 section 2 replace those of E3. A top built on the views of release 1.2 must
 take all the views of release 2.0, not some of them.

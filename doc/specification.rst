@@ -72,8 +72,9 @@ synthesized to 16,924 cells (figure ``synth_cells`` of sign-off run S13), and
 that of release 1.1 (layout F22), with the branch clock gates, to 16,968
 (run S18), so the planned size of the slice is about 17,000 cells. The RTL of
 release 2.0, with the miss pointer, synthesized at 0.666 ns to 16,369 cells
-(run S28). The cell limit is 34,000, twice the planned size, and the size
-check holds the synthesized netlist to 1.5 times the limit (51,000 cells).
+(runs S28 and S35). The cell limit is 34,000, twice the planned size, and
+the size check holds the synthesized netlist to 1.5 times the limit (51,000
+cells).
 
 3. Units
 ========
@@ -736,7 +737,7 @@ the branch gates, the ungated trunk that reached all 66 gates of ``clk`` took
 ingress register, open at idle, another 3.1 points. With the branch gates and
 the ingress enable, layout F22 reads 3.7% (0.1717 mW over 4.6670 mW), with
 the trunk at 2.7 points, as given by class in ``runs/branch_gates.rst``.
-Layout G1 of release 2.0 reads 3.6% at 0.740 ns and 3.5% at 0.666 ns
+Layout G2 of release 2.0 reads 3.9% at 0.740 ns and 3.8% at 0.666 ns
 (section 14.4). Idle and sustained power both rise with the clock, so the
 ratio hardly changes between the grades.
 
@@ -761,7 +762,7 @@ The design is full scan with eight chains. Chains 0 to 6 shift on ``clk`` and
 chain 7 on ``mgmt_clk``, so no chain crosses a clock. The flops are swapped to
 scan flops after the floorplan and stitched by location after a first global
 placement. The 16 miss pointer flops are stitched with the others, and the
-chains of layout G1 hold 311 flops each on ``clk`` (chains 0 to 6) and 213 on
+chains of layout G2 hold 311 flops each on ``clk`` (chains 0 to 6) and 213 on
 ``mgmt_clk`` (chain 7), 2,390 in all. In the RTL ``scan_out`` is tied to 0
 until the chains are stitched. The stitch drives each ``scan_out`` from its
 chain's last flop through an AND with ``scan_mode`` and a port buffer, so the
@@ -911,6 +912,13 @@ The north edge of about 297 um gives 3.7 um per pin. The 75 register port pins
 take about 11 um at three tracks of 48 nm each, which fits the mouth of the
 middle channel. ``clk`` enters at the centre of the north edge.
 
+Release 1.0 placed the pins within a region for each group, and its positions
+are kept in every later layout, because the header parser and the next-hop
+resolver abut the block there. From release 2.0 the flow places every signal
+pin from ``flow/pin_positions.tcl``, written by ``scripts/pin_positions.py``
+from the final DEF of release 1.0, and the floorplan check compares each pin
+with it (section 11.3).
+
 9.5 Power grid and layers
 -------------------------
 
@@ -1001,7 +1009,7 @@ the first placement of runs F21 and F22.
 
 Release 1.2 left the frozen RTL as it was and reached its layout by the ECO
 of section 13. Release 2.0 folds that change into the RTL as it stood and
-makes no other, and on layout G1 the floorplan check reads 56.67% within the
+makes no other, and on layout G2 the floorplan check reads 56.67% within the
 same outline.
 
 9.7 ECO after routing
@@ -1035,7 +1043,7 @@ estimate until placed timing replaces it.
 
 The estimates do not depend on the clock, so each margin at 666 ps is 74 ps
 less than at 740 ps. The stage margins are given in the following table, with
-the worst setup slack of each stage on layout G1 at 0.666 ns, at SS with the
+the worst setup slack of each stage on layout G2 at 0.666 ns, at SS with the
 flow's parasitics (``make -f scripts/checks.mk report-stages
 CHECK_GRADE=1500``).
 
@@ -1047,60 +1055,60 @@ CHECK_GRADE=1500``).
      - Estimate (ps)
      - Margin at 740 ps
      - Margin at 666 ps
-     - G1 at 666 ps
+     - G2 at 666 ps
    * - Key input to ingress register
      - 330 input + 90 port and input buffers + 35 setup + 22 + 30 port
        register skew
      - 230
      - 156
-     - +36.3
+     - +32.9
    * - Ingress to bank address (up to 200 um)
      - 120 + 170 wire + 40 select + 35 + 22
      - 350
      - 276
-     - +209.0
+     - +194.0
    * - Bank address to macro ``addr_in``
      - 120 + 30 + 55 + 22
      - 510
      - 436
-     - +183.6
+     - +204.1
    * - Match (macro, 81 um wire, AND of seven, setup)
      - 240 + 70 + 110 + 35 + 22
      - 260
      - 186
-     - +81.8
+     - +117.4
    * - Read-modify-write (``rd_out`` to ``wd_in``)
      - 240 + 40 + 55 + 22
      - 380
      - 306
-     - +30.2
+     - +37.9
    * - Bank encode (256 inputs, any and multi)
      - 120 + 60 wire + 350 + 35 + 22
      - 150
      - 76
-     - +40.9
+     - +42.6
    * - Combine and next-hop address (up to 200 um)
      - 120 + 170 + 50 + 55 + 22
      - 320
      - 246
-     - +101.5
+     - +106.9
    * - Next-hop read, lane select, result register
      - 240 + 50 + 35 + 22
      - 390
      - 316
-     - +268.9
+     - +294.0
    * - Result register to port
      - 120 + 50 + 300 output + 22
      - 250
      - 176
-     - +87.9
+     - +84.8
 
-The worst key input path of G1 ends at the enable of the ingress clock gate
+The worst key input path of G2 ends at the enable of the ingress clock gate
 (section 8.1), not at the ingress register that the estimate covers, and the
 worst path into the next-hop address starts at the update unit's state, not at
-the combine register. In the plan the bank encode had the least margin. On G1
-at 0.666 ns the column write into the macros (+30.2 ps) and the key input
-(+36.3 ps) are the tightest, and the bank encode follows at +40.9 ps. Every
+the combine register. In the plan the bank encode had the least margin. On G2
+at 0.666 ns the key input (+32.9 ps) and the column write into the macros
+(+37.9 ps) are the tightest, and the bank encode follows at +42.6 ps. Every
 measured slack is below the estimated margin at 666 ps, so the estimates are
 no bound on the layout, and the spare latency cycles stay the fallback of any
 stage.
@@ -1109,13 +1117,13 @@ The paths that the plan did not budget are listed in the following table,
 from the same report.
 
 ======================================= ============
-Path                                    G1 at 666 ps
+Path                                    G2 at 666 ps
 ======================================= ============
-Free-entry search                       +42.2
-Bank branch clock gate enables          +68.8
-North branch clock gate enable          +62.0
-Into the result pointer register        +75.2
-Into the command result pointer         +100.2
+Free-entry search                       +43.7
+Bank branch clock gate enables          +51.2
+North branch clock gate enable          +74.5
+Into the result pointer register        +99.9
+Into the command result pointer         +120.9
 ======================================= ============
 
 The other budgets are given in the following table, against the limits of the
@@ -1330,8 +1338,10 @@ fail once on a bad input, and fails when it cannot run.
    * - Withdrawn shape
      - No netlist, LEF or GDS of the slice names ``fakeram7_256x256``
    * - Floorplan and scan targets (CI)
-     - Utilization, keep-outs, pin sides, macro orientation, chains and
-       routing layers of the placed design and the flow's settings
+     - Utilization, keep-outs, pin sides, every signal pin at its position
+       of release 1.0 (``flow/pin_positions.tcl``), macro orientation,
+       chains and routing layers of the placed design and the flow's
+       settings
    * - SLVT share
      - At most 25% of cells
    * - Idle ratio (each grade)
@@ -1439,7 +1449,7 @@ it may not see. What the models leave out is listed in
 Protocol Models of the Slice, section 5.
 
 The testbench figures from the sign-off bench check on the RTL are listed in
-the following table, for both configurations of run S28.
+the following table, for both configurations of run S35.
 
 ====================== ================ ========== ==========
 Figure                 Limit            0.740 ns   0.666 ns
@@ -1449,7 +1459,7 @@ Figure                 Limit            0.740 ns   0.666 ns
 ``holdoff_cycles``     at most 600      133        133
 ====================== ================ ========== ==========
 
-The sign-off mutant check of run S28 caught 30 of 30 mutants drawn over all
+The sign-off mutant check of run S35 caught 30 of 30 mutants drawn over all
 modules and 20 of 20 drawn in the control logic, in both configurations,
 against 26 and 14 required. Its coverage check measured 99.4% of the RTL's
 lines and 97.9% of its branches, against 90% required. These figures are from
@@ -1462,7 +1472,7 @@ fields while ``result_valid`` is 0. The extra testbench
 core reset until the first result and hold the last result between results,
 and catches it. The mutant check counts extra testbenches except in a release
 run, where the locked testbench alone gives 19 of 20 in the control logic.
-The release runs of 2.0 (S33 and S34) give the same 19 of 20 at both clocks
+The release runs of 2.0 (S37 and S38) give the same 19 of 20 at both clocks
 and name the survivor as mutant 106, this same reset term inverted
 (``rtl/lpm_result.sv``, line 221), as in release 1.1.
 The simulation-only assertions of section 8.1 are not part of the mutant
@@ -1583,7 +1593,7 @@ of the standing faults of section 11.3.
 14.1 Configurations
 -------------------
 
-Release 2.0 adds a speed grade that runs ``clk`` at 1.5 GHz. One layout, G1,
+Release 2.0 adds a speed grade that runs ``clk`` at 1.5 GHz. One layout, G2,
 is signed off at both clocks, each in a configuration of its own, as listed
 in the following table.
 
@@ -1632,15 +1642,19 @@ key a cycle, and the hold-off of section 6.1.
 14.3 Layout
 -----------
 
-Synthesis and the layout read the speed grade's joined constraints, so G1 is
-built and repaired at 0.666 ns (``make layout``, 4.7 minutes on 8 threads).
-The product's timing is then met with the 74 ps that its longer cycle adds.
-After routing, the repair of section 9.7 found setup at the slow corner at
-+20.8 ps, under its 25 ps margin, and raised it to +30.1 ps. Hold at the fast
-corner read +5.7 ps and needed no repair. The global route ends with one
-gcell edge one track over its reserve, which still has free tracks, and its
-tightest gcells read 106% of what detailed routing fills. Detailed routing
-ends with no violation.
+Synthesis and the layout read the speed grade's joined constraints, so the
+layout is built and repaired at 0.666 ns (``make layout``, under two minutes
+on 8 threads). The product's timing is then met with the 74 ps that its
+longer cycle adds. Every signal pin is placed at its position in release 1.0
+(``flow/pin_positions.tcl``), because the header parser and the next-hop
+resolver abut the block there. The first layout of 2.0, G1, let the io placer
+choose positions within the pin regions, as releases 1.1 and 1.2 had, and
+163 of its 174 signal pins lay elsewhere than in release 1.0. G2 is G1's flow
+with the pins fixed. After routing, the repair of section 9.7 found setup at the slow
+corner at +32.3 ps and hold at the fast corner at +12.2 ps, within its
+margins, and made no change. The global route ends with no gcell edge over
+its reserve, and its tightest gcells read 104% of what detailed routing
+fills. Detailed routing ends with no violation.
 
 Four levers were held in reserve for closing at 0.666 ns: the clock plan, Vt
 swaps, placement and the RTL, the last including the two spare latency cycles
@@ -1652,12 +1666,13 @@ are those of release 1.1 apart from the constraint files that they read.
 14.4 Figures
 ------------
 
-The figures of layout G1 at both clocks are listed in the following table,
-with the run that gave each. G1 stands for the flow and for the project's
-checks (``make checks``) on its routed layout, and S28 for the whole sign-off
-of each configuration on G1. S28 gave SIGNOFF PASS in both configurations. It
+The figures of layout G2 at both clocks are listed in the following table,
+with the run that gave each. G2 stands for the flow and for the project's
+checks (``make checks``) on its routed layout, and S35 for the whole sign-off
+of each configuration on G2. S35 gave SIGNOFF PASS in both configurations. It
 was not a release run, so the three standing faults that are planted only in
-a release run (section 11.3) were not planted.
+a release run (section 11.3) were not planted there. The release runs of
+README section 7 planted them.
 
 .. list-table::
    :header-rows: 1
@@ -1670,75 +1685,79 @@ a release run (section 11.3) were not planted.
    * - Cells of the synthesized netlist
      - 16,369
      - 16,369
-     - S28
+     - S35
    * - Standard cells placed, beside 19 macros
-     - 19,483
-     - 19,483
-     - G1
+     - 19,468
+     - 19,468
+     - G2
    * - SLVT, LVT and RVT cells
-     - 809 (4.2%), 1,152, 17,522
-     - 809 (4.2%), 1,152, 17,522
-     - G1
+     - 1,682 (8.6%), 1,931, 15,855
+     - 1,682 (8.6%), 1,931, 15,855
+     - G2
    * - Utilization at the floorplan check
      - 56.67%
      - 56.67%
-     - G1
+     - G2
    * - Die area (limit 57,810 um2)
      - 57,808.7 um2
      - 57,808.7 um2
-     - S28
+     - S35
+   * - Signal pins at their release 1.0 positions
+     - 174 of 174
+     - 174 of 174
+     - G2
    * - Detailed-route violations
      - 0
      - 0
-     - G1
+     - G2
    * - Global-route edges over their reserve after the full route
-     - 1, by one track
-     - 1, by one track
-     - G1
+     - 0
+     - 0
+     - G2
    * - Scan chains (flops)
      - 7 x 311 and 213
      - 7 x 311 and 213
-     - G1
+     - G2
    * - Setup slack, func, SS, flow extraction after routing
      - not measured
-     - +30.1 ps
-     - G1
+     - +32.3 ps
+     - G2
    * - Hold slack, func, FF, flow extraction after routing
      - not measured
-     - +5.7 ps
-     - G1
+     - +12.2 ps
+     - G2
    * - Setup slack, func, SS
-     - +111.3 ps
-     - +37.3 ps
-     - S28
+     - +107.0 ps
+     - +33.0 ps
+     - S35
    * - Hold slack, func, FF
-     - +8.0 ps
-     - +8.0 ps
-     - S28
+     - +12.0 ps
+     - +12.0 ps
+     - S35
    * - Setup slack, shift, SS
-     - +494.9 ps
-     - +420.9 ps
-     - S28
-   * - Static IR drop, worst rail (VDD)
-     - 1.18% (8.25 mV)
-     - 1.27% (8.88 mV)
-     - S28
+     - +500.9 ps
+     - +426.9 ps
+     - S35
+   * - Static IR drop, worst rail (VSS)
+     - 0.75% (5.27 mV)
+     - 0.76% (5.33 mV)
+     - S35
    * - Power of the workload at TT, macros included
      - 76.01 mW
      - 77.08 mW
-     - S28
+     - S35
    * - Idle over sustained standard-cell power
-     - 3.6%
-     - 3.5%
-     - G1
+     - 3.9%
+     - 3.8%
+     - G2
    * - Port registers of ``clk`` from the mean arrival, SS
-     - -10.2 to +5.7 ps
-     - -10.2 to +5.7 ps
-     - G1
+     - -13.2 to +8.0 ps
+     - -13.2 to +8.0 ps
+     - G2
    * - Lookups per 1,000 cycles, latency, hold-off (cycles)
      - 1,000, 7, 133
      - 1,000, 7, 133
-     - S28
+     - S35
 
 The worst setup path in functional mode runs from ``key_valid`` to the enable
 of the ingress clock gate at both clocks. Its slack at 0.666 ns is 74.0 ps
@@ -1747,7 +1766,14 @@ depend on the period. The worst setup path in shift mode is a bound of one
 core cycle between the clocks, so it too follows the grade. The power figures
 include 73.43 mW and 74.32 mW of macro power, which rests on the macros'
 Liberty and the budgets of section 12 and is an estimate. The idle check
-measured 0.1669 mW over 4.6860 mW at 0.740 ns and 0.1800 mW over 5.2014 mW at
+measured 0.1798 mW over 4.6376 mW at 0.740 ns and 0.1930 mW over 5.1464 mW at
 0.666 ns, so sustained standard-cell power rises by 11% with the clock and
-the ratio stays within the 10% limit at both. The stage slack of G1 at
+the ratio stays within the 10% limit at both. The stage slack of G2 at
 0.666 ns is given in section 10.
+
+Against G1, the first layout of 2.0 (run S28), the fixed pins cost 4.3 ps of
+setup at 0.666 ns (+37.3 ps on G1) and gained 4.0 ps of hold (+8.0 ps). The
+repair after the tree swapped more cells to SLVT (8.6% against 4.2%), which
+raised leakage at idle from 0.017 to 0.029 mW and the idle ratio from 3.5% to
+3.8% at 0.666 ns. The IR drop fell from 1.27% to 0.76%, and the global route
+ended with no overflow, against one track on G1.

@@ -69,6 +69,7 @@ E1     ECO 1, OR form and copies final       +45.7     0       +1.5     .       
 E2     ECO 1, forms, start held  final       +31.9     0       +10.3    .          0     .          ``eco1.rst``
 E3     E2, slew repair of nets   final       +31.7     0       +9.4     .          0     .          ``eco1.rst``
 G1     2.0, built at 0.666 ns    final       +30.1     0       +5.7     1          0     2,953.2    ``speed_grade.rst``
+G2     G1, pins of release 1.0   final       +32.3     0       +12.2    0          0     2,939.6    ``speed_grade.rst``
 ====== ========================= =========== ========= ======= ======== ========== ===== ========== ==========================
 
 F14 to F16 ran with four threads, F14 only to global route, and F15 and F16
@@ -114,7 +115,9 @@ G1 is the first layout of release 2.0: the RTL of release 1.2 with ECO 1
 folded in, synthesized and laid out at the speed grade's period of 0.666 ns
 with every setting of F22, eight threads from synthesis. Its slacks are the
 flow's at 0.666 ns, after the ECO stage, which raised setup from +20.8 ps.
-It is the layout of release 2.0.
+G2 is G1's flow with every signal pin fixed at its position in release 1.0,
+which G1 had moved, and it is the layout of release 2.0. Its ECO stage
+changed nothing.
 
 A run between F11 and F12, with the port-register threshold of the clock-tree
 script lowered alone, was stopped before its end, when the hold miss of
@@ -156,9 +159,13 @@ S28    G1       PASS twice, ``--record``, product and grade side by side      ``
 S29    F22      FAIL: slack at 0.666 ns (only slack and clocks run)          ``speed_grade.rst``
 S30    G1       FAIL twice: record, clean clone of 1dded75, S28 not recorded     ``speed_grade.rst``
 S31    G1       PASS twice, ``make signoff`` in a clean clone of 8bc65de      ``speed_grade.rst``
-S32    G1       PASS twice, release 2.0, ``make signoff`` in a clean clone    ``speed_grade.rst``
-S33    G1       PASS, release 2.0, ``--release`` of the product, S32's build  ``speed_grade.rst``
-S34    G1       PASS, release 2.0, ``--release`` of the grade, S32's build    ``speed_grade.rst``
+S32    G1       PASS twice, ``make signoff`` in a clean clone of 8a13208      ``speed_grade.rst``
+S33    G1       PASS, ``--release`` of the product on S32's build             ``speed_grade.rst``
+S34    G1       PASS, ``--release`` of the grade on S32's build               ``speed_grade.rst``
+S35    G2       PASS twice, ``--record``, product and grade side by side      ``speed_grade.rst``
+S36    G2       PASS twice, release 2.0, ``make signoff`` in a clean clone    ``speed_grade.rst``
+S37    G2       PASS, release 2.0, ``--release`` of the product, S36's build  ``speed_grade.rst``
+S38    G2       PASS, release 2.0, ``--release`` of the grade, S36's build    ``speed_grade.rst``
 ====== ======== ============================================================ ==========================
 
 A dot marks a figure that the run did not reach or that was not recorded.

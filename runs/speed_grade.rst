@@ -1,10 +1,10 @@
 .. ============================================================================
-.. speed_grade.rst      layout G1 of release 2.0 at two clocks
+.. speed_grade.rst      layouts G1 and G2 of release 2.0 at two clocks
 .. ============================================================================
 
-==================================================
-Runs G1, S28 and S29: the 1.5 GHz Speed Grade
-==================================================
+====================================================
+Runs G1, G2 and S28 to S38: the 1.5 GHz Speed Grade
+====================================================
 
 1. Start
 ========
@@ -222,8 +222,8 @@ compare-views`` passed at both grades, with the timing models within 2.1 ps
 of the flat block at every corner (LPM Forwarding Slice: Integration, section
 11).
 
-6. Release Runs
-===============
+6. Release Runs of G1
+=====================
 
 Four clean clones were made on the machine of S30, each with an empty HOME
 and its own empty build folder, as listed in the following table.
@@ -259,7 +259,7 @@ core reset synchronizer:
 The job now names the flip-flops of all three Vts (commit 8a13208), and the
 proof on that CI build then ended equivalent in 5 s. Sign-off's own
 equivalence check had passed on the same netlist. Commit 8a13208 changes only
-that job, and it is the release commit of 2.0. S32 repeated ``make
+that job, and it was meant as the release commit of 2.0. S32 repeated ``make
 signoff`` on it, and S33 and S34 ran ``--release`` on S32's build side by
 side, five cores each. The second CI run shared the machine with the end of
 S32 and the first ten minutes of S33 and S34. S32 ended as follows:
@@ -296,17 +296,198 @@ record check passed with 22 of 22 items in each. The DRC deck ran on 124 of
 the die's 620 windows in each run, as the sign-off command draws them, and
 the other windows were not checked.
 
-7. Unchecked
+G1 was withdrawn as the layout of 2.0 after these runs, because its pins do
+not lie where release 1.0 placed them (section 7). S31 to S34 stand as
+records of G1 only.
+
+7. Pin Positions and Layout G2
+==============================
+
+The outline, pin sides, pin order and pin positions must stay as in release
+1.0, because the header parser and the next-hop resolver abut the block. The
+flow set only a region for each pin group and let the io placer choose the
+positions by wirelength, so every new netlist moved them. Release 1.0 was
+rebuilt from its commit (ec01d95) and release 1.1 from its own (5452c26)
+with ``make layout``, and the signal pins of their final DEFs were compared
+with those of G1:
+
+============================= ========================================
+Compared                      Signal pins at another position
+============================= ========================================
+Release 1.1 (F22) against 1.0 152 of 174
+G1 against release 1.0        163 of 174
+G2 against release 1.0        0 of 174
+============================= ========================================
+
+Every moved pin stayed on its edge and in its region, so the pin sides and
+the floorplan check passed, but the order of the key, result and register
+port bits changed. The positions of release 1.0 are now written from its
+final DEF by ``scripts/pin_positions.py`` into ``flow/pin_positions.tcl``,
+which the io placement hook sources, so that all 174 pins are fixed before
+the io placer runs, and the io placer reports no pin left to place. The
+floorplan check compares every signal pin of the layout with that file:
+
+.. code-block:: text
+
+   FAIL port key_addr[0] at (140.004, 190.038) on M5, not at (146.700, 190.038) on M5
+   check_floorplan: FAIL 1 miss(es): port key_addr[0] at (140.004, 190.038) on M5, not at (146.700, 190.038) on M5
+
+That is the self-test's case ``pins`` (``tests/cases/pin_moved.sed``). On
+G1's DEF the check fails on 163 pins.
+
+G2 is G1's flow with the fixed pins, on eight threads in 95 s. Its figures
+against G1 are listed in the following table. The sign-off figures are from
+run S35, ``--record`` on both configurations side by side, six cores each,
+17 minutes, both SIGNOFF PASS with 29 checks.
+
+=============================================== ==================== ====================
+Figure                                          G1                   G2
+=============================================== ==================== ====================
+Standard cells after routing                    19,483               19,468
+SLVT share                                      4.2%                 8.6%
+Setup, slow corner, flow, before the ECO        +20.8 ps             +32.3 ps
+Setup, slow corner, flow, after the ECO         +30.1 ps             +32.3 ps
+Hold, fast corner, flow                         +5.7 ps              +12.2 ps
+Global route, edges over reserve at the end     1                    0
+Detailed route violations                       0                    0
+Sign-off setup, func, SS, 0.740 / 0.666 ns      +111.3 / +37.3 ps    +107.0 / +33.0 ps
+Sign-off hold, func, FF                         +8.0 ps              +12.0 ps
+Sign-off setup, shift, SS, 0.740 / 0.666 ns     +494.9 / +420.9 ps   +500.9 / +426.9 ps
+Static IR drop, worst rail, 0.666 ns            1.27%                0.76%
+Power of the workload at TT, 0.740 / 0.666 ns   76.01 / 77.08 mW     76.01 / 77.08 mW
+Port registers of ``clk`` from the mean, SS     8.6 ps               12.4 ps
+Idle ratio, 0.740 / 0.666 ns                    3.6% / 3.5%          3.9% / 3.8%
+Mutants (all, control)                          30/30, 20/20         30/30, 20/20
+Coverage (lines, branches)                      99.4%, 97.9%         99.4%, 97.9%
+=============================================== ==================== ====================
+
+The ECO stage after routing found G2 within its margins and changed nothing.
+The tree step's repair swapped more cells to SLVT than on G1, which raised
+leakage and with it the idle ratio by 0.3 points. The worst paths of G2 are
+the same as G1's at SS, and at FF hold now binds on the match macros'
+``addr_in``:
+
+.. code-block:: text
+
+   0.0330 key_valid -> u_ingress.u_key_gate.u_cell                          (SS setup, 0.666 ns)
+   0.0477 u_bank[1].u_match.quarter_q[2] -> u_bank[1].u_match.slice_index_q[3][1]
+   0.0484 u_bank[2].u_match.hit_vector[111] -> u_bank[2].u_encode.multiple_hit
+   0.0120 u_bank[1].u_match.row_address_q[2][0] -> u_bank[1].u_match.u_field[2].u_match_ram.u_ram   (FF hold)
+
+The project's clock check reads the following arrivals. The match macros'
+clocks sit 55.6 ps before the register mean at SS (77.7 to 26.9 ps early)
+and 26.2 ps at FF, and the flow's hold repair covered ``addr_in``.
+
+.. code-block:: text
+
+   corner clock     group           pins    min ps   mean ps    max ps   skew ps
+   slow   clk       registers       2180     325.1     370.8     394.4      69.3
+   slow   clk       macros            19     293.1     315.2     343.9      50.8
+   slow   clk       port_offsets      79     -13.2      -7.6       8.0      21.2
+   fast   clk       registers       2180     162.9     187.3     207.7      44.8
+   fast   clk       macros            19     144.3     161.1     179.4      35.1
+   fast   clk       port_offsets      79      -8.6      -5.6       2.1      10.7
+
+``make checks`` passed on G2 at both clocks:
+
+.. code-block:: text
+
+   check_floorplan: PASS utilization 56.67% (...), 174 signal pins on their sides, 174 signal pins at the positions of release 1.0, ...
+   check_slvt: PASS SLVT 1682 of 19468 cells = 8.6% (limit 25%; RVT 15855, LVT 1931, 19 macros apart)
+   idle_ratio: PASS idle 0.1798 mW over sustained 4.6376 mW cell power = 3.9% (limit 10%, core clock 0.74 ns, typical corner, macros excluded)
+   idle_ratio: PASS idle 0.1930 mW over sustained 5.1464 mW cell power = 3.8% (limit 10%, core clock 0.666 ns, typical corner, macros excluded)
+
+The idle power of G2 by class at 0.666 ns is listed in the following table.
+
+================ ===== ============= =============
+Class            Cells Sustain       Idle
+================ ===== ============= =============
+Ungated tree     45    0.1290 mW     0.1290 mW
+Gated tree       196   1.5487 mW     0
+Register gates   59    0.0626 mW     0.0033 mW
+Macro gates      19    0.4016 mW     0
+Gated flops      2360  2.2116 mW     0
+Ungated flops    37    0.0316 mW     0.0316 mW
+Other            .     0.7326 mW     0
+Leakage          .     0.0290 mW     0.0293 mW
+================ ===== ============= =============
+
+The timing models were compared with the flat block at both grades (``make
+compare-views``) and agreed within 4.2 ps (LPM Forwarding Slice:
+Integration, section 11). The stage timing report of G2 at 0.666 ns is in
+LPM Forwarding Slice: Specification, section 10.
+
+8. Release Runs of G2
+=====================
+
+Commit 53073b6, which adds the record of S35 to the pin change, is the
+release commit of 2.0. Its runs are listed in the following table, each in a
+clean clone with an empty HOME and its own empty build folder.
+
+====== ============================================ ======== ==================================
+Run    Command                                      Commit   Result
+====== ============================================ ======== ==================================
+S36    ``make signoff``                             53073b6  SIGNOFF PASS twice, 30 checks
+                                                             each; ``checks: PASS``; 31.7 min
+CI     ``bash .ci/run``                             53073b6  9 passed, 0 failed; 12.8 min
+S37    ``signoff run signoff/lpm_slice.toml         53073b6  SIGNOFF PASS, 30 checks,
+       --release`` on S36's build                            12 of 12 faults; 19.1 min
+S38    ``signoff run signoff/lpm_slice_1500.toml    53073b6  SIGNOFF PASS, 30 checks,
+       --release`` on S36's build                            12 of 12 faults; 18.6 min
+====== ============================================ ======== ==================================
+
+CI ran beside S36 on cores of its own for the flow. S37 and S38 ran side by
+side, seven cores each, with the machine otherwise idle. S36 rebuilt G2 with
+the same figures as S35, the record check passed with 22 of 22 items in both
+configurations, and the checks passed with the figures of section 7:
+
+.. code-block:: text
+
+   SIGNOFF PASS lpm_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS lpm_slice_1500: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   check_floorplan: PASS utilization 56.67% (...), 174 signal pins at the positions of release 1.0, ...
+   idle_ratio: PASS idle 0.1798 mW over sustained 4.6376 mW cell power = 3.9% (limit 10%, core clock 0.74 ns, typical corner, macros excluded)
+   idle_ratio: PASS idle 0.1930 mW over sustained 5.1464 mW cell power = 3.8% (limit 10%, core clock 0.666 ns, typical corner, macros excluded)
+   checks: PASS
+
+S37 and S38 planted all twelve standing faults, the release-only ones among
+them, and each was caught. Both caught 30 of 30 mutants of the whole draw
+and 19 of 20 of the control draw with the locked testbench alone, with the
+same survivor as in S33 and S34, and the record check passed with 22 of 22
+items:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 787 s
+           note: survivor 106 (control): rtl/lpm_result.sv:221: u_bank[0].u_match.gate_srst_n inverted in '!gate_srst_n', in the logic of u_result.result_enable
+   PASS  faults       12 of 12 items passed, 333 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS lpm_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+   PASS  faults       12 of 12 items passed, 329 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS lpm_slice_1500: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The DRC deck ran on 124 of the die's 620 windows in each run, as the
+sign-off command draws them, and the other windows were not checked.
+
+9. Unchecked
 ============
 
 * S28 ran the testbench without its ``miss`` and ``miss_reset`` runs, which
   the design descriptions did not list. Both are listed now, and S30 to S34
   ran them at both clocks.
-* Only the SS models of the two grades were compared byte for byte.
+* Only the SS models of the two grades of G1 were compared byte for byte.
+  On G2 the models were compared with the flat block only.
 * The self-test of the project checks (``make -f scripts/checks.mk
   checks-selftest CHECK_GRADE=1500``, on S30's build, 105 s) saw every check
   fail on its bad input. Its idle case, with every clock gate open, failed
   because the workload run broke (``BENCH FAIL reg_rdata changed from
   00000000 to 4c501300 with no acknowledge``), so the ratio itself was not
   taken. The standing faults ``macro_gates_open`` and ``branch_gate_open``,
-  planted at a release, test the ratio and the branch gates.
+  planted at a release, test the ratio and the branch gates. On G2's build
+  the self-test passed again in 126 s, with the new case ``pins``.
+* The pin positions of release 1.0 were taken from 1.0 rebuilt on this
+  machine from its commit, not from the files handed over at 1.0, which the
+  repository does not keep. S21 had shown the rebuild of 1.0 equal to its
+  first build.
