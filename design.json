@@ -5,7 +5,6 @@
     "rtl/lpm_sync.sv",
     "rtl/lpm_reset_sync.sv",
     "rtl/lpm_match_ram.sv",
-    "rtl/lpm_nexthop_ram.sv",
     "rtl/lpm_key_ingress.sv",
     "rtl/lpm_match_bank.sv",
     "rtl/lpm_bank_encode.sv",

@@ -5,13 +5,13 @@
 # The product runs the core at 1.35 GHz and the speed grade at 1.5 GHz on the
 # same layout. Tools that take one constraint file read the grade's period
 # file joined to the mode's file.
-ifndef GRADES
+# The grades of each part, and the one its layout is built at, are set in
+# flow/parts.mk: the 768-entry part is built at the faster grade's period.
+ifndef CONSTRAINTS_BUILD
 
-GRADES            = 1350 1500
+include flow/parts.mk
+
 CONSTRAINTS_BUILD = $(abspath build/constraints)
-
-# The layout is built and repaired at the faster grade's period.
-LAYOUT_GRADE      = 1500
 
 $(CONSTRAINTS_BUILD)/func_%.sdc: constraints/grade_%.sdc constraints/func.sdc
 	mkdir -p $(@D)

@@ -25,7 +25,7 @@ module lpm_result #(
   // next-hop access of the update unit
   input  logic                  nexthop_access,
   input  logic                  nexthop_write,
-  input  logic [7:0]            nexthop_word,
+  input  logic [7:0]            nexthop_word,      // entry[7:0]; the word is its low NH_WORD_BITS
   input  logic [1:0]            nexthop_lane,
   input  logic [15:0]           nexthop_pointer,
   output logic [15:0]           stored_pointer,
@@ -57,14 +57,23 @@ module lpm_result #(
   logic [11:0] match_tag_q;
   logic [11:0] hit_tag_q;
   logic [11:0] encode_tag_q;
+  // Next-hop memory plan, generated on the size. Up to 768 entries the
+  // pointer of entry e is lane e[9:8] of word e[7:0] in a 256-word memory,
+  // and lane 3 is never used. At 512 entries or fewer it is lane e[8:7] of
+  // word e[6:0] in a 128-word memory, whose four lanes all hold pointers.
+  localparam bit NH_SPLIT     = BANKS <= 2;
+  localparam int NH_WORD_BITS = NH_SPLIT ? 7 : 8;
+  localparam int NH_DEPTH     = 1 << NH_WORD_BITS;
+  localparam int NH_LANES     = NH_SPLIT ? 4 : 3;
+
   logic        several_banks;
   logic        seen_bank;
   logic [1:0]  lookup_lane;
-  logic [7:0]  lookup_word;
+  logic [NH_WORD_BITS-1:0] lookup_word;
   logic        lookup_read;
   logic        nexthop_enable;
   logic        nexthop_we;
-  logic [7:0]  nexthop_address;
+  logic [NH_WORD_BITS-1:0] nexthop_address;
   logic [63:0] merged_word;
   logic [63:0] write_word;
   logic [63:0] read_word;
@@ -164,8 +173,12 @@ module lpm_result #(
     for (int b = 0; b < BANKS; b++) begin
       several_banks = several_banks | (seen_bank & bank_any[b]);
       seen_bank     = seen_bank | bank_any[b];
-      lookup_lane   = lookup_lane | ({2{bank_any[b]}} & 2'(b));
-      lookup_word   = lookup_word | ({8{bank_any[b]}} & bank_column[b]);
+      if (NH_SPLIT) begin
+        lookup_lane = lookup_lane | ({2{bank_any[b]}} & {1'(b), bank_column[b][7]});
+      end else begin
+        lookup_lane = lookup_lane | ({2{bank_any[b]}} & 2'(b));
+      end
+      lookup_word   = lookup_word | ({NH_WORD_BITS{bank_any[b]}} & bank_column[b][NH_WORD_BITS-1:0]);
     end
   end
 
@@ -191,12 +204,13 @@ module lpm_result #(
   assign lookup_read     = encode_valid_q & seen_bank;
   assign nexthop_enable  = (lookup_read | nexthop_access) & !scan_mode;
   assign nexthop_we      = nexthop_write & !scan_mode;
-  assign nexthop_address = nexthop_access ? nexthop_word : lookup_word;
+  assign nexthop_address = nexthop_access ? nexthop_word[NH_WORD_BITS-1:0] : lookup_word;
 
-  // lane replace of the update unit, lane 3 written zero
+  // lane replace of the update unit: every lane that holds pointers keeps its
+  // value unless written, and an unused lane 3 is written zero
   always_comb begin
     merged_word = '0;
-    for (int lane = 0; lane < 3; lane++) begin
+    for (int lane = 0; lane < NH_LANES; lane++) begin
       merged_word[16*lane +: 16] = (nexthop_lane == 2'(lane)) ? nexthop_pointer : read_word[16*lane +: 16];
     end
   end
@@ -204,15 +218,51 @@ module lpm_result #(
   assign write_word     = {64{nexthop_write}} & merged_word;
   assign stored_pointer = read_word[16*nexthop_lane +: 16];
 
-  lpm_nexthop_ram u_nexthop (
-    .clk        (north_clk),
-    .scan_en    (scan_en),
-    .enable     (nexthop_enable),
-    .write      (nexthop_we),
-    .address    (nexthop_address),
-    .write_data (write_word),
-    .read_data  (read_word)
-  );
+  // Next-hop wrapper: the macro, picked by depth, and its clock gate. The
+  // 128x64 serves 512 entries or fewer, the 256x64 more. Both arms are one
+  // generate block of one name, so that the macro is u_nexthop.u_ram and its
+  // gate u_nexthop.u_clock_gate in every part.
+  if (NH_DEPTH == 128) begin : u_nexthop
+    logic ram_clk;
+
+    // The clock stops with the enable, because the macro's clock pin is the
+    // largest load left switching when the slice is idle.
+    lpm_clock_gate u_clock_gate (
+      .clk       (north_clk),
+      .enable    (nexthop_enable),
+      .scan_en   (scan_en),
+      .gated_clk (ram_clk)
+    );
+
+    fakeram7_128x64 u_ram (
+      .rd_out  (read_word),
+      .addr_in (nexthop_address),
+      .we_in   (nexthop_we),
+      .wd_in   (write_word),
+      .clk     (ram_clk),
+      .ce_in   (nexthop_enable)
+    );
+  end else begin : u_nexthop
+    logic ram_clk;
+
+    // The clock stops with the enable, because the macro's clock pin is the
+    // largest load left switching when the slice is idle.
+    lpm_clock_gate u_clock_gate (
+      .clk       (north_clk),
+      .enable    (nexthop_enable),
+      .scan_en   (scan_en),
+      .gated_clk (ram_clk)
+    );
+
+    fakeram_256x64 u_ram (
+      .rd_out  (read_word),
+      .addr_in (nexthop_address),
+      .we_in   (nexthop_we),
+      .wd_in   (write_word),
+      .clk     (ram_clk),
+      .ce_in   (nexthop_enable)
+    );
+  end
 
   // ==========================================================================
   // Result register

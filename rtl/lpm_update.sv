@@ -470,7 +470,9 @@ module lpm_update #(
 
   assign nexthop_access  = (state_q == NEXTHOP_READ) | nexthop_write;
   assign nexthop_write   = (state_q == NEXTHOP_WRITE) & !read;
-  assign nexthop_lane    = entry_q[9:8];
+  // lane of the next-hop word, as the combine stage forms it (lpm_result):
+  // entry[9:8] up to 768 entries, entry[8:7] at 512 or fewer
+  assign nexthop_lane    = (BANKS <= 2) ? entry_q[8:7] : entry_q[9:8];
   assign nexthop_pointer = pointer_q;
 
   // ==========================================================================
