@@ -1,8 +1,10 @@
 # ==============================================================================
-# synth.tcl      gatesyn synthesis of lpm_slice at the SS corner
+# synth.tcl      gatesyn synthesis of one part of the slice at the SS corner
 # ==============================================================================
 
-set top      lpm_slice
+# The part's top, source files and macros come from its design description,
+# through SYNTH_TOP, SYNTH_FILES and SYNTH_MACROS (tools/tools.mk).
+set top      $::env(SYNTH_TOP)
 set platform build/platform/asap7
 set out      build/synth
 if {[info exists ::env(SYNTH_DIR)]} {
@@ -30,8 +32,9 @@ foreach vt {RVT LVT SLVT} {
 }
 
 # The SRAM views are typical only and in ns, so they are read last.
-read_liberty $libs/fakeram7_64x256.lib
-read_liberty $libs/fakeram_256x64.lib
+foreach macro $::env(SYNTH_MACROS) {
+    read_liberty $libs/$macro.lib
+}
 
 # The smallest drive strengths are barred as in the platform, to ease
 # congestion. DFFHQx4 and the falling-edge flops have no scan equivalent, so
@@ -47,8 +50,9 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram7_64x256.lef
-read_lef $platform/lef/fakeram_256x64.lef
+foreach macro $::env(SYNTH_MACROS) {
+    read_lef $platform/lef/$macro.lef
+}
 flow_source $platform/setRC.tcl
 
 # Paths between registers get 5% more late derate than the layout uses, which
@@ -59,19 +63,10 @@ set_layout_estimate -figures {derate 0.05}
 # Design
 # ------------------------------------------------------------------------------
 
-# File list in compile order, one path a line
-set list [open rtl/files.f]
-foreach line [split [read $list] "\n"] {
-    regsub {(//|#).*} $line {} line
-    foreach word $line {
-        if {[regexp {^\+incdir\+(.*)} $word -> folder]} {
-            read_rtl -include $folder
-        } else {
-            read_rtl -top $top $word
-        }
-    }
+# Files in compile order, as the design description lists them
+foreach file $::env(SYNTH_FILES) {
+    read_rtl -top $top $file
 }
-close $list
 
 # Registers stay one to one with the RTL, in the same polarity, so that the
 # sign-off RTL comparison and the equivalence check can pair them by name.
@@ -97,7 +92,7 @@ set_dont_touch [get_cells -hierarchical *.u_cell]
 # The bypass selects of the reset synchronizers and of the port's view of the
 # core reset stay as drawn in the RTL.
 set_dont_touch [get_cells -hierarchical {*.u_bypass_invert *.u_arst_bypass *.u_srst_bypass}]
-set_dont_touch [get_cells {u_seen_bypass_invert u_seen_bypass}]
+set_dont_touch [get_cells -hierarchical {*u_seen_bypass_invert *u_seen_bypass}]
 
 # ------------------------------------------------------------------------------
 # Synthesis

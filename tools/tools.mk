@@ -7,10 +7,15 @@ PNR_EXE   = /usr/local/bin/laypnr
 SIM_EXE   = /usr/local/bin/poppy
 EQUIV_EXE = /usr/local/bin/eqcheck
 
-PLATFORM_DIR ?= build/platform/asap7
-SYNTH_DIR    ?= build/synth
+include flow/parts.mk
 
-RTL_FILES := $(filter %.sv %.v,$(shell sed -e 's://.*::' -e 's:\#.*::' rtl/files.f 2>/dev/null))
+PLATFORM_DIR ?= build/platform/asap7
+SYNTH_DIR    ?= build/synth$(PART_SUFFIX)
+
+# The part's top, sources and macros come from its design description
+# (flow/parts.mk).
+RTL_FILES    = $(PART_FILES)
+SYNTH_MACROS = $(PART_MACROS)
 
 .PHONY: tools-check synth equivalence equivalence-routed simulation
 
@@ -43,15 +48,17 @@ $(PLATFORM_DIR)/config.mk: flow/setup_platform.sh
 # Synthesis
 # ------------------------------------------------------------------------------
 
-synth: $(SYNTH_DIR)/lpm_slice.v
+synth: $(SYNTH_DIR)/$(PART_TOP).v
 
 SYNTH_SDC = $(CONSTRAINTS_BUILD)/func_$(LAYOUT_GRADE).sdc
 
-$(SYNTH_DIR)/lpm_slice.v: tools/synth.tcl rtl/files.f $(RTL_FILES) $(SYNTH_SDC) $(PLATFORM_DIR)/config.mk
+$(SYNTH_DIR)/$(PART_TOP).v: tools/synth.tcl $(PART_DESIGN) $(RTL_FILES) $(SYNTH_SDC) $(PLATFORM_DIR)/config.mk
 	mkdir -p $(SYNTH_DIR)
-	SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) $(SYNTH_EXE) tools/synth.tcl > $(SYNTH_DIR)/lpm_slice.log 2>&1 || { tail -40 $(SYNTH_DIR)/lpm_slice.log; exit 1; }
-	grep -h -e 'FLOW-040' -e 'PROOF-001' $(SYNTH_DIR)/lpm_slice.log
-	cat $(SYNTH_DIR)/lpm_slice.vt.rpt
+	SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) SYNTH_TOP=$(PART_TOP) SYNTH_FILES="$(RTL_FILES)" \
+	    SYNTH_MACROS="$(SYNTH_MACROS)" $(SYNTH_EXE) tools/synth.tcl > $(SYNTH_DIR)/$(PART_TOP).log 2>&1 \
+	    || { tail -40 $(SYNTH_DIR)/$(PART_TOP).log; exit 1; }
+	grep -h -e 'FLOW-040' -e 'PROOF-001' $(SYNTH_DIR)/$(PART_TOP).log
+	cat $(SYNTH_DIR)/$(PART_TOP).vt.rpt
 
 # ------------------------------------------------------------------------------
 # Equivalence
@@ -59,34 +66,37 @@ $(SYNTH_DIR)/lpm_slice.v: tools/synth.tcl rtl/files.f $(RTL_FILES) $(SYNTH_SDC) 
 
 # The checker refuses paths through symbolic links and inputs in its own
 # folder, so it runs in the real build folder with copies one folder below.
-EQUIV_DIR = build/eqcheck
+# The job files name the part's top and macros through @TOP@ and @MACROS@.
+EQUIV_DIR  = build/eqcheck$(PART_SUFFIX)
+EQUIV_JOB  = sed -e "s|@LIBDIR@|$$(realpath $(PLATFORM_DIR)/lib/NLDM)|" -e "s|@TOP@|$(PART_TOP)|g" \
+                 -e "s|@MACROS@|$(foreach macro,$(SYNTH_MACROS),  - '@LIBDIR@/$(macro).lib'\n)|" \
+             | sed -e "s|@LIBDIR@|$$(realpath $(PLATFORM_DIR)/lib/NLDM)|" -e '/^ *$$/d'
 
-equivalence: $(SYNTH_DIR)/lpm_slice.v
+equivalence: $(SYNTH_DIR)/$(PART_TOP).v
 	rm -rf $(EQUIV_DIR)/synth
 	mkdir -p $(EQUIV_DIR)/synth/in
-	cp $(SYNTH_DIR)/lpm_slice.v $(SYNTH_DIR)/lpm_slice.ref.v $(SYNTH_DIR)/lpm_slice.ref.v.boxes $(EQUIV_DIR)/synth/in/
+	cp $(SYNTH_DIR)/$(PART_TOP).v $(SYNTH_DIR)/$(PART_TOP).ref.v $(SYNTH_DIR)/$(PART_TOP).ref.v.boxes $(EQUIV_DIR)/synth/in/
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/synth/in/stages
-	sed "s|@LIBDIR@|$$(realpath $(PLATFORM_DIR)/lib/NLDM)|" tools/eqcheck/synth.yaml > $(EQUIV_DIR)/synth/job.yaml
+	$(EQUIV_JOB) < tools/eqcheck/synth.yaml > $(EQUIV_DIR)/synth/job.yaml
 	cd "$$(realpath $(EQUIV_DIR)/synth)" && $(EQUIV_EXE) --config job.yaml
 
 # A netlist with scan compares in functional mode, without the scan outputs.
-ROUTED_NETLIST ?= build/flow/results/asap7/lpm_slice/base/6_final.v
+ROUTED_NETLIST ?= build/flow$(PART_SUFFIX)/results/asap7/$(PART_TOP)/base/6_final.v
 ROUTED_RTL     ?= $(RTL_FILES)
 ROUTED_CASE    ?= routed
 
-equivalence-routed: $(SYNTH_DIR)/lpm_slice.v
+equivalence-routed: $(SYNTH_DIR)/$(PART_TOP).v
 	rm -rf $(EQUIV_DIR)/$(ROUTED_CASE)
 	mkdir -p $(EQUIV_DIR)/$(ROUTED_CASE)/in
-	$(SYNTH_EXE) ref --top lpm_slice --remove-port scan_out \
+	$(SYNTH_EXE) ref --top $(PART_TOP) --remove-port scan_out \
 	    --lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
 	    --lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
 	    --lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
-	    --lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
-	    --lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
-	    -o $(EQUIV_DIR)/$(ROUTED_CASE)/in/lpm_slice.ref.v $(ROUTED_RTL)
+	    $(foreach macro,$(SYNTH_MACROS),--lib $(PLATFORM_DIR)/lib/NLDM/$(macro).lib) \
+	    -o $(EQUIV_DIR)/$(ROUTED_CASE)/in/$(PART_TOP).ref.v $(ROUTED_RTL)
 	perl -0pe 's/,\s*scan_out\s*\)\s*;/);/ or s/\bscan_out\s*,\s*//; s/^(\s*)output(.*)\bscan_out\s*;/$$1wire$$2scan_out;/m' \
-	    $(ROUTED_NETLIST) > $(EQUIV_DIR)/$(ROUTED_CASE)/in/lpm_slice.v
-	sed "s|@LIBDIR@|$$(realpath $(PLATFORM_DIR)/lib/NLDM)|" tools/eqcheck/routed.yaml > $(EQUIV_DIR)/$(ROUTED_CASE)/job.yaml
+	    $(ROUTED_NETLIST) > $(EQUIV_DIR)/$(ROUTED_CASE)/in/$(PART_TOP).v
+	$(EQUIV_JOB) < tools/eqcheck/routed.yaml > $(EQUIV_DIR)/$(ROUTED_CASE)/job.yaml
 	cd "$$(realpath $(EQUIV_DIR)/$(ROUTED_CASE))" && $(EQUIV_EXE) --config job.yaml
 
 # ------------------------------------------------------------------------------
