@@ -2,11 +2,14 @@
 # config.mk      layout settings of lpm_slice
 # ==============================================================================
 
+# The 512-entry part reads these settings after its own (config_512.mk), so
+# each one that it sets before differs from the 768-entry part's.
+
 FLOW_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
 
-export DESIGN_NAME     = lpm_slice
-export DESIGN_NICKNAME = lpm_slice
+export DESIGN_NAME     ?= lpm_slice
+export DESIGN_NICKNAME ?= $(DESIGN_NAME)
 export PLATFORM        = asap7
 export PLATFORM_DIR   ?= $(PROJECT_ROOT)/build/platform/asap7
 
@@ -14,7 +17,7 @@ export PLATFORM_DIR   ?= $(PROJECT_ROOT)/build/platform/asap7
 # Netlist and constraints
 # ------------------------------------------------------------------------------
 
-export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/lpm_slice.v
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/$(DESIGN_NAME).v
 export SDC_FILE            ?= $(PROJECT_ROOT)/build/constraints/func_1500.sdc
 
 # The tree step sources the SDC again once the clocks are propagated, and the
@@ -33,8 +36,8 @@ export ASAP7_USE_VT ?= RVT LVT SLVT
 export CORNER        = WC
 export CORNERS       = slow fast
 
-MATCH_MACRO   = fakeram7_64x256
-NEXTHOP_MACRO = fakeram_256x64
+MATCH_MACRO    = fakeram7_64x256
+NEXTHOP_MACRO ?= fakeram_256x64
 
 export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/$(MATCH_MACRO).lef \
                           $(PLATFORM_DIR)/lef/$(NEXTHOP_MACRO).lef
@@ -62,14 +65,16 @@ export LPM_CORE_MARGIN  = 2.16
 
 # Outline frozen at RTL freeze, as the script derived it from the measured
 # area (specification, section 9.6)
-export DIE_AREA  = 0 0 304.128 190.080
-export CORE_AREA = 2.160 2.160 301.968 187.920
+export DIE_AREA  ?= 0 0 304.128 190.080
+export CORE_AREA ?= 2.160 2.160 301.968 187.920
 
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 
-# Width that the middle bank's channel takes from the outer two (um)
+# Banks back to back, and the width that the middle bank's channel takes
+# from the outer two (um)
+export LPM_BANK_LAYOUT ?= abutted
 export LPM_MIDDLE_CHANNEL_EXTRA = 2.0
 
 export MACRO_PLACE_HALO   = 2 2
@@ -99,7 +104,7 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
-export LPM_PIN_POSITIONS             = $(FLOW_DIR)/pin_positions.tcl
+export LPM_PIN_POSITIONS            ?= $(FLOW_DIR)/pin_positions.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/place.tcl
 export IO_PLACER_H                   = M4
 export IO_PLACER_V                   = M5

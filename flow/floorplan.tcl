@@ -1,5 +1,5 @@
 # ==============================================================================
-# floorplan.tcl      outline and macro placement of lpm_slice
+# floorplan.tcl      outline and macro placement of both parts
 # ==============================================================================
 
 # Sourced twice: before the floorplan is made, to size the outline from the
@@ -52,21 +52,29 @@ if {[llength [$block getRows]] == 0} {
     set height      [expr {(-$linear + sqrt($linear * $linear + 4.0 * $aspect * $core_area)) / (2.0 * $aspect)}]
     set height      [snap $height 2.16]
 
-    # Above the stack of three match macros the north strip must take the
-    # next-hop macro and its south halo. Below about 2,100 um2 of cells it
-    # cannot at 56%, and the outline grows by steps until it does.
+    # The outline must take a stack of three match macros. Where the banks
+    # abut (768 entries), the north strip above the stack must also take the
+    # next-hop macro and its south halo; below about 2,100 um2 of cells it
+    # cannot at 56%. In the spine layout (512 entries) the next-hop macro sits
+    # in the spine beside the stacks. The outline grows by steps until it fits.
     set match_h   0.0
     set nexthop_h 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master getName] eq "fakeram7_64x256"} {
-            set match_h [expr {double([$master getHeight]) / $dbu}]
-        } elseif {[$master getName] eq "fakeram_256x64"} {
+        if {![$master isBlock]} {
+            continue
+        }
+        if {[string match "*u_nexthop*" [$inst getName]]} {
             set nexthop_h [expr {double([$master getHeight]) / $dbu}]
+        } else {
+            set match_h [expr {double([$master getHeight]) / $dbu}]
         }
     }
     set halo   [lindex $::env(MACRO_ROWS_HALO_Y) 0]
-    set needed [expr {3 * $match_h + 2 * $stack_gap + $nexthop_h + $halo}]
+    set needed [expr {3 * $match_h + 2 * $stack_gap}]
+    if {$::env(LPM_BANK_LAYOUT) eq "abutted"} {
+        set needed [expr {$needed + $nexthop_h + $halo}]
+    }
     while {$height < $needed} {
         set height [expr {$height + 2.16}]
     }
@@ -98,9 +106,12 @@ set nexthop_macro ""
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set name   [$inst getName]
-    if {$master eq "fakeram7_64x256" && [regexp {u_bank\D*?(\d+)\D*?u_field\D*?(\d+)} $name -> bank field]} {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    if {[regexp {u_bank\D*?(\d+)\D*?u_field\D*?(\d+)} $name -> bank field]} {
         dict set match_macros $bank $field $inst
-    } elseif {$master eq "fakeram_256x64" && [string match "*u_nexthop*" $name]} {
+    } elseif {[string match "*u_nexthop*" $name]} {
         set nexthop_macro $inst
     }
 }
@@ -119,15 +130,20 @@ dict for {bank fields} $match_macros {
 # Match banks
 # ------------------------------------------------------------------------------
 
-# Each bank is two columns of three macros with their pin edges facing a
-# shared channel: the left column mirrored (pins east), the right one not
-# (pins west). Banks abut back to back, so bank 0 is flush west and the last
-# bank flush east. Fields 0 to 2 stack in the left column, 3 to 5 in the right.
+# Each bank is two columns of three macros with their pin edges facing the
+# bank's own channel: the left column mirrored (pins east), the right one not
+# (pins west). Fields 0 to 2 stack in the left column, 3 to 5 in the right.
+# Bank 0 is flush west and the last bank flush east.
 #
-# The middle bank's channel is wider than the others by LPM_MIDDLE_CHANNEL_EXTRA,
-# which they give up in equal parts. Besides its bank it carries the register
-# port's wires from the south edge and the logic around the clock entry, and
-# with equal channels its global route alone overflowed.
+# In the abutted layout (768 entries) the banks stand back to back. The middle
+# bank's channel is wider than the others by LPM_MIDDLE_CHANNEL_EXTRA, which
+# they give up in equal parts. Besides its bank it carries the register port's
+# wires from the south edge and the logic around the clock entry, and with
+# equal channels its global route alone overflowed.
+#
+# In the spine layout (512 entries) the channels are LPM_CHANNEL wide, the
+# width that routed in the abutted layout, and the spine between the two banks
+# takes the shared logic, the next-hop macro and the clock entry.
 #
 # The bottom row is also flipped about the x axis, so that its rd_out pins lie
 # next to those of the middle row. Every hit bit joins rd_out of all three
@@ -136,8 +152,38 @@ dict for {bank fields} $match_macros {
 set first     [lindex [dict get $match_macros 0 0] 0]
 set ram_w     [expr {double([[$first getMaster] getWidth]) / $dbu}]
 set ram_h     [expr {double([[$first getMaster] getHeight]) / $dbu}]
-set channel   [expr {($core_ux - $core_lx - 2 * $banks * $ram_w) / $banks}]
-set bank_w    [expr {2 * $ram_w + $channel}]
+
+# Left edge and channel width of each bank
+set bank_spans {}
+if {$::env(LPM_BANK_LAYOUT) eq "spine"} {
+    if {$banks != 2} {
+        utl::error FLW 905 "Floorplan: the spine layout takes two banks, not $banks"
+    }
+    set channel [expr {double($::env(LPM_CHANNEL))}]
+    set bank_w  [expr {2 * $ram_w + $channel}]
+    set spine_lx [expr {$core_lx + $bank_w}]
+    set spine_ux [expr {$core_ux - $bank_w}]
+    if {$spine_ux - $spine_lx < $::env(LPM_SPINE_MIN)} {
+        utl::error FLW 906 [format "Floorplan: spine of %.2f um is narrower than %.2f um" \
+            [expr {$spine_ux - $spine_lx}] $::env(LPM_SPINE_MIN)]
+    }
+    lappend bank_spans [list $core_lx $channel] [list $spine_ux $channel]
+} else {
+    set channel [expr {($core_ux - $core_lx - 2 * $banks * $ram_w) / $banks}]
+    set bank_w  [expr {2 * $ram_w + $channel}]
+    set middle_bank  [expr {$banks / 2}]
+    set middle_extra $::env(LPM_MIDDLE_CHANNEL_EXTRA)
+    set bank_x       $core_lx
+    dict for {bank fields} $match_macros {
+        if {$bank == $middle_bank} {
+            set width [expr {$channel + $middle_extra}]
+        } else {
+            set width [expr {$channel - $middle_extra / ($banks - 1)}]
+        }
+        lappend bank_spans [list $bank_x $width]
+        set bank_x [expr {$bank_x + 2 * $ram_w + $width}]
+    }
+}
 
 if {$channel < 10.0} {
     utl::error FLW 903 [format "Floorplan: channel of %.2f um is too narrow" $channel]
@@ -153,19 +199,11 @@ if {$flip_shift > 1e-6} {
     set flip_shift [expr {$m4_pitch - $flip_shift}]
 }
 
-set middle_bank  [expr {$banks / 2}]
-set middle_extra $::env(LPM_MIDDLE_CHANNEL_EXTRA)
 set channel_x {}
-set bank_x    $core_lx
 dict for {bank fields} $match_macros {
-    if {$bank == $middle_bank} {
-        set width [expr {$channel + $middle_extra}]
-    } else {
-        set width [expr {$channel - $middle_extra / ($banks - 1)}]
-    }
+    lassign [lindex $bank_spans $bank] bank_x width
     set left_x  [snap $bank_x 0.001]
     set right_x [snap [expr {$bank_x + $ram_w + $width}] 0.001]
-    set bank_x  [expr {$bank_x + 2 * $ram_w + $width}]
     lappend channel_x [list [expr {$left_x + $ram_w}] $right_x]
     dict for {field inst} $fields {
         set row  [expr {$field % 3}]
@@ -189,18 +227,23 @@ set stack_top [expr {$core_ly + 3 * $ram_h + 2 * $stack_gap}]
 # Next-hop macro
 # ------------------------------------------------------------------------------
 
-# Flush with the north core edge, pins facing west, with its west edge a
-# little east of the centre so that the clock entry and the logic around it
-# keep their rows.
+# Flush with the north core edge, pins facing west. Where the banks abut, its
+# west edge is a little east of the centre, so that the clock entry and the
+# logic around it keep their rows. In the spine it stands against the spine's
+# east side, with its pins towards the shared logic in the rest of the spine.
 set nexthop_w [expr {double([[$nexthop_macro getMaster] getWidth]) / $dbu}]
 set nexthop_h [expr {double([[$nexthop_macro getMaster] getHeight]) / $dbu}]
-set centre_x  [expr {($core_lx + $core_ux) / 2}]
-set nexthop_x [snap [expr {$centre_x + 10.0}] 0.054]
 set nexthop_y [expr {$core_uy - $nexthop_h}]
-
-if {$nexthop_y - [lindex $::env(MACRO_ROWS_HALO_Y) 0] < $stack_top} {
-    utl::error FLW 904 [format "Floorplan: north strip of %.2f um has no room for the next-hop macro" \
-        [expr {$core_uy - $stack_top}]]
+if {$::env(LPM_BANK_LAYOUT) eq "spine"} {
+    set halo_x    [lindex $::env(MACRO_ROWS_HALO_X) 0]
+    set nexthop_x [expr {floor(($spine_ux - $halo_x - $nexthop_w) / 0.054) * 0.054}]
+} else {
+    set centre_x  [expr {($core_lx + $core_ux) / 2}]
+    set nexthop_x [snap [expr {$centre_x + 10.0}] 0.054]
+    if {$nexthop_y - [lindex $::env(MACRO_ROWS_HALO_Y) 0] < $stack_top} {
+        utl::error FLW 904 [format "Floorplan: north strip of %.2f um has no room for the next-hop macro" \
+            [expr {$core_uy - $stack_top}]]
+    }
 }
 place_macro -macro_name [$nexthop_macro getName] -location [list $nexthop_x $nexthop_y] \
     -orientation R0 -exact
@@ -216,6 +259,9 @@ set cut_ly   [expr {round($stack_top * $dbu)}]
 set cut_uy   [expr {round($nexthop_y * $dbu)}]
 set cut_rows 0
 foreach row [$block getRows] {
+    if {$::env(LPM_BANK_LAYOUT) ne "abutted"} {
+        break
+    }
     set box [$row getBBox]
     if {[$box yMin] < $cut_ly || [$box yMax] > $cut_uy || [$box xMax] <= $cut_lx || [$box xMin] >= $cut_ux} {
         continue
@@ -243,6 +289,9 @@ foreach row [$block getRows] {
 # Record for the pin and scan steps
 # ------------------------------------------------------------------------------
 
+if {$::env(LPM_BANK_LAYOUT) eq "spine"} {
+    puts [format "Floorplan: spine %.3f to %.3f um, %.3f um wide" $spine_lx $spine_ux [expr {$spine_ux - $spine_lx}]]
+}
 puts [format "Floorplan: %d banks, channel %.3f um, stack top %.3f um, next-hop at %.3f %.3f, %d rows cut below it" \
     $banks $channel $stack_top $nexthop_x $nexthop_y $cut_rows]
 foreach span $channel_x {

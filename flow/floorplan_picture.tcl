@@ -54,14 +54,17 @@ set nexthop ""
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set name   [$inst getName]
-    if {$master eq "fakeram7_64x256" && [regexp {u_bank\D*?(\d+)\D*?u_field\D*?(\d+)} $name -> bank field]} {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    if {[regexp {u_bank\D*?(\d+)\D*?u_field\D*?(\d+)} $name -> bank field]} {
         dict set banks $bank $field $inst
-    } elseif {$master eq "fakeram_256x64" && [string match "*u_nexthop*" $name]} {
+    } elseif {[string match "*u_nexthop*" $name]} {
         set nexthop $inst
     }
 }
-if {[dict size $banks] != 3 || $nexthop eq ""} {
-    utl::error FLW 941 "Floorplan picture: three match banks and the next-hop macro expected"
+if {[dict size $banks] < 2 || $nexthop eq ""} {
+    utl::error FLW 941 "Floorplan picture: match banks and the next-hop macro expected"
 }
 
 set label_size 14

@@ -1,19 +1,22 @@
 # ==============================================================================
-# flow.mk      floorplan to routed layout of lpm_slice
+# flow.mk      floorplan to routed layout of either part
 # ==============================================================================
 
 FLOW_ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-FLOW_WORK     ?= $(FLOW_ROOT)/build/flow
-FLOW_CONFIG   ?= $(FLOW_ROOT)/flow/config.mk
-FLOW_NETLIST  ?= $(FLOW_ROOT)/build/synth/lpm_slice.v
+
+include $(FLOW_ROOT)/flow/parts.mk
+
+FLOW_WORK     ?= $(FLOW_ROOT)/build/flow$(PART_SUFFIX)
+FLOW_CONFIG   ?= $(FLOW_ROOT)/flow/config$(PART_SUFFIX).mk
+FLOW_NETLIST  ?= $(FLOW_ROOT)/build/synth$(PART_SUFFIX)/$(PART_TOP).v
 FLOW_SDC      ?= $(CONSTRAINTS_BUILD)/func_$(LAYOUT_GRADE).sdc
 FLOW_PLATFORM ?= $(FLOW_ROOT)/build/platform/asap7
 FLOW_THREADS  ?= 8
 FLOW_CPUS     ?= 0-7
 
-FLOW_RESULTS   = $(FLOW_WORK)/results/asap7/lpm_slice/base
-FLOW_LOGS      = $(FLOW_WORK)/logs/asap7/lpm_slice/base
-FLOW_REPORTS   = $(FLOW_WORK)/reports/asap7/lpm_slice/base
+FLOW_RESULTS   = $(FLOW_WORK)/results/asap7/$(PART_TOP)/base
+FLOW_LOGS      = $(FLOW_WORK)/logs/asap7/$(PART_TOP)/base
+FLOW_REPORTS   = $(FLOW_WORK)/reports/asap7/$(PART_TOP)/base
 
 # ------------------------------------------------------------------------------
 # Flow call
@@ -76,8 +79,8 @@ FORCE:
 # The flow compares stage results by date alone, so each stage's own scripts
 # are hashed, and a stage whose scripts changed is removed with those after it.
 # The tree step's hash also takes the tree builder's options (tools/tools.mk).
-FLOW_FLOORPLAN_INPUTS = config.mk floorplan.tcl scan_swap.tcl pdn.tcl parasitics.tcl fastroute.tcl
-FLOW_PLACE_INPUTS     = pins.tcl pin_positions.tcl place.tcl scan_stitch.tcl
+FLOW_FLOORPLAN_INPUTS = $(sort config.mk $(notdir $(FLOW_CONFIG))) floorplan.tcl scan_swap.tcl pdn.tcl parasitics.tcl fastroute.tcl
+FLOW_PLACE_INPUTS     = pins.tcl pin_positions$(PART_SUFFIX).tcl place.tcl scan_stitch.tcl
 FLOW_CTS_INPUTS       = cts.tcl clock_procs.tcl
 FLOW_GRT_INPUTS       = grt.tcl
 FLOW_ECO_INPUTS       = eco.tcl clock_procs.tcl
@@ -141,13 +144,13 @@ picture:
 
 # The small picture of the README, from the final layout
 readme-picture:
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_RESULTS)/6_final.def FLOW_IMAGE=$(FLOW_ROOT)/runs/layout.png \
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_RESULTS)/6_final.def FLOW_IMAGE=$(FLOW_ROOT)/runs/layout$(PART_SUFFIX).png \
 	FLOW_IMAGE_WIDTH=800 FLOW_PLATFORM=$(FLOW_PLATFORM) \
 	openroad -gui -exit $(FLOW_ROOT)/flow/picture.tcl > $(FLOW_LOGS)/readme_picture.log 2>&1
 
 # Labelled floorplan picture of the README, from the final layout
 floorplan-picture:
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_RESULTS)/6_final.def FLOW_IMAGE=$(FLOW_ROOT)/doc/floorplan.png \
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_RESULTS)/6_final.def FLOW_IMAGE=$(FLOW_ROOT)/doc/floorplan$(PART_SUFFIX).png \
 	FLOW_PLATFORM=$(FLOW_PLATFORM) \
 	openroad -gui -exit $(FLOW_ROOT)/flow/floorplan_picture.tcl > $(FLOW_LOGS)/floorplan_picture.log 2>&1
 

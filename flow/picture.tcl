@@ -1,5 +1,5 @@
 # ==============================================================================
-# picture.tcl      layout picture of lpm_slice from a DEF
+# picture.tcl      layout picture from a DEF
 # ==============================================================================
 
 source [file join [file dirname [info script]] read_layout.tcl]

@@ -134,10 +134,13 @@ proc measure {mode source} {
             read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]] 0]
         }
     }
-    read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
-    read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+    set macro_lefs {}
+    foreach macro $::env(LPM_MACROS) {
+        read_liberty $platform/lib/NLDM/$macro.lib
+        lappend macro_lefs $platform/lef/$macro.lef
+    }
     foreach lef [concat [glob $platform/lef/asap7_tech_*.lef] [glob $platform/lef/asap7sc7p5t_28_*_1x_*.lef] \
-                     [list $platform/lef/fakeram7_64x256.lef $platform/lef/fakeram_256x64.lef]] {
+                     $macro_lefs] {
         read_lef $lef
     }
     read_def $::env(BUDGET_DEF)

@@ -8,6 +8,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach lef [lsort [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef]] {
     read_lef $lef
 }
-read_lef $platform/lef/fakeram7_64x256.lef
-read_lef $platform/lef/fakeram_256x64.lef
+foreach macro $::env(LPM_MACROS) {
+    read_lef $platform/lef/$macro.lef
+}
 read_def $::env(FLOW_DEF)

@@ -1,8 +1,8 @@
 # ==============================================================================
-# views.mk      hand-off views of the routed lpm_slice
+# views.mk      hand-off views of the routed part
 # ==============================================================================
 
-VIEWS_DIR    ?= $(FLOW_ROOT)/build/views
+VIEWS_DIR    ?= $(FLOW_ROOT)/build/views$(PART_SUFFIX)
 VIEW_BUDGETS  = $(VIEWS_DIR)/budgets
 
 .PHONY: views
@@ -15,7 +15,7 @@ views: $(foreach grade,$(GRADES),$(CONSTRAINTS_BUILD)/func_$(grade).sdc $(CONSTR
 # Plain constraints of each grade and mode, with the port budgets as numbers,
 # the two grades side by side. The clock arrivals are read in openroad from
 # the final DEF, as sign-off reads them.
-	rm -f $(VIEWS_DIR)/lpm_slice*
+	rm -f $(VIEWS_DIR)/$(PART_TOP)*
 	for grade in $(GRADES); do ( \
 	    mkdir -p $(VIEW_BUDGETS)/$$grade; \
 	    for mode in func shift; do \
@@ -30,7 +30,7 @@ views: $(foreach grade,$(GRADES),$(CONSTRAINTS_BUILD)/func_$(grade).sdc $(CONSTR
 	            grep '^port_budgets:' $(VIEW_BUDGETS)/$$grade/$${mode}_$$corner.log; \
 	        done; \
 	        BUDGET_MODE=$$mode BUDGET_SOURCE=$$source BUDGET_ARRIVALS=$(VIEW_BUDGETS)/$$grade \
-	        BUDGET_SDC=$(VIEWS_DIR)/lpm_slice_$${mode}_$$grade.sdc tclsh $(FLOW_ROOT)/flow/port_budgets.tcl || exit 1; \
+	        BUDGET_SDC=$(VIEWS_DIR)/$(PART_TOP)_$${mode}_$$grade.sdc tclsh $(FLOW_ROOT)/flow/port_budgets.tcl || exit 1; \
 	    done ) & \
 	done; \
 	for grade in $(GRADES); do wait -n || exit 1; done
@@ -38,17 +38,17 @@ views: $(foreach grade,$(GRADES),$(CONSTRAINTS_BUILD)/func_$(grade).sdc $(CONSTR
 # The timing models are written from the layout grade's constraints without
 # set_driving_cell, which they would otherwise count into every arc. Their
 # arcs do not depend on the period.
-	grep -v '^set_driving_cell' $(VIEWS_DIR)/lpm_slice_func_$(LAYOUT_GRADE).sdc > $(VIEWS_DIR)/lpm_slice.sdc
+	grep -v '^set_driving_cell' $(VIEWS_DIR)/$(PART_TOP)_func_$(LAYOUT_GRADE).sdc > $(VIEWS_DIR)/$(PART_TOP).sdc
 
 # Timing model of each corner, abstract and netlists
 	for corner in SS TT FF; do \
 	    VIEW_PLATFORM=$(FLOW_PLATFORM) VIEW_ODB=$(FLOW_RESULTS)/6_final.odb \
-	    VIEW_SDC=$(VIEWS_DIR)/lpm_slice.sdc VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef \
-	    VIEW_CORNER=$$corner VIEW_OUT=$(VIEWS_DIR) \
+	    VIEW_SDC=$(VIEWS_DIR)/$(PART_TOP).sdc VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	    VIEW_CORNER=$$corner VIEW_OUT=$(VIEWS_DIR) VIEW_MACROS="$(PART_MACROS)" \
 	    $(PNR_EXE) -exit $(FLOW_ROOT)/flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
 	        || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
 	done
 
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/lpm_slice.gds
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/lpm_slice.spef
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/$(PART_TOP).gds
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/$(PART_TOP).spef
 	ls -l $(VIEWS_DIR)

@@ -1,9 +1,9 @@
 # ==============================================================================
-# views.tcl      abstract LEF and timing view of lpm_slice at one corner
+# views.tcl      abstract LEF and timing view at one corner
 # ==============================================================================
 
 # Environment: VIEW_PLATFORM, VIEW_ODB, VIEW_SDC, VIEW_SPEF, VIEW_CORNER (SS, TT
-# or FF), VIEW_OUT. Each corner runs in a session of its own, since a session
+# or FF), VIEW_OUT, VIEW_MACROS. Each corner runs in a session of its own, since a session
 # with several corners loaded writes the slow clock-to-output into every view.
 
 set platform $::env(VIEW_PLATFORM)
@@ -22,14 +22,16 @@ foreach group {AO INVBUF OA SIMPLE SEQ} {
 }
 
 # The macros have a typical view only, which serves every corner.
-read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+foreach macro $::env(VIEW_MACROS) {
+    read_liberty $platform/lib/NLDM/$macro.lib
+}
 
 # ------------------------------------------------------------------------------
 # Layout, constraints and parasitics
 # ------------------------------------------------------------------------------
 
 read_db $::env(VIEW_ODB)
+set top [[ord::get_db_block] getName]
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 read_spef $::env(VIEW_SPEF)
@@ -38,13 +40,13 @@ read_spef $::env(VIEW_SPEF)
 # Views
 # ------------------------------------------------------------------------------
 
-write_timing_model -library_name lpm_slice_$corner $out/lpm_slice_$corner.lib
+write_timing_model -library_name ${top}_$corner $out/${top}_$corner.lib
 
 # The abstract and netlists do not depend on the corner, so the slow session
 # writes them. The timing netlist leaves out the fill, decap and tap cells,
 # which have no timing view, and the netlist for the top's LVS keeps them.
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $out/lpm_slice.lef
+    write_abstract_lef -bloat_occupied_layers $out/$top.lef
 
     set physical {}
     foreach lib [[ord::get_db] getLibs] {
@@ -54,6 +56,6 @@ if {$corner eq "SS"} {
             }
         }
     }
-    write_verilog -remove_cells $physical $out/lpm_slice.v
-    write_verilog -include_pwr_gnd $out/lpm_slice_pg.v
+    write_verilog -remove_cells $physical $out/$top.v
+    write_verilog -include_pwr_gnd $out/${top}_pg.v
 }

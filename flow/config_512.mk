@@ -1,0 +1,42 @@
+# ==============================================================================
+# config_512.mk      layout settings of lpm_slice_512
+# ==============================================================================
+
+# Settings that differ from the 768-entry part, whose file follows.
+
+FLOW_DIR_512 := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+export DESIGN_NAME = lpm_slice_512
+
+# ------------------------------------------------------------------------------
+# Netlist and constraints
+# ------------------------------------------------------------------------------
+
+# Built and repaired at the product clock, 0.740 ns, the part's only grade
+export SYNTH_NETLIST_FILES ?= $(abspath $(FLOW_DIR_512)/..)/build/synth_512/lpm_slice_512.v
+export SDC_FILE            ?= $(abspath $(FLOW_DIR_512)/..)/build/constraints/func_1350.sdc
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+NEXTHOP_MACRO = fakeram7_128x64
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Outline frozen at the first placement, as floorplan.tcl derived it from the
+# synthesized netlist: 1.6:1 at 56.0% (specification, section 14)
+export DIE_AREA  = 0 0 248.832 155.520
+export CORE_AREA = 2.160 2.160 246.672 153.360
+
+# Each bank is flush with its own side edge, and the spine between the banks
+# holds the shared logic and the next-hop macro.
+export LPM_BANK_LAYOUT = spine
+export LPM_CHANNEL     = 33.44
+export LPM_SPINE_MIN   = 21.0
+
+export LPM_PIN_POSITIONS = $(FLOW_DIR_512)/pin_positions_512.tcl
+
+include $(FLOW_DIR_512)/config.mk
