@@ -68,16 +68,19 @@ $(SYNTH_DIR)/$(PART_TOP).v: tools/synth.tcl $(PART_DESIGN) $(RTL_FILES) $(SYNTH_
 # folder, so it runs in the real build folder with copies one folder below.
 # The job files name the part's top and macros through @TOP@ and @MACROS@.
 EQUIV_DIR  = build/eqcheck$(PART_SUFFIX)
-EQUIV_JOB  = sed -e "s|@LIBDIR@|$$(realpath $(PLATFORM_DIR)/lib/NLDM)|" -e "s|@TOP@|$(PART_TOP)|g" \
-                 -e "s|@MACROS@|$(foreach macro,$(SYNTH_MACROS),  - '@LIBDIR@/$(macro).lib'\n)|" \
-             | sed -e "s|@LIBDIR@|$$(realpath $(PLATFORM_DIR)/lib/NLDM)|" -e '/^ *$$/d'
+define equiv_job
+	awk -v top=$(PART_TOP) -v libdir="$$(realpath $(PLATFORM_DIR)/lib/NLDM)" -v macros="$(SYNTH_MACROS)" \
+	    '/@MACROS@/ { count = split(macros, macro, " "); \
+	                  for (i = 1; i <= count; i++) printf "  - '"'"'%s/%s.lib'"'"'\n", libdir, macro[i]; next } \
+	     { gsub("@TOP@", top); gsub("@LIBDIR@", libdir); print }' $(1) > $(2)
+endef
 
 equivalence: $(SYNTH_DIR)/$(PART_TOP).v
 	rm -rf $(EQUIV_DIR)/synth
 	mkdir -p $(EQUIV_DIR)/synth/in
 	cp $(SYNTH_DIR)/$(PART_TOP).v $(SYNTH_DIR)/$(PART_TOP).ref.v $(SYNTH_DIR)/$(PART_TOP).ref.v.boxes $(EQUIV_DIR)/synth/in/
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/synth/in/stages
-	$(EQUIV_JOB) < tools/eqcheck/synth.yaml > $(EQUIV_DIR)/synth/job.yaml
+	$(call equiv_job,tools/eqcheck/synth.yaml,$(EQUIV_DIR)/synth/job.yaml)
 	cd "$$(realpath $(EQUIV_DIR)/synth)" && $(EQUIV_EXE) --config job.yaml
 
 # A netlist with scan compares in functional mode, without the scan outputs.
@@ -96,7 +99,7 @@ equivalence-routed: $(SYNTH_DIR)/$(PART_TOP).v
 	    -o $(EQUIV_DIR)/$(ROUTED_CASE)/in/$(PART_TOP).ref.v $(ROUTED_RTL)
 	perl -0pe 's/,\s*scan_out\s*\)\s*;/);/ or s/\bscan_out\s*,\s*//; s/^(\s*)output(.*)\bscan_out\s*;/$$1wire$$2scan_out;/m' \
 	    $(ROUTED_NETLIST) > $(EQUIV_DIR)/$(ROUTED_CASE)/in/$(PART_TOP).v
-	$(EQUIV_JOB) < tools/eqcheck/routed.yaml > $(EQUIV_DIR)/$(ROUTED_CASE)/job.yaml
+	$(call equiv_job,tools/eqcheck/routed.yaml,$(EQUIV_DIR)/$(ROUTED_CASE)/job.yaml)
 	cd "$$(realpath $(EQUIV_DIR)/$(ROUTED_CASE))" && $(EQUIV_EXE) --config job.yaml
 
 # ------------------------------------------------------------------------------
