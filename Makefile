@@ -35,10 +35,11 @@ platform: $(PLATFORM_DIR)/config.mk
 
 layout: platform synth final picture
 
-# Both parts side by side, each on its own cores
-layouts:
-	$(MAKE) layout views PART=768 FLOW_CPUS=0-7 > build/layout_768.log 2>&1 & first=$$!; \
-	$(MAKE) layout views PART=512 FLOW_CPUS=7-14 > build/layout_512.log 2>&1 & second=$$!; \
+# Both parts side by side, each on cores of its own, at the same thread count
+layouts: platform
+	mkdir -p build
+	$(MAKE) layout PART=768 FLOW_CPUS=0-7 > build/layout_768.log 2>&1 & first=$$!; \
+	$(MAKE) layout PART=512 FLOW_CPUS=7-14 > build/layout_512.log 2>&1 & second=$$!; \
 	wait $$first; first_status=$$?; wait $$second; second_status=$$?; \
 	tail -n 3 build/layout_768.log build/layout_512.log; \
 	[ $$first_status -eq 0 ] && [ $$second_status -eq 0 ]
@@ -92,8 +93,9 @@ SIGNOFF_RUNS = full:$(PRODUCT_CONFIG) full_1500:$(GRADE_CONFIG) full_512:$(PART_
 
 signoff:
 	rm -rf build/synth* build/flow build/flow_512 build/views* build/platform build/checks* build/constraints
-	$(MAKE) platform
 	$(MAKE) layouts
+	$(MAKE) views PART=768
+	$(MAKE) views PART=512
 	mkdir -p $(SIGNOFF_OUT)
 	pids=""; \
 	for run in $(SIGNOFF_RUNS); do \

@@ -37,6 +37,9 @@ export LPM_BANK_LAYOUT = spine
 export LPM_CHANNEL     = 33.44
 export LPM_SPINE_MIN   = 21.0
 
+# Height of the register port's region at the south end of the spine (um)
+export LPM_PORT_REGION_HEIGHT = 30.0
+
 export LPM_PIN_POSITIONS = $(FLOW_DIR_512)/pin_positions_512.tcl
 
 include $(FLOW_DIR_512)/config.mk

@@ -286,6 +286,30 @@ foreach row [$block getRows] {
 }
 
 # ------------------------------------------------------------------------------
+# Register port at the south end of the spine
+# ------------------------------------------------------------------------------
+
+# The register port's 2 ns budgets leave its placement free, and the placer
+# drew its registers to the middle of the spine, between its pins and the
+# update unit. A region keeps them at the south end beside their pins, which
+# leaves the middle of the spine to the lookup logic.
+if {$::env(LPM_BANK_LAYOUT) eq "spine"} {
+    set region_h $::env(LPM_PORT_REGION_HEIGHT)
+    set region   [odb::dbRegion_create $block register_port]
+    odb::dbBox_create $region [expr {round($spine_lx * $dbu)}] [expr {round($core_ly * $dbu)}] \
+        [expr {round($spine_ux * $dbu)}] [expr {round(($core_ly + $region_h) * $dbu)}]
+    set group [odb::dbGroup_create $region register_port]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[string match "*u_reg_port.*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    puts [format "Floorplan: %d register port registers kept within %.1f um of the south edge" $members $region_h]
+}
+
+# ------------------------------------------------------------------------------
 # Record for the pin and scan steps
 # ------------------------------------------------------------------------------
 

@@ -1,5 +1,5 @@
 # ==============================================================================
-# floorplan_picture.tcl      labelled floorplan picture of lpm_slice
+# floorplan_picture.tcl      labelled floorplan picture of either part
 # ==============================================================================
 
 # Highlights and labels need the GUI, which runs offscreen here.
@@ -89,7 +89,7 @@ dict for {bank fields} $banks {
             add_label -position [box_centre $box] -anchor center -color white -size $label_size "bank $bank"
         }
     }
-    if {[select -type Inst -name "u_bank*${bank}*.u_match.u_field*u_ram" -highlight $bank] != 6} {
+    if {[select -type Inst -name "*u_bank*${bank}*.u_match.u_field*u_ram" -highlight $bank] != 6} {
         utl::error FLW 943 "Floorplan picture: bank $bank macros not matched by name"
     }
 
@@ -101,8 +101,8 @@ dict for {bank fields} $banks {
 
 select -type Inst -name [$nexthop getName] -highlight 3
 set box [$nexthop getBBox]
-add_label -position [list [expr {[microns [$box xMax]] + 2.0}] [lindex [box_centre $box] 1]] \
-    -anchor "left center" -color white -size $label_size "next hop"
+add_label -position [list [expr {[microns [$box xMin]] - 2.0}] [lindex [box_centre $box] 1]] \
+    -anchor "right center" -color white -size $label_size "next hop"
 
 # ------------------------------------------------------------------------------
 # Pins and clock entry
