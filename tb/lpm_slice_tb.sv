@@ -4,6 +4,11 @@
 
 `timescale 1ns/1ps
 
+// Part under test
+`ifndef LPM_DUT
+`define LPM_DUT lpm_slice
+`endif
+
 module lpm_slice_tb;
 
   import lpm_model_pkg::*;
@@ -88,7 +93,7 @@ module lpm_slice_tb;
   logic [7:0]  scan_in = '0;
   wire  [7:0]  scan_out;
 
-  lpm_slice dut (
+  `LPM_DUT dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .key_valid      (key_valid),
@@ -149,6 +154,9 @@ module lpm_slice_tb;
 
   // Commands that the core may run, oldest first
   lpm_command  core_queue[$];
+
+  // SET_POINTER 1023 orphaned by a management reset
+  lpm_command  orphan_setting = null;
 
   bit          monitor_on = 1'b0;
 
@@ -288,6 +296,33 @@ module lpm_slice_tb;
     if (monitor_on)
       drive_key();
 
+  // Keys in test mode, outside the core monitor. The memories are disabled
+  // there, so every result carries the same hit, error and pointer.
+  bit          scan_keys_on = 1'b0;
+  bit [31:0]   scan_keys[$];
+  int          scan_results = 0;
+  lookup_t     scan_first = '0;
+
+  always @(negedge clk)
+    if (scan_keys_on) begin
+      if (scan_keys.size() > 0)
+        offer_key(scan_keys.pop_front());
+      else
+        key_valid = 1'b0;
+    end
+
+  always @(posedge clk)
+    if (scan_keys_on && result_valid === 1'b1) begin
+      lookup_t got;
+      got = {result_hit, result_error, result_pointer};
+      if (scan_results == 0)
+        scan_first = got;
+      else if (got !== scan_first)
+        fail($sformatf("result in test mode %s, the first was %s", lookup_text(got),
+                       lookup_text(scan_first)));
+      scan_results++;
+    end
+
   // ==========================================================================
   // Core monitor and result scoreboard
   // ==========================================================================
@@ -311,7 +346,7 @@ module lpm_slice_tb;
       if (!core_queue[i].executed && core_queue[i].op == OP_SET_POINTER &&
           core_queue[i].names_miss())
         return core_queue[i];
-    return null;
+    return orphan_setting;
   endfunction
 
   function automatic int holdoff_allowed(lpm_command c);
@@ -1124,6 +1159,7 @@ module lpm_slice_tb;
         fail($sformatf("read of ID acknowledged %0d edges after the request", ack_edges));
       port_lower();
       entries = value[9:0];
+      $display("INFO ID %08h, %0d entries", value, entries);
       if (value[31:16] != ID_CODE || value[15:12] != ID_REVISION || value[11:10] != 0 ||
           entries == 0 || entries % 256 != 0)
         fail($sformatf("ID %08h", value));
@@ -1488,6 +1524,30 @@ module lpm_slice_tb;
         insert_host(version);
     endtask
 
+    // Entries e, e + 128, e + 256 and e + 384 fill the four lanes of one
+    // next-hop word at 512 entries, and two lanes each of two words at 768.
+    // Each SET_POINTER is followed by a lookup and a READ of all four, first
+    // in entry order and then in reverse, every pointer a value of its own.
+    task check_lanes(int e);
+      int        sharing[4];
+      bit [15:0] base = 16'(rng.next()) & 16'hFFF0;
+      foreach (sharing[i]) begin
+        sharing[i] = e + 128 * i;
+        if (model.lookup(model.prefix[sharing[i]]) !== {2'b10, model.pointer[sharing[i]]})
+          fail($sformatf("bench: entry %0d is not hit alone by its own prefix", sharing[i]));
+      end
+      for (int round = 0; round < 2; round++)
+        for (int i = 0; i < 4; i++) begin
+          int written_entry = sharing[round ? 3 - i : i];
+          entry_command(OP_SET_POINTER, written_entry, base | 16'(4 * round + i));
+          foreach (sharing[j]) begin
+            key_plan.push_back(model.prefix[sharing[j]]);
+            entry_command(OP_READ, sharing[j]);
+          end
+          wait_plan();
+        end
+    endtask
+
     task test_columns();
       int list[$];
       watchdog_ns = 300000.0;
@@ -1520,6 +1580,11 @@ module lpm_slice_tb;
       for (int e = 0; e < entries; e++)
         if (middle_checked[e] != 6'h3F || !pair_checked[e])
           fail($sformatf("bench: entry %0d not checked after later writes of its bank", e));
+
+      // Words 0, 127 and one between
+      check_lanes(0);
+      check_lanes(127);
+      check_lanes(rng.range(1, 126));
     endtask
 
     // ========================================================================
@@ -1705,15 +1770,33 @@ module lpm_slice_tb;
     endtask
 
     // In test mode rst_n resets the core directly, so key_ready is 1 from the
-    // first edge after release. Lookups are not judged, because the memories
-    // are disabled.
+    // first edge after release. The memories are disabled, so lookups are
+    // judged only by their results being alike.
     task scan_mode_reset();
+      while (model.valid_count() < 4)
+        insert_random(8, 28);
       key_mode = KEYS_OFF;
       wait_plan();
       drain();
       monitor_on = 0;
       set_scan_mode(1);
       wait_cycles(4);
+
+      // Hits and misses in turn
+      for (int i = 0; i < 16; i++) begin
+        int e = random_valid();
+        scan_keys.push_back(inside_prefix(model.prefix[e], model.length[e]));
+        scan_keys.push_back(missing_address());
+      end
+      scan_results = 0;
+      scan_keys_on = 1;
+      while (scan_keys.size() > 0)
+        @(posedge clk);
+      wait_cycles(LATENCY + 4);
+      scan_keys_on = 0;
+      if (scan_results < 32)
+        fail($sformatf("bench: %0d results for 32 keys in test mode", scan_results));
+
       #(ASYNC_OFFSET_NS);
       set_core_reset(1);
       #0.010;
@@ -2228,12 +2311,21 @@ module lpm_slice_tb;
     // Test: random mix
     // ========================================================================
 
+    // Entry 1023, or ENTRIES to 1022
+    function int outside_entry();
+      if (rng.percent(40))
+        return MISS_ENTRY;
+      return rng.range(entries, MISS_ENTRY - 1);
+    endfunction
+
     task test_random();
       logic [31:0] value;
       bit [31:0] prefix;
       int        length;
       int        e;
       int        pick;
+      int        miss_step = -1;
+      int        named_miss[4] = '{0, 0, 0, 0};
       watchdog_ns = 300000.0;
       key_mode = KEYS_GAPS;
 
@@ -2242,9 +2334,15 @@ module lpm_slice_tb;
           gap_percent = rng.range(0, 70);
           hit_percent = rng.range(40, 95);
           focus_entry = rng.percent(40) ? random_valid() : -1;
+          miss_step = step + rng.below(20);
         end
         pick = rng.below(100);
-        if (pick < 30 && model.valid_count() < 40) begin
+        if (step == miss_step) begin
+          // Entry 1023, each command in turn
+          bit [1:0] op = 2'(OP_DELETE + step / 20 % 3);
+          named_miss[op]++;
+          entry_command(op, MISS_ENTRY, rng.next());
+        end else if (pick < 30 && model.valid_count() < 40) begin
           if (rng.percent(3)) begin
             length = rng.range(33, 63);
             prefix = rng.next();
@@ -2259,17 +2357,20 @@ module lpm_slice_tb;
         end else if (pick < 50) begin
           e = random_valid();
           if (e < 0 || rng.percent(25))
-            e = rng.percent(70) ? random_invalid() : rng.range(entries, 1023);
+            e = rng.percent(60) ? random_invalid() : outside_entry();
+          named_miss[OP_DELETE] += e == MISS_ENTRY;
           entry_command(OP_DELETE, e);
         end else if (pick < 65) begin
           e = rng.percent(80) ? random_valid() : random_invalid();
-          if (e < 0 || rng.percent(10))
-            e = rng.range(entries, 1023);
+          if (e < 0 || rng.percent(20))
+            e = outside_entry();
+          named_miss[OP_SET_POINTER] += e == MISS_ENTRY;
           entry_command(OP_SET_POINTER, e, rng.next());
         end else if (pick < 80) begin
           e = rng.percent(80) ? random_valid() : random_invalid();
-          if (e < 0 || rng.percent(10))
-            e = rng.range(entries, 1023);
+          if (e < 0 || rng.percent(20))
+            e = outside_entry();
+          named_miss[OP_READ] += e == MISS_ENTRY;
           entry_command(OP_READ, e);
         end else if (pick < 90) begin
           if (rng.percent(50))
@@ -2283,6 +2384,8 @@ module lpm_slice_tb;
       end
       plan_valid_entries();
       wait_plan();
+      $display("INFO entry 1023 named by DELETE %0d, SET_POINTER %0d, READ %0d",
+               named_miss[OP_DELETE], named_miss[OP_SET_POINTER], named_miss[OP_READ]);
     endtask
 
     // ========================================================================
@@ -2290,19 +2393,21 @@ module lpm_slice_tb;
     // ========================================================================
 
     // Random addresses that match no valid entry
-    function void plan_misses(int count);
-      lookup_t r;
-      for (int i = 0; i < count; i++) begin
-        bit [31:0] addr = key_rng.next();
+    function bit [31:0] missing_address();
+      bit [31:0] addr = key_rng.next();
+      lookup_t   r = model.lookup(addr);
+      for (int tries = 0; tries < 100 && r.hit; tries++) begin
+        addr = key_rng.next();
         r = model.lookup(addr);
-        for (int tries = 0; tries < 100 && r.hit; tries++) begin
-          addr = key_rng.next();
-          r = model.lookup(addr);
-        end
-        if (r.hit)
-          fail("bench: no missing address found");
-        key_plan.push_back(addr);
       end
+      if (r.hit)
+        fail("bench: no missing address found");
+      return addr;
+    endfunction
+
+    function void plan_misses(int count);
+      for (int i = 0; i < count; i++)
+        key_plan.push_back(missing_address());
     endfunction
 
     // SET_POINTER or READ of entry 1023, which never holds lookups off
@@ -2442,9 +2547,20 @@ module lpm_slice_tb;
       entry_command(OP_DELETE, MISS_ENTRY);
       if (reg_result !== result_word(ST_BAD_ENTRY, MISS_ENTRY, 0, 0))
         fail($sformatf("DELETE entry 1023 returned %08h, expected BAD_ENTRY", reg_result));
+
+      // Whole range, one command each
+      for (int bad_entry = entries; bad_entry < MISS_ENTRY; bad_entry++)
+        entry_command(2'(OP_DELETE + bad_entry % 3), bad_entry, 16'hB000 ^ 16'(bad_entry));
       if (holdoffs != held)
         fail("a command with a bad entry held lookups off");
       read_miss(16'h7FFE);
+
+      // Entries that the bad ones alias
+      for (int e = 0; e < 16; e++)
+        entry_command(OP_READ, e);
+      plan_valid_entries();
+      plan_misses(16);
+      wait_plan();
 
       // INSERT with ENTRY at 1023
       insert_swept(8, 28);
@@ -2500,11 +2616,63 @@ module lpm_slice_tb;
       wait_plan();
     endtask
 
+    // A SET_POINTER of entry 1023 cut by a management reset a given time
+    // after its request, with misses offered in every cycle. The core may or
+    // may not have run it. Each result carries the old or the new value whole, and
+    // once a key has seen the new one no later key sees the old. Whichever
+    // holds when the next command is acknowledged stays, and READ agrees.
+    task miss_orphan(real offset_ns, bit held, output bit ran);
+      logic [31:0] value;
+      lpm_command  c;
+      bit [15:0]   old_pointer = 16'(rng.next());
+      bit [15:0]   new_pointer = old_pointer ^ 16'(rng.range(1, 16'hFFFF));
+      set_miss(old_pointer);
+      key_mode = KEYS_OFF;
+      wait_plan();
+      write_reg(ADDR_POINTER, {16'b0, new_pointer});
+      plan_misses(400);
+      wait_cycles(8);
+
+      // The command leaves the queue, so that no acknowledge settles it
+      port_raise(1, ADDR_COMMAND, {30'b0, OP_SET_POINTER});
+      c = port_command;
+      if (c == null || core_queue.size() == 0 || core_queue[$] != c)
+        fail("bench: SET_POINTER entry 1023 not queued");
+      void'(core_queue.pop_back());
+      orphan_setting = c;
+      #(offset_ns);
+      if (ack_seen)
+        fail("bench: acknowledge came before the management reset");
+      mgmt_reset_pulse(!held);
+      if (held) begin
+        port_wait_ack(value);
+        port_lower();
+      end else begin
+        wait_mgmt_release(4);
+      end
+
+      // The next command is acknowledged only once the core has finished
+      entry_command(OP_READ, 0);
+      wait_cycles(LATENCY + 8);
+      if (key_plan.size() == 0)
+        fail("bench: misses ran out before the command after the management reset");
+      orphan_setting = null;
+      ran = c.miss_seen;
+      if (ran)
+        model.execute(c);
+      else
+        dropped_commands++;
+      read_miss(ran ? new_pointer : old_pointer);
+      wait_plan();
+      drain();
+    endtask
+
     task test_miss_reset();
       logic [31:0] value;
       int          own_before;
       int          cut_ok[2] = '{0, 0};
       int          cut_own[2] = '{0, 0};
+      int          orphan_ran[2] = '{0, 0};
       bit          ok;
       watchdog_ns = 200000.0;
 
@@ -2531,6 +2699,17 @@ module lpm_slice_tb;
                cut_ok[0], cut_own[0]);
       $display("INFO READ 1023 cut by core reset: OK %0d of 13, OK after the reset %0d",
                cut_ok[1], cut_own[1]);
+
+      // SET_POINTER 1023 cut by a management reset 1 to 21 ns after its
+      // request, which the port acknowledges at 22 ns. The request is dropped
+      // in the reset or held through it.
+      for (int step = 0; step <= 10; step++)
+        for (int held = 0; held < 2; held++) begin
+          miss_orphan(1.0 + 2.0 * step, held, ok);
+          orphan_ran[held] += ok;
+        end
+      $display("INFO SET_POINTER 1023 cut by mgmt_rst_n: run %0d of 11 dropped, %0d of 11 held",
+               orphan_ran[0], orphan_ran[1]);
 
       // Management reset alone keeps the miss pointer, with a miss in every
       // cycle through it and an access at the first cycle after M4

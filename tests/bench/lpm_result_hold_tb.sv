@@ -4,6 +4,11 @@
 
 `timescale 1ns/1ps
 
+// Part under test
+`ifndef LPM_DUT
+`define LPM_DUT lpm_slice
+`endif
+
 module lpm_result_hold_tb;
 
   // ==========================================================================
@@ -70,7 +75,7 @@ module lpm_result_hold_tb;
   logic [7:0]  scan_in = '0;
   wire  [7:0]  scan_out;
 
-  lpm_slice dut (
+  `LPM_DUT dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .key_valid      (key_valid),
