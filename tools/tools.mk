@@ -106,17 +106,17 @@ equivalence-routed: $(SYNTH_DIR)/$(PART_TOP).v
 # Simulation
 # ------------------------------------------------------------------------------
 
-SIM_DIR     = build/sim
-BENCH_FILES = tb/models/fakeram7_64x256.sv tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv tb/models/AO22x1_ASAP7_75t_R.sv tb/models/INVx1_ASAP7_75t_R.sv \
-              tb/lpm_model.sv tb/lpm_slice_tb.sv
+# The testbench names its device by LPM_DUT, the part's top.
+SIM_DIR     = build/sim$(PART_SUFFIX)
+BENCH_FILES = $(filter %.sv %.v,$(shell sed -e 's://.*::' tb/bench.f))
 SIM_RUNS    = workload updates full columns error core_reset core_clock_stop mgmt_reset random:1 random:2 miss miss_reset
 
 simulation: $(RTL_FILES) $(BENCH_FILES)
 	mkdir -p $(SIM_DIR)
 	for run in $(SIM_RUNS); do \
 	    test=$${run%%:*}; seed=$${run#*:}; [ "$$seed" = "$$run" ] && seed=1; \
-	    echo "poppy $$test seed $$seed"; \
-	    $(SIM_EXE) sim $(RTL_FILES) $(BENCH_FILES) --top lpm_slice_tb --timescale 1ns/1ps --seed $$seed \
+	    echo "poppy $(PART_TOP) $$test seed $$seed"; \
+	    $(SIM_EXE) sim $(RTL_FILES) $(BENCH_FILES) --top lpm_slice_tb --timescale 1ns/1ps -D LPM_DUT=$(PART_TOP) --seed $$seed \
 	        +test=$$test +seed=$$seed > $(SIM_DIR)/$$test.$$seed.log 2>&1 || { tail -20 $(SIM_DIR)/$$test.$$seed.log; exit 1; }; \
 	    if grep -q 'BENCH FAIL' $(SIM_DIR)/$$test.$$seed.log || ! grep -q 'BENCH PASS' $(SIM_DIR)/$$test.$$seed.log; then \
 	        tail -20 $(SIM_DIR)/$$test.$$seed.log; exit 1; \
