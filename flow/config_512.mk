@@ -26,10 +26,13 @@ NEXTHOP_MACRO = fakeram7_128x64
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Outline frozen at the first placement, as floorplan.tcl derived it from the
-# synthesized netlist: 1.6:1 at 56.0% (specification, section 14)
-export DIE_AREA  = 0 0 248.832 155.520
-export CORE_AREA = 2.160 2.160 246.672 153.360
+# Outline measured at the first placement and frozen there. The first
+# floorplan, sized from the synthesized netlist's 1,675 um2 of cells, gave
+# 57.07% at its placement (2,064.5 um2 with scan flops and port buffers); the
+# outline is sized from that placement at 56% (specification, section 15.4).
+export LPM_OUTLINE_CELL_AREA = 2064.5
+export DIE_AREA  = 0 0 252.288 157.680
+export CORE_AREA = 2.160 2.160 250.128 155.520
 
 # Each bank is flush with its own side edge, and the spine between the banks
 # holds the shared logic and the next-hop macro.

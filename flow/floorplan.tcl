@@ -39,6 +39,15 @@ if {[llength [$block getRows]] == 0} {
         }
     }
 
+    # Scan flops, port buffers and repair add area at placement, which the
+    # utilization target counts. A cell area measured at a first placement,
+    # where given, stands in for the netlist's.
+    if {[env_var_exists_and_non_empty LPM_OUTLINE_CELL_AREA]} {
+        puts [format "Floorplan: cells %.1f um2 in the netlist, %.1f um2 at the first placement" \
+            $cell_area $::env(LPM_OUTLINE_CELL_AREA)]
+        set cell_area $::env(LPM_OUTLINE_CELL_AREA)
+    }
+
     # The outline (die) is 1.6 times as wide as it is high, and utilization is
     # counted over the core inside it. The core height goes in steps of 8 rows
     # (2.16 um), which is also a whole number of M4 tracks, so that a macro
