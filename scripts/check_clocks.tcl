@@ -3,9 +3,10 @@
 # ==============================================================================
 
 # The macros hang on the core clock only, so mgmt_clk has no macro row.
-# Environment: PLATFORM_DIR, LAYOUT_DEF, LAYOUT_SPEF, SDC_FILE. Each corner is
-# timed in an openroad session of its own, so that no corner's clock arrival
-# leaks into another's, and this session gathers the table.
+# Environment: PLATFORM_DIR, LAYOUT_DEF, LAYOUT_SPEF, SDC_FILE and PART_MACROS
+# (the part's macros). Each corner is timed in an openroad session of its own,
+# so that no corner's clock arrival leaks into another's, and this session
+# gathers the table.
 
 set port_limit 30.0
 set corners {slow SS fast FF}
@@ -16,6 +17,11 @@ foreach name {PLATFORM_DIR LAYOUT_DEF LAYOUT_SPEF SDC_FILE} {
         exit 1
     }
 }
+if {![info exists ::env(PART_MACROS)] || ![llength $::env(PART_MACROS)]} {
+    puts "check_clocks: FAIL PART_MACROS not set"
+    exit 1
+}
+set macros $::env(PART_MACROS)
 
 # ------------------------------------------------------------------------------
 # One corner
@@ -24,7 +30,7 @@ foreach name {PLATFORM_DIR LAYOUT_DEF LAYOUT_SPEF SDC_FILE} {
 if {[info exists ::env(CLOCK_CORNER)]} {
     set platform $::env(PLATFORM_DIR)
     foreach lef [concat [glob $platform/lef/asap7_tech_*.lef] [glob $platform/lef/asap7sc7p5t_28_*_1x_*.lef] \
-                     [list $platform/lef/fakeram7_64x256.lef $platform/lef/fakeram_256x64.lef]] {
+                     [lmap macro $macros {format %s/lef/%s.lef $platform $macro}]] {
         read_lef $lef
     }
     foreach group {AO OA SIMPLE INVBUF SEQ} {
@@ -32,8 +38,9 @@ if {[info exists ::env(CLOCK_CORNER)]} {
             read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_$::env(CLOCK_CORNER)_nldm_*.lib*]] 0]
         }
     }
-    read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
-    read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+    foreach macro $macros {
+        read_liberty $platform/lib/NLDM/$macro.lib
+    }
     read_def $::env(LAYOUT_DEF)
     set ::clock_tree_built 1
     read_sdc $::env(SDC_FILE)
@@ -73,7 +80,7 @@ if {[info exists ::env(CLOCK_CORNER)]} {
         set macro_pins {}
         foreach pin [get_pins -of_objects [all_registers -cells -clock $clock -edge_triggered] -filter "is_register_clock==1"] {
             set reference [get_property [get_cells -of_objects $pin] ref_name]
-            if {[string match fakeram* $reference]} {
+            if {$reference in $macros} {
                 lappend macro_pins $pin
             } elseif {![string match ICG* $reference]} {
                 lappend registers $pin

@@ -3,16 +3,14 @@
 # ==============================================================================
 
 # Environment: PLATFORM_DIR, PLACED_DEF (first placement), LAYOUT_DEF (the
-# layout to check, usually the final DEF), FLOW_CONFIG (flow/config.mk) and
-# PIN_POSITIONS (flow/pin_positions.tcl).
+# layout to check, usually the final DEF) and FLOW_CONFIG (the part's flow
+# config, with any files that override it after it).
 
 set target_utilization 56.0
 set utilization_margin 1.0
 set target_aspect      1.6
 set aspect_margin      0.01
 set core_chains        7
-set match_master       fakeram7_64x256
-set nexthop_master     fakeram_256x64
 
 set failures {}
 set notes    {}
@@ -36,11 +34,76 @@ proc finish {} {
     exit 0
 }
 
-foreach name {PLATFORM_DIR PLACED_DEF LAYOUT_DEF FLOW_CONFIG PIN_POSITIONS} {
-    if {![info exists ::env($name)] || ![file exists $::env($name)]} {
-        fail "$name not set or not found"
+foreach name {PLATFORM_DIR PLACED_DEF LAYOUT_DEF FLOW_CONFIG} {
+    if {![info exists ::env($name)]} {
+        fail "$name not set"
         finish
     }
+}
+foreach file [concat $::env(PLATFORM_DIR) $::env(PLACED_DEF) $::env(LAYOUT_DEF) $::env(FLOW_CONFIG)] {
+    if {![file exists $file]} {
+        fail "$file not found"
+        finish
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Flow settings
+# ------------------------------------------------------------------------------
+
+# The config is read by make, since the derivative's config includes the
+# 768-entry part's and some of its lines only apply where nothing set them.
+source [file join [file dirname [file normalize [info script]]] flow_settings.tcl]
+set names {
+    LPM_UTILIZATION LPM_ASPECT DIE_AREA CORE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+    MACRO_PLACE_HALO MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MATCH_MACRO NEXTHOP_MACRO
+    LPM_BANK_LAYOUT LPM_CHANNEL LPM_SPINE_MIN LPM_PORT_REGION_HEIGHT LPM_PIN_POSITIONS
+}
+if {[catch {flow_settings $::env(FLOW_CONFIG) $names} settings]} {
+    fail "flow settings of $::env(FLOW_CONFIG) not read: $settings"
+    finish
+}
+
+proc setting {name} {
+    if {![dict exists $::settings $name] || [dict get $::settings $name] eq ""} {
+        fail "flow setting $name not found"
+        return ""
+    }
+    dict get $::settings $name
+}
+
+proc layer_number {name} {
+    if {![regexp {^M(\d+)$} $name -> number]} {
+        fail "layer name '$name' not understood"
+        return 0
+    }
+    return $number
+}
+
+if {[setting LPM_UTILIZATION] ne "" && [setting LPM_UTILIZATION] != $target_utilization} {
+    fail "flow sizes the core for [setting LPM_UTILIZATION]%, not $target_utilization%"
+}
+if {[setting LPM_ASPECT] ne "" && [setting LPM_ASPECT] != $target_aspect} {
+    fail "flow aspect ratio [setting LPM_ASPECT], not $target_aspect"
+}
+set min_layer [layer_number [setting MIN_ROUTING_LAYER]]
+set max_layer [layer_number [setting MAX_ROUTING_LAYER]]
+if {$min_layer < 2 || $max_layer > 7} {
+    fail "flow routes signals on M$min_layer to M$max_layer, outside M2 to M7"
+}
+
+set match_master   [setting MATCH_MACRO]
+set nexthop_master [setting NEXTHOP_MACRO]
+set bank_layout    [setting LPM_BANK_LAYOUT]
+set pin_file       [setting LPM_PIN_POSITIONS]
+if {$bank_layout ni {abutted spine}} {
+    fail "bank layout '$bank_layout' is neither abutted nor spine"
+}
+if {$pin_file ne "" && ![file exists $pin_file]} {
+    fail "pin positions $pin_file not found"
+}
+if {$match_master eq "" || $nexthop_master eq "" || $bank_layout ni {abutted spine} || ![file exists $pin_file]} {
+    finish
 }
 
 # ------------------------------------------------------------------------------
@@ -51,46 +114,6 @@ set platform $::env(PLATFORM_DIR)
 set lefs [concat [glob $platform/lef/asap7_tech_*.lef] \
     [glob $platform/lef/asap7sc7p5t_28_*_1x_*.lef] \
     [list $platform/lef/$match_master.lef $platform/lef/$nexthop_master.lef]]
-
-# ------------------------------------------------------------------------------
-# Flow settings
-# ------------------------------------------------------------------------------
-
-set settings {}
-set handle [open $::env(FLOW_CONFIG)]
-foreach line [split [read $handle] \n] {
-    if {[regexp {^\s*(?:export\s+)?(\w+)\s*\??=\s*(.*?)\s*$} $line -> key value]} {
-        dict set settings $key $value
-    }
-}
-close $handle
-
-proc setting {name} {
-    if {![dict exists $::settings $name]} {
-        fail "flow setting $name not found"
-        return ""
-    }
-    dict get $::settings $name
-}
-
-if {[setting LPM_UTILIZATION] ne "" && [setting LPM_UTILIZATION] != $target_utilization} {
-    fail "flow sizes the core for [setting LPM_UTILIZATION]%, not $target_utilization%"
-}
-if {[setting LPM_ASPECT] ne "" && [setting LPM_ASPECT] != $target_aspect} {
-    fail "flow aspect ratio [setting LPM_ASPECT], not $target_aspect"
-}
-proc layer_number {name} {
-    if {![regexp {^M(\d+)$} $name -> number]} {
-        fail "layer name $name not understood"
-        return 0
-    }
-    return $number
-}
-set min_layer [layer_number [setting MIN_ROUTING_LAYER]]
-set max_layer [layer_number [setting MAX_ROUTING_LAYER]]
-if {$min_layer < 2 || $max_layer > 7} {
-    fail "flow routes signals on M$min_layer to M$max_layer, outside M2 to M7"
-}
 
 # ------------------------------------------------------------------------------
 # Utilization at the first placement
@@ -144,14 +167,28 @@ proc um {value} {
     expr {double($value) / $::dbu}
 }
 
-# Outline
+# Outline, as frozen in the flow config
+foreach {name box} [list DIE_AREA $die CORE_AREA $core] {
+    set frozen [setting $name]
+    set found [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {um $value}]
+    if {[llength $frozen] != 4} {
+        fail "flow setting $name '$frozen' is not four numbers"
+        continue
+    }
+    foreach value $found expected $frozen {
+        if {abs($value - $expected) > 0.0005} {
+            fail [format "%s of the layout is %.3f %.3f %.3f %.3f, the flow config freezes %s" $name {*}$found $frozen]
+            break
+        }
+    }
+}
 set aspect [expr {double([$die dx]) / [$die dy]}]
 set core_aspect [expr {double([$core dx]) / [$core dy]}]
 if {abs($aspect / $target_aspect - 1.0) > $aspect_margin} {
     fail [format "outline %.3f x %.3f um has aspect %.4f, target %.1f +-1%% (core %.4f)" \
         [um [$die dx]] [um [$die dy]] $aspect $target_aspect $core_aspect]
 }
-note [format "outline aspect %.4f (core %.4f)" $aspect $core_aspect]
+note [format "outline %.3f x %.3f um, aspect %.4f (core %.4f)" [um [$die dx]] [um [$die dy]] $aspect $core_aspect]
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -264,6 +301,7 @@ foreach inst $macros {
     dict lappend banks $bank $inst
 }
 set column_keys [lsort -integer [dict keys $columns]]
+set bank_edges {}
 if {[llength $column_keys] != 2 * [dict size $banks] || [dict size $banks] == 0} {
     fail "[llength $column_keys] match macro columns for [dict size $banks] banks"
 } else {
@@ -294,36 +332,131 @@ if {[llength $column_keys] != 2 * [dict size $banks] || [dict size $banks] == 0}
                 fail "[$inst getName] has its pins [pin_side $inst], not facing the channel ($side)"
             }
         }
+        lappend bank_edges [[[lindex $column 0] getBBox] xMin] [[[lindex $column 0] getBBox] xMax]
         incr index
     }
-    set first [lindex [dict get $columns [lindex $column_keys 0]] 0]
-    set last  [lindex [dict get $columns [lindex $column_keys end]] 0]
-    if {[[$first getBBox] xMin] != [$core xMin]} {
+    if {[lindex $bank_edges 0] != [$core xMin]} {
         fail "bank 0 is not flush with the west core edge"
     }
-    if {[[$last getBBox] xMax] != [$core xMax]} {
+    if {[lindex $bank_edges end] != [$core xMax]} {
         fail "the last bank is not flush with the east core edge"
     }
     note "[dict size $banks] banks of six match macros"
 }
 
-# Next-hop macro
+# Channels and gaps between banks, from each bank's four column edges
+set channels {}
+set gaps {}
+foreach {west channel_west channel_east east} $bank_edges {
+    lappend channels [um [expr {$channel_east - $channel_west}]]
+}
+for {set index 3} {$index + 1 < [llength $bank_edges]} {incr index 4} {
+    lappend gaps [list [lindex $bank_edges $index] [lindex $bank_edges $index+1]]
+}
+if {[llength $channels]} {
+    note "channels [join [lmap width $channels {format %.3f $width}] /] um"
+}
+
+# Banks back to back, or two banks and the spine between them
+set spine {}
+if {$bank_layout eq "abutted"} {
+    foreach gap $gaps {
+        if {[lindex $gap 0] != [lindex $gap 1]} {
+            fail [format "banks %.3f um apart, the abutted layout puts them back to back" \
+                [um [expr {[lindex $gap 1] - [lindex $gap 0]}]]]
+        }
+    }
+} elseif {[llength $bank_edges]} {
+    if {[dict size $banks] != 2} {
+        fail "[dict size $banks] banks, the spine layout takes two"
+    }
+    set channel [setting LPM_CHANNEL]
+    foreach width $channels {
+        if {abs($width - $channel) > 0.0015} {
+            fail [format "channel of %.3f um, the flow config gives LPM_CHANNEL %s um" $width $channel]
+        }
+    }
+    if {[llength $gaps]} {
+        set spine [lindex $gaps 0]
+        set spine_width [um [expr {[lindex $spine 1] - [lindex $spine 0]}]]
+        if {$spine_width < [setting LPM_SPINE_MIN]} {
+            fail [format "spine of %.3f um, narrower than LPM_SPINE_MIN %s um" $spine_width [setting LPM_SPINE_MIN]]
+        }
+        note [format "spine %.3f to %.3f um, %.3f um wide" [um [lindex $spine 0]] [um [lindex $spine 1]] $spine_width]
+    }
+}
+
+# Next-hop macro, its halo and its room in the spine
 set nexthop {}
 foreach inst $macros {
     if {[[$inst getMaster] getName] eq $nexthop_master} {
         lappend nexthop $inst
     }
 }
+set nexthop_box {}
 if {[llength $nexthop] != 1} {
-    fail "[llength $nexthop] next-hop macros, not 1"
+    fail "[llength $nexthop] next-hop macros ($nexthop_master), not 1"
 } else {
     set inst [lindex $nexthop 0]
-    if {[[$inst getBBox] yMax] != [$core yMax]} {
-        fail "next-hop macro top at [um [[$inst getBBox] yMax]] um, core edge at [um [$core yMax]] um"
+    set box  [$inst getBBox]
+    set nexthop_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[$box yMax] != [$core yMax]} {
+        fail "next-hop macro top at [um [$box yMax]] um, core edge at [um [$core yMax]] um"
+    }
+    if {[$inst getOrient] ne "R0"} {
+        fail "next-hop macro is [$inst getOrient], not R0"
     }
     if {[pin_side $inst] ne "west"} {
         fail "next-hop macro has its pins [pin_side $inst], not west"
     }
+    set room_x [expr {round([setting MACRO_ROWS_HALO_X] * $dbu)}]
+    set room_y [expr {round([setting MACRO_ROWS_HALO_Y] * $dbu)}]
+    foreach other $macros {
+        set other_box [$other getBBox]
+        if {$other ne $inst && [$other_box xMin] < [$box xMax] + $room_x && [$box xMin] - $room_x < [$other_box xMax] && \
+            [$other_box yMin] < [$box yMax] + $room_y && [$box yMin] - $room_y < [$other_box yMax]} {
+            fail "[$other getName] lies in the halo of the next-hop macro"
+        }
+    }
+    if {[llength $spine]} {
+        set west_room [expr {[$box xMin] - $room_x - [lindex $spine 0]}]
+        set east_room [expr {[lindex $spine 1] - [$box xMax] - $room_x}]
+        if {$west_room < 0 || $east_room < 0} {
+            fail [format "next-hop macro at %.3f to %.3f um and its halo leave the spine, %.3f to %.3f um" \
+                [um [$box xMin]] [um [$box xMax]] [um [lindex $spine 0]] [um [lindex $spine 1]]]
+        }
+        note [format "next-hop macro at %.3f to %.3f um, R0, flush north, %.3f um of spine west of its halo" \
+            [um [$box xMin]] [um [$box xMax]] [um $west_room]]
+    }
+}
+
+# Register port flops and clock gates at the south end of the spine
+if {[llength $spine]} {
+    set region_height [setting LPM_PORT_REGION_HEIGHT]
+    set region_top    [expr {[$core yMin] + round($region_height * $dbu)}]
+    set port_cells 0
+    set strays     0
+    foreach inst $cells {
+        if {![string match "*u_reg_port.*" [$inst getName]] || ![regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        incr port_cells
+        set box [$inst getBBox]
+        if {[$box xMin] < [lindex $spine 0] || [$box xMax] > [lindex $spine 1] || [$box yMax] > $region_top} {
+            if {$strays < 5} {
+                fail [format "register port cell %s at %.3f %.3f um, outside the spine's south %s um" \
+                    [$inst getName] [um [$box xMin]] [um [$box yMin]] $region_height]
+            }
+            incr strays
+        }
+    }
+    if {$strays > 5} {
+        fail "$strays register port cells outside the spine's south $region_height um in all"
+    }
+    if {!$port_cells} {
+        fail "no register port flops or clock gates (*u_reg_port.*) found"
+    }
+    note "$port_cells register port flops and clock gates in the spine's south $region_height um"
 }
 
 # ------------------------------------------------------------------------------
@@ -333,6 +466,8 @@ if {[llength $nexthop] != 1} {
 set north_ports {key_* result_* clk rst_n}
 set south_ports {reg_* mgmt_clk mgmt_rst_n scan_*}
 set pin_count 0
+set pin_x {}
+set pin_edges {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND}} {
@@ -379,25 +514,63 @@ foreach bterm [$block getBTerms] {
             } elseif {$side eq "south" && [$box yMin] != [$die yMin]} {
                 fail "port $name is not on the south edge"
             }
+            dict set pin_x $name [expr {([$box xMin] + [$box xMax]) / 2}]
+            dict set pin_edges $name $side
         }
     }
     incr pin_count
 }
 note "$pin_count signal pins on their sides"
 
+# In the spine layout the pins stand over the spine, the north ones west of
+# the next-hop macro, and each bus runs in bit order from west to east, as
+# pin_plan.py lays them. The release 1.0 pins of the 768-entry part do not.
+if {[llength $spine] && [llength $nexthop_box]} {
+    set regions [list north [list [lindex $spine 0] [lindex $nexthop_box 0]] south $spine]
+    set outside 0
+    set buses {}
+    dict for {name x} $pin_x {
+        lassign [dict get $regions [dict get $pin_edges $name]] low high
+        if {$x < $low || $x > $high} {
+            if {$outside < 5} {
+                fail [format "port %s at %.3f um, outside %.3f to %.3f um over the spine" $name [um $x] [um $low] [um $high]]
+            }
+            incr outside
+        }
+        if {[regexp {^(\w+)\[(\d+)\]$} $name -> bus bit]} {
+            dict lappend buses $bus [list $bit $x]
+        }
+    }
+    if {$outside > 5} {
+        fail "$outside ports outside the spine in all"
+    }
+    dict for {bus bits} $buses {
+        set previous {}
+        foreach entry [lsort -integer -index 0 $bits] {
+            lassign $entry bit x
+            if {[llength $previous] && $x <= [lindex $previous 1]} {
+                fail [format "bus %s out of bit order: %s\[%d\] at %.3f um, %s\[%d\] at %.3f um" \
+                    $bus $bus [lindex $previous 0] [um [lindex $previous 1]] $bus $bit [um $x]]
+            }
+            set previous $entry
+        }
+    }
+    note "[dict size $buses] buses in bit order over the spine"
+}
+
 # ------------------------------------------------------------------------------
-# Pin positions of release 1.0
+# Pin positions
 # ------------------------------------------------------------------------------
 
-# The header parser and the next-hop resolver abut the block, so every signal
-# pin must lie where release 1.0 placed it.
+# The blocks that abut the part are drawn to its pin positions (release 1.0's
+# for the 768-entry part), so every signal pin must lie where they give.
 set positions {}
-set handle [open $::env(PIN_POSITIONS)]
+set handle [open $pin_file]
 foreach line [split [read $handle] "\n"] {
     if {[regexp {^place_pin -pin_name \{([^\}]+)\} -layer (\S+) -location \{(\S+) (\S+)\}} $line -> name layer x y]} {
         dict set positions $name [list $layer $x $y]
     } elseif {[regexp {^\s*[^#\s]} $line]} {
-        fail "unparsed line in [file tail $::env(PIN_POSITIONS)]: $line"
+        fail "unparsed line in [file tail $pin_file]: $line"
     }
 }
 close $handle
@@ -410,7 +583,7 @@ foreach bterm [$block getBTerms] {
         continue
     }
     if {![dict exists $positions $name]} {
-        fail "port $name has no position in [file tail $::env(PIN_POSITIONS)]"
+        fail "port $name has no position in [file tail $pin_file]"
         continue
     }
     lassign [dict get $positions $name] layer x y
@@ -428,9 +601,9 @@ foreach bterm [$block getBTerms] {
     incr placed_count
 }
 if {$placed_count != [dict size $positions]} {
-    fail "$placed_count signal ports, [dict size $positions] positions in [file tail $::env(PIN_POSITIONS)]"
+    fail "$placed_count signal ports, [dict size $positions] positions in [file tail $pin_file]"
 }
-note "$placed_count signal pins at the positions of release 1.0"
+note "$placed_count signal pins at the positions of [file tail $pin_file]"
 
 # ------------------------------------------------------------------------------
 # Routing layers
@@ -584,7 +757,7 @@ proc scan_loads {net} {
                 lappend found [list flop $inst]
             } elseif {[set pins [single_input $inst]] ne "" && [[lindex $pins 1] getNet] ne "NULL"} {
                 lappend pending [[lindex $pins 1] getNet]
-            } elseif {[string match {scan_out_*_gate} [$inst getName]] && [[$iterm getMTerm] getName] eq "A"} {
+            } elseif {[string match {*scan_out_*_gate} [$inst getName]] && [[$iterm getMTerm] getName] eq "A"} {
                 # the chain-end gate with scan_mode on its other input
                 lappend pending [[$inst findITerm Y] getNet]
             }

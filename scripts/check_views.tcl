@@ -3,33 +3,78 @@
 # ==============================================================================
 
 # Runs in tclsh. The netlist and constraints are loaded in sta sessions that
-# this script starts, one for each mode.
+# this script starts, one for each mode. Environment: VIEWS_DIR, PLATFORM_DIR,
+# VIEW_GRADE, VIEW_CONFIG (the part's flow config), PART_MACROS and
+# VIEW_LAYOUT_NETLIST (the routed netlist, whose macros the views must hold).
+
+set failed 0
+set first ""
+proc fail {message} {
+    puts "FAIL $message"
+    if {!$::failed} { set ::first $message }
+    set ::failed 1
+}
+
+proc finish {} {
+    if {$::failed} {
+        puts "check_views: FAIL, first fault: $::first"
+        exit 1
+    }
+    puts "check_views: PASS"
+    exit 0
+}
+
+foreach name {VIEWS_DIR PLATFORM_DIR VIEW_GRADE VIEW_CONFIG PART_MACROS VIEW_LAYOUT_NETLIST} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        fail "$name not set"
+    }
+}
+if {$failed} { finish }
 
 set views    $::env(VIEWS_DIR)
 set platform $::env(PLATFORM_DIR)
+set macros   $::env(PART_MACROS)
 set corners  {SS TT FF}
 set modes    {func shift}
+
+# ------------------------------------------------------------------------------
+# Part
+# ------------------------------------------------------------------------------
+
+# The top's name, the die and the macros of the part come from its flow config.
+source [file join [file dirname [file normalize [info script]]] flow_settings.tcl]
+if {[catch {flow_settings $::env(VIEW_CONFIG) {DESIGN_NAME DIE_AREA MATCH_MACRO NEXTHOP_MACRO}} settings]} {
+    fail "flow settings of $::env(VIEW_CONFIG) not read: $settings"
+    finish
+}
+set top            [dict get $settings DESIGN_NAME]
+set match_master   [dict get $settings MATCH_MACRO]
+set nexthop_master [dict get $settings NEXTHOP_MACRO]
+if {[llength [dict get $settings DIE_AREA]] != 4 || $top eq "" || $match_master eq "" || $nexthop_master eq ""} {
+    fail "flow config $::env(VIEW_CONFIG) gives no top, die or macros: $settings"
+    finish
+}
+lassign [dict get $settings DIE_AREA] die_x1 die_y1 die_x2 die_y2
+set die_width  [format %.3f [expr {$die_x2 - $die_x1}]]
+set die_height [format %.3f [expr {$die_y2 - $die_y1}]]
 
 proc view {name file} {
     if {[info exists ::env($name)]} { return $::env($name) }
     return $::views/$file
 }
 
-set lef_file     [view VIEW_LEF lpm_slice.lef]
-set netlist_file [view VIEW_NETLIST lpm_slice.v]
-set pg_file      [view VIEW_PG_NETLIST lpm_slice_pg.v]
-set gds_file     [view VIEW_GDS lpm_slice.gds]
-set spef_file    [view VIEW_SPEF lpm_slice.spef]
-foreach corner $corners { set lib_file($corner) [view VIEW_LIB_$corner lpm_slice_$corner.lib] }
+set lef_file     [view VIEW_LEF $top.lef]
+set netlist_file [view VIEW_NETLIST $top.v]
+set pg_file      [view VIEW_PG_NETLIST ${top}_pg.v]
+set gds_file     [view VIEW_GDS $top.gds]
+set spef_file    [view VIEW_SPEF $top.spef]
+foreach corner $corners { set lib_file($corner) [view VIEW_LIB_$corner ${top}_$corner.lib] }
 set grade    $::env(VIEW_GRADE)
-foreach mode $modes { set sdc_file($mode) [view VIEW_SDC_[string toupper $mode] lpm_slice_${mode}_$grade.sdc] }
+foreach mode $modes { set sdc_file($mode) [view VIEW_SDC_[string toupper $mode] ${top}_${mode}_$grade.sdc] }
 
 # ------------------------------------------------------------------------------
-# Outline, pin map and clock domains
+# Pin map and clock domains
 # ------------------------------------------------------------------------------
-
-set die_width  304.128
-set die_height 190.080
 
 set edges {
     north {key_* result_* clk rst_n}
@@ -48,14 +93,6 @@ set domains {
 # Ports that carry data in the functional mode, in which the timing models
 # are written. Scan is held constant there, and the resets are bounded only.
 set functional {key_* result_* reg_*}
-
-set failed 0
-set first ""
-proc fail {message} {
-    puts "FAIL $message"
-    if {!$::failed} { set ::first $message }
-    set ::failed 1
-}
 
 proc matches {name patterns} {
     foreach pattern $patterns {
@@ -84,8 +121,9 @@ if {[info exists ::env(VIEW_CHECK_MODE)]} {
             read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*]] 0]
         }
     }
-    read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
-    read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+    foreach macro $macros {
+        read_liberty $platform/lib/NLDM/$macro.lib
+    }
 
     proc capture {what script} {
         sta::redirect_string_begin
@@ -109,7 +147,7 @@ if {[info exists ::env(VIEW_CHECK_MODE)]} {
         }
     }
     quiet "netlist" [list read_verilog $netlist_file]
-    quiet "netlist" {link_design lpm_slice}
+    quiet "netlist" [list link_design $top]
     quiet "$mode constraints" [list read_sdc $sdc_file($mode)]
     quiet "parasitics" [list read_spef $spef_file]
 
@@ -144,7 +182,7 @@ proc netlist_ports {file} {
     set inside 0
     while {[gets $channel line] >= 0} {
         if {[regexp {^\s*module\s+(\S+)} $line -> module]} {
-            if {$module ne "lpm_slice"} { error "$file: module $module where lpm_slice was expected" }
+            if {$module ne $::top} { error "$file: module $module where $::top was expected" }
             set inside 1
         }
         if {!$inside} continue
@@ -161,7 +199,7 @@ proc netlist_ports {file} {
         }
     }
     close $channel
-    if {![dict size $ports]} { error "$file: no ports of lpm_slice" }
+    if {![dict size $ports]} { error "$file: no ports of $::top" }
     return $ports
 }
 
@@ -185,6 +223,67 @@ if {[file exists $pg_file]} {
     }
 }
 puts "check_views: netlist has [dict size $ports] ports"
+
+# ------------------------------------------------------------------------------
+# Modules and macros
+# ------------------------------------------------------------------------------
+
+# Modules of a netlist, and the instances of each master outside the cell
+# library, with the banks that the match macros name
+proc netlist_macros {file} {
+    set modules {}
+    set counts {}
+    set banks {}
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*module\s+([^\s(;]+)} $line -> module]} {
+            lappend modules $module
+        } elseif {[regexp {^\s*([A-Za-z_]\w*)\s+(\\\S+\s|[A-Za-z_][\w$]*)\s*\(} $line -> master name] && \
+                  $master ni {input output inout wire reg assign} && ![string match *_ASAP7_75t_* $master]} {
+            dict incr counts $master
+            if {$master eq $::match_master && [regexp {u_bank\\?\[(\d+)\\?\]} $name -> bank]} {
+                dict set banks $bank 1
+            }
+        }
+    }
+    close $channel
+    list $modules $counts [dict size $banks]
+}
+
+proc count {counts master} {
+    expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}
+}
+
+# Both netlists hold the flat top alone, with the routed layout's macros:
+# one next-hop macro and six match macros a bank.
+set view_macros {}
+set banks 0
+if {![file exists $::env(VIEW_LAYOUT_NETLIST)]} {
+    fail "$::env(VIEW_LAYOUT_NETLIST): missing"
+} else {
+    lassign [netlist_macros $::env(VIEW_LAYOUT_NETLIST)] layout_modules layout_macros
+    foreach file [list $pg_file $netlist_file] {
+        if {![file exists $file]} continue
+        lassign [netlist_macros $file] modules counts banks
+        if {$modules ne [list $top]} {
+            fail "$file: modules [join $modules {, }], where the flat $top alone was expected"
+        }
+        if {[lsort -stride 2 $counts] ne [lsort -stride 2 $layout_macros]} {
+            fail "$file: macros $counts, the routed layout has $layout_macros"
+        }
+        set match   [count $counts $match_master]
+        set nexthop [count $counts $nexthop_master]
+        if {$nexthop != 1} {
+            fail "$file: $nexthop next-hop macros ($nexthop_master), not 1"
+        }
+        if {$banks == 0 || $match != 6 * $banks} {
+            fail "$file: $match match macros ($match_master) in $banks banks, not six a bank"
+        }
+        set view_macros $counts
+    }
+    puts "check_views: netlist holds $top alone, with [count $view_macros $match_master] match macros\
+        ($match_master) in $banks banks and [count $view_macros $nexthop_master] next-hop macro ($nexthop_master)"
+}
 
 # ------------------------------------------------------------------------------
 # Abstract
@@ -230,7 +329,7 @@ proc read_lef {file} {
             }
         }
     }
-    if {$macro ne "lpm_slice"} { error "$file: no MACRO lpm_slice" }
+    if {$macro ne $::top} { error "$file: no MACRO $::top" }
     if {![llength $size]} { error "$file: no SIZE" }
     return [list $size $pins]
 }
@@ -315,7 +414,7 @@ if {![file exists $lef_file]} {
 # Timing models
 # ------------------------------------------------------------------------------
 
-# {pin {direction D clock 0|1 arcs {{related type} ...}}} of the lpm_slice cell
+# {pin {direction D clock 0|1 arcs {{related type} ...}}} of the top's cell
 proc read_liberty_pins {file} {
     set stack {}
     set pins {}
@@ -328,7 +427,7 @@ proc read_liberty_pins {file} {
         if {[regexp {^\s*(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{} $line -> group name]} {
             lappend stack [list $group $name]
             if {$group eq "cell"} { set cell $name }
-            if {$group eq "pin" && $cell eq "lpm_slice"} {
+            if {$group eq "pin" && $cell eq $::top} {
                 set pin $name
                 dict set pins $pin {direction "" clock 0 arcs {}}
             }
@@ -339,7 +438,7 @@ proc read_liberty_pins {file} {
             continue
         }
         set inner [lindex $stack end 0]
-        if {[regexp {^\s*(\w+)\s*:\s*"?([^";]*)"?\s*;} $line -> attribute value] && $cell eq "lpm_slice"} {
+        if {[regexp {^\s*(\w+)\s*:\s*"?([^";]*)"?\s*;} $line -> attribute value] && $cell eq $::top} {
             if {$inner eq "pin" && $attribute eq "direction"} { dict set pins $pin direction $value }
             if {$inner eq "pin" && $attribute eq "clock" && $value eq "true"} { dict set pins $pin clock 1 }
             if {$inner eq "timing" && $attribute eq "related_pin"} { set related $value }
@@ -348,14 +447,14 @@ proc read_liberty_pins {file} {
         set closing [regexp -all {\}} $line]
         for {set index 0} {$index < $closing} {incr index} {
             if {![llength $stack]} { error "$file line $number: unbalanced brace" }
-            if {[lindex $stack end 0] eq "timing" && $cell eq "lpm_slice"} {
+            if {[lindex $stack end 0] eq "timing" && $cell eq $::top} {
                 dict with pins $pin { lappend arcs [list $related $type] }
             }
             set stack [lrange $stack 0 end-1]
         }
     }
     if {[llength $stack]} { error "$file: unbalanced braces at the end" }
-    if {![dict size $pins]} { error "$file: no cell lpm_slice with pins" }
+    if {![dict size $pins]} { error "$file: no cell $::top with pins" }
     return $pins
 }
 
@@ -456,6 +555,7 @@ foreach mode $modes {
 # Layout
 # ------------------------------------------------------------------------------
 
+# Top cells of the layout, and the instances of each macro in the top
 set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : ""}]
 if {$python eq ""} {
     fail "layout: PYTHON_EXE must name a Python with the klayout module"
@@ -467,14 +567,40 @@ import sys
 import klayout.db as db
 layout = db.Layout()
 layout.read(sys.argv[1])
-print(" ".join(sorted(cell.name for cell in layout.top_cells())))
-} $gds_file 2>@1
-} tops]} {
-    fail "layout: $gds_file could not be read: [lindex [split $tops "\n"] end]"
-} elseif {$tops ne "lpm_slice"} {
-    fail "layout: top cells are '$tops', not lpm_slice"
+tops = layout.top_cells()
+print("TOPS " + " ".join(sorted(cell.name for cell in tops)))
+counts = dict.fromkeys(sys.argv[2:], 0)
+for top in tops:
+    for instance in top.each_inst():
+        name = layout.cell(instance.cell_index).name
+        if name in counts:
+            counts[name] += instance.cell_inst.size()
+for name, count in counts.items():
+    print(f"MACRO {name} {count}")
+} $gds_file $match_master $nexthop_master 2>@1
+} output]} {
+    fail "layout: $gds_file could not be read: [lindex [split $output "\n"] end]"
 } else {
-    puts "check_views: layout top cell lpm_slice"
+    set tops ""
+    set placed {}
+    foreach line [split $output "\n"] {
+        if {[regexp {^TOPS (.*)$} $line -> tops]} continue
+        if {[regexp {^MACRO (\S+) (\d+)$} $line -> master number]} {
+            dict set placed $master $number
+        } else {
+            fail "layout: unparsed line from the layout reader: $line"
+        }
+    }
+    if {$tops ne $top} {
+        fail "layout: top cells are '$tops', not $top"
+    }
+    foreach master [list $match_master $nexthop_master] {
+        if {[count $placed $master] != [count $view_macros $master]} {
+            fail "layout: [count $placed $master] instances of $master in $top, the netlist has [count $view_macros $master]"
+        }
+    }
+    puts "check_views: layout top cell $tops, [count $placed $match_master] match macros and\
+        [count $placed $nexthop_master] next-hop macro"
 }
 
 if {[catch {exec bash scripts/check_withdrawn.sh $gds_file $lef_file $netlist_file $pg_file 2>@1} output]} {
@@ -488,8 +614,4 @@ if {[catch {exec bash scripts/check_withdrawn.sh $gds_file $lef_file $netlist_fi
     puts "check_views: no view names the withdrawn shape"
 }
 
-if {$failed} {
-    puts "check_views: FAIL, first fault: $first"
-    exit 1
-}
-puts "check_views: PASS"
+finish

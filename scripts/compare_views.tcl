@@ -38,21 +38,22 @@ proc time_design {} {
             read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]] 0]
         }
     }
-    read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
-    read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+    foreach macro $::env(PART_MACROS) {
+        read_liberty $platform/lib/NLDM/$macro.lib
+    }
 
     if {$design eq "flat"} {
         foreach lef [concat [glob $platform/lef/asap7_tech_*.lef] [glob $platform/lef/asap7sc7p5t_28_*_1x_*.lef] \
-                         [list $platform/lef/fakeram7_64x256.lef $platform/lef/fakeram_256x64.lef]] {
+                         [lmap macro $::env(PART_MACROS) {format %s/lef/%s.lef $platform $macro}]] {
             read_lef $lef
         }
         read_def $::env(COMPARE_DEF)
     } else {
         read_liberty $::env(COMPARE_MODEL)
         set top $::env(COMPARE_OUT).top.v
-        write_top $::env(COMPARE_NETLIST) $top
+        write_top $::env(COMPARE_NETLIST) $::env(COMPARE_TOP) $top
         read_verilog $top
-        link_design lpm_slice_top
+        link_design $::env(COMPARE_TOP)_top
     }
     # The parasitics come ahead of the constraints, as sign-off reads them,
     # since the original constraints choose their budget reference register
@@ -80,7 +81,7 @@ proc time_design {} {
                     set macro 0
                     foreach pin $ends {
                         if {[string first / [get_full_name $pin]] < 0} continue
-                        if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} { set macro 1 }
+                        if {[get_property [get_cells -of_objects $pin] ref_name] in $::env(PART_MACROS)} { set macro 1 }
                     }
                 }
             }
@@ -92,13 +93,13 @@ proc time_design {} {
 }
 
 # A one-instance top whose ports carry the block's names
-proc write_top {netlist file} {
+proc write_top {netlist block file} {
     set channel [open $netlist]
     set names {}
     set lines {}
     set inside 0
     while {[gets $channel line] >= 0} {
-        if {[regexp {^\s*module\s+lpm_slice\M} $line]} { set inside 1 }
+        if {[regexp "^\\s*module\\s+$block\\M" $line]} { set inside 1 }
         if {!$inside} continue
         if {[regexp {^\s*(input|output|inout)\s+(\[\d+:\d+\]\s*)?([A-Za-z_]\w*)\s*;} $line -> direction range name]} {
             if {$name ni {VDD VSS}} {
@@ -110,11 +111,11 @@ proc write_top {netlist file} {
         }
     }
     close $channel
-    if {![llength $names]} { error "compare_views: no ports of lpm_slice read from $netlist" }
+    if {![llength $names]} { error "compare_views: no ports of $block read from $netlist" }
     set out [open $file w]
-    puts $out "module lpm_slice_top ([join $names {, }]);"
+    puts $out "module ${block}_top ([join $names {, }]);"
     puts $out [join $lines "\n"]
-    puts $out "  lpm_slice u_block ([join [lmap name $names { format ".%s(%s)" $name $name }] {, }]);"
+    puts $out "  $block u_block ([join [lmap name $names { format ".%s(%s)" $name $name }] {, }]);"
     puts $out "endmodule"
     close $out
 }

@@ -1,5 +1,5 @@
 // ============================================================================
-// lpm_activity_window.sv   switching activity of lpm_slice over one window
+// lpm_activity_window.sv   switching activity of the part over one window
 // ============================================================================
 
 `timescale 1ns/1ps

@@ -3,14 +3,18 @@
 # ==============================================================================
 
 # Environment: PLATFORM_DIR, LAYOUT_DEF, LAYOUT_SPEF, SDC_FILE, SUSTAIN_VCD,
-# IDLE_VCD. Prints CLASS, WINDOW, RESIDUAL, GATE, TREE and UNGATED lines and
-# ends with "power_classes: PASS" or "power_classes: FAIL".
+# IDLE_VCD, PART_MACROS. Prints CLASS, WINDOW, RESIDUAL, GATE, TREE and
+# UNGATED lines and ends with "power_classes: PASS" or "power_classes: FAIL".
 
 foreach name {PLATFORM_DIR LAYOUT_DEF LAYOUT_SPEF SDC_FILE SUSTAIN_VCD IDLE_VCD} {
     if {![info exists ::env($name)] || ![file exists $::env($name)]} {
         puts "power_classes: FAIL $name not set or not found"
         exit 1
     }
+}
+if {![info exists ::env(PART_MACROS)] || ![llength $::env(PART_MACROS)]} {
+    puts "power_classes: FAIL PART_MACROS not set"
+    exit 1
 }
 set platform $::env(PLATFORM_DIR)
 
@@ -19,7 +23,7 @@ set platform $::env(PLATFORM_DIR)
 # ------------------------------------------------------------------------------
 
 foreach lef [concat [glob $platform/lef/asap7_tech_*.lef] [glob $platform/lef/asap7sc7p5t_28_*_1x_*.lef] \
-                 [list $platform/lef/fakeram7_64x256.lef $platform/lef/fakeram_256x64.lef]] {
+                 [lmap macro $::env(PART_MACROS) {format %s/lef/%s.lef $platform $macro}]] {
     read_lef $lef
 }
 foreach group {AO OA SIMPLE INVBUF SEQ} {
@@ -27,8 +31,9 @@ foreach group {AO OA SIMPLE INVBUF SEQ} {
         read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_TT_nldm_*.lib*]] 0]
     }
 }
-read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+foreach macro $::env(PART_MACROS) {
+    read_liberty $platform/lib/NLDM/$macro.lib
+}
 read_def $::env(LAYOUT_DEF)
 
 set ::clock_tree_built 1

@@ -1,15 +1,19 @@
 # ==============================================================================
-# window_power.tcl      typical cell power of lpm_slice over one window
+# window_power.tcl      typical cell power of the part over one window
 # ==============================================================================
 
-# Environment: PLATFORM_DIR, LAYOUT_DEF, LAYOUT_SPEF, SDC_FILE, ACTIVITY_VCD.
-# Prints one line "POWER cell_mw N macro_mw N total_mw N".
+# Environment: PLATFORM_DIR, LAYOUT_DEF, LAYOUT_SPEF, SDC_FILE, ACTIVITY_VCD,
+# PART_MACROS. Prints one line "POWER cell_mw N macro_mw N total_mw N".
 
 foreach name {PLATFORM_DIR LAYOUT_DEF LAYOUT_SPEF SDC_FILE ACTIVITY_VCD} {
     if {![info exists ::env($name)] || ![file exists $::env($name)]} {
         puts "POWER FAIL $name not set or not found"
         exit 1
     }
+}
+if {![info exists ::env(PART_MACROS)] || ![llength $::env(PART_MACROS)]} {
+    puts "POWER FAIL PART_MACROS not set"
+    exit 1
 }
 set platform $::env(PLATFORM_DIR)
 
@@ -18,7 +22,7 @@ set platform $::env(PLATFORM_DIR)
 # ------------------------------------------------------------------------------
 
 foreach lef [concat [glob $platform/lef/asap7_tech_*.lef] [glob $platform/lef/asap7sc7p5t_28_*_1x_*.lef] \
-                 [list $platform/lef/fakeram7_64x256.lef $platform/lef/fakeram_256x64.lef]] {
+                 [lmap macro $::env(PART_MACROS) {format %s/lef/%s.lef $platform $macro}]] {
     read_lef $lef
 }
 foreach group {AO OA SIMPLE INVBUF SEQ} {
@@ -26,8 +30,9 @@ foreach group {AO OA SIMPLE INVBUF SEQ} {
         read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_TT_nldm_*.lib*]] 0]
     }
 }
-read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+foreach macro $::env(PART_MACROS) {
+    read_liberty $platform/lib/NLDM/$macro.lib
+}
 read_def $::env(LAYOUT_DEF)
 
 set ::clock_tree_built 1

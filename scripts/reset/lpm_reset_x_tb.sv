@@ -1,8 +1,13 @@
 // ============================================================================
-// lpm_reset_x_tb.sv      control outputs of lpm_slice known after reset
+// lpm_reset_x_tb.sv      control outputs of the part known after reset
 // ============================================================================
 
 `timescale 1ns/1ps
+
+// Part under test
+`ifndef LPM_DUT
+`define LPM_DUT lpm_slice
+`endif
 
 module lpm_reset_x_tb;
 
@@ -39,7 +44,7 @@ module lpm_reset_x_tb;
     forever #(MGMT_PERIOD_NS / 2.0) mgmt_clk = ~mgmt_clk;
   end
 
-  lpm_slice dut (
+  `LPM_DUT dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .key_valid      (1'b0),

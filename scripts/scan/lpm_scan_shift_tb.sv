@@ -1,8 +1,13 @@
 // ============================================================================
-// lpm_scan_shift_tb.sv   scan shift through every chain of lpm_slice
+// lpm_scan_shift_tb.sv   scan shift through every chain of the part
 // ============================================================================
 
 `timescale 1ns/1ps
+
+// Part under test
+`ifndef LPM_DUT
+`define LPM_DUT lpm_slice
+`endif
 
 module lpm_scan_shift_tb;
 
@@ -22,7 +27,7 @@ module lpm_scan_shift_tb;
   // Design under test in shift
   // ==========================================================================
 
-  lpm_slice dut (
+  `LPM_DUT dut (
     .clk            (clk),
     .rst_n          (1'b1),
     .key_valid      (1'b0),

@@ -22,9 +22,13 @@ foreach line $lines {
     if {[string match {\*D_NET *} $line]} {
         break
     }
-    if {[regexp {^\*(\d+) (\S+)$} $line -> number name] && [string first $register $name] == 0} {
-        set index $number
-        break
+    # The derivative's names carry the slice instance in front.
+    if {[regexp {^\*(\d+) (\S+)$} $line -> number name]} {
+        set at [string first $register $name]
+        if {$at == 0 || ($at > 1 && [string range $name $at-2 $at-1] eq "\\.")} {
+            set index $number
+            break
+        }
     }
 }
 if {$index eq ""} {
