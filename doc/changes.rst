@@ -6,6 +6,59 @@
 LPM Forwarding Slice: Changes
 =====================================
 
+2.1 (not yet released)
+======================
+
+Adds ``lpm_slice_512``, a 512-entry part, beside the 768-entry ``lpm_slice``,
+which stays layout G2 of release 2.0 at both grades. The new part is signed
+off at 1.35 GHz on its layout D3 and frozen outline (run S41, SIGNOFF PASS
+with 28 checks), and both configurations of ``lpm_slice`` pass on the
+rebuilt G2 with the new testbench (S40). The clean-checkout ``make signoff``
+and the release runs of 2.1 have not been made, and the outline of the new
+part joins its limits as a goal at the release.
+
+* ``lpm_slice_512`` is a top of its own file with one ``lpm_slice``
+  (``u_slice``) at ``BANKS`` = 2, listed only in ``design_512.json``. Its
+  function, ports, registers, pipeline, modes, scan and branch clock gates
+  are those of ``lpm_slice``, and it has the product's clock only. ID reads
+  0x4C501200, and ENTRY from 512 to 1022 returns BAD_ENTRY.
+* Sign-off of the new part by ``signoff/lpm_slice_512.toml``, whose locked
+  limits differ from the product's in the cell ceiling (23,000) and the
+  next-hop macro, with no outline goal yet and no standing fault.
+* At 512 entries the next-hop table is one ``fakeram7_128x64``, with the
+  pointer of entry ``e`` in lane ``e[8:7]`` of word ``e[6:0]``. The map is
+  generated on the size, and the 768-entry map is unchanged.
+* The next-hop wrapper module is replaced by the generate block
+  ``u_nexthop`` of the result unit, which picks the macro by depth and keeps
+  its clock gate. The macro is ``u_result.u_nexthop.u_ram`` in both parts.
+* The design descriptions list the sources and macros, and ``rtl/files.f``
+  is gone. Synthesis takes the top, files and macros from the description,
+  and ``PART`` (768 or 512) selects what make builds, the new part into
+  ``build/synth_512``, ``build/flow_512`` and ``build/views_512``.
+* ``make layouts`` builds both parts side by side. ``make signoff`` builds
+  both layouts and views, runs the three configurations side by side and
+  then the project's checks of each part.
+* ``lpm_slice`` is unchanged. At three banks synthesis gives release 2.0's
+  netlist byte for byte, the layout rebuilt with this release's scripts
+  gives G2's final DEF and netlist, and equivalence proves the RTL equal to
+  release 2.0's synthesized and routed netlists.
+* The new part has a spine floorplan on an outline of its own, 252.288 x
+  157.680 um, sized from its first placement at 56% and frozen there, and
+  pins of its own in ``flow/pin_positions_512.tcl``, written by
+  ``scripts/pin_plan.py`` and held by the floorplan check. A placement region keeps the register port at the
+  south end of the spine (layouts D2 and D3).
+* The testbench names its device by the define ``LPM_DUT`` and has its own
+  model of ``fakeram7_128x64``. It adds a command for every ENTRY from the
+  entry count to 1022, four pointers sharing next-hop words in the
+  ``columns`` run, ENTRY 1023 in the random runs, a SET_POINTER 1023 pending
+  across a management reset, and a check that results in test mode are all
+  alike.
+* The new RTL draws new mutant sets. ``lpm_slice`` gives 29 of 30 (the
+  next-hop macro's enable held at 1 survives) and 20 of 20, and
+  ``lpm_slice_512`` 29 of 30 and 20 of 20 in S41.
+* Review cases R8-1 to R8-4 of LPM Forwarding Slice: Design Review,
+  section 8.
+
 2.0
 ===
 

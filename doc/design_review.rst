@@ -665,3 +665,96 @@ The following weaknesses remain open in release 2.0.
   acknowledge at the core, without the register port's launch cycle. It is
   therefore stricter than the interface, and its counterexample, a load at
   the capture, would still meet the interface.
+
+8. Review of Release 2.1
+========================
+
+The plan of release 2.1, the 512-entry part ``lpm_slice_512`` beside the
+768-entry part, was reviewed in the same way. The cases found are listed in
+the following table, with the fix now in LPM Forwarding Slice:
+Specification and the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 27 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R8-1
+     - The next-hop pointers did not fit the ``fakeram7_128x64`` as mapped.
+       With the pointer of entry ``e`` in lane ``e / 256`` of word
+       ``e % 256``, entry 128 wraps onto word 0 of the 128-word macro and
+       overwrites the pointer of entry 0, and lane 3, which every write sets
+       to 0, holds no pointer.
+     - Serious
+     - At 512 entries the pointer of entry ``e`` is lane ``e[8:7]`` of word
+       ``e[6:0]``. The combine stage forms the lane from the bank and bit 7
+       of the hit column, the update unit from the entry, and the lane merge
+       keeps every lane that it does not write. The map is generated on the
+       size, and that of 768 entries is unchanged.
+     - The four-lane case of the ``columns`` run (entries ``e``, ``e`` + 128,
+       ``e`` + 256 and ``e`` + 384 with four pointers, each read back after
+       every write), and the equivalence of the 768-entry netlist with
+       release 2.0's together with the rebuild of G2
+   * - R8-2
+     - The size and top name of the new part could not reach the testbench,
+       synthesis or sign-off. The testbench named its device ``lpm_slice``,
+       and synthesis took its top as ``lpm_slice`` and its files from
+       ``rtl/files.f``, so none of them could be given a slice of two
+       banks.
+     - Serious
+     - A top of its own file, ``lpm_slice_512``, with one ``lpm_slice`` at
+       ``BANKS`` = 2. The testbench names its device by the define
+       ``LPM_DUT``, synthesis takes the top, files and macros from the
+       design description, and the netlist is flat under the new name.
+     - The testbench runs of the new part, which read 512 entries from ID,
+       and the view check, which requires the cell ``lpm_slice_512`` with
+       twelve match macros and no module ``lpm_slice``
+   * - R8-3
+     - A testbench check aimed at the mutant of the result enable's reset
+       term would have to check the result fields while ``result_valid`` is
+       0, which LPM Forwarding Slice: Interface leaves unspecified.
+     - Minor
+     - None in the design. Only the extra testbench of the result fields
+       catches the mutant, and it stays the listed survivor of the release
+       draw on ``lpm_slice``.
+     - The mutant check of every release run, and the survivor listed in
+       the README
+   * - R8-4
+     - The plan's outline figures were off. The stack of three match macros
+       is 141.36 um high with its gaps, not 140.4 um. At 0.131 um2 a cell,
+       11,500 cells take about 1,500 um2, so the core comes to about
+       36,700 um2 (242 x 151 um), with a spine of about 43 um that must keep
+       at least 21 um for the next-hop macro and its halos.
+     - Minor
+     - The plan's figures were corrected, and the outline is measured at the
+       first placement and frozen there.
+     - The first placement of the new part (Runs D1 to D3 and S39 to S41:
+       the 512-Entry Part, section 3) and the floorplan check. The check
+       failed on the first outline, which the synthesized netlist sized at
+       56% and which read 57.07% at placement, and passes at 55.49% on the
+       frozen outline, 3.6% larger than the corrected figure
+
+Release 2.1 also closes three of the cases that the testbench of release
+1.2 left open (section 6). The BAD_ENTRY range of two banks is simulated on
+``lpm_slice_512``, the random runs name ENTRY 1023, and a SET_POINTER with
+ENTRY 1023 is left pending across a management reset.
+
+The following weaknesses remain open in release 2.1.
+
+* The configuration of ``lpm_slice_512`` plants no standing fault. The
+  project's checks and their self-test run on it, and the self-test plants
+  each of its cases there.
+* The one surviving mutant of each part only raises power, the next-hop
+  macro's enable held at 1 in ``lpm_slice`` and a match macro's clock gate
+  enable held at 1 in ``lpm_slice_512``. The testbench, which watches the
+  ports alone, cannot see either.
+* The worst hold path of ``lpm_slice_512`` reads +4.3 ps at FF (S41), on
+  the core reset synchronizer's second stage, whose output stage the ECO
+  stage put behind a clock buffer to bring it to the mean arrival. The
+  pair was not moved together, so the buffer's delay comes off the hold of
+  the stage between them.
+* A stopped ``clk`` with a nonzero miss pointer is still not exercised.

@@ -16,55 +16,69 @@ eight scan chains. It is timed at SS, 0.63 V, 100 C, and for hold also at
 FF. Its ports, registers and reset behaviour are specified in LPM Forwarding
 Slice: Interface, and its structure in LPM Forwarding Slice: Specification.
 
-This document covers release 2.0. One layout, G2, is signed off at two core
-clocks, 1.35 GHz for the product and 1.5 GHz for the speed grade, each
-against its own constraints. The function is that of release 1.2, whose miss
-pointer is now built by the normal flow, and the ports, pins, pin order and
-outline are those of release 1.0. The measured figures of sections 5, 6, 8, 9
-and 11 are those of G2, and section 14 is the history of release 1.2.
+Release 2.1 adds a second block, ``lpm_slice_512``, with 512 entries, twelve
+match macros and a smaller next-hop macro on an outline and pins of its own.
+Its ports, registers, clocks, resets and scan chains are those of
+``lpm_slice``, and it runs at the product's core clock only.
+
+This document covers release 2.1. ``lpm_slice`` is layout G2 of release 2.0,
+signed off at two core clocks, 1.35 GHz for the product and 1.5 GHz for the
+speed grade, each against its own constraints. Its function is that of
+release 1.2, whose miss pointer is now built by the normal flow, and its
+ports, pins, pin order and outline are those of release 1.0. The measured
+figures of sections 5, 6, 8, 9 and 11 are those of G2, section 14 is the
+history of release 1.2, and section 15 covers ``lpm_slice_512`` on its
+layout D3.
 
 2. Hand-off Views
 =================
 
-``make views`` writes the views from the routed layout of ``make layout``
-into ``build/views/``, as listed in the following table. One set serves both
-grades, apart from the plain constraint files, of which each mode has one for
-each grade.
+``make views`` writes the views of the part that ``PART`` selects from the
+routed layout of ``make layout``, those of ``lpm_slice`` into
+``build/views/`` and those of ``lpm_slice_512`` (``make views PART=512``)
+into ``build/views_512/``. Each file carries its part's cell name, as listed
+in the following table. The set of ``lpm_slice`` serves both grades, apart
+from the plain constraint files, of which each mode has one for each grade.
 
-============================ =================================================
-File                         Content
-============================ =================================================
-``lpm_slice.gds``            Layout of the block, with the macros as empty cells
-``lpm_slice.lef``            Abstract with pins, supply pins and obstructions
-``lpm_slice_SS.lib``         Timing model at the slow corner, both grades
-``lpm_slice_TT.lib``         Timing model at the typical corner, both grades
-``lpm_slice_FF.lib``         Timing model at the fast corner, both grades
-``lpm_slice.v``              Routed netlist for timing and simulation, with the
-                             scan chains stitched and without the fill, decap
-                             and tap cells, which have no timing view
-``lpm_slice_pg.v``           Routed netlist with supply ports and every
-                             physical cell, for the top's LVS
-``lpm_slice.spef``           Parasitics extracted from the routed layout
-``lpm_slice_func_1350.sdc``  Functional mode of the product, plain SDC
-``lpm_slice_func_1500.sdc``  Functional mode of the speed grade, plain SDC
-``lpm_slice_shift_1350.sdc`` Scan shift mode of the product, plain SDC
-``lpm_slice_shift_1500.sdc`` Scan shift mode of the speed grade, plain SDC
-``lpm_slice.sdc``            Functional constraints used to write the timing
-                             models
-============================ =================================================
+================================ ================================ =============================================
+``build/views``                  ``build/views_512``              Content
+================================ ================================ =============================================
+``lpm_slice.gds``                ``lpm_slice_512.gds``            Layout of the block, with the macros as empty
+                                                                  cells
+``lpm_slice.lef``                ``lpm_slice_512.lef``            Abstract with pins, supply pins and
+                                                                  obstructions
+``lpm_slice_SS.lib``             ``lpm_slice_512_SS.lib``         Timing model at the slow corner
+``lpm_slice_TT.lib``             ``lpm_slice_512_TT.lib``         Timing model at the typical corner
+``lpm_slice_FF.lib``             ``lpm_slice_512_FF.lib``         Timing model at the fast corner
+``lpm_slice.v``                  ``lpm_slice_512.v``              Routed netlist for timing and simulation,
+                                                                  with the scan chains stitched and without
+                                                                  the fill, decap and tap cells, which have no
+                                                                  timing view
+``lpm_slice_pg.v``               ``lpm_slice_512_pg.v``           Routed netlist with supply ports and every
+                                                                  physical cell, for the top's LVS
+``lpm_slice.spef``               ``lpm_slice_512.spef``           Parasitics extracted from the routed layout
+``lpm_slice_func_1350.sdc``      ``lpm_slice_512_func_1350.sdc``  Functional mode at 1.35 GHz, plain SDC
+``lpm_slice_func_1500.sdc``      .                                Functional mode of the speed grade, plain SDC
+``lpm_slice_shift_1350.sdc``     ``lpm_slice_512_shift_1350.sdc`` Scan shift mode at 1.35 GHz, plain SDC
+``lpm_slice_shift_1500.sdc``     .                                Scan shift mode of the speed grade, plain SDC
+``lpm_slice.sdc``                ``lpm_slice_512.sdc``            Functional constraints used to write the
+                                                                  timing models
+================================ ================================ =============================================
 
 Each timing model is written in a session that loads the one corner alone,
 because a session with several corners gives every model the slow clock to
-output delays. The models are written once, from the speed grade's plain
-functional constraints without ``set_driving_cell`` (``lpm_slice.sdc``), so
-the drive of a clock port is not counted into every arc. Their arcs do not
-depend on the clock period, so the same three models serve both grades. An SS
-model written from the product's constraints was byte-identical to the one
-delivered. The TT and FF models were not compared in that way. The macros have
-a typical view only, which serves all three corners, so every arc that passes
-a macro is an estimate. The models leave out the path exceptions that name an
-end point or a through point, such as the bounds on the reset inputs, so they
-can be tighter than the block.
+output delays. The models are written once, from the plain functional
+constraints of the layout's clock without ``set_driving_cell``
+(``lpm_slice.sdc`` from the speed grade's, ``lpm_slice_512.sdc`` from the
+product's), so the drive of a clock port is not counted into every arc. Their
+arcs do not depend on the clock period, so the same three models serve both
+grades of ``lpm_slice``. An SS model written from the product's constraints
+was byte-identical to the one delivered. The TT and FF models were not
+compared in that way. The macros have a typical view only, which serves all
+three corners, so every arc that passes a macro is an estimate. The models
+leave out the path exceptions that name an end point or a through point,
+such as the bounds on the reset inputs, so they can be tighter than the
+block.
 
 The four plain constraint files are written by ``make views`` from each
 grade's period file read ahead of ``constraints/func.sdc`` or
@@ -78,23 +92,28 @@ between ``clk`` and ``mgmt_clk``. The port budgets are the same in both
 between the clocks follow the grade. The top must use the files of the grade
 that it builds.
 
-``make check-views`` reads every view back and fails unless the abstract's
-size equals the die, every signal pin lies on its edge of section 3 on M5, the
-supply pins lie on M8 and M9 only, each timing model holds every port with the
-arcs of its clock, the netlist and both constraint files of the grade load in
-static timing with no unmatched object and no unconstrained endpoint, and the
-GDS's top cell is ``lpm_slice`` and no view names the withdrawn shape. It was
-seen to fail on an abstract with ``clk`` moved to the south edge, and a
-standing fault of the sign-off configurations repeats that case. ``make
-checks`` runs it once for each grade, and it passed for both on the views of
-G2.
+``make check-views`` reads every view of one part back and fails unless the
+abstract's size equals the die, every signal pin lies on its edge of section 3
+on M5, the supply pins lie on M8 and M9 only, each timing model holds every
+port with the arcs of its clock, the netlist and both constraint files of the
+grade load in static timing with no unmatched object and no unconstrained
+endpoint, the GDS's top cell is the part's cell name, and no view names the
+withdrawn shape. For ``lpm_slice_512`` it also requires the twelve match
+macros and no module ``lpm_slice`` in the netlist. It was seen to fail on an
+abstract with ``clk`` moved to the south edge, and a standing fault of the
+sign-off configurations of ``lpm_slice`` repeats that case. ``make checks``
+runs it once for each grade, and it passed for both on the views of G2. No
+run of it on the views of ``lpm_slice_512`` is recorded yet.
 
-The kit has no layout for the fakeram macros, so ``lpm_slice.gds`` holds each
-of them as an empty cell of its own name. The layouts of the two shapes must
-be merged in at the chip level.
+The kit has no layout for the fakeram macros, so each part's GDS holds each
+of them as an empty cell of its own name. The layouts of the macro shapes
+must be merged in at the chip level.
 
 3. Outline and Pins
 ===================
+
+This section gives the outline and pins of ``lpm_slice``. Those of
+``lpm_slice_512`` are given in section 15.2.
 
 The outline is a rectangle 1.6 times as wide as it is high. Its size is fixed
 at RTL freeze at 304.128 x 190.080 um (die), with the core 2.16 um inside it,
@@ -338,7 +357,8 @@ Liberty and these budgets, so the drop is an estimate in that part.
 10. Memory Plan
 ===============
 
-The block contains 19 macros of two shapes, as listed in the following table.
+``lpm_slice`` contains 19 macros of two shapes, as listed in the following
+table. The macros of ``lpm_slice_512`` are given in section 15.1.
 
 ==================== ===== ============ =====================================
 Macro                Count Words x bits Use
@@ -501,3 +521,114 @@ gate still hangs below the north branch gate and is shut at idle, but the
 placement, clock tree and scan chains of G2 are new, and the views of
 section 2 replace those of E3. A top built on the views of release 1.2 must
 take all the views of release 2.0, not some of them.
+
+15. The 512-Entry Part
+======================
+
+15.1 Block
+----------
+
+``lpm_slice_512`` is a hard block of one level on ASAP7, built from the RTL of
+``lpm_slice`` at two banks and signed off at 1.35 GHz on layout D3 (run S41).
+Release 2.1, which brings it, is not yet released. Its netlist and views are
+flat under its own cell name and hold no module ``lpm_slice``, and every
+flat instance name starts with ``u_slice.``. The block contains 13 macros, as
+listed in the following table.
+
+==================== ===== ============ ===========================================================
+Macro                Count Words x bits Instance
+==================== ===== ============ ===========================================================
+``fakeram7_64x256``  12    64 x 256     ``u_slice.u_bank[b].u_match.u_field[f].u_match_ram.u_ram``
+``fakeram7_128x64``  1     128 x 64     ``u_slice.u_result.u_nexthop.u_ram``
+==================== ===== ============ ===========================================================
+
+Its ports, registers, resets, clocks and scan chains follow sections 5, 7, 8
+and 12, apart from the figures measured on G2. ``clk`` has the product's
+period only, so the speed grade's files have no counterpart in
+``build/views_512``. Software tells the parts apart by the ``ENTRIES`` field
+of ID (LPM Forwarding Slice: Interface, section 4.2).
+
+15.2 Outline and pins
+---------------------
+
+The die is 252.288 x 157.680 um, with the core 2.16 um inside it, as the
+``SIZE`` line of ``lpm_slice_512.lef`` gives it. Its derivation is in LPM
+Forwarding Slice: Specification, section 15.4. The floorplan of layout D3 is
+shown below (``make floorplan-picture PART=512``). Each bank stands in two
+columns beside its own channel at one side edge, and the spine between the
+banks holds the shared logic, the next-hop macro at its north-east corner,
+the clock entry at its north end and the register port at its south end.
+
+.. image:: floorplan_512.png
+   :width: 600
+   :alt: floorplan of lpm_slice_512 with two banks, the spine and the pin groups
+
+The pins of ``lpm_slice_512`` are its own, placed from
+``flow/pin_positions_512.tcl``, and the blocks that abut it must be drawn to
+them. Those of ``lpm_slice`` stay where ``flow/pin_positions.tcl`` places
+them (section 3). As in ``lpm_slice``, the key and result pins, ``clk`` and
+``rst_n`` lie on the north edge and the register port, management and scan
+pins on the south edge, all on M5. The order and span of each group are given
+in LPM Forwarding Slice: Specification, section 15.5, and the exact positions
+are those of the LEF.
+
+15.3 Timing and power
+---------------------
+
+The port budgets and loads of section 6 apply unchanged, and the plain
+constraint files take their clock arrivals from D3. Run S41 and the
+project's checks on D3 measured the figures listed in the following table.
+
+========================================= ==================================
+Figure                                    D3
+========================================= ==================================
+Setup slack, func, SS                     +62.0 ps (S41)
+Hold slack, func, FF                      +4.3 ps (S41)
+Port registers from the mean arrival, SS  13.6 ps (``clk``), 17.2 ps
+                                          (``mgmt_clk``) (S41)
+Clock arrival at SS, mean of registers    332.6 ps (``clk``), 155.0 ps
+                                          (``mgmt_clk``)
+Clock arrival at FF, mean of registers    169.7 ps (``clk``), 77.1 ps
+                                          (``mgmt_clk``)
+Match and next-hop macros from the mean   48.8 ps early at SS, 24.9 ps at FF
+Static IR drop, VDD / VSS                 1.14% / 1.37% (S41)
+Left for the top grid                     1.63%
+Power of the workload at TT               56.52 mW, of which macros 54.29 mW
+                                          (S41)
+========================================= ==================================
+
+The worst setup paths end at clock gate enables, timed against the gate's
+clock pin. The worst hold path is the core reset synchronizer's second
+stage, whose clock the ECO stage delayed by a buffer to bring the port
+registers to the mean arrival. A top must keep the 10 ps hold uncertainty
+of section 6 at ``rst_n`` and the key inputs, because the key inputs' hold
+into their ingress registers reads +9.9 ps at FF. The analysis budgets 3 mW
+for each match macro and 2 mW for the next-hop macro, 38 mW in all, and the
+macro power rests on their Liberty and these budgets, so the drop and the
+power are estimates in that part.
+
+15.4 Both parts in one library
+------------------------------
+
+``lpm_slice`` and ``lpm_slice_512`` can stand in one library. Their cell
+names differ, and each view names the cell of its own part (the abstract's
+macro, the timing models' cell, the GDS top cell and the netlist module). The
+netlist of ``lpm_slice_512`` is flat and holds no module ``lpm_slice``, so
+the netlists of both parts can be read together without a module defined
+twice. The two
+parts share ``fakeram7_64x256``, and each has its own next-hop macro, so a
+chip that holds both needs the views of all three macro shapes. The view
+check reads the views of one part at a time.
+
+15.5 Checks of the views
+------------------------
+
+``make checks PART=512`` ran the view check of section 2 on
+``build/views_512``: the netlist holds the flat module ``lpm_slice_512``
+alone, with twelve match macros in two banks and one ``fakeram7_128x64``,
+the abstract, the three timing models and the GDS top cell carry the same
+name and 174 pins on their sides, both modes load in static timing, and no
+view names the withdrawn shape. ``make compare-views PART=512`` found the
+timing models within 5.2 ps of the flat block at every corner. The limits of
+the views in section 13 hold for ``lpm_slice_512`` as well, and its plain
+constraint files hold for layout D3 only.

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. interface.rst        ports, registers and commands of lpm_slice
+.. interface.rst        ports, registers and commands of the LPM slice
 .. ============================================================================
 
 =====================================
@@ -9,33 +9,37 @@ LPM Forwarding Slice: Interface
 1. Overview
 ===========
 
-``lpm_slice`` looks up a 32-bit IPv4 destination address in a table of up to
-``ENTRIES`` = 256 x ``BANKS`` disjoint route prefixes (768 with ``BANKS`` = 3)
-and returns the 16-bit next-hop pointer of the one entry that matches, or the
-miss pointer when no entry matches. It accepts one key in every ``clk`` cycle
-on a valid/ready link and returns each result exactly 7 cycles after the key
-was accepted on a valid-only link. The table and the miss pointer are changed
-by commands written over a four-phase register port on the asynchronous
-management clock ``mgmt_clk``.
+The slice looks up a 32-bit IPv4 destination address in a table of
+``ENTRIES`` disjoint route prefixes, 768 in the part ``lpm_slice`` and 512 in
+``lpm_slice_512``, and returns the 16-bit next-hop pointer of the one entry
+that matches, or the miss pointer when no entry matches. It accepts one key
+in every ``clk`` cycle on a valid/ready link and returns each result exactly 7
+cycles after the key was accepted on a valid-only link. The table and the
+miss pointer are changed by commands written over a four-phase register port
+on the asynchronous management clock ``mgmt_clk``.
 
 Everything that a user of the block can observe is defined here. The internal
 structure is described in the specification.
 
-This document describes release 2.0, whose ports, registers and commands
-are those of release 1.2. The core clock is 1.35 GHz (0.740 ns) for the
-product and 1.5 GHz (0.666 ns) for the speed grade. Every figure in this
-document that is given in cycles, the latency and the hold-offs included,
-holds at both clocks, and REVISION in ID stays 1. Release 1.2 added the miss
-pointer, which SET_POINTER and READ reach with ENTRY 1023, and the REVISION
-field. With the miss pointer at 0 the slice behaves at its key, result and
-register ports exactly as release 1.1, apart from those two commands and the
-ID value.
+This document describes release 2.1, whose ports, registers and commands
+are those of release 1.2. Release 2.1 adds ``lpm_slice_512``, which behaves
+as ``lpm_slice`` at every port apart from ``ENTRIES``, the ID value and the
+range of ENTRY that names an entry (sections 4.2 and 5.3). The core clock of
+``lpm_slice`` is 1.35 GHz (0.740 ns) for the product and 1.5 GHz (0.666 ns)
+for the speed grade, and ``lpm_slice_512`` runs at 1.35 GHz only. Every
+figure in this document that is given in cycles, the latency and the
+hold-offs included, holds at both clocks and in both parts, and REVISION in
+ID stays 1. Release 1.2 added the miss pointer, which SET_POINTER and READ
+reach with ENTRY 1023, and the REVISION field. With the miss pointer at 0 the
+slice behaves at its key, result and register ports exactly as release 1.1,
+apart from those two commands and the ID value.
 
 2. Ports
 ========
 
-All ports of ``lpm_slice`` are listed in the following table. Inputs are
-sampled on the rising edge of the named clock, and outputs change after it.
+The ports, which are the same in both parts, are listed in the following
+table. Inputs are sampled on the rising edge of the named clock, and outputs
+change after it.
 
 =================== ===== ===== ========= ==========================================
 Port                Dir   Width Clock     Function
@@ -144,7 +148,7 @@ write to it is acknowledged and has no effect. Bits not listed read as 0.
 ======= ============ ===== ========== ==========================================================
 Address Name         Type  Reset      Fields
 ======= ============ ===== ========== ==========================================================
-0x00    ID           RO    0x4C501300 [31:16] 0x4C50, [15:12] REVISION, [9:0] ``ENTRIES``
+0x00    ID           RO    by part    [31:16] 0x4C50, [15:12] REVISION, [9:0] ``ENTRIES``
 0x04    PREFIX       RW    0          [31:0] prefix of INSERT, bit 31 first
 0x08    LENGTH       RW    0          [5:0] prefix length of INSERT
 0x0C    ENTRY        RW    0          [9:0] entry of DELETE, SET_POINTER and READ, 1023 for
@@ -155,11 +159,21 @@ Address Name         Type  Reset      Fields
 0x1C    CONTROL      RW1C  1          [0] CORE_RESET, see section 6
 ======= ============ ===== ========== ==========================================================
 
-The ID value is given for ``BANKS`` = 3. REVISION is 1 from release 1.2 on
-and 0 in release 1.1, whose parts read 0x4C500300. A write to a read-only
-register has no effect. The Reset column gives the value
-after a management reset, except for CONTROL, which a management reset does
-not change and which is 1 after power-up (section 6.1).
+The ID value of each part is given in the following table. Bits 11 and 10
+read 0, and software tells the parts apart by ``ENTRIES``.
+
+================= ========= ==========
+Part              ENTRIES   ID
+================= ========= ==========
+``lpm_slice``     768       0x4C501300
+``lpm_slice_512`` 512       0x4C501200
+================= ========= ==========
+
+REVISION is 1 from release 1.2 on and 0 in release 1.1, whose parts read
+0x4C500300. A write to a read-only register has no effect. The Reset column
+gives the value after a management reset, except for CONTROL, which a
+management reset does not change and which is 1 after power-up (section
+6.1).
 
 5. Commands
 ===========
@@ -233,11 +247,21 @@ Bits of PREFIX beyond the first LENGTH bits are ignored. An INSERT with
 LENGTH above 32 returns BAD_LENGTH. INSERT checks LENGTH before looking for a
 free entry, and it takes no ENTRY.
 
-DELETE, SET_POINTER and READ with ENTRY from ``ENTRIES`` to 1022 return
-BAD_ENTRY, and so does DELETE with ENTRY 1023. The range is 768 to 1022 with
-``BANKS`` = 3 and 512 to 1022 with ``BANKS`` = 2. SET_POINTER and READ with
-ENTRY 1023 act on the miss pointer and return OK. In release 1.1 every ENTRY
-at or above ``ENTRIES``, 1023 included, returned BAD_ENTRY.
+The ENTRY argument of DELETE, SET_POINTER and READ falls in one of the three
+ranges given in the following table.
+
+======================= ============= ================= =========================================
+ENTRY                   ``lpm_slice`` ``lpm_slice_512`` Outcome
+======================= ============= ================= =========================================
+Below ``ENTRIES``       0 to 767      0 to 511          Names an entry
+``ENTRIES`` to 1022     768 to 1022   512 to 1022       BAD_ENTRY
+1023                    1023          1023              SET_POINTER and READ act on the miss
+                                                        pointer and return OK. DELETE returns
+                                                        BAD_ENTRY
+======================= ============= ================= =========================================
+
+In release 1.1 every ENTRY at or above ``ENTRIES``, 1023 included, returned
+BAD_ENTRY.
 
 5.4 Effect on lookups
 ---------------------

@@ -46,23 +46,30 @@ entry returns in place of 0, by a functional ECO on the routed layout F22 of
 release 1.1 (section 13). In release 2.0 the miss pointer is part of the RTL
 and is built by the normal flow, and the function is that of release 1.2.
 
+Release 2.1 adds a 512-entry part, ``lpm_slice_512``, beside the 768-entry
+``lpm_slice``. It is the same RTL at two banks, with the function, ports,
+registers and pipeline of ``lpm_slice``, a smaller next-hop macro, and a
+layout, outline and pins of its own (section 15). Where this specification
+gives a single figure or instance name, it is that of ``lpm_slice``.
+
 2. Parameters and Sizes
 =======================
 
-The sizes follow from one parameter, as listed in the following table.
+The sizes follow from one parameter, ``BANKS``, which takes 2 or 3 and is 3
+by default. The sizes of the two parts are listed in the following table.
 
-=================== =========================== ==========================================
-Name                Value                       Meaning
-=================== =========================== ==========================================
-``BANKS``           2 or 3, default 3           Match banks of 256 entries each
-``ENTRIES``         256 x ``BANKS`` (768)       Table entries
-Key fields          6                           One match macro per field in each bank
-Match macros        6 x ``BANKS`` (18)          ``fakeram7_64x256``
-Next-hop macro      1                           ``fakeram_256x64``, four lanes of 16 bits
-=================== =========================== ==========================================
+=================== ===================== ===================== =========================================
+Item                ``lpm_slice``         ``lpm_slice_512``     Meaning
+=================== ===================== ===================== =========================================
+``BANKS``           3                     2                     Match banks of 256 entries each
+``ENTRIES``         768                   512                   Table entries, 256 x ``BANKS``
+Key fields          6                     6                     One match macro per field in each bank
+Match macros        18                    12                    ``fakeram7_64x256``, 6 x ``BANKS``
+Next-hop macro      ``fakeram_256x64``    ``fakeram7_128x64``   Four lanes of 16 bits a word (section 5.4)
+=================== ===================== ===================== =========================================
 
-The entry count is 768 (``BANKS`` = 3). The first synthesis of the RTL, at
-the SS corner, gives 15,711 cells, which take 2,055.6 um2 of standard cells
+The entry count of ``lpm_slice`` is 768 (``BANKS`` = 3). The first synthesis
+of the RTL, at the SS corner, gives 15,711 cells, which take 2,055.6 um2 of standard cells
 beside 28,712 um2 of macros (by their LEF outlines). That is below the 18,000
 to 25,000 cells that the plan estimated and far below the estimate of 72,000
 instances. ``BANKS`` = 3 is the top of its range and the size nearest the
@@ -74,14 +81,24 @@ that of release 1.1 (layout F22), with the branch clock gates, to 16,968
 release 2.0, with the miss pointer, synthesized at 0.666 ns to 16,369 cells
 (runs S28 and S35). The cell limit is 34,000, twice the planned size, and
 the size check holds the synthesized netlist to 1.5 times the limit (51,000
-cells).
+cells). The RTL of release 2.1 gives the same netlist at three banks
+(section 15.2).
+
+``lpm_slice_512`` has a cell limit of its own, 23,000, twice the plan's
+estimate of 11,500 cells at two banks. Its first synthesis is given in
+section 15.3.
 
 3. Units
 ========
 
-The RTL is SystemVerilog with one module per file. The modules are listed in
-the following table, with their instances where the floorplan, scan or sign-off
-scripts refer to them.
+The RTL is SystemVerilog with one module per file. Each part's design
+description (``design.json`` and ``design_1500.json`` for ``lpm_slice``,
+``design_512.json`` for ``lpm_slice_512``) lists its source files and
+macros, and synthesis takes the top, the files and the macros from it. The
+modules are listed in the following table, with their instances where the
+floorplan, scan or sign-off scripts refer to them. The instance names are
+those of ``lpm_slice``. In ``lpm_slice_512`` each of them starts with
+``u_slice.``.
 
 .. list-table::
    :header-rows: 1
@@ -90,8 +107,12 @@ scripts refer to them.
    * - Module
      - Instances
      - Function
+   * - ``lpm_slice_512``
+     - top of the 512-entry part
+     - One ``lpm_slice`` (``u_slice``) with ``BANKS`` = 2, every port passed
+       through
    * - ``lpm_slice``
-     - top
+     - top of the 768-entry part, ``u_slice`` in ``lpm_slice_512``
      - Parameter ``BANKS``, the units and the reset synchronizers
    * - ``lpm_key_ingress``
      - 1
@@ -110,11 +131,10 @@ scripts refer to them.
      - Encodes a bank's hit vector into any, multi and an 8-bit column
    * - ``lpm_result``
      - 1, ``u_result``
-     - Combines the banks, addresses the next-hop macro, selects the lane,
-       result register with the miss term
-   * - ``lpm_nexthop_ram``
-     - 1, ``u_result.u_nexthop``
-     - Wrapper of ``fakeram_256x64``
+     - Combines the banks, forms the next-hop word and lane, selects the
+       lane, result register with the miss term. The next-hop macro and its
+       clock gate are in the generate block ``u_nexthop``, which picks
+       ``fakeram_256x64`` or ``fakeram7_128x64`` by depth
    * - ``lpm_update``
      - 1
      - Command sequencer, free-entry search, column writer, valid set and
@@ -248,10 +268,25 @@ of every row of the bank's six field macros, valid flop ``e % 256`` and hit bit
 5.4 Next-hop word and lane
 --------------------------
 
-The pointer of entry ``e`` is lane ``e / 256`` of word ``e % 256`` of the
-next-hop macro, which is bits ``16 x lane + 15`` down to ``16 x lane``. Every
-write of a word sets lane 3 (bits 63 to 48) to 0. A lookup that hits column
-``c`` of bank ``b`` therefore reads word ``c`` and selects lane ``b``.
+A word of the next-hop macro holds four 16-bit lanes, lane ``l`` being bits
+``16 x l + 15`` down to ``16 x l``. The word and lane of each entry depend on
+the size, which the RTL reads from ``BANKS``, as given in the following table.
+
+================================ ======================= ==================================
+Item                             ``lpm_slice``           ``lpm_slice_512``
+================================ ======================= ==================================
+Macro                            ``fakeram_256x64``      ``fakeram7_128x64``
+Word of entry ``e``              ``e[7:0]``              ``e[6:0]``
+Lane of entry ``e``              ``e[9:8]``              ``e[8:7]``
+Lanes holding pointers           0 to 2                  0 to 3
+Hit in bank ``b``, column ``c``  word ``c``, lane ``b``  word ``c[6:0]``, lane ``{b, c[7]}``
+================================ ======================= ==================================
+
+In ``lpm_slice`` lane 3 holds no pointer, and every write of a word sets it
+to 0. In ``lpm_slice_512`` the 128 words hold exactly 512 pointers, so every
+lane is in use and a write keeps the three lanes that it does not replace.
+The combine stage forms the lane of a lookup from the hitting bank and, at
+two banks, bit 7 of its column. The update unit forms it from the entry.
 
 6. Update Sequences
 ===================
@@ -279,8 +314,8 @@ An INSERT of entry ``e`` (bank ``b``, column ``c``) runs the steps below.
    write it (``ce_in`` = 1, ``we_in`` = 1) with bit ``c`` replaced. The write
    data are ``wd_in[j] = write_phase & ((j == c) ? accept_f(r) :
    rd_out_f[j])``. This takes 64 x 2 = 128 cycles.
-#. Read word ``c`` of the next-hop macro and write it back with lane ``b``
-   replaced by POINTER (about 3 cycles).
+#. Read the entry's word of the next-hop macro (section 5.4) and write it
+   back with the entry's lane replaced by POINTER (about 3 cycles).
 #. Set valid bit ``c`` of bank ``b``.
 #. Release ``key_ready`` and report OK with the entry and VALID = 1.
 
@@ -337,12 +372,11 @@ A next-free register holds the lowest-numbered invalid entry, or a flag that
 none is free. It is refreshed by a search of 64 entries per cycle. Each bank
 registers the selected group, the result of each group of 16 entries and the
 group result, so the answer for a group arrives 3 cycles after the query and a
-whole search takes ``ENTRIES`` / 64 + 3 cycles (15 at 768 entries). The search
-restarts after
-every change of a valid bit: an INSERT's valid set, a DELETE, and a core
-reset. An INSERT waits until the search is current, so the entry it takes is
-the lowest invalid one when the command reaches the core. An entry freed by a
-DELETE is found by the next INSERT.
+whole search takes ``ENTRIES`` / 64 + 3 cycles (15 at 768 entries, 11 at
+512). The search restarts after every change of a valid bit: an INSERT's
+valid set, a DELETE, and a core reset. An INSERT waits until the search is
+current, so the entry it takes is the lowest invalid one when the command
+reaches the core. An entry freed by a DELETE is found by the next INSERT.
 
 6.7 Miss pointer
 ----------------
@@ -391,6 +425,7 @@ Clock         Product      Speed grade  Shift mode Domain
 The product and the speed grade are the functional mode at 1.35 GHz and at
 1.5 GHz. The period of ``clk`` is set by the grade's own constraint file,
 which is read ahead of the mode's constraints (section 14.2).
+``lpm_slice_512`` has the product's clocks only.
 
 7.2 Reset synchronizer
 ----------------------
@@ -629,11 +664,11 @@ nor the port's view, and leaves CORE_RESET as it is.
 Every register group has its own ``lpm_clock_gate``, placed beside it, and is
 enabled by the condition that loads it. For a data register of a pipeline
 stage that is the valid bit of the data entering the stage, not the one
-already held. Above these gates sit four branch gates beside the clock entry,
-one for each bank and one for the north logic, so that at idle the ``clk``
-tree switches only from the port to the branch gates, the ingress gate and a
-few ungated flops. The groups and their enables are listed in the following
-table.
+already held. Above these gates sit branch gates beside the clock entry, one
+for each bank and one for the north logic (four in ``lpm_slice``, three in
+``lpm_slice_512``), so that at idle the ``clk`` tree switches only from the
+port to the branch gates, the ingress gate and a few ungated flops. The groups
+and their enables are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -781,6 +816,9 @@ synchronizers bypassed a live reset would be a path into every register.
 
 9. Floorplan
 ============
+
+This section gives the floorplan of ``lpm_slice``. That of ``lpm_slice_512``
+is given in section 15.4.
 
 9.1 Outline
 -----------
@@ -1257,6 +1295,41 @@ listed and ran the first ten only. The miss pointer's reset term is also
 covered by the reset-term assertion, which fails the ``workload`` run when it
 is missing (section 11.3).
 
+Release 2.1 runs the testbench on either part. The testbench names its
+device by the define ``LPM_DUT``, which ``design_512.json`` sets to
+``lpm_slice_512`` and which is ``lpm_slice`` otherwise, and the extra
+testbench of the result fields does the same. Each run reads ``ENTRIES`` from
+ID and sizes its table and model from it. The cases listed in the following
+table, among them those that release 2.0 left open, are added within the
+twelve runs, and all three design descriptions list the twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - Added in release 2.1
+   * - ``test=miss``
+     - One command for every ENTRY from ``ENTRIES`` to 1022, DELETE,
+       SET_POINTER and READ in turn, each answered BAD_ENTRY
+   * - ``test=columns``
+     - Entries ``e``, ``e`` + 128, ``e`` + 256 and ``e`` + 384 given four
+       pointers of their own, for ``e`` = 0, 127 and one between, with each
+       of the four read back by a lookup and by READ after every write. At
+       512 entries they are the four lanes of one next-hop word, and at 768
+       two lanes each of two words
+   * - ``test=random`` (seeds 1 and 2)
+     - ENTRY 1023 named in every block of 20 steps
+   * - ``test=miss_reset``
+     - A SET_POINTER with ENTRY 1023 left pending across a management reset,
+       with the request dropped or held
+   * - ``test=core_reset``
+     - Every result in test mode alike, since the memories are disabled there
+
+In the testbench runs of this release the twelve runs took 12.6 s on
+``lpm_slice`` at 0.740 ns, 12.2 s at the speed grade and 9.3 s on
+``lpm_slice_512``, within the 40 s that each design description allows.
+
 Each sign-off configuration runs the testbench at its own ``clk`` period,
 0.740 ns or 0.666 ns, which the testbench takes from ``+period_ns``.
 
@@ -1339,7 +1412,8 @@ fail once on a bad input, and fails when it cannot run.
      - No netlist, LEF or GDS of the slice names ``fakeram7_256x256``
    * - Floorplan and scan targets (CI)
      - Utilization, keep-outs, pin sides, every signal pin at its position
-       of release 1.0 (``flow/pin_positions.tcl``), macro orientation,
+       of release 1.0 (``flow/pin_positions.tcl``) or, in ``lpm_slice_512``,
+       at its position in ``flow/pin_positions_512.tcl``, macro orientation,
        chains and routing layers of the placed design and the flow's
        settings
    * - SLVT share
@@ -1367,11 +1441,12 @@ the two grades cannot be confused.
 
 Each of these checks, and each of the two assertions of section 8.1 that a
 defect could silence, also has a standing fault in the sign-off
-configurations (``[[fault]]`` in ``signoff/lpm_slice_common.toml``, which
-both grades include). A fault plants one real defect in a copy of the project
-and its build and runs the check, which must fail with its own words, or the
-testbench, which must fail. The defects are listed
-in the following table. The idle-ratio and clock faults take minutes each and
+configurations of ``lpm_slice`` (``[[fault]]`` in
+``signoff/lpm_slice_common.toml``, which both grades include). The
+configuration of ``lpm_slice_512`` holds no standing fault. A fault plants
+one real defect in a copy of the project and its build and runs the check,
+which must fail with its own words, or the testbench, which must fail. The
+defects are listed in the following table. The idle-ratio and clock faults take minutes each and
 are planted only in a release run. In release 1.0 the idle fault tied the
 macro gates alone, which the branch gates now hide at idle, so the branch
 gates are tied with them.
@@ -1474,8 +1549,11 @@ and catches it. The mutant check counts extra testbenches except in a release
 run, where the locked testbench alone gives 19 of 20 in the control logic.
 The release runs of 2.0 (S37 and S38) give the same 19 of 20 at both clocks
 and name the survivor as mutant 106, this same reset term inverted
-(``rtl/lpm_result.sv``, line 221), as in release 1.1.
-The simulation-only assertions of section 8.1 are not part of the mutant
+(``rtl/lpm_result.sv``, line 221), as in release 1.1. A check of those
+fields in the testbench would test outputs that the interface leaves
+unspecified, so none is added, and the mutant stays the listed survivor of a
+release run on ``lpm_slice`` (LPM Forwarding Slice: Design Review, section
+8). The simulation-only assertions of section 8.1 are not part of the mutant
 runs, which read the RTL without assertions.
 
 The mutants are drawn from the RTL, so each RTL change draws a new set. In
@@ -1483,14 +1561,23 @@ run S10 the one mutant not caught held the next-hop macro's enable at 1. That
 only raises power, and the bench, which watches the ports alone, cannot see
 it. The gap remains, although the set of S13 does not contain that mutant.
 
+The RTL and testbench of release 2.1 draw new sets. On ``lpm_slice`` the
+mutant check caught 29 of 30 over all modules and 20 of 20 in the control
+logic (S40), and the survivor is again the next-hop macro's enable held at
+1. On ``lpm_slice_512`` run S41 caught 29 of 30 and 20 of 20, and measured
+99.4% of lines and 97.9% of branches. Its survivor holds a match macro's
+clock gate enable at 1, which also only raises power. The result enable's
+reset-term mutant is not drawn on ``lpm_slice_512``.
+
 12. Memory Plan
 ===============
 
-The slice uses 19 macros of two shapes, as listed in the following table.
+``lpm_slice`` uses 19 macros of two shapes and ``lpm_slice_512`` 13 macros
+of two shapes, as listed in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 22 10 16 16 14
+   :widths: 22 22 14 14 14 14
 
    * - Macro
      - Use
@@ -1500,21 +1587,28 @@ The slice uses 19 macros of two shapes, as listed in the following table.
      - IR budget
    * - ``fakeram7_64x256``
      - Match field tables, 6 per bank
-     - 18
+     - 18, or 12 in ``lpm_slice_512``
      - 64 x 256
      - 1,556.1
      - 3 mW each
    * - ``fakeram_256x64``
-     - Next-hop pointers
+     - Next-hop pointers of ``lpm_slice``
      - 1
      - 256 x 64
      - 702.2
      - 2 mW
+   * - ``fakeram7_128x64``
+     - Next-hop pointers of ``lpm_slice_512``
+     - 1
+     - 128 x 64
+     - 361.2
+     - 2 mW
 
 A word of a match macro is one row of a field, and its 256 bits are the
-bank's columns. A word of the next-hop macro holds the pointers of one column
-in all banks, one 16-bit lane per bank. Together the macros take 28,712 um2
-and are budgeted at 56 mW for IR analysis.
+bank's columns. A word of the next-hop macro holds four 16-bit lanes, mapped
+as in section 5.4. Together the macros take 28,712 um2 in ``lpm_slice``
+and 19,034.4 um2 in ``lpm_slice_512``, and they are budgeted at 56 mW and
+38 mW for IR analysis.
 
 The original plan used twelve 256x256 macros indexed by key byte. That shape,
 ``fakeram7_256x256``, is withdrawn in the current memory release. The
@@ -1523,11 +1617,13 @@ LEF, Liberty, layout, models and every configuration line that names it from
 the copy, and the flow uses only the copy. The withdrawn-shape check holds
 every netlist, LEF and GDS of the slice free of it.
 
-Every pin of both macros lies on one edge on M4, on the 48 nm track grid.
-Simulation uses the project's own models of the two macros, with the kit's
-port names. A read with ``ce_in`` = 1 and ``we_in`` = 0 loads ``rd_out`` at
-the edge, a write stores ``wd_in`` unchanged and leaves ``rd_out`` as it was,
-and ``rd_out`` holds while ``ce_in`` is 0.
+Every pin of the three macros lies on one edge on M4, on the 48 nm track
+grid. Simulation uses the project's own models of the three macros, with the
+kit's port names. The kit's model of ``fakeram7_128x64`` is an empty black
+box, so the testbench and sign-off read the project's model of it. A read
+with ``ce_in`` = 1 and ``we_in`` = 0 loads ``rd_out`` at the edge, a write
+stores ``wd_in`` unchanged and leaves ``rd_out`` as it was, and ``rd_out``
+holds while ``ce_in`` is 0.
 
 13. Release 1.2 and ECO 1
 =========================
@@ -1612,8 +1708,10 @@ period of ``clk``. Everything else that the two configurations use (views,
 macros, benches, crossings and standing faults) is held once in
 ``signoff/lpm_slice_common.toml``. Each design description names its own
 period, so the testbench and the power workload of each configuration run at
-its clock. ``make signoff`` builds the layout once and then runs both
-configurations side by side, and each log ends with its own verdict.
+its clock. Both configurations read one build of the layout and run side by
+side in ``make signoff``, and each log ends with its own verdict. From
+release 2.1 the configuration of ``lpm_slice_512`` runs beside them
+(section 15.1).
 
 14.2 Constraints
 ----------------
@@ -1777,3 +1875,255 @@ repair after the tree swapped more cells to SLVT (8.6% against 4.2%), which
 raised leakage at idle from 0.017 to 0.029 mW and the idle ratio from 3.5% to
 3.8% at 0.666 ns. The IR drop fell from 1.27% to 0.76%, and the global route
 ended with no overflow, against one track on G1.
+
+15. Release 2.1 and the 512-Entry Part
+======================================
+
+15.1 Part and configuration
+---------------------------
+
+``lpm_slice_512`` is the slice at two banks. Its top, in a file of its own,
+holds one ``lpm_slice`` (``u_slice``) with ``BANKS`` = 2 and passes every
+port through. The function, ports, register map, pipeline and latency,
+modes, scan scheme and branch clock gates are therefore those of
+``lpm_slice``. The part differs in its size, its next-hop macro, its ID value
+and BAD_ENTRY range (LPM Forwarding Slice: Interface, sections 4.2 and 5.3),
+and its layout. It runs ``clk`` at 0.740 ns only, with no speed grade, and
+``mgmt_clk`` at 4.0 ns. Its netlist and views are flat under the cell name
+``lpm_slice_512`` and hold no module ``lpm_slice``, and every flat instance
+name starts with ``u_slice.``.
+
+The files of the part are listed in the following table, beside those of the
+product.
+
+============================== ================================ ================================
+Item                           ``lpm_slice`` (product)          ``lpm_slice_512``
+============================== ================================ ================================
+Top                            ``rtl/lpm_slice.sv``             ``rtl/lpm_slice_512.sv``
+Design description             ``design.json``                  ``design_512.json``
+Sign-off configuration         ``signoff/lpm_slice.toml``       ``signoff/lpm_slice_512.toml``
+Locked limits                  ``lpm_slice.limits.toml``        ``lpm_slice_512.limits.toml``
+Flow settings                  ``flow/config.mk``               ``flow/config_512.mk``
+Pin positions                  ``flow/pin_positions.tcl``       ``flow/pin_positions_512.tcl``
+Build folders                  ``build/synth``, ``build/flow``, ``build/synth_512``,
+                               ``build/views``                  ``build/flow_512``,
+                                                                ``build/views_512``
+Clock of synthesis and layout  0.666 ns                         0.740 ns
+============================== ================================ ================================
+
+``PART`` selects the part that make builds, 768 by default or 512
+(``flow/parts.mk``). ``make layouts`` builds both parts side by side.
+``make signoff`` builds both layouts and their views, runs the three
+configurations side by side and then the project's checks of each part. The
+top file is listed in ``design_512.json`` only. The limits of
+``lpm_slice_512`` equal those of the product apart from the cell ceiling of
+23,000 and the next-hop macro named in the IR budgets, and they hold no goal
+on the outline yet (section 15.7).
+
+``lpm_slice`` stays layout G2 of release 2.0 (commit 53073b6) at both grades,
+and the same ``make signoff`` rebuilds and signs it off.
+
+15.2 Next-hop memory
+--------------------
+
+The 512 pointers of the part fill one ``fakeram7_128x64`` exactly, 128 words
+of four 16-bit lanes, as mapped in section 5.4. The macro takes 361.2 um2
+against 702.2 um2 for the ``fakeram_256x64``, which at 512 entries would
+leave half its lanes unused. With the twelve match macros the part holds 13
+macros of 19,034.4 um2 (section 12).
+
+The map is generated on the size in the result and update units. The
+next-hop wrapper, a module of its own up to release 2.0, is now the generate
+block ``u_nexthop`` of the result unit. It picks the macro by depth and keeps
+the macro's clock gate, so the macro is ``u_result.u_nexthop.u_ram`` in both
+parts.
+
+The change leaves ``lpm_slice`` as it was. Synthesis of this release's RTL at
+three banks gives release 2.0's netlist byte for byte (16,388 cells in the
+synthesis report), and the layout rebuilt with this release's scripts gives
+the final DEF and netlist of G2 unchanged. Equivalence proves the present RTL
+equal to release 2.0's synthesized and routed netlists.
+
+15.3 Size
+---------
+
+The first synthesis of ``lpm_slice_512`` at 0.740 ns (``make synth
+PART=512``) gave the figures in the following table (Runs D1 to D3 and S39
+to S41: the 512-Entry Part, section 2).
+
+======================================= =================
+Figure                                  ``lpm_slice_512``
+======================================= =================
+Cells, synthesis report                 12,096
+Cells, sign-off count                   12,083
+Registers                               1,771
+Vt by cell count, RVT / LVT / SLVT      90.0%, 7.4%, 2.5%
+Macros                                  13
+======================================= =================
+
+The plan estimated 11,500 cells, from two thirds of the bank logic of
+``lpm_slice`` and the shared units. The count is 5% above that estimate and
+about half of the limit of 23,000. Synthesis estimated the clock missed by
+61 ps with its own wire and clock-tree estimate. The synthesis of
+``lpm_slice`` reads a similar miss (63 ps at 0.666 ns) and meets after
+layout, so no setting was changed.
+
+15.4 Outline and floorplan
+--------------------------
+
+With no outline given, the floorplan script sizes the core at 56% and an
+aspect of 1.6 over the die, in steps of eight rows (2.16 um) of core height,
+with a core margin of 2.16 um. The first outline, sized from the
+synthesized netlist's 1,675.0 um2 of cells, read 57.07% at its first
+placement in the floorplan check, outside its band of 56 +-1%, because scan
+flops, tap cells, port buffers and repair add about 390 um2 at placement.
+The outline was therefore sized again from that placement's 2,064.5 um2
+(``LPM_OUTLINE_CELL_AREA``), which gives the next step of core height, and
+frozen in ``flow/config_512.mk``. Its figures are listed in the following
+table (Runs D1 to D3 and S39 to S41: the 512-Entry Part, section 3).
+
+======================================= ====================================
+Item                                    Value
+======================================= ====================================
+Die                                     252.288 x 157.680 um, 39,780.8 um2
+Core                                    247.968 x 153.360 um, 38,028.4 um2
+Aspect of the die                       1.6000
+Macros                                  19,034.4 um2
+Cells at the first placement (D3)       2,066 um2
+Utilization at the first placement      55.49% (floorplan check, D3)
+======================================= ====================================
+
+The plan gave about 36,700 um2, 242 x 151 um and a spine of about 43 um, as
+corrected by the review (LPM Forwarding Slice: Design Review, section 8).
+It rested on the 0.131 um2 per synthesized cell of ``lpm_slice`` and left
+out the growth at placement, so the core is 3.6% larger and the spine
+48.1 um. The part has 0.139 um2 per synthesized cell in its netlist and
+0.171 um2 at its first placement.
+
+The floorplan is the spine layout (``LPM_BANK_LAYOUT`` = spine in the part's
+flow settings). Its elements are placed as given in the following table.
+
+=========================== ===================================================
+Element                     Placement
+=========================== ===================================================
+Bank 0                      Two three-high columns flush with the west edge,
+                            pin edges facing the bank's own channel
+Bank 1                      As bank 0, flush with the east edge
+Bank channels               33.44 um each
+Macro stack                 141.36 um high, with 0.48 um gaps
+Spine                       48.088 um, x from 102.100 to 150.188 um, holding
+                            the ingress, combine, result and update logic
+Next-hop macro              (131.436, 133.920) um in R0, flush with the north
+                            core edge against the spine's east side, pins
+                            facing west
+Clock entry, branch gates   North end of the spine, west of the next-hop macro
+Register port registers     Placement region 30 um high at the south end of
+                            the spine
+=========================== ===================================================
+
+Each channel is the mean width that routed in G2. The spine must be at least
+21 um wide to take the next-hop macro and its halos (``LPM_SPINE_MIN``). The
+register port's 2 ns budgets put no pull on its registers, and in the first
+layout, D1, the placer drew them to the middle of the spine. Layout D2 holds
+them in the region beside their pins and leaves the middle of the spine to
+the lookup logic, and setup at the flow's estimate rose from +35.9 ps to
++65.4 ps. D1 and D2 stand on the first outline, D3 on the frozen one (Runs
+D1 to D3 and S39 to S41: the 512-Entry Part, section 5).
+
+15.5 Pins
+---------
+
+The blocks that abut ``lpm_slice_512`` are new, so its pins are its own,
+while those of ``lpm_slice`` stay at their positions of release 1.0 (section
+9.4). ``scripts/pin_plan.py`` wrote them to ``flow/pin_positions_512.tcl``
+from the frozen floorplan, and the floorplan check holds every pin to that
+file. Every signal pin is on M5, on every fourth track (0.192 um), in the
+order of the following table from west to east.
+
+====== ==================== ====================================================== =====
+Edge   x (um)               Ports, west to east                                    Pins
+====== ==================== ====================================================== =====
+North  109.260 to 124.236   ``key_valid``, ``key_ready``, ``key_addr[0..31]``,     79
+                            ``key_tag[0..11]``, ``clk``, ``rst_n``,
+                            ``result_valid``, ``result_pointer[0..15]``,
+                            ``result_hit``, ``result_error``,
+                            ``result_tag[0..11]``
+South  117.132 to 135.180   ``scan_in[0..7]``, ``scan_mode``, ``scan_en``,         95
+                            ``mgmt_rst_n``, ``mgmt_clk``, ``reg_req``,
+                            ``reg_write``, ``reg_addr[0..7]``,
+                            ``reg_wdata[0..31]``, ``reg_ack``,
+                            ``reg_rdata[0..31]``, ``scan_out[0..7]``
+====== ==================== ====================================================== =====
+
+The north group lies above the part of the spine that the next-hop macro
+leaves free, and the south group below the register port.
+
+15.6 Sign-off
+-------------
+
+Run S41, the whole sign-off of ``signoff/lpm_slice_512.toml`` on layout D3
+with ``--record``, gave SIGNOFF PASS with 28 checks, and ``make checks
+PART=512`` passed on the same layout. The targets and the figures are
+listed in the following table.
+
+======================================= ================= ================ ======
+Target                                  Limit             D3               Run
+======================================= ================= ================ ======
+Throughput (``lookups_per_kcycle``)     at least 1000     1000             S41
+Key-to-result latency                   at most 9 cycles  7                S41
+Hold-off of one entry write             at most 600       133              S41
+Setup slack, func, SS                   at least 0        +62.0 ps         S41
+Hold slack, func, FF                    at least 0        +4.3 ps          S41
+Setup slack, shift, SS                  at least 0        +403.1 ps        S41
+Static IR drop, VDD / VSS               at most 3%        1.14% / 1.37%    S41
+Router violations                       none              0                S41
+Cells of the synthesized netlist        at most 23,000    12,083           S41
+Port registers of ``clk`` from the mean at most 30 ps     13.6 ps (SS)     S41
+SLVT share of cells                     at most 25%       0.0% (7 cells)   D3
+Idle over sustained standard-cell power at most 15%       3.3%             D3
+Utilization at the first placement      56%               55.49%           D3
+Outline aspect                          1.6               1.6000           D3
+Signal pins at ``pin_positions_512``    all 174           174              D3
+Withdrawn 256x256 shape in the views    none              none             D3
+Die area                                no goal yet       39,780.8 um2     S41
+Mutants caught (all, control)           26/30, 14/20      29/30, 20/20     S41
+Coverage (lines, branches)              90%, 90%          99.4%, 97.9%     S41
+======================================= ================= ================ ======
+
+The project holds the idle ratio to 10%, within the specification's 15%. D3
+in the last column stands for ``make checks PART=512`` on the routed layout.
+The other figures of the layout are listed in the following table.
+
+======================================= ========================== ======
+Figure                                  Value                      Run
+======================================= ========================== ======
+Power of the workload at TT             56.52 mW, of which macros  S41
+                                        54.29 mW (estimate)
+Standard-cell area                      2,045.2 um2                S41
+Wire length                             321,346 um                 S41
+Setup slack, func, SS, flow estimate    +39.9 ps after the ECO     D3
+Hold slack, func, FF, flow estimate     +4.9 ps after the ECO      D3
+Global route overflow                   0                          D3
+Clock arrival at SS, registers / macros 332.6 / 283.8 ps (mean)    D3
+======================================= ========================== ======
+
+The worst setup paths end at clock gate enables (the next-hop gate and a
+branch gate), which are timed against the gate's clock pin. The worst hold
+path is the core reset synchronizer's second stage, which the ECO stage put
+behind a clock buffer of its own to bring the port registers to the mean
+arrival. The worst shift path runs from the held command's entry into the
+update unit's copy, a bound of one core cycle. Figures that touch a macro
+rest on the macros' typical-only timing views and are estimates in that
+part, and so does the macro power. S41 was not a release run, so the extra
+testbench of the result fields counted in the mutant figures (section 11.4).
+
+15.7 Status
+-----------
+
+Release 2.1 is not yet released. ``lpm_slice_512`` is signed off on its
+frozen outline (S41), and at the release the outline joins the part's limits
+as a goal on ``die_area_um2``. The two configurations of ``lpm_slice`` were
+signed off with the RTL and testbench of 2.1 on the rebuilt G2 (S40, SIGNOFF
+PASS with 30 checks each and G2's figures). No clean-checkout ``make
+signoff`` and no ``--release`` run has been made for 2.1, and the part's
+configuration has no standing fault yet.

@@ -58,6 +58,10 @@ T14    T9, channel +3 um         final       +29.7     0       +12.8    9       
 T15    T9, lower rows AND kept   final       +36.8     0       +14.1    1          0     3,098.7    ``global_route.rst``
 T16    T15, placer aims at 85%   final       +25.5     0       +13.5    2          0     3,066.1    ``global_route.rst``
 T17    T15, channel +2 um        final       +50.6     0       +13.2    0          0     3,008.0    ``global_route.rst``
+S0-512 512 entries, synthesis    synthesis   .         .       .        .          .     .          ``derivative.rst``
+D1     512 entries, first layout final       +35.9     0       +12.7    .          0     2,009.2    ``derivative.rst``
+D2     D1, register port region  final       +65.4     0       +10.0    1          0     2,050.2    ``derivative.rst``
+D3     D2 on the frozen outline  final       +39.9     0       +4.9     0          0     2,045.2    ``derivative.rst``
 T18    T17, placer aims at 85%   final       +25.4     0       +15.1    2          0     3,089.1    ``global_route.rst``
 T19    T15, channel +3 um        final       +25.9     0       +11.7    3          0     3,064.8    ``global_route.rst``
 T20    F21, M7 mesh on channels  final       +32.3     0       +13.8    0          0     2,997.2    ``routing_margin.rst``
@@ -166,6 +170,11 @@ S35    G2       PASS twice, ``--record``, product and grade side by side      ``
 S36    G2       PASS twice, release 2.0, ``make signoff`` in a clean clone    ``speed_grade.rst``
 S37    G2       PASS, release 2.0, ``--release`` of the product, S36's build  ``speed_grade.rst``
 S38    G2       PASS, release 2.0, ``--release`` of the grade, S36's build    ``speed_grade.rst``
+S39a   D1       FAIL: record only (no row of the new part yet)               ``derivative.rst``
+S39b   D2       FAIL: record only (no row of the new part yet)               ``derivative.rst``
+S39    D2       PASS, ``--record``, ``lpm_slice_512``                          ``derivative.rst``
+S40    G2       PASS twice, rebuilt with the RTL and testbench of 2.1         ``derivative.rst``
+S41    D3       PASS, ``--record``, ``lpm_slice_512`` on its frozen outline    ``derivative.rst``
 ====== ======== ============================================================ ==========================
 
 A dot marks a figure that the run did not reach or that was not recorded.
