@@ -1432,6 +1432,16 @@ fail once on a bad input, and fails when it cannot run.
 
 There is one level, so flat timing across a hierarchy does not apply.
 
+``PART=512`` runs every check on ``lpm_slice_512``, at 0.740 ns only, and
+keeps its work in ``build/checks_512/1350``. On that part the floorplan check
+also holds the outline to the frozen settings and the spine layout of
+section 15.4: each bank flush with its side edge and facing its own channel
+of the set width, a spine of at least 21 um that keeps the next-hop macro
+and its halos, the register port's registers in their region, and the
+buses in bit order over the spine. The view check requires the flat top
+alone, with twelve match macros and one ``fakeram7_128x64`` and no module
+``lpm_slice``. The self-test plants each of its cases on both parts.
+
 The clock, idle and view checks run once for each grade, with that grade's
 constraints, and the others run once on the layout. ``make checks``
 runs both grades and keeps the work of each in ``build/checks/1350`` and
