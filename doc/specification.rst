@@ -1978,6 +1978,9 @@ about half of the limit of 23,000. Synthesis estimated the clock missed by
 ``lpm_slice`` reads a similar miss (63 ps at 0.666 ns) and meets after
 layout, so no setting was changed.
 
+The RTL of both parts is frozen with these changes. A later change needs a
+reason from a report, a review or a failing test.
+
 15.4 Outline and floorplan
 --------------------------
 
