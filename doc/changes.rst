@@ -13,9 +13,10 @@ Adds ``lpm_slice_512``, a 512-entry part, beside the 768-entry ``lpm_slice``,
 which stays layout G2 of release 2.0 at both grades. The new part is signed
 off at 1.35 GHz on its layout D3 and frozen outline (run S41, SIGNOFF PASS
 with 28 checks), and both configurations of ``lpm_slice`` pass on the
-rebuilt G2 with the new testbench (S40). The clean-checkout ``make signoff``
-and the release runs of 2.1 have not been made, and the outline of the new
-part joins its limits as a goal at the release.
+rebuilt G2 with the new testbench (S40). ``make signoff`` in a clean clone
+passed all three configurations and the checks of both parts (S42). The
+release runs of 2.1 have not been made, and the outline of the new part
+joins its limits as a goal at the release.
 
 * ``lpm_slice_512`` is a top of its own file with one ``lpm_slice``
   (``u_slice``) at ``BANKS`` = 2, listed only in ``design_512.json``. Its

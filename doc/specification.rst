@@ -2137,6 +2137,8 @@ Release 2.1 is not yet released. ``lpm_slice_512`` is signed off on its
 frozen outline (S41), and at the release the outline joins the part's limits
 as a goal on ``die_area_um2``. The two configurations of ``lpm_slice`` were
 signed off with the RTL and testbench of 2.1 on the rebuilt G2 (S40, SIGNOFF
-PASS with 30 checks each and G2's figures). No clean-checkout ``make
-signoff`` and no ``--release`` run has been made for 2.1, and the part's
-configuration has no standing fault yet.
+PASS with 30 checks each and G2's figures). ``make signoff`` in a clean
+clone (S42) rebuilt G2 and D3 byte for byte, gave SIGNOFF PASS in all three
+configurations and passed the checks of both parts. No ``--release`` run
+has been made for 2.1, and the part's configuration has no standing fault
+yet.

@@ -299,12 +299,24 @@ testbench (S40) gave SIGNOFF PASS, 30 checks each, with G2's figures: setup
 +107.0 ps at 0.740 ns and +33.0 ps at 0.666 ns, hold +12.0 ps, power 76.01
 and 77.08 mW, and every recorded figure within its tolerance.
 
-8. Not Run and Open
+8. Clean Rebuild
+================
+
+``make signoff`` in a clean clone of commit ec634ea, with an empty HOME and
+an empty build folder (S42), rebuilt both parts side by side, wrote both
+parts' views, ran the three configurations side by side and then ``make
+checks`` of each part, in 41.7 minutes on 15 cores. All three gave SIGNOFF
+PASS (30, 30 and 29 checks, the record check of each within its
+tolerance), and ``checks: PASS`` came back for both parts. The final DEFs
+equal those of G2 and D3 byte for byte, and every figure equals that of S40
+and S41.
+
+9. Not Run and Open
 ===================
 
-No clean-checkout ``make signoff`` and no ``--release`` run of 2.1 has been
-made, and the derivative's configuration lists no standing fault. Its
-worst hold path, +4.3 ps at FF on the reset synchronizer, is thinner than
-any of G2's (+12.0 ps), because the ECO stage delayed the synchronizer's
-output registers without the stage before them. The figures that touch a
-macro rest on its typical-only timing view and are estimates in that part.
+No ``--release`` run of 2.1 has been made, and the derivative's
+configuration lists no standing fault. Its worst hold path, +4.3 ps at FF
+on the reset synchronizer, is thinner than any of G2's (+12.0 ps), because
+the ECO stage delayed the synchronizer's output registers without the stage
+before them. The figures that touch a macro rest on its typical-only timing
+view and are estimates in that part.
