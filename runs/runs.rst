@@ -132,50 +132,50 @@ F12's figures exactly. The sign-off runs are listed in the following table.
 ====== ======== ============================================================ ==========================
 Run    Layout   Verdict                                                       Record
 ====== ======== ============================================================ ==========================
-S1     F4       FAIL: crossings, clocks, electrical, sdc, record              ``signoff_first.rst``
-S2     F11      stopped after: parasitics and shift hold failed               ``signoff_last.rst``
-S3     F12      stopped after: parasitics, power and IR stopped on a name     ``signoff_last.rst``
-S4     F13      PASS                                                          ``signoff_last.rst``
-S5     F13      PASS, from ``make signoff`` in a clean clone                  ``signoff_last.rst``
-S6     F17      PASS                                                          ``signoff_last.rst``
-S7     F18      stopped after power: the idle ratio of F18 had failed         ``global_route.rst``
-S8     F17      PASS, from ``make signoff`` in a clean clone                  ``signoff_last.rst``
-S9     F19      FAIL: electrical, two output buffers were delay cells          ``signoff_last.rst``
-S10    F20      PASS                                                          ``signoff_last.rst``
-S11    F20      PASS, from ``make signoff`` in a clean clone                  ``signoff_last.rst``
-S12    F21      FAIL: record, three figures moved by the RTL change           ``signoff_last.rst``
-S13    F21      PASS                                                          ``signoff_last.rst``
-S14    F21      PASS, from ``make signoff`` in a clean clone                  ``signoff_last.rst``
-S15    F21      PASS, with the new limits, goals and standing faults          ``signoff_last.rst``
-S16    F21      PASS, release 1.0, from ``make signoff`` in a clean clone     ``signoff_last.rst``
-S17    F21      PASS, release 1.0, ``--release`` on the build of S16          ``signoff_last.rst``
-S18    F22      PASS, with ``--record``, branch gates of release 1.1            ``signoff_last.rst``
-S19    F22      PASS, release 1.1, from ``make signoff`` in a clean clone     ``signoff_last.rst``
-S20    F22      PASS, release 1.1, ``--release`` on the build of S19          ``signoff_last.rst``
-S21    F21      PASS, release 1.0 again, ``make signoff`` in a clean clone    ``signoff_last.rst``
-S22    E1       FAIL: frozen, slack, clocks, goals, record                    ``eco1.rst``
-S23    E2       stopped after: electrical failed on the slew of one new net   ``eco1.rst``
-S24    E3       PASS, with ``--record``, release 1.2 configuration            ``eco1.rst``
-S25    F22, E3  PASS twice, release 1.2, ``make signoff`` in a clean clone    ``signoff_last.rst``
-S26    F22      PASS, ``--release`` of the 1.1 configuration on S25's build   ``signoff_last.rst``
-S27    E3       PASS, ``--release`` of the 1.2 configuration on S25's build   ``signoff_last.rst``
-S28    G1       PASS twice, ``--record``, product and grade side by side      ``speed_grade.rst``
+S1     F4       FAIL: crossings, clocks, electrical, sdc, record             ``signoff_first.rst``
+S2     F11      stopped after: parasitics and shift hold failed              ``signoff_last.rst``
+S3     F12      stopped after: parasitics, power and IR stopped on a name    ``signoff_last.rst``
+S4     F13      PASS                                                         ``signoff_last.rst``
+S5     F13      PASS, from ``make signoff`` in a clean clone                 ``signoff_last.rst``
+S6     F17      PASS                                                         ``signoff_last.rst``
+S7     F18      stopped after power: the idle ratio of F18 had failed        ``global_route.rst``
+S8     F17      PASS, from ``make signoff`` in a clean clone                 ``signoff_last.rst``
+S9     F19      FAIL: electrical, two output buffers were delay cells        ``signoff_last.rst``
+S10    F20      PASS                                                         ``signoff_last.rst``
+S11    F20      PASS, from ``make signoff`` in a clean clone                 ``signoff_last.rst``
+S12    F21      FAIL: record, three figures moved by the RTL change          ``signoff_last.rst``
+S13    F21      PASS                                                         ``signoff_last.rst``
+S14    F21      PASS, from ``make signoff`` in a clean clone                 ``signoff_last.rst``
+S15    F21      PASS, with the new limits, goals and standing faults         ``signoff_last.rst``
+S16    F21      PASS, release 1.0, from ``make signoff`` in a clean clone    ``signoff_last.rst``
+S17    F21      PASS, release 1.0, ``--release`` on the build of S16         ``signoff_last.rst``
+S18    F22      PASS, with ``--record``, branch gates of release 1.1         ``signoff_last.rst``
+S19    F22      PASS, release 1.1, from ``make signoff`` in a clean clone    ``signoff_last.rst``
+S20    F22      PASS, release 1.1, ``--release`` on the build of S19         ``signoff_last.rst``
+S21    F21      PASS, release 1.0 again, ``make signoff`` in a clean clone   ``signoff_last.rst``
+S22    E1       FAIL: frozen, slack, clocks, goals, record                   ``eco1.rst``
+S23    E2       stopped after: electrical failed on the slew of one new net  ``eco1.rst``
+S24    E3       PASS, with ``--record``, release 1.2 configuration           ``eco1.rst``
+S25    F22, E3  PASS twice, release 1.2, ``make signoff`` in a clean clone   ``signoff_last.rst``
+S26    F22      PASS, ``--release`` of the 1.1 configuration on S25's build  ``signoff_last.rst``
+S27    E3       PASS, ``--release`` of the 1.2 configuration on S25's build  ``signoff_last.rst``
+S28    G1       PASS twice, ``--record``, product and grade side by side     ``speed_grade.rst``
 S29    F22      FAIL: slack at 0.666 ns (only slack and clocks run)          ``speed_grade.rst``
-S30    G1       FAIL twice: record, clean clone of 1dded75, S28 not recorded     ``speed_grade.rst``
-S31    G1       PASS twice, ``make signoff`` in a clean clone of 8bc65de      ``speed_grade.rst``
-S32    G1       PASS twice, ``make signoff`` in a clean clone of 8a13208      ``speed_grade.rst``
-S33    G1       PASS, ``--release`` of the product on S32's build             ``speed_grade.rst``
-S34    G1       PASS, ``--release`` of the grade on S32's build               ``speed_grade.rst``
-S35    G2       PASS twice, ``--record``, product and grade side by side      ``speed_grade.rst``
-S36    G2       PASS twice, release 2.0, ``make signoff`` in a clean clone    ``speed_grade.rst``
-S37    G2       PASS, release 2.0, ``--release`` of the product, S36's build  ``speed_grade.rst``
-S38    G2       PASS, release 2.0, ``--release`` of the grade, S36's build    ``speed_grade.rst``
+S30    G1       FAIL twice: record, clean clone of 1dded75, S28 not recorded ``speed_grade.rst``
+S31    G1       PASS twice, ``make signoff`` in a clean clone of 8bc65de     ``speed_grade.rst``
+S32    G1       PASS twice, ``make signoff`` in a clean clone of 8a13208     ``speed_grade.rst``
+S33    G1       PASS, ``--release`` of the product on S32's build            ``speed_grade.rst``
+S34    G1       PASS, ``--release`` of the grade on S32's build              ``speed_grade.rst``
+S35    G2       PASS twice, ``--record``, product and grade side by side     ``speed_grade.rst``
+S36    G2       PASS twice, release 2.0, ``make signoff`` in a clean clone   ``speed_grade.rst``
+S37    G2       PASS, release 2.0, ``--release`` of the product, S36's build ``speed_grade.rst``
+S38    G2       PASS, release 2.0, ``--release`` of the grade, S36's build   ``speed_grade.rst``
 S39a   D1       FAIL: record only (no row of the new part yet)               ``derivative.rst``
 S39b   D2       FAIL: record only (no row of the new part yet)               ``derivative.rst``
-S39    D2       PASS, ``--record``, ``lpm_slice_512``                          ``derivative.rst``
-S40    G2       PASS twice, rebuilt with the RTL and testbench of 2.1         ``derivative.rst``
-S41    D3       PASS, ``--record``, ``lpm_slice_512`` on its frozen outline    ``derivative.rst``
-S42    G2, D3   PASS three times, ``make signoff``, clean clone of ec634ea  ``derivative.rst``
+S39    D2       PASS, ``--record``, ``lpm_slice_512``                        ``derivative.rst``
+S40    G2       PASS twice, rebuilt with the RTL and testbench of 2.1        ``derivative.rst``
+S41    D3       PASS, ``--record``, ``lpm_slice_512`` on its frozen outline  ``derivative.rst``
+S42    G2, D3   PASS three times, ``make signoff``, clean clone of ec634ea   ``derivative.rst``
 ====== ======== ============================================================ ==========================
 
 A dot marks a figure that the run did not reach or that was not recorded.
