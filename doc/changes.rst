@@ -25,7 +25,8 @@ joins its limits as a goal at the release.
   0x4C501200, and ENTRY from 512 to 1022 returns BAD_ENTRY.
 * Sign-off of the new part by ``signoff/lpm_slice_512.toml``, whose locked
   limits differ from the product's in the cell ceiling (23,000) and the
-  next-hop macro, with no outline goal yet and no standing fault.
+  next-hop macro, with no outline goal yet. Its standing faults are those
+  of ``lpm_slice``, aimed at its own build.
 * At 512 entries the next-hop table is one ``fakeram7_128x64``, with the
   pointer of entry ``e`` in lane ``e[8:7]`` of word ``e[6:0]``. The map is
   generated on the size, and the 768-entry map is unchanged.

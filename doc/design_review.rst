@@ -745,9 +745,10 @@ ENTRY 1023 is left pending across a management reset.
 
 The following weaknesses remain open in release 2.1.
 
-* The configuration of ``lpm_slice_512`` plants no standing fault. The
-  project's checks and their self-test run on it, and the self-test plants
-  each of its cases there.
+* The configuration of ``lpm_slice_512`` holds the twelve standing faults
+  of ``lpm_slice``, aimed at its own build. The nine of every run were
+  caught in S43, and the three that only a release run plants have not yet
+  been run on it.
 * The one surviving mutant of each part only raises power, the next-hop
   macro's enable held at 1 in ``lpm_slice`` and a match macro's clock gate
   enable held at 1 in ``lpm_slice_512``. The testbench, which watches the

@@ -1453,7 +1453,8 @@ Each of these checks, and each of the two assertions of section 8.1 that a
 defect could silence, also has a standing fault in the sign-off
 configurations of ``lpm_slice`` (``[[fault]]`` in
 ``signoff/lpm_slice_common.toml``, which both grades include). The
-configuration of ``lpm_slice_512`` holds no standing fault. A fault plants
+configuration of ``lpm_slice_512`` holds the same faults, aimed at its own
+build. A fault plants
 one real defect in a copy of the project and its build and runs the check,
 which must fail with its own words, or the testbench, which must fail. The
 defects are listed in the following table. The idle-ratio and clock faults take minutes each and
@@ -2139,6 +2140,7 @@ as a goal on ``die_area_um2``. The two configurations of ``lpm_slice`` were
 signed off with the RTL and testbench of 2.1 on the rebuilt G2 (S40, SIGNOFF
 PASS with 30 checks each and G2's figures). ``make signoff`` in a clean
 clone (S42) rebuilt G2 and D3 byte for byte, gave SIGNOFF PASS in all three
-configurations and passed the checks of both parts. No ``--release`` run
-has been made for 2.1, and the part's configuration has no standing fault
-yet.
+configurations and passed the checks of both parts. The part's
+configuration holds the twelve standing faults of section 11.3 aimed at its
+own build, and the nine that every run plants were caught (S43, SIGNOFF
+PASS with 30 checks). No ``--release`` run has been made for 2.1.

@@ -311,11 +311,16 @@ tolerance), and ``checks: PASS`` came back for both parts. The final DEFs
 equal those of G2 and D3 byte for byte, and every figure equals that of S40
 and S41.
 
-9. Not Run and Open
-===================
+9. Faults, Not Run and Open
+===========================
 
-No ``--release`` run of 2.1 has been made, and the derivative's
-configuration lists no standing fault. Its worst hold path, +4.3 ps at FF
+The derivative's configuration then took the twelve standing faults of the
+768-entry part, aimed at its own build and commands (``PART=512``). Its
+whole sign-off on D3 (S43) gave SIGNOFF PASS with 30 checks, the nine
+faults of every run caught and every recorded figure equal to S41's.
+
+No ``--release`` run of 2.1 has been made, so the three faults that only a
+release run plants have not been run on the derivative. Its worst hold path, +4.3 ps at FF
 on the reset synchronizer, is thinner than any of G2's (+12.0 ps), because
 the ECO stage delayed the synchronizer's output registers without the stage
 before them. The figures that touch a macro rest on its typical-only timing

@@ -176,6 +176,7 @@ S39    D2       PASS, ``--record``, ``lpm_slice_512``                        ``d
 S40    G2       PASS twice, rebuilt with the RTL and testbench of 2.1        ``derivative.rst``
 S41    D3       PASS, ``--record``, ``lpm_slice_512`` on its frozen outline  ``derivative.rst``
 S42    G2, D3   PASS three times, ``make signoff``, clean clone of ec634ea   ``derivative.rst``
+S43    D3       PASS, 30 checks, standing faults of ``lpm_slice_512``        ``derivative.rst``
 ====== ======== ============================================================ ==========================
 
 A dot marks a figure that the run did not reach or that was not recorded.

@@ -104,3 +104,93 @@ reason = "the command is held from launch until the request falls, and the core 
 scheme = "qualified"
 from   = ["u_slice.u_update.core_status", "u_slice.u_update.core_entry", "u_slice.u_update.core_valid", "u_slice.u_update.core_pointer"]
 reason = "the results are held while done is high, and the port loads them only when the synchronized done rises with the matching tag"
+
+# ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+
+[[fault]]
+name    = "scan_chain_cut"
+build   = "sed -i -f tests/faults/scan_chain_cut.sed build/flow_512/results/asap7/lpm_slice_512/base/6_final.v"
+command = "make -f scripts/checks.mk check-scan PART=512"
+says    = "scan_shift: FAIL"
+needs   = ["build/flow_512/results/asap7/lpm_slice_512/base/6_final.v", "build/platform/asap7/lib/NLDM/*"]
+
+[[fault]]
+name    = "port_state_unreset"
+patch   = "tests/faults/port_state_unreset.patch"
+build   = "make synth PART=512"
+command = "make -f scripts/checks.mk check-reset-x PART=512"
+says    = "reset_xcheck: FAIL an unknown control output"
+needs   = ["build/synth_512/lpm_slice_512.v", "build/flow_512/results/asap7/lpm_slice_512/base/6_final.v", "build/platform/asap7/lib/NLDM/*"]
+
+[[fault]]
+name  = "update_gate_unreset"
+patch = "tests/faults/update_gate_unreset.patch"
+fails = "bench"
+
+[[fault]]
+name  = "branch_term_removed"
+patch = "tests/faults/branch_term_removed.patch"
+fails = "bench"
+
+[[fault]]
+name  = "miss_gate_unreset"
+patch = "tests/faults/miss_gate_unreset.patch"
+fails = "bench"
+
+[[fault]]
+name    = "macro_gates_open"
+build   = "sed -i -f tests/faults/macro_gates_open.sed build/flow_512/results/asap7/lpm_slice_512/base/6_final.v"
+command = "make -f scripts/checks.mk check-idle PART=512"
+says    = "idle_ratio: FAIL ratio"
+needs   = ["build/flow_512/results/asap7/lpm_slice_512/base/6_final.v", "build/flow_512/results/asap7/lpm_slice_512/base/6_final.def",
+           "build/flow_512/results/asap7/lpm_slice_512/base/6_final.spef", "build/platform/asap7/lib/NLDM/*"]
+release = true
+
+[[fault]]
+name    = "branch_gate_open"
+build   = "sed -i -f tests/faults/branch_gate_open.sed build/flow_512/results/asap7/lpm_slice_512/base/6_final.v"
+command = "make -f scripts/checks.mk check-idle PART=512"
+says    = "idle_ratio: FAIL branch gate"
+needs   = ["build/flow_512/results/asap7/lpm_slice_512/base/6_final.v", "build/flow_512/results/asap7/lpm_slice_512/base/6_final.def",
+           "build/flow_512/results/asap7/lpm_slice_512/base/6_final.spef", "build/platform/asap7/lib/NLDM/*"]
+release = true
+
+[[fault]]
+name    = "macro_flipped"
+build   = "sed -i -f tests/faults/macro_flipped.sed build/flow_512/results/asap7/lpm_slice_512/base/6_final.def"
+command = "make -f scripts/checks.mk check-floorplan PART=512"
+says    = "check_floorplan: FAIL"
+needs   = ["build/flow_512/results/asap7/lpm_slice_512/base/6_final.def", "build/flow_512/results/asap7/lpm_slice_512/base/3_place.def"]
+
+[[fault]]
+name    = "slvt_swapped"
+build   = "sed -i -f tests/faults/slvt_swapped.sed build/flow_512/results/asap7/lpm_slice_512/base/6_final.v"
+command = "make -f scripts/checks.mk check-slvt PART=512"
+says    = "check_slvt: FAIL"
+needs   = ["build/flow_512/results/asap7/lpm_slice_512/base/6_final.v"]
+
+[[fault]]
+name    = "withdrawn_in_view"
+build   = "sed -i -f tests/faults/withdrawn_in_view.sed build/views_512/lpm_slice_512.v"
+command = "make -f scripts/checks.mk check-withdrawn PART=512"
+says    = "names fakeram7_256x256"
+needs   = ["build/flow_512/results/asap7/lpm_slice_512/base/6_final.v", "build/flow_512/results/asap7/lpm_slice_512/base/6_final.gds",
+           "build/synth_512/lpm_slice_512.v", "build/views_512/*"]
+
+[[fault]]
+name    = "port_clock_detour"
+build   = "tclsh tests/faults/port_clock_detour.tcl build/flow_512/results/asap7/lpm_slice_512/base/6_final.spef"
+command = "make -f scripts/checks.mk check-clocks PART=512"
+says    = "check_clocks: FAIL"
+needs   = ["build/flow_512/results/asap7/lpm_slice_512/base/6_final.def", "build/flow_512/results/asap7/lpm_slice_512/base/6_final.spef",
+           "build/platform/asap7/lib/NLDM/*"]
+release = true
+
+[[fault]]
+name    = "clock_pin_south"
+build   = "sed -i -f tests/faults/clock_pin_south.sed build/views_512/lpm_slice_512.lef"
+command = "make -f scripts/checks.mk check-views PART=512"
+says    = "pin clk lies on the south edge"
+needs   = ["build/views_512/*", "build/platform/asap7/lib/NLDM/*", "build/platform/asap7/lef/*"]
