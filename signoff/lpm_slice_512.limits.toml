@@ -110,3 +110,12 @@ max    = 9
 [[goal]]
 figure = "bench_max_holdoff_cycles"
 max    = 600
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Fixed at the derivative's freeze: 1.6:1 at 56% of its first placement, 252.288 x 157.680 um
+[[goal]]
+figure = "die_area_um2"
+max    = 39781
