@@ -737,6 +737,22 @@ Specification and the test or run that covers each.
        failed on the first outline, which the synthesized netlist sized at
        56% and which read 57.07% at placement, and passes at 55.49% on the
        frozen outline, 3.6% larger than the corrected figure
+   * - R8-5
+     - The clock plan let a delay buffer part a synchronizer's stages. The
+       ECO stage after routing put each port register of ``clk`` that was
+       more than 20 ps early behind a clock buffer of its own, and in D3
+       that moved the core reset synchronizer's outputs without the stages
+       before them, whose hold fell to +4.3 ps and +7.2 ps at FF.
+     - Minor
+     - A register that feeds a delayed port register stage to stage
+       (through buffers and inverters only, on the same clock, ungated)
+       moves onto the same delayed clock net, so the stages of one
+       synchronizer share one branch, and hold is repaired after the moves.
+       The tree step's own port delay buffers are unchanged, so that the
+       768-entry part stays G2.
+     - The ECO stage's log of D4, which names the two stages it moved, and
+       sign-off of D4 (S44): the stage-to-stage paths hold with +32.0 ps
+       and +31.7 ps at FF, the part's worst hold being +12.5 ps
 
 Release 2.1 also closes three of the cases that the testbench of release
 1.2 left open (section 6). The BAD_ENTRY range of two banks is simulated on
@@ -753,9 +769,8 @@ The following weaknesses remain open in release 2.1.
   macro's enable held at 1 in ``lpm_slice`` and a match macro's clock gate
   enable held at 1 in ``lpm_slice_512``. The testbench, which watches the
   ports alone, cannot see either.
-* The worst hold path of ``lpm_slice_512`` reads +4.3 ps at FF (S41), on
-  the core reset synchronizer's second stage, whose output stage the ECO
-  stage put behind a clock buffer to bring it to the mean arrival. The
-  pair was not moved together, so the buffer's delay comes off the hold of
-  the stage between them.
+* The tree step still delays the core reset synchronizer's output
+  registers by one buffer without the stages before them, in both parts
+  (R8-5). The ECO stage undoes that in ``lpm_slice_512``; in G2 the
+  stage-to-stage paths hold with +18.7 ps and +19.4 ps at FF (S40).
 * A stopped ``clk`` with a nonzero miss pointer is still not exercised.

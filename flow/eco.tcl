@@ -63,11 +63,119 @@ set worst_hold  [tcl::mathfunc::min {*}[lmap {setup hold} $before {set hold}]]
 set block [ord::get_db_block]
 set ::branch_gates [find_branch_gates $block]
 set port_delays {}
-dict for {iterm offset} [group_offsets [mean_register_arrival]] {
+set port_groups [group_offsets [mean_register_arrival]]
+dict for {iterm offset} $port_groups {
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     puts [format "ECO port register %s %.1f ps from the mean" $name $offset]
     if {$offset < -20.0} {
         dict set port_delays $iterm $offset
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Stages before a port register
+# ------------------------------------------------------------------------------
+
+# A register whose output reaches another's data input through buffers and
+# inverters only is a stage before it, as in a synchronizer. A clock buffer
+# put in front of a port register alone parts it from that stage: in D3 the
+# core reset synchronizer's stages saw the clock 22 ps apart, and the hold of
+# srst_stage_q to srst_q fell to +4.3 ps at FF. Such stages are moved onto the
+# delayed clock net with the port register, so that the stages of one
+# synchronizer share one clock branch.
+
+# Root port of a clock pin, through buffers, inverters and clock gates
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+        set bterms [$net getBTerms]
+        if {[llength $bterms] > 0} {
+            return [[lindex $bterms 0] getName]
+        }
+        set next "NULL"
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} {
+                continue
+            }
+            set inst [$driver getInst]
+            if {[string match ICG* [[$inst getMaster] getName]]} {
+                set next [[$inst findITerm CLK] getNet]
+            } elseif {[is_clock_cell $inst]} {
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal]} {
+                        set next [$input getNet]
+                    }
+                }
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+# The register that drives a register's data input through buffers and
+# inverters only, or none
+proc stage_before {register} {
+    set data [$register findITerm D]
+    if {$data eq "NULL"} {
+        return ""
+    }
+    set net [$data getNet]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set inst ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set inst [$iterm getInst]
+            }
+        }
+        if {$inst eq ""} {
+            return ""
+        }
+        if {[[$inst getMaster] isSequential]} {
+            return $inst
+        }
+        if {![is_clock_cell $inst]} {
+            return ""
+        }
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} {
+                set net [$input getNet]
+            }
+        }
+    }
+    return ""
+}
+
+# Clock pins of the stages before an ungated port register, stage after stage,
+# that share its clock, are ungated and are no port register themselves
+proc stages_before {iterm groups} {
+    set register [$iterm getInst]
+    if {![[$register getMaster] isSequential]} {
+        return {}
+    }
+    set root   [clock_root $iterm]
+    set stages {}
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set register [stage_before $register]
+        if {$register eq ""} {
+            break
+        }
+        set clock [$register findITerm CLK]
+        if {$clock eq "NULL" || [clock_root $clock] ne $root || [clock_gate_of $clock] ne ""
+            || [dict exists $groups $clock] || [lsearch -exact $stages $clock] >= 0} {
+            break
+        }
+        lappend stages $clock
+    }
+    return $stages
+}
+
+set port_stages [dict create]
+dict for {iterm offset} $port_delays {
+    dict set port_stages $iterm [stages_before $iterm $port_groups]
+    foreach clock [dict get $port_stages $iterm] {
+        puts [format "ECO stage %s/CLK on %s moves with %s" [[$clock getInst] getName] \
+            [[$clock getNet] getName] [[$iterm getInst] getName]]
     }
 }
 
@@ -114,10 +222,18 @@ dict for {iterm offset} $port_delays {
         -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
         -buffer_name port_eco_delay -net_name port_eco_delay
     [$iterm getNet] setSigType CLOCK
+    foreach clock [dict get $port_stages $iterm] {
+        $clock disconnect
+        $clock connect [$iterm getNet]
+    }
 }
 puts "ECO: [dict size $port_delays] port register groups behind a clock buffer"
 
-if {$worst_hold < $hold_margin} {
+# A moved stage sees the clock later than before, so hold is repaired after
+# the moves as well.
+set stages_moved [llength [concat {*}[dict values $port_stages]]]
+puts "ECO: $stages_moved stages moved with their port registers"
+if {$worst_hold < $hold_margin || $stages_moved > 0} {
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 }
 if {$worst_setup < $setup_margin} {

@@ -77,7 +77,7 @@ Figure                                  Frozen outline (D3)
 Die                                     252.288 x 157.680 um (39,780.8 um2)
 Core                                    247.968 x 153.360 um (38,028.4 um2)
 Aspect of the die                       1.6000
-Utilization at the first placement      @UTIL@ (floorplan check)
+Utilization at the first placement      55.49% (floorplan check)
 Spine                                   48.088 um (102.100 to 150.188 um)
 Channels                                33.440 um each
 Stack of three match macros             141.36 um high, 11.84 um below the
@@ -319,9 +319,90 @@ The derivative's configuration then took the twelve standing faults of the
 whole sign-off on D3 (S43) gave SIGNOFF PASS with 30 checks, the nine
 faults of every run caught and every recorded figure equal to S41's.
 
-No ``--release`` run of 2.1 has been made, so the three faults that only a
-release run plants have not been run on the derivative. Its worst hold path, +4.3 ps at FF
-on the reset synchronizer, is thinner than any of G2's (+12.0 ps), because
-the ECO stage delayed the synchronizer's output registers without the stage
-before them. The figures that touch a macro rest on its typical-only timing
-view and are estimates in that part.
+No ``--release`` run of 2.1 had been made at that point, so the three faults
+that only a release run plants had not been run on the derivative. Its worst
+hold path, +4.3 ps at FF on the reset synchronizer, was thinner than any of
+G2's (+12.0 ps), because the ECO stage delayed the synchronizer's output
+registers without the stage before them. Section 10 gives the fix. The
+figures that touch a macro rest on its typical-only timing view and are
+estimates in that part.
+
+10. Layout D4: Synchronizer Stages on One Branch
+================================================
+
+In D3 the ECO stage after routing found three port registers of ``clk``
+22 ps before the mean arrival, ``u_core_reset.arst_q``, ``u_core_reset.srst_q``
+and ``u_ingress.key_ready_q``, and put each behind a clock buffer of its own.
+Those three already sat behind one delay buffer each from the tree step,
+while the stages before the two synchronizer outputs, ``arst_stage_q`` and
+``srst_stage_q``, stayed on the tree's leaf net ``clknet_leaf_1_clk``. Each
+synchronizer's second stage thus saw the clock later than its first, by
+two buffers in all, and the hold of the stage-to-stage paths fell to +4.3 ps
+(``srst``) and +7.2 ps (``arst``) at FF in S41.
+
+The ECO stage (``flow/eco.tcl``) now moves, with each ungated port register
+that it delays, the registers that feed it stage to stage: a register whose
+output reaches the port register's data input through buffers and inverters
+only, on the same clock, ungated and no port register itself, up to four
+stages back. Each such stage is connected to the port register's delayed
+clock net, so that the stages of one synchronizer share one clock branch,
+and hold is repaired after the moves as well as before. The stage found the
+two synchronizer stages and nothing else:
+
+.. code-block:: text
+
+   ECO stage u_slice.u_core_reset.arst_stage_q$_DFF_PN0_/CLK on clknet_leaf_1_clk moves with u_slice.u_core_reset.arst_q$_DFF_PN0_
+   ECO stage u_slice.u_core_reset.srst_stage_q$_DFF_P_/CLK on clknet_leaf_1_clk moves with u_slice.u_core_reset.srst_q$_DFF_P_
+   ECO: 3 port register groups behind a clock buffer
+   ECO: 2 stages moved with their port registers
+   ECO: 31 cells added, 61 nets routed again
+   ECO after: corner slow setup 33.5 ps hold 37.9 ps
+   ECO after: corner fast setup 227.7 ps hold 9.8 ps
+
+The hold repair after the moves found no violation, and padded 57 endpoints
+that met hold by less than the repair's own allowance for coupling, with 28
+buffers. The rebuilt layout is D4. Its floorplan, placement and tree are
+those of D3, since only the ECO stage changed. The 768-entry part's ECO
+stage makes no change (no port register group is more than 20 ps early and
+both slacks are within the margins), so its rebuild gives G2's final DEF
+byte for byte (SHA-256 ``c7235498f7f9...``, equal to that of the build of
+release 2.1's first part).
+
+The whole sign-off of ``signoff/lpm_slice_512.toml`` on D4 with
+``--record`` (S44, 10.0 minutes at 8 cores) gave SIGNOFF PASS with 29
+checks, and ``make checks PART=512`` passed on it. The figures before and
+after are listed in the following table.
+
+======================================= ================= =================
+Figure                                  D3 (S41)          D4 (S44)
+======================================= ================= =================
+``srst_stage_q`` to ``srst_q``, FF      +4.3 ps           +32.0 ps
+``arst_stage_q`` to ``arst_q``, FF      +7.2 ps           +31.7 ps
+Worst hold, func, FF                    +4.3 ps           +12.5 ps
+                                        (``srst_q``)      (``reg_wdata[2]``
+                                                          to ``pointer_q[2]``)
+Worst hold of ``key_addr``, FF          +9.9 ps           +13.2 ps
+Setup, func, SS                         +62.0 ps          +62.0 ps
+Setup, shift, SS                        +403.1 ps         +403.1 ps
+Port registers about their own mean     13.6 ps           13.6 ps
+(sign-off, ``clk``, SS)
+Port registers from the register mean   14.0 ps           14.1 ps
+(floorplan of checks, SS / FF)          / 6.3 ps          / 6.3 ps
+Cells placed, sign-off                  14,254            14,282
+Standard-cell area, sign-off            2,045.2 um2       2,046.8 um2
+Static IR drop, worst rail              1.37%             1.37%
+Power of the workload, TT               56.52 mW          56.52 mW
+SLVT share (project's check)            7 cells, 0.0%     7 cells, 0.0%
+Idle ratio (project's check)            3.3%              3.3%
+======================================= ================= =================
+
+The aim was D2's +9.8 ps before the ECO or better; D4's worst hold, +12.5
+ps, is now on a register port input of ``mgmt_clk``, and the synchronizer's
+stages hold with about 32 ps. The tree step also delays port registers
+behind buffers of their own, and in both parts it delays the synchronizer
+outputs without their first stages (by one buffer). That split is not
+changed here, because the 768-entry part must stay G2; the ECO stage
+undoes it in the derivative. In G2 (S40) the two stage-to-stage paths hold
+with +18.7 ps (``srst``) and +19.4 ps (``arst``) at FF, above G2's worst of
++12.0 ps, and they are listed as open in the README.
+

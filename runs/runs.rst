@@ -62,6 +62,7 @@ S0-512 512 entries, synthesis    synthesis   .         .       .        .       
 D1     512 entries, first layout final       +35.9     0       +12.7    .          0     2,009.2    ``derivative.rst``
 D2     D1, register port region  final       +65.4     0       +10.0    1          0     2,050.2    ``derivative.rst``
 D3     D2 on the frozen outline  final       +39.9     0       +4.9     0          0     2,045.2    ``derivative.rst``
+D4     D3, sync stages moved     final       +33.5     0       +9.8     0          0     2,046.8    ``derivative.rst``
 T18    T17, placer aims at 85%   final       +25.4     0       +15.1    2          0     3,089.1    ``global_route.rst``
 T19    T15, channel +3 um        final       +25.9     0       +11.7    3          0     3,064.8    ``global_route.rst``
 T20    F21, M7 mesh on channels  final       +32.3     0       +13.8    0          0     2,997.2    ``routing_margin.rst``
@@ -177,6 +178,7 @@ S40    G2       PASS twice, rebuilt with the RTL and testbench of 2.1        ``d
 S41    D3       PASS, ``--record``, ``lpm_slice_512`` on its frozen outline  ``derivative.rst``
 S42    G2, D3   PASS three times, ``make signoff``, clean clone of ec634ea   ``derivative.rst``
 S43    D3       PASS, 30 checks, standing faults of ``lpm_slice_512``        ``derivative.rst``
+S44    D4       PASS, ``--record``, ``lpm_slice_512``, hold +12.5 ps         ``derivative.rst``
 ====== ======== ============================================================ ==========================
 
 A dot marks a figure that the run did not reach or that was not recorded.

@@ -46,16 +46,16 @@ lpm_slice_512,bench_latency_cycles,7
 lpm_slice_512,bench_lookups_per_kcycle,1000
 lpm_slice_512,bench_sustain_end_ns,70921
 lpm_slice_512,bench_sustain_start_ns,69146
-lpm_slice_512,cell_area_um2,2045.21
+lpm_slice_512,cell_area_um2,2046.84
 lpm_slice_512,core_area_um2,38028.4
 lpm_slice_512,die_area_um2,39780.8
 lpm_slice_512,excepted_endpoints,550
 lpm_slice_512,exceptions,16
-lpm_slice_512,hold_slack_ns,0.004322
+lpm_slice_512,hold_slack_ns,0.012528
 lpm_slice_512,max_delays_ns,0.74
 lpm_slice_512,period_ns,0.74
-lpm_slice_512,power_mw,56.523
-lpm_slice_512,setup_slack_ns,0.062025
+lpm_slice_512,power_mw,56.5235
+lpm_slice_512,setup_slack_ns,0.061998
 lpm_slice_512,synth_cells,12083
 lpm_slice_512,timed_endpoints,10539
-lpm_slice_512,wire_length_um,321346
+lpm_slice_512,wire_length_um,321386
