@@ -84,31 +84,44 @@ dict for {iterm offset} $port_groups {
 # delayed clock net with the port register, so that the stages of one
 # synchronizer share one clock branch.
 
+# Instance that drives a net, or none
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# Net at the input of a cell with one input
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return ""
+}
+
 # Root port of a clock pin, through buffers, inverters and clock gates
 proc clock_root {iterm} {
     set net [$iterm getNet]
-    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 40 && $net ne "NULL" && $net ne ""} {incr depth} {
         set bterms [$net getBTerms]
         if {[llength $bterms] > 0} {
             return [[lindex $bterms 0] getName]
         }
-        set next "NULL"
-        foreach driver [$net getITerms] {
-            if {![$driver isOutputSignal]} {
-                continue
-            }
-            set inst [$driver getInst]
-            if {[string match ICG* [[$inst getMaster] getName]]} {
-                set next [[$inst findITerm CLK] getNet]
-            } elseif {[is_clock_cell $inst]} {
-                foreach input [$inst getITerms] {
-                    if {[$input isInputSignal]} {
-                        set next [$input getNet]
-                    }
-                }
-            }
+        set inst [net_driver $net]
+        if {$inst eq ""} {
+            break
+        } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[is_clock_cell $inst]} {
+            set net [input_net $inst]
+        } else {
+            break
         }
-        set net $next
     }
     return ""
 }
@@ -121,27 +134,15 @@ proc stage_before {register} {
         return ""
     }
     set net [$data getNet]
-    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-        set inst ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set inst [$iterm getInst]
-            }
-        }
-        if {$inst eq ""} {
-            return ""
-        }
-        if {[[$inst getMaster] isSequential]} {
+    for {set depth 0} {$depth < 8 && $net ne "NULL" && $net ne ""} {incr depth} {
+        set inst [net_driver $net]
+        if {$inst eq "" || [[$inst getMaster] isSequential]} {
             return $inst
         }
         if {![is_clock_cell $inst]} {
             return ""
         }
-        foreach input [$inst getITerms] {
-            if {[$input isInputSignal]} {
-                set net [$input getNet]
-            }
-        }
+        set net [input_net $inst]
     }
     return ""
 }
