@@ -6,27 +6,34 @@
 LPM Forwarding Slice: Changes
 =====================================
 
-2.1 (not yet released)
-======================
+2.1
+===
 
 Adds ``lpm_slice_512``, a 512-entry part, beside the 768-entry ``lpm_slice``,
 which stays layout G2 of release 2.0 at both grades. The new part is signed
-off at 1.35 GHz on its layout D3 and frozen outline (run S41, SIGNOFF PASS
-with 28 checks), and both configurations of ``lpm_slice`` pass on the
-rebuilt G2 with the new testbench (S40). ``make signoff`` in a clean clone
-passed all three configurations and the checks of both parts (S42). The
-release runs of 2.1 have not been made, and the outline of the new part
-joins its limits as a goal at the release.
+off at 1.35 GHz on its layout D4 and frozen outline (run S44, SIGNOFF PASS
+with 29 checks), and both configurations of ``lpm_slice`` pass on the
+rebuilt G2 with the new testbench (S40). The release runs are recorded in
+the README, section 4.
 
+* The locked limits of ``lpm_slice_512`` hold its frozen outline as a goal,
+  ``die_area_um2`` at most 39,781 (252.288 x 157.680 um).
+* The ECO stage after routing moves, with each port register that it puts
+  behind a clock buffer, the registers that feed it stage to stage on the
+  same clock, so that a synchronizer's stages share one clock branch, and
+  repairs hold after the moves. In D3 the core reset synchronizer's stages
+  had been parted, with +4.3 ps of hold at FF; in D4 they hold with +32.0
+  ps, and the part's worst hold is +12.5 ps. The 768-entry part's ECO stage
+  makes no change, so G2 is rebuilt byte for byte.
 * ``lpm_slice_512`` is a top of its own file with one ``lpm_slice``
   (``u_slice``) at ``BANKS`` = 2, listed only in ``design_512.json``. Its
   function, ports, registers, pipeline, modes, scan and branch clock gates
   are those of ``lpm_slice``, and it has the product's clock only. ID reads
   0x4C501200, and ENTRY from 512 to 1022 returns BAD_ENTRY.
 * Sign-off of the new part by ``signoff/lpm_slice_512.toml``, whose locked
-  limits differ from the product's in the cell ceiling (23,000) and the
-  next-hop macro, with no outline goal yet. Its standing faults are those
-  of ``lpm_slice``, aimed at its own build.
+  limits differ from the product's in the cell ceiling (23,000), the
+  next-hop macro and the outline goal. Its standing faults are those of
+  ``lpm_slice``, aimed at its own build.
 * At 512 entries the next-hop table is one ``fakeram7_128x64``, with the
   pointer of entry ``e`` in lane ``e[8:7]`` of word ``e[6:0]``. The map is
   generated on the size, and the 768-entry map is unchanged.
@@ -48,7 +55,7 @@ joins its limits as a goal at the release.
   157.680 um, sized from its first placement at 56% and frozen there, and
   pins of its own in ``flow/pin_positions_512.tcl``, written by
   ``scripts/pin_plan.py`` and held by the floorplan check. A placement region keeps the register port at the
-  south end of the spine (layouts D2 and D3).
+  south end of the spine (layouts D2 to D4).
 * The testbench names its device by the define ``LPM_DUT`` and has its own
   model of ``fakeram7_128x64``. It adds a command for every ENTRY from the
   entry count to 1022, four pointers sharing next-hop words in the
@@ -57,8 +64,8 @@ joins its limits as a goal at the release.
   alike.
 * The new RTL draws new mutant sets. ``lpm_slice`` gives 29 of 30 (the
   next-hop macro's enable held at 1 survives) and 20 of 20, and
-  ``lpm_slice_512`` 29 of 30 and 20 of 20 in S41.
-* Review cases R8-1 to R8-4 of LPM Forwarding Slice: Design Review,
+  ``lpm_slice_512`` 29 of 30 and 20 of 20 in S41 and S44.
+* Review cases R8-1 to R8-5 of LPM Forwarding Slice: Design Review,
   section 8.
 
 2.0

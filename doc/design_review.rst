@@ -732,7 +732,7 @@ Specification and the test or run that covers each.
      - Minor
      - The plan's figures were corrected, and the outline is measured at the
        first placement and frozen there.
-     - The first placement of the new part (Runs D1 to D3 and S39 to S41:
+     - The first placement of the new part (Runs D1 to D4 and S39 to S48:
        the 512-Entry Part, section 3) and the floorplan check. The check
        failed on the first outline, which the synthesized netlist sized at
        56% and which read 57.07% at placement, and passes at 55.49% on the

@@ -28,7 +28,7 @@ release 1.2, whose miss pointer is now built by the normal flow, and its
 ports, pins, pin order and outline are those of release 1.0. The measured
 figures of sections 5, 6, 8, 9 and 11 are those of G2, section 14 is the
 history of release 1.2, and section 15 covers ``lpm_slice_512`` on its
-layout D3.
+layout D4.
 
 2. Hand-off Views
 =================
@@ -63,7 +63,15 @@ from the plain constraint files, of which each mode has one for each grade.
 ``lpm_slice_shift_1500.sdc``     .                                Scan shift mode of the speed grade, plain SDC
 ``lpm_slice.sdc``                ``lpm_slice_512.sdc``            Functional constraints used to write the
                                                                   timing models
+``flow/pin_positions.tcl``       ``flow/pin_positions_512.tcl``   Pin file of the layout in the repository:
+                                                                  layer, edge and position of every signal
+                                                                  pin, as the abstract gives them
 ================================ ================================ =============================================
+
+The two parts' pins are not the same. ``lpm_slice_512`` has the same 174
+signal ports as ``lpm_slice`` on the same edges and layer, but on a smaller
+outline at positions of its own (section 15.2), so a block that abuts one
+part cannot take the other's pins.
 
 Each timing model is written in a session that loads the one corner alone,
 because a session with several corners gives every model the slow clock to
@@ -529,8 +537,8 @@ take all the views of release 2.0, not some of them.
 ----------
 
 ``lpm_slice_512`` is a hard block of one level on ASAP7, built from the RTL of
-``lpm_slice`` at two banks and signed off at 1.35 GHz on layout D3 (run S41).
-Release 2.1, which brings it, is not yet released. Its netlist and views are
+``lpm_slice`` at two banks and signed off at 1.35 GHz on layout D4 (run
+S44), which release 2.1 brings. Its netlist and views are
 flat under its own cell name and hold no module ``lpm_slice``, and every
 flat instance name starts with ``u_slice.``. The block contains 13 macros, as
 listed in the following table.
@@ -543,7 +551,8 @@ Macro                Count Words x bits Instance
 ==================== ===== ============ ===========================================================
 
 Its ports, registers, resets, clocks and scan chains follow sections 5, 7, 8
-and 12, apart from the figures measured on G2. ``clk`` has the product's
+and 12, apart from the figures measured on G2. Its pins do not: they lie
+where its own pin file places them (section 15.2). ``clk`` has the product's
 period only, so the speed grade's files have no counterpart in
 ``build/views_512``. Software tells the parts apart by the ``ENTRIES`` field
 of ID (LPM Forwarding Slice: Interface, section 4.2).
@@ -553,7 +562,7 @@ of ID (LPM Forwarding Slice: Interface, section 4.2).
 
 The die is 252.288 x 157.680 um, with the core 2.16 um inside it, as the
 ``SIZE`` line of ``lpm_slice_512.lef`` gives it. Its derivation is in LPM
-Forwarding Slice: Specification, section 15.4. The floorplan of layout D3 is
+Forwarding Slice: Specification, section 15.4. The floorplan of layout D4 is
 shown below (``make floorplan-picture PART=512``). Each bank stands in two
 columns beside its own channel at one side edge, and the spine between the
 banks holds the shared logic, the next-hop macro at its north-east corner,
@@ -576,36 +585,39 @@ are those of the LEF.
 ---------------------
 
 The port budgets and loads of section 6 apply unchanged, and the plain
-constraint files take their clock arrivals from D3. Run S41 and the
-project's checks on D3 measured the figures listed in the following table.
+constraint files take their clock arrivals from D4. Run S44 and the
+project's checks on D4 measured the figures listed in the following table.
 
 ========================================= ==================================
-Figure                                    D3
+Figure                                    D4
 ========================================= ==================================
-Setup slack, func, SS                     +62.0 ps (S41)
-Hold slack, func, FF                      +4.3 ps (S41)
-Port registers from the mean arrival, SS  13.6 ps (``clk``), 17.2 ps
-                                          (``mgmt_clk``) (S41)
-Clock arrival at SS, mean of registers    332.6 ps (``clk``), 155.0 ps
-                                          (``mgmt_clk``)
+Setup slack, func, SS                     +62.0 ps (S44)
+Hold slack, func, FF                      +12.5 ps (S44)
+Port registers about their own mean, SS   13.6 ps (``clk``), 17.1 ps
+                                          (``mgmt_clk``) (S44)
+Port registers from the register mean     14.1 ps at SS, 6.3 ps at FF
+(``clk``)                                 (checks)
+Clock arrival at SS, mean of registers    332.7 ps (``clk``), 155.0 ps
+                                          (``mgmt_clk``) (checks)
 Clock arrival at FF, mean of registers    169.7 ps (``clk``), 77.1 ps
-                                          (``mgmt_clk``)
-Match and next-hop macros from the mean   48.8 ps early at SS, 24.9 ps at FF
-Static IR drop, VDD / VSS                 1.14% / 1.37% (S41)
+                                          (``mgmt_clk``) (checks)
+Match and next-hop macros from the mean   48.9 ps early at SS, 24.9 ps at FF
+                                          (checks)
+Static IR drop, VDD / VSS                 1.14% / 1.37% (S44)
 Left for the top grid                     1.63%
 Power of the workload at TT               56.52 mW, of which macros 54.29 mW
-                                          (S41)
+                                          (S44)
 ========================================= ==================================
 
 The worst setup paths end at clock gate enables, timed against the gate's
-clock pin. The worst hold path is the core reset synchronizer's second
-stage, whose clock the ECO stage delayed by a buffer to bring the port
-registers to the mean arrival. A top must keep the 10 ps hold uncertainty
-of section 6 at ``rst_n`` and the key inputs, because the key inputs' hold
-into their ingress registers reads +9.9 ps at FF. The analysis budgets 3 mW
-for each match macro and 2 mW for the next-hop macro, 38 mW in all, and the
-macro power rests on their Liberty and these budgets, so the drop and the
-power are estimates in that part.
+clock pin. The worst hold path is a register port input, ``reg_wdata[2]``
+into its register, at +12.5 ps, and the key inputs follow at +13.2 ps. A
+top must keep the 10 ps hold uncertainty of section 6 at the register port
+and key inputs. The core reset synchronizer's stages share one clock branch
+with its delayed outputs, and hold with about 32 ps. The analysis budgets 3
+mW for each match macro and 2 mW for the next-hop macro, 38 mW in all, and
+the macro power rests on their Liberty and these budgets, so the drop and
+the power are estimates in that part.
 
 15.4 Both parts in one library
 ------------------------------
@@ -628,7 +640,7 @@ check reads the views of one part at a time.
 alone, with twelve match macros in two banks and one ``fakeram7_128x64``,
 the abstract, the three timing models and the GDS top cell carry the same
 name and 174 pins on their sides, both modes load in static timing, and no
-view names the withdrawn shape. ``make compare-views PART=512`` found the
-timing models within 5.2 ps of the flat block at every corner. The limits of
+view names the withdrawn shape. On D4, ``make compare-views PART=512``
+found the timing models within 5.2 ps of the flat block at every corner. The limits of
 the views in section 13 hold for ``lpm_slice_512`` as well, and its plain
-constraint files hold for layout D3 only.
+constraint files hold for layout D4 only.

@@ -1069,6 +1069,17 @@ clock pin, which is placed and routed in the same way. The routed branches of
 the banks can run later than the tree step's estimate, and further than the
 short ones of the port registers beside the clock entry.
 
+A register that feeds such an ungated port register stage to stage, through
+buffers and inverters only, on the same clock, ungated and no port register
+itself, moves onto the same delayed clock net, up to four stages back, so
+that the stages of one synchronizer share one clock branch. Hold is then
+repaired once more, since a moved stage sees the clock later than before.
+This rule came with release 2.1 (layout D4, section 15.6): in D3 the buffer
+parted the core reset synchronizer's outputs from the stages before them,
+and their hold fell to +4.3 ps at FF. The tree step's own port delay buffers
+do not follow the rule, so the synchronizer outputs of G2 sit one buffer
+later than their first stages, with +18.7 ps of hold between them at FF.
+
 10. Budgets
 ===========
 
@@ -1959,8 +1970,8 @@ equal to release 2.0's synthesized and routed netlists.
 ---------
 
 The first synthesis of ``lpm_slice_512`` at 0.740 ns (``make synth
-PART=512``) gave the figures in the following table (Runs D1 to D3 and S39
-to S41: the 512-Entry Part, section 2).
+PART=512``) gave the figures in the following table (Runs D1 to D4 and S39
+to S48: the 512-Entry Part, section 2).
 
 ======================================= =================
 Figure                                  ``lpm_slice_512``
@@ -1994,7 +2005,7 @@ flops, tap cells, port buffers and repair add about 390 um2 at placement.
 The outline was therefore sized again from that placement's 2,064.5 um2
 (``LPM_OUTLINE_CELL_AREA``), which gives the next step of core height, and
 frozen in ``flow/config_512.mk``. Its figures are listed in the following
-table (Runs D1 to D3 and S39 to S41: the 512-Entry Part, section 3).
+table (Runs D1 to D4 and S39 to S48: the 512-Entry Part, section 3).
 
 ======================================= ====================================
 Item                                    Value
@@ -2041,8 +2052,13 @@ register port's 2 ns budgets put no pull on its registers, and in the first
 layout, D1, the placer drew them to the middle of the spine. Layout D2 holds
 them in the region beside their pins and leaves the middle of the spine to
 the lookup logic, and setup at the flow's estimate rose from +35.9 ps to
-+65.4 ps. D1 and D2 stand on the first outline, D3 on the frozen one (Runs
-D1 to D3 and S39 to S41: the 512-Entry Part, section 5).
++65.4 ps. D1 and D2 stand on the first outline, D3 and D4 on the frozen one
+(Runs D1 to D4 and S39 to S48: the 512-Entry Part, section 5). The
+floorplan of D4 is shown below (``make floorplan-picture PART=512``).
+
+.. image:: floorplan_512.png
+   :width: 600
+   :alt: floorplan of lpm_slice_512 with two banks at the side edges and the spine between them
 
 15.5 Pins
 ---------
@@ -2075,72 +2091,73 @@ leaves free, and the south group below the register port.
 15.6 Sign-off
 -------------
 
-Run S41, the whole sign-off of ``signoff/lpm_slice_512.toml`` on layout D3
-with ``--record``, gave SIGNOFF PASS with 28 checks, and ``make checks
-PART=512`` passed on the same layout. The targets and the figures are
-listed in the following table.
+Run S44, the whole sign-off of ``signoff/lpm_slice_512.toml`` on layout D4
+with ``--record``, gave SIGNOFF PASS with 29 checks, and ``make checks
+PART=512`` passed on the same layout. D4 is D3 with the ECO stage's fix of
+the reset synchronizer's stages (section 9.7). The targets and the figures
+are listed in the following table.
 
 ======================================= ================= ================ ======
-Target                                  Limit             D3               Run
+Target                                  Limit             D4               Run
 ======================================= ================= ================ ======
-Throughput (``lookups_per_kcycle``)     at least 1000     1000             S41
-Key-to-result latency                   at most 9 cycles  7                S41
-Hold-off of one entry write             at most 600       133              S41
-Setup slack, func, SS                   at least 0        +62.0 ps         S41
-Hold slack, func, FF                    at least 0        +4.3 ps          S41
-Setup slack, shift, SS                  at least 0        +403.1 ps        S41
-Static IR drop, VDD / VSS               at most 3%        1.14% / 1.37%    S41
-Router violations                       none              0                S41
-Cells of the synthesized netlist        at most 23,000    12,083           S41
-Port registers of ``clk`` from the mean at most 30 ps     13.6 ps (SS)     S41
-SLVT share of cells                     at most 25%       0.0% (7 cells)   D3
-Idle over sustained standard-cell power at most 15%       3.3%             D3
-Utilization at the first placement      56%               55.49%           D3
-Outline aspect                          1.6               1.6000           D3
-Signal pins at ``pin_positions_512``    all 174           174              D3
-Withdrawn 256x256 shape in the views    none              none             D3
-Die area                                no goal yet       39,780.8 um2     S41
-Mutants caught (all, control)           26/30, 14/20      29/30, 20/20     S41
-Coverage (lines, branches)              90%, 90%          99.4%, 97.9%     S41
+Throughput (``lookups_per_kcycle``)     at least 1000     1000             S44
+Key-to-result latency                   at most 9 cycles  7                S44
+Hold-off of one entry write             at most 600       133              S44
+Setup slack, func, SS                   at least 0        +62.0 ps         S44
+Hold slack, func, FF                    at least 0        +12.5 ps         S44
+Setup slack, shift, SS                  at least 0        +403.1 ps        S44
+Static IR drop, VDD / VSS               at most 3%        1.14% / 1.37%    S44
+Router violations                       none              0                S44
+Cells of the synthesized netlist        at most 23,000    12,083           S44
+Die area (outline frozen, section 15.4) at most 39,781    39,780.8 um2     S44
+Port registers about their own mean     at most 37 ps     13.6 ps (SS)     S44
+Port registers from the register mean   at most 30 ps     14.1 ps (SS)     D4
+SLVT share of cells                     at most 25%       0.0% (7 cells)   D4
+Idle over sustained standard-cell power at most 15%       3.3%             D4
+Utilization at the first placement      56%               55.49%           D4
+Outline aspect                          1.6               1.6000           D4
+Signal pins at ``pin_positions_512``    all 174           174              D4
+Withdrawn 256x256 shape in the views    none              none             D4
+Mutants caught (all, control)           26/30, 14/20      29/30, 20/20     S44
+Coverage (lines, branches)              90%, 90%          99.4%, 97.9%     S44
 ======================================= ================= ================ ======
 
-The project holds the idle ratio to 10%, within the specification's 15%. D3
+The project holds the idle ratio to 10%, within the specification's 15%. D4
 in the last column stands for ``make checks PART=512`` on the routed layout.
-The other figures of the layout are listed in the following table.
+The sign-off run measures the port registers about their own mean, and the
+project's clock check from the mean arrival of all core registers. The
+other figures of the layout are listed in the following table.
 
 ======================================= ========================== ======
 Figure                                  Value                      Run
 ======================================= ========================== ======
-Power of the workload at TT             56.52 mW, of which macros  S41
+Power of the workload at TT             56.52 mW, of which macros  S44
                                         54.29 mW (estimate)
-Standard-cell area                      2,045.2 um2                S41
-Wire length                             321,346 um                 S41
-Setup slack, func, SS, flow estimate    +39.9 ps after the ECO     D3
-Hold slack, func, FF, flow estimate     +4.9 ps after the ECO      D3
-Global route overflow                   0                          D3
-Clock arrival at SS, registers / macros 332.6 / 283.8 ps (mean)    D3
+Standard-cell area                      2,046.8 um2                S44
+Setup slack, func, SS, flow estimate    +33.5 ps after the ECO     D4
+Hold slack, func, FF, flow estimate     +9.8 ps after the ECO      D4
+Global route overflow                   0                          D4
+Clock arrival at SS, registers / macros 332.7 / 283.8 ps (mean)    D4
 ======================================= ========================== ======
 
 The worst setup paths end at clock gate enables (the next-hop gate and a
 branch gate), which are timed against the gate's clock pin. The worst hold
-path is the core reset synchronizer's second stage, which the ECO stage put
-behind a clock buffer of its own to bring the port registers to the mean
-arrival. The worst shift path runs from the held command's entry into the
-update unit's copy, a bound of one core cycle. Figures that touch a macro
-rest on the macros' typical-only timing views and are estimates in that
-part, and so does the macro power. S41 was not a release run, so the extra
-testbench of the result fields counted in the mutant figures (section 11.4).
+path is a register port input, ``reg_wdata[2]`` into ``pointer_q[2]``, and
+the key inputs follow at +13.2 ps. The worst shift path runs from the held
+command's entry into the update unit's copy, a bound of one core cycle.
+Figures that touch a macro rest on the macros' typical-only timing views
+and are estimates in that part, and so does the macro power. S44 was not a
+release run, so the extra testbench of the result fields counted in the
+mutant figures (section 11.4).
 
 15.7 Status
 -----------
 
-Release 2.1 is not yet released. ``lpm_slice_512`` is signed off on its
-frozen outline (S41), and at the release the outline joins the part's limits
-as a goal on ``die_area_um2``. The two configurations of ``lpm_slice`` were
-signed off with the RTL and testbench of 2.1 on the rebuilt G2 (S40, SIGNOFF
-PASS with 30 checks each and G2's figures). ``make signoff`` in a clean
-clone (S42) rebuilt G2 and D3 byte for byte, gave SIGNOFF PASS in all three
-configurations and passed the checks of both parts. The part's
-configuration holds the twelve standing faults of section 11.3 aimed at its
-own build, and the nine that every run plants were caught (S43, SIGNOFF
-PASS with 30 checks). No ``--release`` run has been made for 2.1.
+``lpm_slice_512`` is signed off on its frozen outline, layout D4 (S44), and
+the outline is a goal of the part's limits on ``die_area_um2``, at most
+39,781 um2. The two configurations of ``lpm_slice`` were signed off with
+the RTL and testbench of 2.1 on the rebuilt G2 (S40, SIGNOFF PASS with 30
+checks each and G2's figures). The part's configuration holds the twelve
+standing faults of section 11.3 aimed at its own build. The release runs of
+2.1 are recorded in the README and in Runs D1 to D4 and S39 to S48: the
+512-Entry Part.

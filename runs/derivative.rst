@@ -1,9 +1,9 @@
 .. ============================================================================
-.. derivative.rst       layouts D1 to D3 of the 512-entry part
+.. derivative.rst       layouts D1 to D4 of the 512-entry part
 .. ============================================================================
 
 =========================================================
-Runs D1 to D3 and S39 to S41: the 512-Entry Part
+Runs D1 to D4 and S39 to S48: the 512-Entry Part
 =========================================================
 
 1. Start
@@ -160,8 +160,10 @@ on the key inputs.
    :width: 600
    :alt: routed layout D3
 
-The routed layout D3 is shown above (``make readme-picture PART=512``). Its
-global-route congestion by layer (``make congestion PART=512``) is below.
+The routed layout is shown above as D4 (``make readme-picture PART=512``),
+which differs from D3 only in the ECO stage's cells (section 10). The
+global-route congestion by layer (``make congestion PART=512``), which D3
+and D4 share, is below.
 The hottest windows lie on M3, M5 and M7 at the pin edges of the match
 macros in each channel, as in G2, and the spine stays mostly below 60%.
 
