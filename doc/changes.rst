@@ -9,12 +9,17 @@ LPM Forwarding Slice: Changes
 2.1
 ===
 
+Released at commit cd75867. ``make signoff`` in a clean clone of it (S45)
+and the ``--release`` runs of the three configurations on its build (S46,
+S47, S48) gave SIGNOFF PASS, each with 12 of 12 standing faults caught.
+
 Adds ``lpm_slice_512``, a 512-entry part, beside the 768-entry ``lpm_slice``,
 which stays layout G2 of release 2.0 at both grades. The new part is signed
 off at 1.35 GHz on its layout D4 and frozen outline (run S44, SIGNOFF PASS
 with 29 checks), and both configurations of ``lpm_slice`` pass on the
 rebuilt G2 with the new testbench (S40). The release runs are recorded in
-the README, section 4.
+the README, section 4, and in Runs D1 to D4 and S39 to S48: the 512-Entry
+Part, section 11.
 
 * The locked limits of ``lpm_slice_512`` hold its frozen outline as a goal,
   ``die_area_um2`` at most 39,781 (252.288 x 157.680 um).

@@ -762,9 +762,8 @@ ENTRY 1023 is left pending across a management reset.
 The following weaknesses remain open in release 2.1.
 
 * The configuration of ``lpm_slice_512`` holds the twelve standing faults
-  of ``lpm_slice``, aimed at its own build. The nine of every run were
-  caught in S43, and the three that only a release run plants have not yet
-  been run on it.
+  of ``lpm_slice``, aimed at its own build. All twelve were caught in its
+  release run (S48), the three that only a release run plants among them.
 * The one surviving mutant of each part only raises power, the next-hop
   macro's enable held at 1 in ``lpm_slice`` and a match macro's clock gate
   enable held at 1 in ``lpm_slice_512``. The testbench, which watches the

@@ -2158,6 +2158,10 @@ the outline is a goal of the part's limits on ``die_area_um2``, at most
 39,781 um2. The two configurations of ``lpm_slice`` were signed off with
 the RTL and testbench of 2.1 on the rebuilt G2 (S40, SIGNOFF PASS with 30
 checks each and G2's figures). The part's configuration holds the twelve
-standing faults of section 11.3 aimed at its own build. The release runs of
-2.1 are recorded in the README and in Runs D1 to D4 and S39 to S48: the
-512-Entry Part.
+standing faults of section 11.3 aimed at its own build. Release 2.1 is
+commit cd75867: ``make signoff`` in a clean clone of it (S45) gave SIGNOFF
+PASS in all three configurations and passed the checks of both parts, and
+the ``--release`` runs on its build (S46 to S48) gave SIGNOFF PASS with 12
+of 12 standing faults caught in each, with the figures of S40 and S44. The
+runs are recorded in Runs D1 to D4 and S39 to S48: the 512-Entry Part,
+section 11.

@@ -408,3 +408,54 @@ undoes it in the derivative. In G2 (S40) the two stage-to-stage paths hold
 with +18.7 ps (``srst``) and +19.4 ps (``arst``) at FF, above G2's worst of
 +12.0 ps, and they are listed as open in the README.
 
+
+11. Release Runs of 2.1
+=======================
+
+Commit cd75867 is the release commit of 2.1. Its runs are listed in the
+following table, each in a clean clone of that commit with an empty HOME
+and an empty build folder of its own, on 15 cores.
+
+====== ============================================ ======== ==================================
+Run    Command                                      Commit   Result
+====== ============================================ ======== ==================================
+S45    ``make signoff``                             cd75867  SIGNOFF PASS three times, 30
+                                                             checks each; ``checks: PASS`` for
+                                                             both parts; 40.2 min
+S46    ``signoff run signoff/lpm_slice.toml         cd75867  SIGNOFF PASS, 30 checks,
+       --release`` on S45's build                            12 of 12 faults; 22.7 min
+S47    ``signoff run signoff/lpm_slice_1500.toml    cd75867  SIGNOFF PASS, 30 checks,
+       --release`` on S45's build                            12 of 12 faults; 22.3 min
+S48    ``signoff run signoff/lpm_slice_512.toml     cd75867  SIGNOFF PASS, 30 checks,
+       --release`` on S45's build                            12 of 12 faults; 16.8 min
+CI     ``bash .ci/run``                             cd75867  16 passed, 0 failed; 15.7 min
+====== ============================================ ======== ==================================
+
+S46 to S48 ran side by side at five cores each, and CI ran after them with
+the machine otherwise idle. S45 rebuilt both layouts with final DEFs equal
+byte for byte to G2 (SHA-256 ``c7235498f7f9...``) and D4 (``d70b6c1ed553...``),
+and every figure of its three sign-off runs equals that of S40 and S44.
+
+In S48 the three faults that only a release run plants ran on the
+derivative for the first time, and each was caught, as in the other two
+configurations:
+
+.. code-block:: text
+
+   pass macro_gates_open the command exited with 2 and printed 'idle_ratio: FAIL ratio'
+   pass branch_gate_open the command exited with 2 and printed 'idle_ratio: FAIL branch gate'
+   pass port_clock_detour the command exited with 2 and printed 'check_clocks: FAIL'
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       12 of 12 items passed, 241 s
+   SIGNOFF PASS lpm_slice_512: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The goals check holds the frozen outline, ``die_area_um2`` 39,781 against
+at most 39,781. The release draw of mutants on the derivative gave 29 of
+30 and 20 of 20: its one survivor is the one of the normal draw, a match
+macro's clock gate enable held at 1, which only raises power and which the
+ports cannot show, and the control draw has none. On ``lpm_slice`` the
+release draw gave 29 of 30 and 19 of 20 at both clocks, the survivors being
+the next-hop macro's enable held at 1 (power only) and mutant 106, the
+result enable's reset term, which only the extra testbench of the result
+fields catches and which a release run does not count (LPM Forwarding
+Slice: Design Review, case R8-3).

@@ -179,6 +179,10 @@ S41    D3       PASS, ``--record``, ``lpm_slice_512`` on its frozen outline  ``d
 S42    G2, D3   PASS three times, ``make signoff``, clean clone of ec634ea   ``derivative.rst``
 S43    D3       PASS, 30 checks, standing faults of ``lpm_slice_512``        ``derivative.rst``
 S44    D4       PASS, ``--record``, ``lpm_slice_512``, hold +12.5 ps         ``derivative.rst``
+S45    G2, D4   PASS three times, release 2.1, ``make signoff``, cd75867     ``derivative.rst``
+S46    G2       PASS, release 2.1, ``--release`` of the product, S45's build ``derivative.rst``
+S47    G2       PASS, release 2.1, ``--release`` of the grade, S45's build   ``derivative.rst``
+S48    D4       PASS, release 2.1, ``--release`` of ``lpm_slice_512``        ``derivative.rst``
 ====== ======== ============================================================ ==========================
 
 A dot marks a figure that the run did not reach or that was not recorded.
