@@ -53,11 +53,14 @@ module lpm_reg_port #(
   localparam logic [3:0]  ABORTED         = 4'd4;
   localparam logic [31:0] STALE_WORD      = 32'd5;
 
+  // From IDLE each next state differs in one bit, so that a request whose
+  // access term arst_n cuts as it is sampled leaves the state in IDLE or in
+  // its one next state, never in a third.
   typedef enum logic [1:0] {
-    IDLE,
-    LAUNCH,
-    WAIT_DONE,
-    ACK
+    IDLE      = 2'b00,
+    LAUNCH    = 2'b01,
+    WAIT_DONE = 2'b11,
+    ACK       = 2'b10
   } state_t;
 
   logic [2:0]  core_sync;
@@ -110,7 +113,9 @@ module lpm_reg_port #(
   // Port sequencer
   // ==========================================================================
 
-  assign access = srst_n & (state_q == IDLE) & reg_req & !stale_q;
+  // The port takes no request from the fall of mgmt_rst_n on. arst_n is low
+  // from the fall; srst_n reaches the registers only at the third edge.
+  assign access = arst_n & srst_n & (state_q == IDLE) & reg_req & !stale_q;
   assign abort  = core_reset_q | !core_running;
 
   always_comb begin

@@ -216,6 +216,7 @@ module lpm_slice_tb;
   bit          rdata_hold_valid = 1'b0;
   int          mgmt_resets = 0;
   int          dropped_commands = 0;
+  int          withdrawn_commands = 0;
   int          own_status_acks = 0;
 
   // mgmt_clk edges since each reset edge, counted up to 1000. The core's rise
@@ -651,12 +652,19 @@ module lpm_slice_tb;
   always @(negedge mgmt_rst_n)
     mgmt_fall_edges = 0;
 
-  // A command that the core holds runs on as an orphan, and its result is lost
+  // A COMMAND write that the port sampled before the fall may run on as an
+  // orphan, and its result is lost. One that no edge has sampled yet is
+  // first sampled in reset, so the port does not take it and the core never
+  // runs it.
   function automatic void mgmt_reset_event();
     mgmt_release_edge = 0;
     rdata_hold_valid = 0;
-    if (port_command != null && !ack_seen)
-      port_command.orphan = 1;
+    if (port_command != null && !ack_seen) begin
+      if (mgmt_edge == request_edge)
+        withdraw_command(port_command);
+      else
+        port_command.orphan = 1;
+    end
     port_command = null;
     if (reg_req === 1'b1)
       stale_expected = 1;
@@ -708,6 +716,17 @@ module lpm_slice_tb;
         if (!port_command.at_once && !port_command.aborted)
           complete_command(port_command);
     end
+
+  // A command that the core must never run leaves the queue, so that a
+  // hold-off or result of it fails
+  function automatic void withdraw_command(lpm_command c);
+    foreach (core_queue[i])
+      if (core_queue[i] == c) begin
+        core_queue.delete(i);
+        break;
+      end
+    withdrawn_commands++;
+  endfunction
 
   // Orphans that have not held lookups off by now were never run
   function automatic void resolve_orphans();
@@ -791,11 +810,9 @@ module lpm_slice_tb;
           end else begin
             core_queue.push_back(c);
           end
-        end else if (mgmt_fall_edges < 2 && flag_state == FLAG_CLEAR) begin
-          // Sampled before the port registers enter reset, so it may be run
-          c.orphan = 1;
-          core_queue.push_back(c);
         end
+        // Raised in reset, the request is first sampled in reset and has no
+        // effect, so the core never runs it.
       end
     endtask
 
@@ -1186,6 +1203,8 @@ module lpm_slice_tb;
                lookups, holdoffs, core_resets, mgmt_resets);
       $display("INFO orphan commands never run %0d, own status after core reset %0d",
                dropped_commands, own_status_acks);
+      $display("INFO commands first sampled in management reset, none run %0d",
+               withdrawn_commands);
       $display("BENCH PASS");
       $finish;
     endtask
@@ -2139,6 +2158,63 @@ module lpm_slice_tb;
       check_outcome(target, prefix, length);
     endtask
 
+    // A request raised just after a rising edge of mgmt_clk, with mgmt_rst_n
+    // falling offset_ns later and before the next edge, which is the first to
+    // sample it. The port is in reset from the fall, so the request has no
+    // effect and is answered STALE at M5. kind 0: SET_POINTER of entry 1023,
+    // 1: INSERT, 2: a write of 1 to CONTROL with CORE_RESET set long after
+    // the core has passed its lock. The reset is a pulse of 5 ps, over before
+    // the edge, or of two cycles and more.
+    task request_after_fall(int kind, bit short_pulse, real offset_ns);
+      logic [31:0] value;
+      bit [31:0]   prefix;
+      int          length;
+      int          target;
+      bit [15:0]   old_pointer = 16'h80BB;
+      case (kind)
+        0: begin
+          set_miss(old_pointer);
+          write_reg(ADDR_ENTRY, {22'b0, MISS_ENTRY});
+          write_reg(ADDR_POINTER, 32'h7F44);
+        end
+        1: begin
+          new_prefix(8, 28, prefix, length);
+          set_insert_args(prefix, length, rng.next());
+          target = model.lowest_free();
+        end
+        default: begin
+          core_reset_pulse(2);
+          wait_cycles(200);
+          read_reg(ADDR_CONTROL, value);
+        end
+      endcase
+      @(posedge mgmt_clk);
+      #0.010;
+      case (kind)
+        0: port_raise(1, ADDR_COMMAND, {30'b0, OP_SET_POINTER}, 1);
+        1: port_raise(1, ADDR_COMMAND, {30'b0, OP_INSERT}, 1);
+        default: port_raise(1, ADDR_CONTROL, 32'h1, 1);
+      endcase
+      #(offset_ns);
+      if (short_pulse) begin
+        set_mgmt_reset(1);
+        #0.005;
+        set_mgmt_reset(0);
+      end else begin
+        mgmt_reset_pulse(0);
+      end
+      port_wait_ack(value);
+      port_lower();
+      case (kind)
+        0: read_miss(old_pointer);
+        1: check_outcome(target, prefix, length);
+        default: begin
+          read_reg(ADDR_CONTROL, value);
+          clear_core_reset();
+        end
+      endcase
+    endtask
+
     task test_mgmt_reset();
       logic [31:0]  word;
       logic [31:0]  value;
@@ -2294,6 +2370,13 @@ module lpm_slice_tb;
       port_wait_ack(value);
       port_lower();
       wait_cycles(250);
+
+      // Requests first sampled after the fall, short and long pulses
+      for (int kind = 0; kind < 3; kind++)
+        for (int short_pulse = 0; short_pulse < 2; short_pulse++) begin
+          request_after_fall(kind, short_pulse, 0.160);
+          request_after_fall(kind, short_pulse, 3.500);
+        end
 
       // Protocol model counterexamples
       for (int kind = 0; kind < 3; kind++)
@@ -2617,13 +2700,15 @@ module lpm_slice_tb;
     endtask
 
     // A SET_POINTER of entry 1023 cut by a management reset a given time
-    // after its request, with misses offered in every cycle. The core may or
-    // may not have run it. Each result carries the old or the new value whole, and
-    // once a key has seen the new one no later key sees the old. Whichever
-    // holds when the next command is acknowledged stays, and READ agrees.
+    // after its request, with misses offered in every cycle. The core may have
+    // run it only if the port sampled it before the fall. Each result carries
+    // the old or the new value whole, and once a key has seen the new one no
+    // later key sees the old. Whichever holds when the next command is
+    // acknowledged stays, and READ agrees.
     task miss_orphan(real offset_ns, bit held, output bit ran);
       logic [31:0] value;
       lpm_command  c;
+      bit          sampled;
       bit [15:0]   old_pointer = 16'(rng.next());
       bit [15:0]   new_pointer = old_pointer ^ 16'(rng.range(1, 16'hFFFF));
       set_miss(old_pointer);
@@ -2643,6 +2728,7 @@ module lpm_slice_tb;
       #(offset_ns);
       if (ack_seen)
         fail("bench: acknowledge came before the management reset");
+      sampled = mgmt_edge != request_edge;
       mgmt_reset_pulse(!held);
       if (held) begin
         port_wait_ack(value);
@@ -2658,6 +2744,8 @@ module lpm_slice_tb;
         fail("bench: misses ran out before the command after the management reset");
       orphan_setting = null;
       ran = c.miss_seen;
+      if (ran && !sampled)
+        fail("SET_POINTER entry 1023 first sampled after mgmt_rst_n fell was carried out");
       if (ran)
         model.execute(c);
       else
