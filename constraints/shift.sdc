@@ -26,8 +26,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ------------------------------------------------------------------------------
 
-# Shift holds test mode and scan enable high
-set_case_analysis 1 [get_ports {scan_mode scan_en}]
+# Shift holds test mode high. scan_en stays free, because static timing passes
+# no clock through a clock gate whose test enable is held at 1, and the
+# registers behind the gates would go untimed.
+set_case_analysis 1 [get_ports scan_mode]
 
 # The tester holds both resets inactive while the chains shift. With the
 # synchronizers bypassed in test mode a live reset would be a path into every
@@ -81,6 +83,11 @@ set management_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata* scan_in
 set_input_delay {*}$management -max 2000 $management_inputs
 set_input_delay {*}$management -min 0    $management_inputs
 
+# scan_en drives the scan flops and clock gates of both domains, so it also
+# has a budget against mgmt_clk, which times it into the management domain.
+set_input_delay {*}$management -max 2000 -add_delay [get_ports scan_en]
+set_input_delay {*}$management -min 0    -add_delay [get_ports scan_en]
+
 set management_outputs [get_ports {reg_ack reg_rdata* scan_out[7]}]
 set_output_delay {*}$management -max 2000 $management_outputs
 set_output_delay {*}$management -min 0    $management_outputs
@@ -88,6 +95,12 @@ set_output_delay {*}$management -min 0    $management_outputs
 # ------------------------------------------------------------------------------
 # Crossings between clk and mgmt_clk
 # ------------------------------------------------------------------------------
+
+# scan_en is timed into each domain under that domain's own budget above.
+# Under the other clock's budget it is a crossing, bounded to one shift cycle
+# from the port, budget included.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks mgmt_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks mgmt_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # No chain crosses the domains, so these are functional paths that shift does
 # not use. They keep the functional bound of one core cycle.
