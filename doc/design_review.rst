@@ -152,8 +152,8 @@ following table.
      - Serious
      - A flop loads ``reg_req`` at every edge while the port is in reset and
        clears when it is low. A request seen with it set is acknowledged with
-       STATUS STALE and has no effect. A request high at M4 or earlier is
-       STALE, and one raised after M4 is accepted.
+       STATUS STALE and has no effect. A request still high at M4 is STALE,
+       and one raised after M4 is accepted.
      - ``test=mgmt_reset`` (request held through the reset, request raised
        after M4 and acknowledged at M5), ``model/murphi/handshake.m``
    * - R2-2
@@ -249,10 +249,25 @@ Interface.
        registers, and the core carries it out. Its request is still high at
        M4, so it is answered STALE, which was defined as having no effect.
      - Serious
-     - STALE means that the outcome is unknown, and software finds it with
-       READ.
-     - ``test=mgmt_reset`` (INSERT raised shortly after the reset falls,
-       answered STALE at M5)
+     - The port's request term takes the synchronizer's ``arst_n`` as well as
+       ``srst_n``, so the port takes no request that it first samples after
+       the fall, and a request still high at M4 is answered STALE at M5 with
+       no other effect. STALE means that the request had no effect after the
+       reset. A COMMAND write that the port took before the fall may still
+       have been carried out, and software finds its outcome with READ. Each
+       state of the port's sequencer that can follow IDLE differs from it in
+       one bit, so a request that ``arst_n`` cuts as it is sampled leaves the
+       sequencer in IDLE or in that state.
+     - ``test=mgmt_reset`` (a SET_POINTER of entry 1023, an INSERT and a
+       CONTROL write of 1 with CORE_RESET set, each raised just after a
+       rising edge of ``mgmt_clk`` with ``mgmt_rst_n`` falling 0.16 ns or
+       3.5 ns later, under a 5 ps pulse and under a pulse that ends at the
+       second falling edge of ``mgmt_clk``, and INSERTs raised while
+       ``mgmt_rst_n`` is low, each answered STALE at M5. The testbench drops
+       from its queue a command that no edge sampled before the fall, so any
+       hold-off or result of it fails), ``test=miss_reset`` (fails if a
+       SET_POINTER of entry 1023 that was first sampled after the fall is
+       carried out)
    * - CE-4
      - The lock of CE-2 waited for ``reset_seen`` = 1 and then for
        CORE_RESET = 0. The port sets CORE_RESET one management edge after it

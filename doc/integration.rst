@@ -293,8 +293,8 @@ Reset          Low time                 Release
 ============== ======================== ======================================
 ``rst_n``      At least one ``clk``     Not within 20 ps of a rising edge of
                cycle                    ``clk``
-``mgmt_rst_n`` Not stated in the        Not within 100 ps of a rising edge of
-               Interface                ``mgmt_clk``
+``mgmt_rst_n`` Any time, however short  Not within 100 ps of a rising edge of
+                                        ``mgmt_clk``
 ============== ======================== ======================================
 
 The core leaves reset only on edges of ``clk``. Its reset synchronizer

@@ -135,7 +135,8 @@ lowers ``reg_ack`` at the first rising edge of ``mgmt_clk`` at which it samples
 
 For every access except a write to COMMAND, ``reg_ack`` rises at the first
 rising edge of ``mgmt_clk`` that samples ``reg_req`` high. A write to COMMAND
-is acknowledged when the command has completed in the core (section 5).
+is acknowledged when the command has completed in the core (section 5). A
+write other than to COMMAND is acknowledged with ``reg_rdata`` = 0.
 ``reg_rdata`` holds its value until the next acknowledge.
 
 4.2 Registers
@@ -232,9 +233,10 @@ Code Name        Meaning
 3    BAD_LENGTH  LENGTH is above 32. Nothing was changed
 4    ABORTED     A core reset occurred while the command was pending, or CORE_RESET
                  was 1 when COMMAND was written. See section 6
-5    STALE       The request was already high while the port was in reset. The
-                 acknowledge has no effect. A COMMAND write that was pending when
-                 the reset began is covered in section 6.2
+5    STALE       The request was still high when the port left a management reset,
+                 and had no effect after the reset. The acknowledge has no effect,
+                 and RESULT keeps its value. A COMMAND write that the port took
+                 before ``mgmt_rst_n`` fell may have been carried out (section 6.2)
 ==== =========== =====================================================================
 
 A STALE acknowledge can answer any request, read or write. Its ``reg_rdata``
@@ -266,12 +268,12 @@ BAD_ENTRY.
 5.4 Effect on lookups
 ---------------------
 
-An INSERT holds ``key_ready`` low for at most 140 consecutive cycles in the
-middle of the command. SET_POINTER and READ of an entry hold it low for at
-most 16 cycles. DELETE, SET_POINTER and READ with ENTRY 1023, and every
-command that returns a status other than OK, do not hold it low. Once
-accepted, a key is never delayed, so every result leaves in cycle 7 of its
-key whether or not a command is running.
+An INSERT holds ``key_ready`` low for at most 140 consecutive cycles.
+SET_POINTER and READ of an entry hold it low for at most 16 cycles. DELETE,
+SET_POINTER and READ with ENTRY 1023, and every command that returns a status
+other than OK, do not hold it low. While ``clk`` runs, the hold-off ends
+before the acknowledge. Once accepted, a key is never delayed, so every
+result leaves in cycle 7 of its key whether or not a command is running.
 
 5.5 Order between commands and lookups
 --------------------------------------
@@ -368,10 +370,14 @@ A core reset, however short, sets CONTROL.CORE_RESET. While CORE_RESET is 1:
 
 The port learns of a core reset through a synchronizer, so CORE_RESET is 1 no
 later than the fourth rising edge of ``mgmt_clk`` after ``rst_n`` falls. A
-command acknowledged before that edge may return its own status, OK included,
-although the reset has since cleared the table and the miss pointer.
-CORE_RESET then reads 1, and the next COMMAND write is answered ABORTED, so
-software always learns of the reset before its next command is carried out.
+COMMAND write that is pending when ``rst_n`` falls, or that is first sampled
+by the fourth rising edge of ``mgmt_clk`` after the fall, is acknowledged by
+that edge, or at the second edge that samples it if that is later. A
+command acknowledged before that edge may return its own status, OK
+included, although the reset has since cleared the table and the miss
+pointer. CORE_RESET then reads 1, and the next COMMAND write is answered
+ABORTED, so software always learns of the reset before its next command is
+carried out.
 
 After a core reset the core takes no command until the port has seen the reset
 and software has cleared CORE_RESET. A command can therefore never be carried
@@ -387,46 +393,50 @@ pointer.
 Software clears CORE_RESET by writing 1 to CONTROL bit 0. The write has effect
 only once the port sees the core out of reset, which it does only after the
 core has seen the reset and CORE_RESET = 1 through its synchronizer and so
-has passed its lock. The core passes its lock at E7 at the earliest, and
-later when the reset was too short for both levels to reach it by E5. A
-CONTROL write sampled at or after the fifth rising edge of ``mgmt_clk`` after
-that edge clears the bit, and an earlier one leaves it 1. Software therefore
-reads CONTROL after the write and repeats the write until CORE_RESET reads 0.
-CORE_RESET is 1 after power-up, because ``rst_n`` is asserted then, so
-software clears it once before its first command. A management reset does not
-change CORE_RESET.
+has passed its lock. The core passes its lock at E7 at the earliest, and no
+later than E7 or the fourth rising edge of ``clk`` after the third rising
+edge of ``mgmt_clk`` after ``rst_n`` falls, whichever is later. A CONTROL
+write sampled at or after the fifth rising edge of ``mgmt_clk`` after the
+core passes its lock clears the bit, and an earlier one leaves it 1. Software
+therefore reads CONTROL after the write and repeats the write until
+CORE_RESET reads 0. CORE_RESET is 1 after power-up, because ``rst_n`` is
+asserted then, so software clears it once before its first command. A
+management reset does not change CORE_RESET.
 
 6.2 Management reset
 --------------------
 
 ``mgmt_rst_n`` may fall at any time. From the moment it falls, ``reg_ack`` is
-0 with no clock edge needed. At the following edges the registers PREFIX,
-LENGTH, ENTRY, POINTER and RESULT return to 0, and ``reg_rdata`` to 0.
-Lookups continue without interruption. A management reset alone does not
-change the miss pointer.
+0 and the port takes no request, with no clock edge needed. The reset reaches
+the port's registers at the third rising edge of ``mgmt_clk`` after the fall,
+so that every register enters reset at the same edge, and there PREFIX,
+LENGTH, ENTRY, POINTER, RESULT and ``reg_rdata`` return to 0. Lookups
+continue, apart from the hold-off of a command that the port took before the
+fall (section 5.4). A management reset alone does not change the miss
+pointer.
 
-A command that the core has already taken is carried out completely with the
-arguments that it was sent with, and its result is discarded. Software can find
-the outcome with READ, of the entry or, for a SET_POINTER with ENTRY 1023, of
-the miss pointer. A write to COMMAND after the reset is acknowledged only
-once the core has finished any such command. A COMMAND write that had not been
-acknowledged when ``mgmt_rst_n`` fell may therefore have been carried out. If
-its ``reg_req`` is still 1 at M4, it is answered STALE as described below, and
-it is not carried out a second time.
+A request that the port first samples after ``mgmt_rst_n`` has fallen has no
+effect. It writes no register, launches no command and leaves CONTROL as it
+is. A COMMAND write that the port took at an edge before the fall is not
+stopped. The port can still launch it to the core before the reset reaches
+its registers.
 
-The reset reaches the port's registers at the third rising edge of
-``mgmt_clk`` after ``mgmt_rst_n`` falls, so that every register enters reset
-at the same edge. A request sampled at the first or second edge after the fall
-can still be taken, and a COMMAND write taken there can be carried out.
+A command that the core has taken is carried out completely with the
+arguments that it was sent with, and its result is discarded. Software can
+find the outcome with READ, of the entry or, for a SET_POINTER with ENTRY
+1023, of the miss pointer. A write to COMMAND after the reset is acknowledged
+only once the core has finished any such command.
 
 Let M1, M2, ... be the rising edges of ``mgmt_clk`` after ``mgmt_rst_n``
-rises. The port is in reset until M4. A request whose ``reg_req`` is 1 at M4
-or earlier is acknowledged with STATUS STALE from M5 on. STALE means that the
-outcome is unknown: the request is not acted on after the reset, but a COMMAND
-write may have been carried out before it, as described above. Software finds
-the outcome with READ. A request raised after M4 is accepted normally,
-and is acknowledged at M5 if it is not a COMMAND write. ``mgmt_rst_n`` must
-not rise within 100 ps of a rising edge of ``mgmt_clk``.
+rises. The port is in reset from the fall of ``mgmt_rst_n`` until M4. A
+request whose ``reg_req`` is still 1 at M4 is acknowledged with STATUS STALE
+at M5, and nothing else happens. STALE means that the request had no effect
+after the reset. A COMMAND write that the port took before the fall may have
+been carried out all the same, and it is not carried out a second time.
+Software finds its outcome with READ. A request raised after M4 is accepted
+normally, and is acknowledged at M5 if it is not a COMMAND write.
+``mgmt_rst_n`` may be low for any time, however short, and must not rise
+within 100 ps of a rising edge of ``mgmt_clk``.
 
 6.3 Both resets
 ---------------

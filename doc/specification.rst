@@ -461,7 +461,10 @@ registers are reset at the third edge. After a pulse shorter than a cycle,
 ``arst_n`` alone showed the old 1 of its register for one cycle, which gave a
 false acknowledge after a short management reset. ``srst_n`` covers that
 cycle. Until then the core may take one or two more steps, and their effect is
-removed by the reset except for a next-hop write (section 7.3).
+removed by the reset except for a next-hop write (section 7.3). The register
+port's request term takes both levels of the management domain as well, so
+the port takes no request from the fall of ``mgmt_rst_n`` on, but it can
+still launch a COMMAND write that it took before the fall (section 7.5).
 
 The release timing of the core is given in the following table, where E1 is
 the first rising edge of ``clk`` after ``rst_n`` rises. The management domain
@@ -480,8 +483,8 @@ E6   1          1          run                           first key accepted
 ==== ========== ========== ============================= ===================================
 
 In the management domain the port registers are in reset up to and including
-M4. The STALE flop loads ``reg_req`` at every edge up to M4, so a request high
-at M4 or earlier is answered STALE from M5 on. A request raised after M4 is
+M4. The STALE flop loads ``reg_req`` at every edge up to M4, so a request still
+high at M4 is answered STALE at M5. A request raised after M4 is
 first sampled at M5, and an access other than a COMMAND write is acknowledged
 at M5. These edges are the ones stated in LPM Forwarding Slice: Interface,
 section 6.
@@ -590,11 +593,24 @@ shift mode both clocks run at 10 ns, but no command is carried out there.
 The register port and the update unit keep to the rules below. The port's
 rules come first.
 
+#. The port takes a request only while ``arst_n`` and ``srst_n`` of its
+   domain are both high. ``arst_n`` falls with ``mgmt_rst_n``, so a request
+   that the port first samples after the fall writes no register, launches
+   no command and does not clear CORE_RESET. A COMMAND write taken at an
+   edge before the fall is not stopped, and the port can launch it in the
+   cycles before ``srst_n`` reaches its registers.
+#. Because ``arst_n`` is asynchronous to ``mgmt_clk``, each state of the
+   port's sequencer that can follow IDLE differs from it in one bit (IDLE
+   00, LAUNCH 01, WAIT_DONE 11, ACK 10). A request that ``arst_n`` cuts as
+   it is sampled therefore leaves the sequencer in IDLE or in that next
+   state, never in a third.
 #. The STALE flop loads ``reg_req`` at every edge while the port is in reset
    and clears when ``reg_req`` is sampled low. A request seen with it set is
-   acknowledged with ``reg_rdata`` = 5 and has no effect.
+   acknowledged with ``reg_rdata`` = 5, has no effect and leaves RESULT as
+   it is.
 #. An access other than a COMMAND write is carried out and acknowledged at
-   the edge that first samples the request.
+   the edge that first samples the request. A write is acknowledged with
+   ``reg_rdata`` = 0.
 #. A COMMAND write while CORE_RESET is 1 or the core is seen in reset is
    acknowledged with ABORTED at the second edge that samples the request, and
    is not launched.
@@ -1337,6 +1353,12 @@ twelve runs, and all three design descriptions list the twelve runs.
    * - ``test=core_reset``
      - Every result in test mode alike, since the memories are disabled there
 
+The ``mgmt_reset`` run also raises a SET_POINTER with ENTRY 1023, an INSERT
+and a CONTROL write of 1 just after a rising edge of ``mgmt_clk``, with
+``mgmt_rst_n`` falling before the next edge, and checks that none of them
+has an effect. The ``miss_reset`` run fails if a SET_POINTER with ENTRY 1023
+that the port first sampled after the fall is carried out.
+
 In the testbench runs of this release the twelve runs took 12.6 s on
 ``lpm_slice`` at 0.740 ns, 12.2 s at the speed grade and 9.3 s on
 ``lpm_slice_512``, within the 40 s that each design description allows.
@@ -1963,8 +1985,8 @@ parts.
 The change leaves ``lpm_slice`` as it was. Synthesis of this release's RTL at
 three banks gives release 2.0's netlist byte for byte (16,388 cells in the
 synthesis report), and the layout rebuilt with this release's scripts gives
-the final DEF and netlist of G2 unchanged. Equivalence proves the present RTL
-equal to release 2.0's synthesized and routed netlists.
+the final DEF and netlist of G2 unchanged. Equivalence proves the RTL of
+release 2.1 equal to release 2.0's synthesized and routed netlists.
 
 15.3 Size
 ---------

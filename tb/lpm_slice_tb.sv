@@ -2164,7 +2164,7 @@ module lpm_slice_tb;
     // effect and is answered STALE at M5. kind 0: SET_POINTER of entry 1023,
     // 1: INSERT, 2: a write of 1 to CONTROL with CORE_RESET set long after
     // the core has passed its lock. The reset is a pulse of 5 ps, over before
-    // the edge, or of two cycles and more.
+    // the edge, or one that ends at the second falling edge of mgmt_clk.
     task request_after_fall(int kind, bit short_pulse, real offset_ns);
       logic [31:0] value;
       bit [31:0]   prefix;
