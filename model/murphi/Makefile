@@ -42,6 +42,11 @@ PIPELINE_MISS          := MISS_COMMANDS:2 COMMANDS:1
 PIPELINE_MISS_TABLE    := MISS_COMMANDS:1 COMMANDS:2
 PIPELINE_MISS_LIVENESS := CHECK_LIVENESS:true POINTERS:1 $(PIPELINE_MISS)
 
+# Without FIX_ACCESS_GATE a COMMAND write taken in reset fails the handshake
+# model long before a CONTROL write can, so the CONTROL write is shown on a
+# copy without COMMAND writes. The copy is run for counterexamples only.
+CONTROL_ONLY := COMMANDS:0
+
 # Each entry names a model or run, the switches set to false (joined by +),
 # and the failure expected. With SEEN_AFTER_LOCK the model also passes without
 # LOCK_IN_ORDER, and SEEN_FROM_CORE acts only with SEEN_AFTER_LOCK off.
@@ -49,6 +54,8 @@ PIPELINE_MISS_LIVENESS := CHECK_LIVENESS:true POINTERS:1 $(PIPELINE_MISS)
 # MISS_AT_FINISH the miss pointer loads at the capture.
 COUNTEREXAMPLES := \
   handshake:FIX_ACK_GATE:acknowledged.without.a.status \
+  handshake:FIX_ACCESS_GATE:no.command.from.a.request.sampled.in.reset \
+  handshake-control-only:FIX_ACCESS_GATE:CONTROL.write.sampled.in.reset.cleared.CORE_RESET \
   handshake:FIX_LOCK:command.ran.after.a.core.reset \
   handshake:LOCK_IN_ORDER+SEEN_AFTER_LOCK:core.not.locked.on.a.reset \
   handshake:SEEN_AFTER_LOCK+SEEN_FROM_CORE:core.not.locked.on.a.reset \
@@ -79,6 +86,7 @@ $(BUILD)/handshake-clock-stop.m:            SIZES = $(CLOCK_STOP)
 $(BUILD)/handshake-liveness.m:              SIZES = $(LIVENESS)
 $(BUILD)/handshake-two-commands-liveness.m: SIZES = $(TWO_COMMANDS_LIVENESS)
 $(BUILD)/handshake-two-resets-liveness.m:   SIZES = $(TWO_RESETS_LIVENESS)
+$(BUILD)/handshake-control-only.m:          SIZES = $(CONTROL_ONLY)
 $(BUILD)/pipeline-liveness.m:               SIZES = $(PIPELINE_LIVENESS)
 $(BUILD)/pipeline-miss.m:                   SIZES = $(PIPELINE_MISS)
 $(BUILD)/pipeline-miss-table.m:             SIZES = $(PIPELINE_MISS_TABLE)
@@ -114,7 +122,7 @@ $(BUILD)/%.log: $(BUILD)/%.bin
 # Every switch turned off must make its model fail with the expected message.
 # A liveness failure prints no error trace header, only the property.
 counterexamples: $(BUILD)/handshake-two-commands-liveness.m $(BUILD)/pipeline-liveness.m \
-                 $(BUILD)/pipeline-miss.m
+                 $(BUILD)/pipeline-miss.m $(BUILD)/handshake-control-only.m
 	mkdir -p $(BUILD)
 	@for case in $(COUNTEREXAMPLES); do \
 	  model=$${case%%:*}; rest=$${case#*:}; switch=$${rest%%:*}; expect=$${rest#*:}; \

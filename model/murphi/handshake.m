@@ -19,6 +19,7 @@ const
   -- the README.
   FIX_PENDING_ABORT : true;   -- abort a waiting COMMAND write on a core reset
   FIX_ACK_GATE      : true;   -- reg_ack also low while the port is in reset
+  FIX_ACCESS_GATE   : true;   -- no request taken while the port's arst_n is low
   FIX_LOCK          : true;   -- core locked after reset until CORE_RESET clears
   LOCK_IN_ORDER     : true;   -- reset_seen first, then reset_flag
   LOCK_FLAG_SET     : true;   -- after reset_seen, wait for reset_flag set first
@@ -157,6 +158,10 @@ var
   acked           : array [command_id] of ack_record;
   before_reset    : array [command_id] of boolean;
   in_table        : array [command_id] of boolean;
+  after_fall      : array [command_id] of boolean;
+  mgmt_fell       : boolean;       -- mgmt_rst_n fell, port not yet out of reset
+  req_sampled     : boolean;       -- reg_req seen by a mgmt_clk edge
+  req_after_fall  : boolean;       -- reg_req first seen after mgmt_rst_n fell
 
 -- ============================================================================
 -- Helpers
@@ -329,7 +334,11 @@ startstate "idle"
     acked[i] := R_NONE;
     before_reset[i] := false;
     in_table[i] := false;
+    after_fall[i] := false;
   endfor;
+  mgmt_fell := false;
+  req_sampled := false;
+  req_after_fall := false;
 endstartstate;
 
 -- ============================================================================
@@ -371,6 +380,7 @@ rule "mgmt_rst_n falls"
   mgmt_reset_left := mgmt_reset_left - 1;
   mgmt_rsync.clear0 := false;
   mgmt_rsync.clear1 := false;
+  mgmt_fell := true;
 endrule;
 
 -- mgmt_rst_n is not timed against mgmt_clk, so no edge is needed in between
@@ -463,6 +473,8 @@ rule "software takes the acknowledge"
     endswitch;
   endif;
   reg_req := false;
+  req_sampled := false;
+  req_after_fall := false;
   undefine sw_id;
   sw := S_WAIT_ACK_LOW;
 endrule;
@@ -655,6 +667,20 @@ ruleset busy_pick : boolean; done_pick : boolean; tag_pick : boolean;
       flag_changed := false;
     endif;
 
+    -- requests first sampled after the fall
+    if mgmt_rsync.clear1 & !port_in_reset() then
+      mgmt_fell := false;
+    endif;
+    if reg_req & !req_sampled then
+      req_sampled := true;
+      if mgmt_fell then
+        req_after_fall := true;
+        if access = A_COMMAND then
+          after_fall[sw_id] := true;
+        endif;
+      endif;
+    endif;
+
     -- CONTROL.CORE_RESET
     if in_reset then
       core_reset_flag := true;
@@ -683,9 +709,13 @@ ruleset busy_pick : boolean; done_pick : boolean; tag_pick : boolean;
         if reg_req then
           if stale then
             acknowledge(ST_STALE, 0);
+          elsif FIX_ACCESS_GATE & !mgmt_rsync.clear1 then
+            -- Wait while arst_n is low. It falls with mgmt_rst_n, but srst_n
+            -- reaches the port only at the third edge after the fall.
           elsif access = A_CONTROL then
             if !seen_in_reset() then
               if core_reset_flag then
+                assert !req_after_fall "CONTROL write sampled in reset cleared CORE_RESET";
                 clear_due := false;
                 restop_left := false;
               endif;
@@ -784,6 +814,14 @@ invariant "no entry from before a core reset"
 invariant "no entry from an aborted command"
   forall i : command_id do
     (in_table[i] & core_released()) -> acked[i] != R_ABORTED
+  endforall;
+
+-- A request first sampled after mgmt_rst_n fell is answered STALE once the
+-- port leaves reset. A COMMAND write that the port took before the fall can
+-- still run.
+invariant "no command from a request sampled in reset"
+  forall i : command_id do
+    after_fall[i] -> runs[i] = 0
   endforall;
 
 -- Once the port sees the core running and rst_n stays high, reset_seen stays
