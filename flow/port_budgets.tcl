@@ -77,19 +77,6 @@ proc rewrite {file offset_of} {
             set comment {}
             continue
         }
-        # Static timing passes no clock edge through a clock gate whose test
-        # enable is held at 1, which would leave the registers behind the gates
-        # untimed. The written shift constraints leave scan_en free instead, as
-        # an input of its budget, so that shift and capture paths are both timed
-        # at the shift period. The arrivals are measured as the original
-        # constraints give them, so the budgets keep their reference.
-        if {[info exists ::free_scan_en] && [regexp {^set_case_analysis 1 \[get_ports \{scan_mode scan_en\}\]$} $text]} {
-            lappend out "# Test mode is held high, and scan_en is left free so that static timing"
-            lappend out "# passes the clock through the clock gates, whose test enable it drives."
-            lappend out "set_case_analysis 1 \[get_ports scan_mode\]"
-            set comment {}
-            continue
-        }
         if {[regexp {^\s*if\b} $text]} {
             error "port_budgets: $file holds a condition that has no plain form: [lindex [split $text "\n"] 0]"
         }
@@ -229,7 +216,6 @@ proc write_plain {mode source} {
         close $channel
     }
 
-    if {$mode eq "shift"} { set ::free_scan_en 1 }
     lassign [rewrite $source offset] references text
 
     set name [file tail $::env(BUDGET_SDC)]

@@ -181,9 +181,7 @@ proc compare {} {
                 dict for {port checks} $original {
                     set before [lindex [dict get $checks $check] 0]
                     set after [lindex [dict get $plain $port $check] 0]
-                    # The plain shift constraints leave scan_en free, so they
-                    # time paths behind the clock gates that the original
-                    # leaves untimed. A path that only the original times fails.
+                    # A path that only the original times fails.
                     if {$before ne "none" && $after eq "none"} {
                         puts "FAIL $mode $corner $check $port: timed under the original SDC only ($before)"
                         set failed 1
