@@ -6,6 +6,40 @@
 LPM Forwarding Slice: Changes
 =====================================
 
+2.2
+===
+
+Changes the register port's behaviour in a management reset and the
+shift-mode sign-off constraints, and lays both parts out again: layout G3 of
+``lpm_slice`` at both grades and layout D5 of ``lpm_slice_512``, with the
+scripts of release 2.1. The runs are recorded in Runs G3, D5 and S49 to
+S58: Port Reset and Shift Sign-off.
+
+* The register port takes no request from the fall of ``mgmt_rst_n``. Its
+  request term takes the management reset synchronizer's ``arst_n`` as well
+  as ``srst_n``, so a request that it first samples after the fall writes no
+  register, launches no command and leaves CORE_RESET as it is. If its
+  ``reg_req`` is still 1 at M4 it is answered STALE at M5. A COMMAND write
+  taken before the fall may still be carried out. The sequencer's states are
+  encoded so that each state that can follow IDLE differs from it in one
+  bit (review case CE-3).
+* The testbench's ``mgmt_reset`` run raises a SET_POINTER of entry 1023, an
+  INSERT and a CONTROL write just after a rising edge of ``mgmt_clk`` with
+  ``mgmt_rst_n`` falling before the next edge, and expects no effect. A
+  command that no edge sampled before the fall must never run.
+* The handshake model takes no request while the port's ``arst_n`` is low,
+  and checks that a request first sampled in reset has no effect.
+* Shift-mode sign-off holds ``scan_mode`` at 1 and leaves ``scan_en`` free,
+  with its 2.0 ns budget against both clocks and a bound of one shift cycle
+  as a crossing. Every register is timed in shift, those behind clock gates
+  included. The plain shift constraints of the views are written the same
+  way.
+* The interface states the acknowledge data of a register write, RESULT
+  after STALE, the edge of the STALE acknowledge, the order of hold-off and
+  acknowledge, the latest answer to a command cut by a core reset, the
+  latest lock after a short core reset, the low time of ``mgmt_rst_n`` and
+  the lookups during a management reset.
+
 2.1
 ===
 

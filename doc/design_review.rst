@@ -712,8 +712,8 @@ Specification and the test or run that covers each.
        size, and that of 768 entries is unchanged.
      - The four-lane case of the ``columns`` run (entries ``e``, ``e`` + 128,
        ``e`` + 256 and ``e`` + 384 with four pointers, each read back after
-       every write), and the equivalence of the 768-entry netlist with
-       release 2.0's together with the rebuild of G2
+       every write), and in release 2.1 the equivalence of the 768-entry
+       netlist with release 2.0's together with the rebuild of G2
    * - R8-2
      - The size and top name of the new part could not reach the testbench,
        synthesis or sign-off. The testbench named its device ``lpm_slice``,
@@ -764,7 +764,7 @@ Specification and the test or run that covers each.
        moves onto the same delayed clock net, so the stages of one
        synchronizer share one branch, and hold is repaired after the moves.
        The tree step's own port delay buffers are unchanged, so that the
-       768-entry part stays G2.
+       768-entry part of release 2.1 stayed G2.
      - The ECO stage's log of D4, which names the two stages it moved, and
        sign-off of D4 (S44): the stage-to-stage paths hold with +32.0 ps
        and +31.7 ps at FF, the part's worst hold being +12.5 ps
@@ -774,17 +774,29 @@ Release 2.1 also closes three of the cases that the testbench of release
 ``lpm_slice_512``, the random runs name ENTRY 1023, and a SET_POINTER with
 ENTRY 1023 is left pending across a management reset.
 
-The following weaknesses remain open in release 2.1.
+The following weaknesses remain open in release 2.1. The last three are
+still open in release 2.2, on layouts G3 and D5.
 
 * The configuration of ``lpm_slice_512`` holds the twelve standing faults
   of ``lpm_slice``, aimed at its own build. All twelve were caught in its
   release run (S48), the three that only a release run plants among them.
 * The one surviving mutant of each part only raises power, the next-hop
   macro's enable held at 1 in ``lpm_slice`` and a match macro's clock gate
-  enable held at 1 in ``lpm_slice_512``. The testbench, which watches the
-  ports alone, cannot see either.
-* The tree step still delays the core reset synchronizer's output
-  registers by one buffer without the stages before them, in both parts
-  (R8-5). The ECO stage undoes that in ``lpm_slice_512``; in G2 the
-  stage-to-stage paths hold with +18.7 ps and +19.4 ps at FF (S40).
+  enable held at 1 in ``lpm_slice_512``, in release 2.2 as well (S52 to
+  S54). The testbench, which watches the ports alone, cannot see either.
+* The tree step's own port delay buffers do not follow the rule of R8-5, so
+  they can delay the core reset synchronizer's output registers by one
+  buffer without the stages before them. In G2 the stage-to-stage paths
+  held with +18.7 ps and +19.4 ps at FF (S40), and in D4 the ECO stage
+  undid the split. On G3 and D5 the ECO stage found no port register group
+  more than 20 ps early and moved no stage. Sign-off gives no figure for the
+  hold between the stages. A reading on the flow's parasitics at FF gives
+  +43.2 and +19.3 ps on G3 and +39.6 and +19.2 ps on D5 (Runs G3, D5 and
+  S49 to S58: Port Reset and Shift Sign-off, section 4). The worst hold
+  path of G3 at FF, +10.3 ps in both modes (S52 and S53), runs from the
+  first of them, ``srst_stage_q``, into the scan input of ``key_ready_q``.
 * A stopped ``clk`` with a nonzero miss pointer is still not exercised.
+
+In release 2.2 the ingress enable of R7-3 is still the speed grade's worst
+setup path, at +9.7 ps on G3 (S53) against +33.0 ps on G2, and it still has
+no fix in reserve short of the stronger gate.

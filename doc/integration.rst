@@ -21,14 +21,17 @@ match macros and a smaller next-hop macro on an outline and pins of its own.
 Its ports, registers, clocks, resets and scan chains are those of
 ``lpm_slice``, and it runs at the product's core clock only.
 
-This document covers release 2.1. ``lpm_slice`` is layout G2 of release 2.0,
-signed off at two core clocks, 1.35 GHz for the product and 1.5 GHz for the
-speed grade, each against its own constraints. Its function is that of
-release 1.2, whose miss pointer is now built by the normal flow, and its
-ports, pins, pin order and outline are those of release 1.0. The measured
-figures of sections 5, 6, 8, 9 and 11 are those of G2, section 14 is the
+This document covers release 2.2. ``lpm_slice`` is layout G3, signed off at
+two core clocks, 1.35 GHz for the product and 1.5 GHz for the speed grade,
+each against its own constraints. Its function is that of release 1.2, whose
+miss pointer is now built by the normal flow, except that the register port
+takes no request from the fall of ``mgmt_rst_n`` (LPM Forwarding Slice:
+Interface, section 6.2). Its ports, pins, pin order and outline are those of
+release 1.0. Release 2.2 lays out both parts again, so a top built on the
+views of release 2.1 must take all the views of release 2.2. The measured
+figures of sections 5, 6, 8, 9 and 11 are those of G3, section 14 is the
 history of release 1.2, and section 15 covers ``lpm_slice_512`` on its
-layout D4.
+layout D5.
 
 2. Hand-off Views
 =================
@@ -80,13 +83,13 @@ constraints of the layout's clock without ``set_driving_cell``
 (``lpm_slice.sdc`` from the speed grade's, ``lpm_slice_512.sdc`` from the
 product's), so the drive of a clock port is not counted into every arc. Their
 arcs do not depend on the clock period, so the same three models serve both
-grades of ``lpm_slice``. An SS model written from the product's constraints
-was byte-identical to the one delivered. The TT and FF models were not
-compared in that way. The macros have a typical view only, which serves all
-three corners, so every arc that passes a macro is an estimate. The models
-leave out the path exceptions that name an end point or a through point,
-such as the bounds on the reset inputs, so they can be tighter than the
-block.
+grades of ``lpm_slice``. On G2 of release 2.0 an SS model written from the
+product's constraints was byte-identical to the one delivered. The TT and FF
+models were not compared in that way. The macros have a typical view only,
+which serves all three corners, so every arc that passes a macro is an
+estimate. The models leave out the path exceptions that name an end point or a
+through point, such as the bounds on the reset inputs, so they can be tighter
+than the block.
 
 The four plain constraint files are written by ``make views`` from each
 grade's period file read ahead of ``constraints/func.sdc`` or
@@ -96,9 +99,9 @@ block's own flow and hold for this layout only. The files of the two grades
 differ only in the period of ``clk`` and in the bounds of one core cycle,
 which are the maximum delays from ``rst_n`` and ``mgmt_rst_n`` and those
 between ``clk`` and ``mgmt_clk``. The port budgets are the same in both
-(section 6). In shift mode both clocks stay at 10 ns, and only the bounds
-between the clocks follow the grade. The top must use the files of the grade
-that it builds.
+(section 6). In shift mode both clocks stay at 10 ns, and only the bounds of
+one core cycle between the clocks follow the grade. The top must use the
+files of the grade that it builds.
 
 ``make check-views`` reads every view of one part back and fails unless the
 abstract's size equals the die, every signal pin lies on its edge of section 3
@@ -110,8 +113,9 @@ withdrawn shape. For ``lpm_slice_512`` it also requires the twelve match
 macros and no module ``lpm_slice`` in the netlist. It was seen to fail on an
 abstract with ``clk`` moved to the south edge, and a standing fault of the
 sign-off configurations of ``lpm_slice`` repeats that case. ``make checks``
-runs it once for each grade, and it passed for both on the views of G2. No
-run of it on the views of ``lpm_slice_512`` is recorded yet.
+runs it once for each grade of ``lpm_slice`` and once on ``lpm_slice_512``,
+and it passed on the views of G3 at both grades and on those of D5 (run
+S55).
 
 The kit has no layout for the fakeram macros, so each part's GDS holds each
 of them as an empty cell of its own name. The layouts of the macro shapes
@@ -128,7 +132,7 @@ at RTL freeze at 304.128 x 190.080 um (die), with the core 2.16 um inside it,
 and is given by the ``SIZE`` line of ``lpm_slice.lef``. Its derivation is in
 LPM Forwarding Slice: Specification, sections 9.1 and 9.6.
 
-The floorplan is shown below, from the final layout of G2 (``make
+The floorplan is shown below, from the final layout of G3 (``make
 floorplan-picture``). The three banks of match macros stand in two columns
 each, with a channel of logic beside each bank, and the next-hop macro sits
 north of the middle channel.
@@ -155,10 +159,10 @@ resolver abut the block. On the south edge all 95 pins lie at the mouth of the
 middle bank channel, beside the register port. The exact pin positions are
 those of the LEF.
 
-Every signal pin of release 2.0 lies exactly where release 1.0 placed it. The
-flow places the pins from ``flow/pin_positions.tcl``, which was written from
-the final DEF of release 1.0, and the floorplan check fails on any pin that
-lies elsewhere. Releases 1.1 and 1.2 let the io placer choose positions
+From release 2.0 every signal pin lies exactly where release 1.0 placed it.
+The flow places the pins from ``flow/pin_positions.tcl``, which was written
+from the final DEF of release 1.0, and the floorplan check fails on any pin
+that lies elsewhere. Releases 1.1 and 1.2 let the io placer choose positions
 within the same regions, so 152 of their 174 signal pins lay elsewhere along the same
 edges, in another order. A top that was built against the views of release
 1.1 or 1.2 must be checked against the 2.0 abstract at the key, result and
@@ -194,15 +198,15 @@ Clock        Product   Speed grade Shift mode Pin          Domain
 The block assumes that ``clk`` runs at least twice as fast as ``mgmt_clk``,
 because the command handshake uses a one-bit alternating tag. No clock is
 divided or generated inside the block. The clock trees are the same for both
-grades. On layout G2 the insertion delay of ``clk`` averages 370.8 ps at the
-slow corner over its 2,180 register pins (325.1 to 394.4 ps), and 187.3 ps at
+grades. On layout G3 the insertion delay of ``clk`` averages 360.0 ps at the
+slow corner over its 2,180 register pins (298.0 to 409.9 ps), and 182.2 ps at
 the fast corner, in the project's clock check. The 19 macro clock pins
-average 315.2 ps at the slow corner, 55.6 ps ahead of the registers. The
+average 314.2 ps at the slow corner, 45.8 ps ahead of the registers. The
 registers of each bank lie behind a branch clock gate at the clock entry and a
 register gate in the bank's channel. The port registers of ``clk`` lie
-between 13.2 ps before and 8.0 ps after the mean arrival at the slow corner,
-and between 8.6 ps before and 2.1 ps after it at the fast corner. The
-registers of ``mgmt_clk`` average 232.2 ps at the slow corner. At idle, with no key and no
+between 16.6 ps before and 4.3 ps after the mean arrival at the slow corner,
+and between 13.2 ps and 0.2 ps before it at the fast corner. The registers of
+``mgmt_clk`` average 246.0 ps at the slow corner. At idle, with no key and no
 command, only the ``clk`` trunk from the pin to the four branch gates, the
 ingress gate and 13 flops beside the clock entry switches, and every other
 clock gate of the block is shut (LPM Forwarding Slice: Specification, section
@@ -227,7 +231,8 @@ Ports                                                   Direction Budget  Load
 ``result_*``                                            Output    300 ps  5 fF
 ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` Input     2.0 ns  .
 ``reg_ack``, ``reg_rdata``                              Output    2.0 ns  10 fF
-Every port in shift mode                                Both      2.0 ns  10 fF
+Every port in shift mode, against its own clock         Both      2.0 ns  10 fF
+``scan_en`` in shift mode, against both clocks          Input     2.0 ns  .
 ======================================================= ========= ======= =====
 
 The inputs are timed as driven by ``BUFx4_ASAP7_75t_R``. The clock arrival
@@ -243,17 +248,18 @@ loaded (``flow/port_budgets.tcl``). A ``-max`` delay takes its late arrival at
 SS, where setup is signed off, and a ``-min`` delay its early arrival at FF,
 where hold is signed off, because static timing refers a ``-max`` delay to the
 late arrival and a ``-min`` delay to the early one. An output delay subtracts
-the arrival. The arrivals of layout G2 are listed in the following table, with
+the arrival. The arrivals of layout G3 are listed in the following table, with
 the mean over the registers for comparison. They are the same in the files of
-both grades, because the clock period does not change an arrival.
+both grades and of both modes, because neither the clock period nor the mode
+changes an arrival.
 
 ============ ========= ============ ============ ============ ============
 Clock        Registers SS early     SS late      FF early     FF late
 ============ ========= ============ ============ ============ ============
-``clk``      2,180     315.05 ps    369.93 ps    159.62 ps    187.74 ps
-(mean)                 314.19 ps    370.84 ps    160.05 ps    187.30 ps
-``mgmt_clk`` 217       199.22 ps    232.10 ps    110.03 ps    127.20 ps
-(mean)                 199.13 ps    232.19 ps    110.02 ps    127.21 ps
+``clk``      2,180     305.42 ps    359.70 ps    155.05 ps    182.64 ps
+(mean)                 304.89 ps    360.01 ps    155.53 ps    182.18 ps
+``mgmt_clk`` 217       211.24 ps    246.38 ps    115.28 ps    133.33 ps
+(mean)                 211.72 ps    245.97 ps    115.46 ps    133.18 ps
 ============ ========= ============ ============ ============ ============
 
 Release 1.0 took the mean late and early arrivals themselves. On F22 the
@@ -262,21 +268,27 @@ spread at SS, and the plain files then gave the outputs 19.7 ps more setup
 slack at SS than the block's own constraints. With the reference register's
 arrival they agreed exactly on F22 (section 11 and below).
 
-In shift mode the arrivals are taken as the sign-off constraints give them,
-with ``scan_en`` held at 1, where static timing passes no edge through a
-clock gate and only the 13 ``clk`` and 24 ``mgmt_clk`` registers that no gate
-drives are counted. The written shift constraints leave ``scan_en`` free
-instead, so that the registers behind the gates are timed, with capture and
-shift paths both at the shift period.
+In shift mode only ``scan_mode`` is held at 1, in the sign-off constraints and
+in the plain files alike. ``scan_en`` stays free, because static timing passes
+no clock through a clock gate whose test enable is held at 1. Every register
+is therefore timed at the 10 ns shift period, those behind the clock gates
+included, and so are the paths from ``scan_in`` into the first flop of each
+chain and from its last flop to ``scan_out``. ``scan_en`` drives the scan
+flops and clock gates of both domains, so it has the 2.0 ns budget against
+both clocks. Under the other clock's budget it is a crossing, which is bounded
+to one shift cycle of 10 ns from the port, budget included. Signed off in this
+way, G3 has +471.8 ps of shift setup slack at SS at 0.740 ns and +397.8 ps at
+0.666 ns (runs S52 and S53), on a path between the clocks under the bound of
+one core cycle, and +10.3 ps of shift hold slack at FF.
 
-Timed on the flat block (``make compare-views`` on G2, at both grades), the
-plain files gave the port slack of the block's own constraints within 0.1 ps
-at SS for setup and at FF for hold. At the other corners the plain files do
-not apply, because one number cannot follow the arrival of three corners. On
-G2 input hold then read up to 155.4 ps tighter at SS than the block was closed
-to, and output setup up to 182.2 ps looser at FF (172 and 202 ps on F22).
-For timing at the other corners the timing models, which carry each corner's
-own arrivals, must be used.
+Timed on the flat block (``make compare-views`` on G3 at 0.740 ns), the plain
+files gave the port slack of the block's own constraints within 0.1 ps at SS
+for setup and at FF for hold, in both modes. At the other corners the plain
+files do not apply, because one number cannot follow the arrival of three
+corners. On G3 input hold then read up to 150.4 ps tighter at SS than the
+block was closed to, and output setup up to 177.1 ps looser at FF. For
+timing at the other corners the timing models, which carry each corner's own
+arrivals, must be used.
 
 7. Resets
 =========
@@ -317,7 +329,7 @@ The block is full scan with eight chains, from ``scan_in[i]`` to
 ``scan_out[i]``, as listed in the following table.
 
 ======== ============ ======================================================
-Chains   Clock        Length on layout G2
+Chains   Clock        Length on layout G3
 ======== ============ ======================================================
 0 to 6   ``clk``      311 flops each
 7        ``mgmt_clk`` 213 flops
@@ -325,7 +337,7 @@ Chains   Clock        Length on layout G2
 
 The chains hold 2,390 flops, the 16 flops of the miss pointer among them,
 which are stitched by the flow with the rest. The project's scan check shifted
-a pattern through every chain of G2 at these lengths.
+a pattern through every chain of G3 at these lengths.
 
 The scan flops have only an inverted output, so a chain can return the
 complement of the pattern shifted in. The inversion of each chain is fixed by
@@ -334,8 +346,9 @@ the routed netlist. In functional operation ``scan_mode``, ``scan_en`` and
 whole test. It bypasses the reset synchronizers, so the reset pins reset their
 domains directly, it disables the memories, which the chains do not test, and
 it opens the gate between each chain's end and its ``scan_out``, which stays 0
-otherwise. ``scan_en`` drives the test enable of every clock gate and is 1 while
-the chains shift at 10 ns on both clocks.
+otherwise. ``scan_en`` drives the test enable of every clock gate and the scan
+enable of every scan flop, and is 1 while the chains shift at 10 ns on both
+clocks. Its budgets in shift mode are given in section 6.
 
 9. IR Drop
 ==========
@@ -343,24 +356,23 @@ the chains shift at 10 ns on both clocks.
 The static IR drop limit is 3% per rail, and it is shared between the levels.
 The drop inside the block adds to the drop of the top grid at the block's M9
 pins, so the sum of the two must stay within 3% of each rail. The block's own
-worst static drop at sign-off of layout G2 (run S35), fed at its M9 pins, is
-given in the following table for each grade.
+worst static drop at sign-off of layout G3 (runs S52 and S53), fed at its M9
+pins, is given in the following table for each grade.
 
 =========== ================ ================ ================
 Grade       VDD              VSS              Left for the top
 =========== ================ ================ ================
-Product     0.72% (5.07 mV)  0.75% (5.27 mV)  2.25%
-Speed grade 0.73% (5.14 mV)  0.76% (5.33 mV)  2.24%
+Product     0.92% (6.41 mV)  0.91% (6.37 mV)  2.08%
+Speed grade 0.99% (6.90 mV)  0.98% (6.85 mV)  2.01%
 =========== ================ ================ ================
 
 The drop is higher at 1.5 GHz, where the block draws 77.08 mW in the
-sign-off workload at TT against 76.01 mW at 1.35 GHz (run S35). A chip that
-is also sold at the speed grade must keep the drop of its top grid within
-2.24%. On G1, the first layout of 2.0, the worst drop was 1.27% (VDD, 8.88
-mV), beside the first buffer under a branch gate. On G2 the worst points lie
-at the match macros of banks 0 and 2. The block's analysis budgets 3 mW for each match macro and 2 mW for
-the next-hop macro, 56 mW in all, and the macro power rests on their
-Liberty and these budgets, so the drop is an estimate in that part.
+sign-off workload at TT against 76.01 mW at 1.35 GHz. A chip that is also
+sold at the speed grade must keep the drop of its top grid within 2.01%. On
+G3 the worst point of both rails lies beside the first clock buffer under the
+branch gate of bank 0. The block's analysis budgets 3 mW for each match macro
+and 2 mW for the next-hop macro, 56 mW in all, and the macro power rests on
+their Liberty and these budgets, so the drop is an estimate in that part.
 
 10. Memory Plan
 ===============
@@ -392,41 +404,39 @@ GDS free of it.
 
 Each timing model was timed as the one instance of a top whose ports carry the
 plain functional budgets of a grade, and the flat block (routed netlist and
-parasitics) under the same budgets, at each corner (``make compare-views``,
-once for each grade, on layout G2). The worst slack of
-each port group at 0.666 ns is listed in the following table, flat block
-first, then the model and the difference, in ps.
+parasitics) under the same budgets, at each corner (``make compare-views`` on
+layout G3). The worst slack of each port group at 0.740 ns is listed in the
+following table, flat block first, then the model and the difference, in ps.
+No comparison at 0.666 ns is recorded for G3.
 
 ================ ===== ========================= ========================= =========================
 Ports            Check SS                        TT                        FF
 ================ ===== ========================= ========================= =========================
-Key inputs       Setup +32.9 / +33.8 / +1.0      +6.1 / +7.1 / +1.0        -10.3 / -9.5 / +0.8
-``key_ready``    Setup +84.8 / +83.3 / -1.5      +284.7 / +282.9 / -1.8    +397.1 / +395.6 / -1.5
-Result outputs   Setup +88.8 / +87.3 / -1.4      +287.4 / +285.7 / -1.7    +399.1 / +397.7 / -1.4
-Register inputs  Setup +1172.1 / +1167.9 / -4.2  +1370.0 / +1369.3 / -0.7  +1475.4 / +1475.0 / -0.5
-Register outputs Setup +1539.2 / +1539.6 / +0.4  +1736.9 / +1737.0 / +0.1  +1846.5 / +1846.7 / +0.1
-Key inputs       Hold  -102.0 / -103.3 / -1.4    -24.3 / -25.7 / -1.4      +16.8 / +15.7 / -1.1
-``key_ready``    Hold  +333.8 / +335.0 / +1.2    +178.0 / +179.2 / +1.3    +86.8 / +87.8 / +1.0
-Result outputs   Hold  +288.0 / +289.3 / +1.3    +140.0 / +141.3 / +1.3    +56.9 / +58.0 / +1.1
-Register inputs  Hold  -9.8 / -9.3 / +0.5        +18.1 / +18.7 / +0.7      +36.9 / +37.6 / +0.7
-Register outputs Hold  +269.3 / +269.4 / 0.0     +154.1 / +154.0 / -0.1    +88.8 / +88.9 / +0.1
+Key inputs       Setup +85.5 / +86.4 / +0.8      +68.9 / +69.7 / +0.8      +57.8 / +58.4 / +0.6
+``key_ready``    Setup +183.3 / +181.3 / -2.0    +371.2 / +369.4 / -1.8    +476.3 / +474.8 / -1.4
+Result outputs   Setup +198.2 / +196.6 / -1.6    +381.2 / +379.6 / -1.6    +483.7 / +482.3 / -1.4
+Register inputs  Setup +1198.3 / +1198.2 / -0.1  +1393.1 / +1393.1 / +0.0  +1495.8 / +1495.8 / -0.1
+Register outputs Setup +1579.7 / +1579.5 / -0.2  +1780.4 / +1780.3 / -0.2  +1890.2 / +1890.1 / -0.1
+Key inputs       Hold  -105.3 / -106.4 / -1.1    -26.5 / -27.6 / -1.1      +17.4 / +16.6 / -0.8
+``key_ready``    Hold  +311.7 / +313.1 / +1.4    +160.8 / +162.0 / +1.2    +74.1 / +75.0 / +1.0
+Result outputs   Hold  +282.9 / +284.1 / +1.2    +138.6 / +139.8 / +1.2    +57.5 / +58.5 / +1.0
+Register inputs  Hold  +0.2 / +3.1 / +2.9        +30.4 / +33.7 / +3.3      +45.7 / +48.9 / +3.2
+Register outputs Hold  +283.6 / +283.7 / +0.1    +160.5 / +160.6 / +0.1    +91.4 / +91.5 / +0.1
 ================ ===== ========================= ========================= =========================
 
-At 0.740 ns every setup figure of the key inputs, ``key_ready`` and the result
-outputs is 74.0 ps higher on both sides, and every difference and every other
-figure is the same, so the models agree with the flat block equally at both
-grades. They agreed within 4.2 ps on every group at every corner, and within
-1.8 ps on every group but the register inputs at SS. They read the key
-inputs' setup up to 1.0 ps and the outputs' hold up to 1.3 ps optimistic,
-and were pessimistic elsewhere, so the top should keep 1 ps of setup margin
-at the key inputs and 2 ps of hold margin at the
-outputs. The negative input hold at SS and TT, and the key inputs' setup at
-FF under the plain budgets, come from the plain budgets, whose delays hold one
-corner's arrivals (section 6), and are the same in the flat block. They are
-no miss of the block, which is signed off for setup at SS and hold at FF. No
-worst path of the table starts or ends at a macro, so none of these figures
-rests on the macros' typical-only views, but every arc of a model that passes
-a macro is an estimate.
+The models agreed within 3.3 ps on every group at every corner, and within
+2.0 ps on every group but the register inputs' hold. They read the key
+inputs' setup up to 0.8 ps, the outputs' hold up to 1.4 ps and the register
+inputs' hold up to 3.3 ps optimistic, and were pessimistic or equal
+elsewhere. The top should therefore keep 1 ps of setup margin at the key
+inputs, 2 ps of hold margin at the outputs and 4 ps at the register inputs.
+The negative hold of the key inputs at SS and TT under the plain budgets
+comes from the plain budgets, whose delays hold one corner's arrivals
+(section 6), and is the same in the flat block. It is no miss of the block,
+which is signed off for setup at SS and hold at FF. No worst path of the
+table starts or ends at a macro, so none of these figures rests on the macros'
+typical-only views, but every arc of a model that passes a macro is an
+estimate.
 
 12. Registers
 =============
@@ -446,14 +456,15 @@ The views have the following limits.
   them, so every arc through a macro is an estimate and the GDS holds them as
   empty cells.
 * The plain constraint files hold only for the layout that they were written
-  from (G2 for release 2.0) and for the grade named in the file, and for
+  from (G3 for release 2.2) and for the grade named in the file, and for
   setup at SS and hold at FF (section 6).
 * The timing models leave out the path exceptions that name an end point or a
   through point, such as the bounds on the reset inputs, so they can be
   tighter than the block.
-* The models of G2 agreed with the flat block within 4.2 ps at both grades,
-  and were up to 1.0 ps optimistic for setup at the key inputs and 1.3 ps
-  for hold at the outputs (section 11).
+* The models of G3 agreed with the flat block within 3.3 ps at 0.740 ns,
+  and were up to 0.8 ps optimistic for setup at the key inputs, 1.4 ps for
+  hold at the outputs and 3.3 ps for hold at the register inputs (section
+  11).
 * The abstract obstructs every layer over the whole outline, so no top-level
   wire can cross the block.
 * The macros are empty cells in the GDS, so LVS at the top can compare the
@@ -464,9 +475,9 @@ The views have the following limits.
 =========================
 
 This section is the history of release 1.2. Its register and command changes
-(section 14.1) hold for release 2.0 as well. Its layout method, ECO 1 on
-layout F22, applies to release 1.2 only, which is rebuilt from its own commit
-(1c0b44e).
+(section 14.1) hold for the later releases as well. Its layout method, ECO 1
+on layout F22, applies to release 1.2 only, which is rebuilt from its own
+commit (1c0b44e).
 
 14.1 Registers and commands
 ---------------------------
@@ -483,7 +494,7 @@ specified in LPM Forwarding Slice: Interface, sections 3.2, 4.2 and 5.
 
    * - Item
      - Release 1.1
-     - Releases 1.2 and 2.0
+     - Release 1.2 and later
    * - ID with ``BANKS`` = 3
      - 0x4C500300
      - 0x4C501300, with REVISION (bits 15 to 12) at 1
@@ -523,12 +534,12 @@ chain 4 and made it 325 flops long (Runs E1 to E3 and S22 to S24: ECO 1,
 Miss Pointer, section 4). Its views were written from E3 by the ECO's own
 make targets, with the file names of release 1.1.
 
-In release 2.0 the miss pointer is ordinary RTL, and the normal flow
+From release 2.0 the miss pointer is ordinary RTL, and the normal flow
 synthesizes, places, stitches and routes it with the rest of the block. The
 gate still hangs below the north branch gate and is shut at idle, but the
-placement, clock tree and scan chains of G2 are new, and the views of
-section 2 replace those of E3. A top built on the views of release 1.2 must
-take all the views of release 2.0, not some of them.
+placement, clock tree and scan chains of the current layout, G3, are new, and
+the views of section 2 replace those of E3. A top built on the views of
+release 1.2 must take all the views of release 2.2, not some of them.
 
 15. The 512-Entry Part
 ======================
@@ -537,11 +548,10 @@ take all the views of release 2.0, not some of them.
 ----------
 
 ``lpm_slice_512`` is a hard block of one level on ASAP7, built from the RTL of
-``lpm_slice`` at two banks and signed off at 1.35 GHz on layout D4 (run
-S44), which release 2.1 brings. Its netlist and views are
-flat under its own cell name and hold no module ``lpm_slice``, and every
-flat instance name starts with ``u_slice.``. The block contains 13 macros, as
-listed in the following table.
+``lpm_slice`` at two banks and signed off at 1.35 GHz on layout D5 (run
+S54). Its netlist and views are flat under its own cell name and hold no
+module ``lpm_slice``, and every flat instance name starts with ``u_slice.``.
+The block contains 13 macros, as listed in the following table.
 
 ==================== ===== ============ ===========================================================
 Macro                Count Words x bits Instance
@@ -551,7 +561,7 @@ Macro                Count Words x bits Instance
 ==================== ===== ============ ===========================================================
 
 Its ports, registers, resets, clocks and scan chains follow sections 5, 7, 8
-and 12, apart from the figures measured on G2. Its pins do not: they lie
+and 12, apart from the figures measured on G3. Its pins do not: they lie
 where its own pin file places them (section 15.2). ``clk`` has the product's
 period only, so the speed grade's files have no counterpart in
 ``build/views_512``. Software tells the parts apart by the ``ENTRIES`` field
@@ -562,7 +572,7 @@ of ID (LPM Forwarding Slice: Interface, section 4.2).
 
 The die is 252.288 x 157.680 um, with the core 2.16 um inside it, as the
 ``SIZE`` line of ``lpm_slice_512.lef`` gives it. Its derivation is in LPM
-Forwarding Slice: Specification, section 15.4. The floorplan of layout D4 is
+Forwarding Slice: Specification, section 15.4. The floorplan of layout D5 is
 shown below (``make floorplan-picture PART=512``). Each bank stands in two
 columns beside its own channel at one side edge, and the spine between the
 banks holds the shared logic, the next-hop macro at its north-east corner,
@@ -585,39 +595,43 @@ are those of the LEF.
 ---------------------
 
 The port budgets and loads of section 6 apply unchanged, and the plain
-constraint files take their clock arrivals from D4. Run S44 and the
-project's checks on D4 measured the figures listed in the following table.
+constraint files take their clock arrivals from D5. Run S54 and the
+project's checks on D5 (run S55) measured the figures listed in the following
+table.
 
 ========================================= ==================================
-Figure                                    D4
+Figure                                    D5
 ========================================= ==================================
-Setup slack, func, SS                     +62.0 ps (S44)
-Hold slack, func, FF                      +12.5 ps (S44)
-Port registers about their own mean, SS   13.6 ps (``clk``), 17.1 ps
-                                          (``mgmt_clk``) (S44)
-Port registers from the register mean     14.1 ps at SS, 6.3 ps at FF
+Setup slack, func, SS                     +42.5 ps (S54)
+Hold slack, func, FF                      +13.2 ps (S54)
+Setup slack, shift, SS                    +418.0 ps (S54)
+Hold slack, shift, FF                     +13.2 ps (S54)
+Port registers about their own mean, SS   12.1 ps (``clk``), 7.4 ps
+                                          (``mgmt_clk``) (S54)
+Port registers from the register mean     16.1 ps at SS, 8.1 ps at FF
 (``clk``)                                 (checks)
-Clock arrival at SS, mean of registers    332.7 ps (``clk``), 155.0 ps
+Clock arrival at SS, mean of registers    337.9 ps (``clk``), 177.6 ps
                                           (``mgmt_clk``) (checks)
-Clock arrival at FF, mean of registers    169.7 ps (``clk``), 77.1 ps
+Clock arrival at FF, mean of registers    172.1 ps (``clk``), 88.2 ps
                                           (``mgmt_clk``) (checks)
-Match and next-hop macros from the mean   48.9 ps early at SS, 24.9 ps at FF
+Match and next-hop macros from the mean   51.2 ps early at SS, 26.7 ps at FF
                                           (checks)
-Static IR drop, VDD / VSS                 1.14% / 1.37% (S44)
-Left for the top grid                     1.63%
-Power of the workload at TT               56.52 mW, of which macros 54.29 mW
-                                          (S44)
+Static IR drop, VDD / VSS                 0.99% / 1.10% (S54)
+Left for the top grid                     1.90%
+Power of the workload at TT               56.56 mW, of which macros 54.29 mW
+                                          (S54)
 ========================================= ==================================
 
-The worst setup paths end at clock gate enables, timed against the gate's
-clock pin. The worst hold path is a register port input, ``reg_wdata[2]``
-into its register, at +12.5 ps, and the key inputs follow at +13.2 ps. A
-top must keep the 10 ps hold uncertainty of section 6 at the register port
-and key inputs. The core reset synchronizer's stages share one clock branch
-with its delayed outputs, and hold with about 32 ps. The analysis budgets 3
-mW for each match macro and 2 mW for the next-hop macro, 38 mW in all, and
-the macro power rests on their Liberty and these budgets, so the drop and
-the power are estimates in that part.
+The worst setup path at SS is a write-data path into a match macro, from
+``write_q`` of bank 1 to ``wd_in[42]`` of its field 0 macro. The worst hold
+path at FF is a scan path in the update unit, into the scan input of
+``core_pointer[12]``. The worst shift setup path is a crossing under the bound
+of one core cycle, from the command's entry in the register port to the
+update unit's copy. A top must keep the 10 ps hold uncertainty of section 6
+at the register port and key inputs. The analysis budgets 3 mW for each match
+macro and 2 mW for the next-hop macro, 38 mW in all, and the macro power
+rests on their Liberty and these budgets, so the drop, the power and every
+figure of a path that touches a macro are estimates in that part.
 
 15.4 Both parts in one library
 ------------------------------
@@ -635,12 +649,13 @@ check reads the views of one part at a time.
 15.5 Checks of the views
 ------------------------
 
-``make checks PART=512`` ran the view check of section 2 on
+``make checks PART=512`` in run S55 ran the view check of section 2 on
 ``build/views_512``: the netlist holds the flat module ``lpm_slice_512``
 alone, with twelve match macros in two banks and one ``fakeram7_128x64``,
 the abstract, the three timing models and the GDS top cell carry the same
 name and 174 pins on their sides, both modes load in static timing, and no
-view names the withdrawn shape. On D4, ``make compare-views PART=512``
-found the timing models within 5.2 ps of the flat block at every corner. The limits of
-the views in section 13 hold for ``lpm_slice_512`` as well, and its plain
-constraint files hold for layout D4 only.
+view names the withdrawn shape. On D5, ``make compare-views PART=512``
+found the timing models within 3.0 ps of the flat block at every corner, and
+at most 1.9 ps optimistic. The limits of the views in section 13 hold for
+``lpm_slice_512`` as well, and its plain constraint files hold for layout D5
+only.

@@ -52,6 +52,12 @@ registers and pipeline of ``lpm_slice``, a smaller next-hop macro, and a
 layout, outline and pins of its own (section 15). Where this specification
 gives a single figure or instance name, it is that of ``lpm_slice``.
 
+In release 2.2 the register port takes no request from the fall of
+``mgmt_rst_n`` (section 7.5), and shift mode is signed off with ``scan_en``
+free, so that the registers behind the clock gates are timed (section 8.2).
+Both parts are laid out again, ``lpm_slice`` as layout G3 and
+``lpm_slice_512`` as layout D5.
+
 2. Parameters and Sizes
 =======================
 
@@ -81,8 +87,8 @@ that of release 1.1 (layout F22), with the branch clock gates, to 16,968
 release 2.0, with the miss pointer, synthesized at 0.666 ns to 16,369 cells
 (runs S28 and S35). The cell limit is 34,000, twice the planned size, and
 the size check holds the synthesized netlist to 1.5 times the limit (51,000
-cells). The RTL of release 2.1 gives the same netlist at three banks
-(section 15.2).
+cells). The RTL of release 2.2, with the register port change of section
+7.5, synthesizes to 16,382 cells at three banks (runs S52 and S53).
 
 ``lpm_slice_512`` has a cell limit of its own, 23,000, twice the plan's
 estimate of 11,500 cells at two banks. Its first synthesis is given in
@@ -786,11 +792,11 @@ and 1.1 had a limit of 15%, and release 1.1 aimed at 10%. In run F21, before
 the branch gates, the ungated trunk that reached all 66 gates of ``clk`` took
 0.418 mW of the 0.652 mW left at idle, 9.0 points of the 14.0% ratio, and the
 ingress register, open at idle, another 3.1 points. With the branch gates and
-the ingress enable, layout F22 reads 3.7% (0.1717 mW over 4.6670 mW), with
-the trunk at 2.7 points, as given by class in ``runs/branch_gates.rst``.
-Layout G2 of release 2.0 reads 3.9% at 0.740 ns and 3.8% at 0.666 ns
-(section 14.4). Idle and sustained power both rise with the clock, so the
-ratio hardly changes between the grades.
+the ingress enable, layout F22 reads 3.7% (0.1717 mW over 4.6670 mW), with the
+trunk at 2.7 points, as given by class in ``runs/branch_gates.rst``. Layout G3
+reads 3.5% at 0.740 ns and 3.4% at 0.666 ns (section 14.4). Idle and sustained
+power both rise with the clock, so the ratio hardly changes between the
+grades.
 
 The tree is built with the branch gates as sinks of the trunk and roots of
 their own subtrees. Before the tree step the branch gates are found by name
@@ -813,22 +819,54 @@ The design is full scan with eight chains. Chains 0 to 6 shift on ``clk`` and
 chain 7 on ``mgmt_clk``, so no chain crosses a clock. The flops are swapped to
 scan flops after the floorplan and stitched by location after a first global
 placement. The 16 miss pointer flops are stitched with the others, and the
-chains of layout G2 hold 311 flops each on ``clk`` (chains 0 to 6) and 213 on
+chains of layout G3 hold 311 flops each on ``clk`` (chains 0 to 6) and 213 on
 ``mgmt_clk`` (chain 7), 2,390 in all. In the RTL ``scan_out`` is tied to 0
 until the chains are stitched. The stitch drives each ``scan_out`` from its
 chain's last flop through an AND with ``scan_mode`` and a port buffer, so the
 outputs stay at 0 in functional operation. Each clock gate's test enable has a
 buffer of its own beside the gate, fed from the ``scan_en`` tree.
 
-``scan_en`` drives the test enable of every clock gate, through a buffer tree.
-With ``scan_mode`` = 1 the reset synchronizers are bypassed, so the reset
-ports reset their domains directly, and the macros' ``ce_in`` and ``we_in``
-are held at 0. The asynchronous-clear flops of the reset synchronizers have no
-scan equivalent in ASAP7 and stay out of the chains. No chain ends on the
-first stage of a synchronizer. Shift runs at 10 ns on both clocks with
-``scan_en`` = 1, and every port has a 2.0 ns budget each way in shift mode.
-Both resets are held inactive while the chains shift, because with the
-synchronizers bypassed a live reset would be a path into every register.
+``scan_en`` drives the test enable of every clock gate and the scan enable of
+every scan flop, through a buffer tree. With ``scan_mode`` = 1 the reset
+synchronizers are bypassed, so the reset ports reset their domains directly,
+and the macros' ``ce_in`` and ``we_in`` are held at 0. The asynchronous-clear
+flops of the reset synchronizers have no scan equivalent in ASAP7 and stay out
+of the chains. No chain ends on the first stage of a synchronizer. The chains
+shift at 10 ns on both clocks with ``scan_en`` = 1. Both resets are held
+inactive while the chains shift, because with the synchronizers bypassed a
+live reset would be a path into every register.
+
+The shift constraints (``constraints/shift.sdc``) hold ``scan_mode`` and both
+resets at 1 and leave ``scan_en`` free. Static timing passes no clock through
+a clock gate whose test enable is held at 1, so with ``scan_en`` held the
+registers behind the gates would go untimed. Every register of both clocks is
+therefore timed at the 10 ns shift period, those behind clock gates included,
+and so are the paths from ``scan_in`` into the first flop of each chain and
+from its last flop to ``scan_out``. Every port has a 2.0 ns budget each way
+against its own clock. ``scan_en`` reaches the scan flops and clock gates of
+both domains, so it has that budget against both clocks. Under the other
+clock's budget it is a crossing, bounded by a maximum delay of one shift cycle
+(10 ns) from the port, budget included, with clock latency ignored. The
+functional paths between the clocks keep their bound of one core cycle. Before
+release 2.2 shift held ``scan_en`` at 1 and left the gated paths untimed.
+
+On every layout the worst shift setup path is one of these functional
+crossings under the bound of one core cycle, such as ``command_tag`` of the
+register port into ``core_tag`` of the update unit on G3, so it follows the
+grade. The sign-off figures are given in sections 14.4 and 15.6. A reading
+of the shift paths by class, taken on the flow's own parasitics and not on
+sign-off's extraction, is listed in the following table in ps. In every
+class of the table setup slack is above 6.8 ns on both layouts.
+
+==================== ============ =========== ============ ===========
+Paths                G3 setup, SS G3 hold, FF D5 setup, SS D5 hold, FF
+==================== ============ =========== ============ ===========
+Within ``clk``       +7036.0      +9.7        +7268.9      +13.7
+Within ``mgmt_clk``  +7198.2      +14.5       +7308.2      +14.4
+From ``scan_in``     +7598.4      +30.8       +7687.3      +17.5
+To ``scan_out``      +7438.2      +65.7       +7541.8      +83.6
+From ``scan_en``     +6878.8      +68.3       +7163.9      +50.7
+==================== ============ =========== ============ ===========
 
 9. Floorplan
 ============
@@ -1061,10 +1099,12 @@ the first placement of runs F21 and F22.
      - Idle power by class of run F21, the ungated trunk at 9.0 of the 14.0%
        ratio (section 8.1)
 
-Release 1.2 left the frozen RTL as it was and reached its layout by the ECO
-of section 13. Release 2.0 folds that change into the RTL as it stood and
-makes no other, and on layout G2 the floorplan check reads 56.67% within the
-same outline.
+Release 1.2 left the frozen RTL as it was and reached its layout by the ECO of
+section 13. Release 2.0 folds that change into the RTL as it stood and makes
+no other. Release 2.2 changes the register port's request term and the
+encoding of its sequencer (section 7.5), for finding CE-3 (LPM Forwarding
+Slice: Design Review, section 3). On layout G3 the floorplan check reads
+56.69% within the same outline.
 
 9.7 ECO after routing
 ---------------------
@@ -1090,11 +1130,18 @@ buffers and inverters only, on the same clock, ungated and no port register
 itself, moves onto the same delayed clock net, up to four stages back, so
 that the stages of one synchronizer share one clock branch. Hold is then
 repaired once more, since a moved stage sees the clock later than before.
-This rule came with release 2.1 (layout D4, section 15.6): in D3 the buffer
+This rule came with release 2.1 (layout D4), because in D3 the buffer
 parted the core reset synchronizer's outputs from the stages before them,
 and their hold fell to +4.3 ps at FF. The tree step's own port delay buffers
-do not follow the rule, so the synchronizer outputs of G2 sit one buffer
-later than their first stages, with +18.7 ps of hold between them at FF.
+do not follow the rule. On G2 they left the synchronizer outputs one buffer
+later than their first stages, with +18.7 ps of hold between them at FF. On
+G3 and D5 no port register group was more than 20 ps early, so the ECO stage
+added no clock buffer and moved no stage. Sign-off gives no figure for the
+hold between the stages of the core reset synchronizer. A reading on the
+flow's parasitics at FF gives +43.2 ps from ``srst_stage_q`` to ``srst_q``
+and +19.3 ps from ``arst_stage_q`` to ``arst_q`` on G3, and +39.6 ps and
++19.2 ps on D5 (Runs G3, D5 and S49 to S58: Port Reset and Shift
+Sign-off, section 4).
 
 10. Budgets
 ===========
@@ -1108,9 +1155,9 @@ estimate until placed timing replaces it.
 
 The estimates do not depend on the clock, so each margin at 666 ps is 74 ps
 less than at 740 ps. The stage margins are given in the following table, with
-the worst setup slack of each stage on layout G2 at 0.666 ns, at SS with the
-flow's parasitics (``make -f scripts/checks.mk report-stages
-CHECK_GRADE=1500``).
+the worst setup slack of each stage on layout G2 of release 2.0 at 0.666 ns,
+at SS with the flow's parasitics (``make -f scripts/checks.mk report-stages
+CHECK_GRADE=1500``). No stage report of G3 is given here.
 
 .. list-table::
    :header-rows: 1
@@ -1176,7 +1223,8 @@ at 0.666 ns the key input (+32.9 ps) and the column write into the macros
 (+37.9 ps) are the tightest, and the bank encode follows at +42.6 ps. Every
 measured slack is below the estimated margin at 666 ps, so the estimates are
 no bound on the layout, and the spare latency cycles stay the fallback of any
-stage.
+stage. On G3 sign-off's worst setup path at 0.666 ns is again the key input
+into the ingress gate's enable, at +9.7 ps (S53).
 
 The paths that the plan did not budget are listed in the following table,
 from the same report.
@@ -1359,7 +1407,7 @@ and a CONTROL write of 1 just after a rising edge of ``mgmt_clk``, with
 has an effect. The ``miss_reset`` run fails if a SET_POINTER with ENTRY 1023
 that the port first sampled after the fall is carried out.
 
-In the testbench runs of this release the twelve runs took 12.6 s on
+In the testbench runs of release 2.1 the twelve runs took 12.6 s on
 ``lpm_slice`` at 0.740 ns, 12.2 s at the speed grade and 9.3 s on
 ``lpm_slice_512``, within the 40 s that each design description allows.
 
@@ -1568,7 +1616,7 @@ it may not see. What the models leave out is listed in
 Protocol Models of the Slice, section 5.
 
 The testbench figures from the sign-off bench check on the RTL are listed in
-the following table, for both configurations of run S35.
+the following table, for runs S52 (0.740 ns) and S53 (0.666 ns).
 
 ====================== ================ ========== ==========
 Figure                 Limit            0.740 ns   0.666 ns
@@ -1611,7 +1659,13 @@ logic (S40), and the survivor is again the next-hop macro's enable held at
 1. On ``lpm_slice_512`` run S41 caught 29 of 30 and 20 of 20, and measured
 99.4% of lines and 97.9% of branches. Its survivor holds a match macro's
 clock gate enable at 1, which also only raises power. The result enable's
-reset-term mutant is not drawn on ``lpm_slice_512``.
+reset-term mutant is not drawn on ``lpm_slice_512``. The RTL of release 2.2
+draws new sets again with the same outcome. Runs S52 and S53 caught 29 of 30
+and 20 of 20 on ``lpm_slice`` (19 of 20 in the control logic with the
+locked testbench alone), with the next-hop macro's enable held at 1 as the
+survivor, and S54 caught 29 of 30 and 20 of 20 on ``lpm_slice_512``, with a
+match macro's clock gate enable held at 1. Coverage stays at 99.4% of lines
+and 97.9% of branches in all three.
 
 12. Memory Plan
 ===============
@@ -1733,9 +1787,9 @@ of the standing faults of section 11.3.
 14.1 Configurations
 -------------------
 
-Release 2.0 adds a speed grade that runs ``clk`` at 1.5 GHz. One layout, G2,
-is signed off at both clocks, each in a configuration of its own, as listed
-in the following table.
+Release 2.0 adds a speed grade that runs ``clk`` at 1.5 GHz. One layout, G3
+in release 2.2, is signed off at both clocks, each in a configuration of its
+own, as listed in the following table.
 
 ============================ ============================== ==============================
 Item                         Product                        Speed grade
@@ -1761,16 +1815,17 @@ release 2.1 the configuration of ``lpm_slice_512`` runs beside them
 ----------------
 
 A grade's period file sets ``core_period`` (740 or 666 ps) and is read ahead
-of ``constraints/func.sdc`` or ``constraints/shift.sdc``. Both take the
-period of ``clk`` in functional mode and every bound of one core cycle from
-it: the maximum delays from ``rst_n`` and ``mgmt_rst_n`` to the asynchronous
-pins, and those between ``clk`` and ``mgmt_clk``. Until release 1.2 these
-bounds were a literal 740. Either file stops with an error when no period
-file was read first. In shift mode both clocks stay at 10 ns, and only the
-bounds between the clocks follow the grade. For tools that read one file,
-``constraints/grades.mk`` joins the period file and the mode's file into
-``build/constraints/func_1350.sdc``, ``shift_1350.sdc``, ``func_1500.sdc``
-and ``shift_1500.sdc``.
+of ``constraints/func.sdc`` or ``constraints/shift.sdc``. Both take the period
+of ``clk`` in functional mode and every bound of one core cycle from it: the
+maximum delays from ``rst_n`` and ``mgmt_rst_n`` to the asynchronous pins, and
+those between ``clk`` and ``mgmt_clk``. Until release 1.2 these bounds were a
+literal 740. Either file stops with an error when no period file was read
+first. In shift mode both clocks stay at 10 ns, and only the bounds of one
+core cycle between the clocks follow the grade. The bound on ``scan_en`` as a
+crossing is one shift cycle in both grades (section 8.2). For tools that read
+one file, ``constraints/grades.mk`` joins the period file and the mode's file
+into ``build/constraints/func_1350.sdc``, ``shift_1350.sdc``,
+``func_1500.sdc`` and ``shift_1500.sdc``.
 
 Every other target is the same at both clocks. These are the 5% derate, the
 22 ps setup and 10 ps hold uncertainty, hold at FF, the port budgets, which
@@ -1791,30 +1846,31 @@ longer cycle adds. Every signal pin is placed at its position in release 1.0
 (``flow/pin_positions.tcl``), because the header parser and the next-hop
 resolver abut the block there. The first layout of 2.0, G1, let the io placer
 choose positions within the pin regions, as releases 1.1 and 1.2 had, and
-163 of its 174 signal pins lay elsewhere than in release 1.0. G2 is G1's flow
-with the pins fixed. After routing, the repair of section 9.7 found setup at the slow
-corner at +32.3 ps and hold at the fast corner at +12.2 ps, within its
-margins, and made no change. The global route ends with no gcell edge over
-its reserve, and its tightest gcells read 104% of what detailed routing
-fills. Detailed routing ends with no violation.
+163 of its 174 signal pins lay elsewhere than in release 1.0. G2 was G1's
+flow with the pins fixed, and G3 is the same flow and scripts on the RTL of
+release 2.2. On G3 the repair of section 9.7 found setup at the slow corner
+at +14.7 ps after routing, below its 25 ps margin, and hold at the fast corner
+at +9.7 ps. It moved no clock, swapped two cells to another threshold voltage
+and routed 7 nets again, which raised setup to +16.2 ps, still below the
+margin. Detailed routing ends with no violation.
 
 Four levers were held in reserve for closing at 0.666 ns: the clock plan, Vt
 swaps, placement and the RTL, the last including the two spare latency cycles
 of section 4. None of them was needed, because the flow's own repair at
 0.666 ns met timing. The RTL is therefore that of release 1.2 apart from the
-fold of section 13.3, and the floorplan, clock tree settings and flow settings
-are those of release 1.1 apart from the constraint files that they read.
+fold of section 13.3 and the register port change of release 2.2 (section
+7.5), and the floorplan, clock tree settings and flow settings are those of
+release 1.1 apart from the constraint files that they read.
 
 14.4 Figures
 ------------
 
-The figures of layout G2 at both clocks are listed in the following table,
-with the run that gave each. G2 stands for the flow and for the project's
-checks (``make checks``) on its routed layout, and S35 for the whole sign-off
-of each configuration on G2. S35 gave SIGNOFF PASS in both configurations. It
-was not a release run, so the three standing faults that are planted only in
-a release run (section 11.3) were not planted there. The release runs of
-README section 7 planted them.
+The figures of layout G3 at both clocks are listed in the following table,
+with the run that gave each. S52 and S53 stand for the whole sign-off of the
+product and of the speed grade on G3, each of which gave SIGNOFF PASS. G3
+stands for the flow's log of the layout and for the project's checks (``make
+checks``) on its routed layout in run S55, a ``make signoff`` in a clean
+clone.
 
 .. list-table::
    :header-rows: 1
@@ -1825,100 +1881,100 @@ README section 7 planted them.
      - 0.666 ns
      - Run
    * - Cells of the synthesized netlist
-     - 16,369
-     - 16,369
-     - S35
+     - 16,382
+     - 16,382
+     - S52, S53
    * - Standard cells placed, beside 19 macros
-     - 19,468
-     - 19,468
-     - G2
+     - 19,649
+     - 19,649
+     - G3
    * - SLVT, LVT and RVT cells
-     - 1,682 (8.6%), 1,931, 15,855
-     - 1,682 (8.6%), 1,931, 15,855
-     - G2
+     - 1,437 (7.3%), 2,251, 15,961
+     - 1,437 (7.3%), 2,251, 15,961
+     - G3
    * - Utilization at the floorplan check
-     - 56.67%
-     - 56.67%
-     - G2
+     - 56.69%
+     - 56.69%
+     - G3
    * - Die area (limit 57,810 um2)
      - 57,808.7 um2
      - 57,808.7 um2
-     - S35
+     - S52, S53
    * - Signal pins at their release 1.0 positions
      - 174 of 174
      - 174 of 174
-     - G2
+     - G3
    * - Detailed-route violations
      - 0
      - 0
-     - G2
-   * - Global-route edges over their reserve after the full route
-     - 0
-     - 0
-     - G2
+     - S52, S53
    * - Scan chains (flops)
      - 7 x 311 and 213
      - 7 x 311 and 213
-     - G2
+     - G3
    * - Setup slack, func, SS, flow extraction after routing
      - not measured
-     - +32.3 ps
-     - G2
+     - +16.2 ps
+     - G3
    * - Hold slack, func, FF, flow extraction after routing
      - not measured
-     - +12.2 ps
-     - G2
+     - +9.7 ps
+     - G3
    * - Setup slack, func, SS
-     - +107.0 ps
-     - +33.0 ps
-     - S35
+     - +83.7 ps
+     - +9.7 ps
+     - S52, S53
    * - Hold slack, func, FF
-     - +12.0 ps
-     - +12.0 ps
-     - S35
+     - +10.3 ps
+     - +10.3 ps
+     - S52, S53
    * - Setup slack, shift, SS
-     - +500.9 ps
-     - +426.9 ps
-     - S35
-   * - Static IR drop, worst rail (VSS)
-     - 0.75% (5.27 mV)
-     - 0.76% (5.33 mV)
-     - S35
+     - +471.8 ps
+     - +397.8 ps
+     - S52, S53
+   * - Hold slack, shift, FF
+     - +10.3 ps
+     - +10.3 ps
+     - S52, S53
+   * - Static IR drop, worst rail (VDD)
+     - 0.92% (6.41 mV)
+     - 0.99% (6.90 mV)
+     - S52, S53
    * - Power of the workload at TT, macros included
      - 76.01 mW
      - 77.08 mW
-     - S35
+     - S52, S53
    * - Idle over sustained standard-cell power
-     - 3.9%
-     - 3.8%
-     - G2
+     - 3.5%
+     - 3.4%
+     - G3
+   * - Port registers of ``clk`` about their own mean, SS (limit 37 ps and 33.3 ps)
+     - 14.1 ps
+     - 14.1 ps
+     - S52, S53
    * - Port registers of ``clk`` from the mean arrival, SS
-     - -13.2 to +8.0 ps
-     - -13.2 to +8.0 ps
-     - G2
+     - -16.6 to +4.3 ps
+     - -16.6 to +4.3 ps
+     - G3
    * - Lookups per 1,000 cycles, latency, hold-off (cycles)
      - 1,000, 7, 133
      - 1,000, 7, 133
-     - S35
+     - S52, S53
 
 The worst setup path in functional mode runs from ``key_valid`` to the enable
 of the ingress clock gate at both clocks. Its slack at 0.666 ns is 74.0 ps
 below that at 0.740 ns, the difference of the periods, and hold does not
-depend on the period. The worst setup path in shift mode is a bound of one
-core cycle between the clocks, so it too follows the grade. The power figures
-include 73.43 mW and 74.32 mW of macro power, which rests on the macros'
-Liberty and the budgets of section 12 and is an estimate. The idle check
-measured 0.1798 mW over 4.6376 mW at 0.740 ns and 0.1930 mW over 5.1464 mW at
-0.666 ns, so sustained standard-cell power rises by 11% with the clock and
-the ratio stays within the 10% limit at both. The stage slack of G2 at
-0.666 ns is given in section 10.
-
-Against G1, the first layout of 2.0 (run S28), the fixed pins cost 4.3 ps of
-setup at 0.666 ns (+37.3 ps on G1) and gained 4.0 ps of hold (+8.0 ps). The
-repair after the tree swapped more cells to SLVT (8.6% against 4.2%), which
-raised leakage at idle from 0.017 to 0.029 mW and the idle ratio from 3.5% to
-3.8% at 0.666 ns. The IR drop fell from 1.27% to 0.76%, and the global route
-ended with no overflow, against one track on G1.
+depend on the period. The worst setup path in shift mode runs from
+``command_tag`` of the register port into ``core_tag`` of the update unit, a
+crossing under the bound of one core cycle, so it too follows the grade
+(section 8.2). The worst hold path at FF, in both modes, is the scan path
+from the core reset synchronizer's stage ``srst_stage_q`` into the scan input
+of ``key_ready_q``. The power figures include 73.43 mW and 74.32 mW of macro
+power, which rests on the macros' Liberty and the budgets of section 12 and
+is an estimate. The idle check measured 0.1621 mW over 4.6375 mW at 0.740 ns
+and 0.1738 mW over 5.1467 mW at 0.666 ns, so sustained standard-cell power
+rises by 11% with the clock and the ratio stays within the 10% limit at both.
+The stage slack of section 10 is that of G2.
 
 15. Release 2.1 and the 512-Entry Part
 ======================================
@@ -1961,11 +2017,11 @@ Clock of synthesis and layout  0.666 ns                         0.740 ns
 configurations side by side and then the project's checks of each part. The
 top file is listed in ``design_512.json`` only. The limits of
 ``lpm_slice_512`` equal those of the product apart from the cell ceiling of
-23,000 and the next-hop macro named in the IR budgets, and they hold no goal
-on the outline yet (section 15.7).
+23,000, the next-hop macro named in the IR budgets and the outline goal of
+section 15.7.
 
-``lpm_slice`` stays layout G2 of release 2.0 (commit 53073b6) at both grades,
-and the same ``make signoff`` rebuilds and signs it off.
+``lpm_slice`` is layout G3 at both grades in release 2.2, and the same
+``make signoff`` rebuilds and signs it off.
 
 15.2 Next-hop memory
 --------------------
@@ -1982,11 +2038,13 @@ block ``u_nexthop`` of the result unit. It picks the macro by depth and keeps
 the macro's clock gate, so the macro is ``u_result.u_nexthop.u_ram`` in both
 parts.
 
-The change leaves ``lpm_slice`` as it was. Synthesis of this release's RTL at
-three banks gives release 2.0's netlist byte for byte (16,388 cells in the
-synthesis report), and the layout rebuilt with this release's scripts gives
-the final DEF and netlist of G2 unchanged. Equivalence proves the RTL of
-release 2.1 equal to release 2.0's synthesized and routed netlists.
+In release 2.1 this change left the netlist and layout of ``lpm_slice`` as
+they were. Release 2.2 changes the register port's request term and the
+encoding of its sequencer (section 7.5), which both parts share, so each part
+is synthesized and laid out again with unchanged scripts, ``lpm_slice`` as G3
+and ``lpm_slice_512`` as D5. Equivalence proves, in functional mode, each
+part's routed netlist equal to its synthesized netlist and to the RTL of
+release 2.2 (runs S52 to S54).
 
 15.3 Size
 ---------
@@ -2013,7 +2071,9 @@ about half of the limit of 23,000. Synthesis estimated the clock missed by
 layout, so no setting was changed.
 
 The RTL of both parts is frozen with these changes. A later change needs a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test, as the register port change
+of release 2.2 had in finding CE-3 (LPM Forwarding Slice: Design Review,
+section 3).
 
 15.4 Outline and floorplan
 --------------------------
@@ -2068,15 +2128,16 @@ Register port registers     Placement region 30 um high at the south end of
                             the spine
 =========================== ===================================================
 
-Each channel is the mean width that routed in G2. The spine must be at least
-21 um wide to take the next-hop macro and its halos (``LPM_SPINE_MIN``). The
-register port's 2 ns budgets put no pull on its registers, and in the first
-layout, D1, the placer drew them to the middle of the spine. Layout D2 holds
-them in the region beside their pins and leaves the middle of the spine to
-the lookup logic, and setup at the flow's estimate rose from +35.9 ps to
-+65.4 ps. D1 and D2 stand on the first outline, D3 and D4 on the frozen one
-(Runs D1 to D4 and S39 to S48: the 512-Entry Part, section 5). The
-floorplan of D4 is shown below (``make floorplan-picture PART=512``).
+Each channel is the mean width that routed in G2 of release 2.0. The spine
+must be at least 21 um wide to take the next-hop macro and its halos
+(``LPM_SPINE_MIN``). The register port's 2 ns budgets put no pull on its
+registers, and in the first layout, D1, the placer drew them to the middle of
+the spine. Layout D2 holds them in the region beside their pins and leaves the
+middle of the spine to the lookup logic, and setup at the flow's estimate rose
+from +35.9 ps to +65.4 ps. D1 and D2 stand on the first outline, and D3, D4
+and D5 on the frozen one (Runs D1 to D4 and S39 to S48: the 512-Entry Part,
+section 5). The floorplan of D5 is shown below (``make floorplan-picture
+PART=512``).
 
 .. image:: floorplan_512.png
    :width: 600
@@ -2113,38 +2174,42 @@ leaves free, and the south group below the register port.
 15.6 Sign-off
 -------------
 
-Run S44, the whole sign-off of ``signoff/lpm_slice_512.toml`` on layout D4
-with ``--record``, gave SIGNOFF PASS with 29 checks, and ``make checks
-PART=512`` passed on the same layout. D4 is D3 with the ECO stage's fix of
-the reset synchronizer's stages (section 9.7). The targets and the figures
-are listed in the following table.
+Run S54, the whole sign-off of ``signoff/lpm_slice_512.toml`` on layout D5,
+gave SIGNOFF PASS, and ``make checks PART=512`` passed on the same layout in
+run S55. D5 is the part laid out again on the RTL of release 2.2 with
+unchanged scripts. Its ECO stage found no port register group more than
+20 ps early and setup and hold within their margins, so it made no change
+and, unlike in D4, moved none of the core reset synchronizer's stages
+(section 9.7). The targets and the figures are listed in the following
+table.
 
 ======================================= ================= ================ ======
-Target                                  Limit             D4               Run
+Target                                  Limit             D5               Run
 ======================================= ================= ================ ======
-Throughput (``lookups_per_kcycle``)     at least 1000     1000             S44
-Key-to-result latency                   at most 9 cycles  7                S44
-Hold-off of one entry write             at most 600       133              S44
-Setup slack, func, SS                   at least 0        +62.0 ps         S44
-Hold slack, func, FF                    at least 0        +12.5 ps         S44
-Setup slack, shift, SS                  at least 0        +403.1 ps        S44
-Static IR drop, VDD / VSS               at most 3%        1.14% / 1.37%    S44
-Router violations                       none              0                S44
-Cells of the synthesized netlist        at most 23,000    12,083           S44
-Die area (outline frozen, section 15.4) at most 39,781    39,780.8 um2     S44
-Port registers about their own mean     at most 37 ps     13.6 ps (SS)     S44
-Port registers from the register mean   at most 30 ps     14.1 ps (SS)     D4
-SLVT share of cells                     at most 25%       0.0% (7 cells)   D4
-Idle over sustained standard-cell power at most 15%       3.3%             D4
-Utilization at the first placement      56%               55.49%           D4
-Outline aspect                          1.6               1.6000           D4
-Signal pins at ``pin_positions_512``    all 174           174              D4
-Withdrawn 256x256 shape in the views    none              none             D4
-Mutants caught (all, control)           26/30, 14/20      29/30, 20/20     S44
-Coverage (lines, branches)              90%, 90%          99.4%, 97.9%     S44
+Throughput (``lookups_per_kcycle``)     at least 1000     1000             S54
+Key-to-result latency                   at most 9 cycles  7                S54
+Hold-off of one entry write             at most 600       133              S54
+Setup slack, func, SS                   at least 0        +42.5 ps         S54
+Hold slack, func, FF                    at least 0        +13.2 ps         S54
+Setup slack, shift, SS                  at least 0        +418.0 ps        S54
+Hold slack, shift, FF                   at least 0        +13.2 ps         S54
+Static IR drop, VDD / VSS               at most 3%        0.99% / 1.10%    S54
+Router violations                       none              0                S54
+Cells of the synthesized netlist        at most 23,000    12,061           S54
+Die area (outline frozen, section 15.4) at most 39,781    39,780.8 um2     S54
+Port registers about their own mean     at most 37 ps     12.1 ps (SS)     S54
+Port registers from the register mean   at most 30 ps     16.1 ps (SS)     D5
+SLVT share of cells                     at most 25%       0.1% (19 cells)  D5
+Idle over sustained standard-cell power at most 15%       3.8%             D5
+Utilization at the first placement      56%               55.49%           D5
+Outline aspect                          1.6               1.6000           D5
+Signal pins at ``pin_positions_512``    all 174           174              D5
+Withdrawn 256x256 shape in the views    none              none             D5
+Mutants caught (all, control)           26/30, 14/20      29/30, 20/20     S54
+Coverage (lines, branches)              90%, 90%          99.4%, 97.9%     S54
 ======================================= ================= ================ ======
 
-The project holds the idle ratio to 10%, within the specification's 15%. D4
+The project holds the idle ratio to 10%, within the specification's 15%. D5
 in the last column stands for ``make checks PART=512`` on the routed layout.
 The sign-off run measures the port registers about their own mean, and the
 project's clock check from the mean arrival of all core registers. The
@@ -2153,37 +2218,38 @@ other figures of the layout are listed in the following table.
 ======================================= ========================== ======
 Figure                                  Value                      Run
 ======================================= ========================== ======
-Power of the workload at TT             56.52 mW, of which macros  S44
+Power of the workload at TT             56.56 mW, of which macros  S54
                                         54.29 mW (estimate)
-Standard-cell area                      2,046.8 um2                S44
-Setup slack, func, SS, flow estimate    +33.5 ps after the ECO     D4
-Hold slack, func, FF, flow estimate     +9.8 ps after the ECO      D4
-Global route overflow                   0                          D4
-Clock arrival at SS, registers / macros 332.7 / 283.8 ps (mean)    D4
+Standard-cell area                      2,011.3 um2                S54
+Setup slack, func, SS, flow estimate    +34.5 ps, no ECO change    D5
+Hold slack, func, FF, flow estimate     +13.4 ps, no ECO change    D5
+Clock arrival at SS, registers / macros 337.9 / 286.7 ps (mean)    D5
 ======================================= ========================== ======
 
-The worst setup paths end at clock gate enables (the next-hop gate and a
-branch gate), which are timed against the gate's clock pin. The worst hold
-path is a register port input, ``reg_wdata[2]`` into ``pointer_q[2]``, and
-the key inputs follow at +13.2 ps. The worst shift path runs from the held
-command's entry into the update unit's copy, a bound of one core cycle.
-Figures that touch a macro rest on the macros' typical-only timing views
-and are estimates in that part, and so does the macro power. S44 was not a
-release run, so the extra testbench of the result fields counted in the
-mutant figures (section 11.4).
+The worst setup path at SS is a write-data path into a match macro, from
+``write_q`` of bank 1 to ``wd_in[42]`` of its field 0 macro, and at TT and FF
+it is the key input into the ingress gate's enable. The worst hold path at
+FF, in both modes, is the scan path from ``pointer_q[13]`` into the scan
+input of ``core_pointer[12]`` in the update unit. The worst shift setup path
+runs from the held command's entry into the update unit's copy, a crossing
+under the bound of one core cycle. Figures that touch a macro rest on the
+macros' typical-only timing views and are estimates in that part, and so
+does the macro power.
 
 15.7 Status
 -----------
 
-``lpm_slice_512`` is signed off on its frozen outline, layout D4 (S44), and
-the outline is a goal of the part's limits on ``die_area_um2``, at most
-39,781 um2. The two configurations of ``lpm_slice`` were signed off with
-the RTL and testbench of 2.1 on the rebuilt G2 (S40, SIGNOFF PASS with 30
-checks each and G2's figures). The part's configuration holds the twelve
-standing faults of section 11.3 aimed at its own build. Release 2.1 is
-commit cd75867: ``make signoff`` in a clean clone of it (S45) gave SIGNOFF
-PASS in all three configurations and passed the checks of both parts, and
-the ``--release`` runs on its build (S46 to S48) gave SIGNOFF PASS with 12
-of 12 standing faults caught in each, with the figures of S40 and S44. The
-runs are recorded in Runs D1 to D4 and S39 to S48: the 512-Entry Part,
-section 11.
+In release 2.2 ``lpm_slice_512`` is signed off on its frozen outline,
+layout D5 (S54), and the outline is a goal of the part's limits on
+``die_area_um2``, at most 39,781 um2. The two configurations of
+``lpm_slice`` are signed off on G3 (S52 and S53). All three gave SIGNOFF
+PASS, and ``make checks`` passed on G3 at both grades and on D5 in run S55,
+a ``make signoff`` in a clean clone. The part's configuration holds the
+twelve standing faults of section 11.3 aimed at its own build.
+
+Release 2.1 was commit cd75867, on layouts G2 and D4. ``make signoff`` in a
+clean clone of it (S45) gave SIGNOFF PASS in all three configurations and
+passed the checks of both parts, and the ``--release`` runs on its build (S46
+to S48) gave SIGNOFF PASS with 12 of 12 standing faults caught in each, with
+the figures of S40 and S44. These runs are recorded in Runs D1 to D4 and S39
+to S48: the 512-Entry Part, section 11.

@@ -63,6 +63,7 @@ D1     512 entries, first layout final       +35.9     0       +12.7    .       
 D2     D1, register port region  final       +65.4     0       +10.0    1          0     2,050.2    ``derivative.rst``
 D3     D2 on the frozen outline  final       +39.9     0       +4.9     0          0     2,045.2    ``derivative.rst``
 D4     D3, sync stages moved     final       +33.5     0       +9.8     0          0     2,046.8    ``derivative.rst``
+D5     D4 flow, RTL of 2.2       final       +34.5     0       +13.4    2          0     2,137.0    ``port_reset_and_shift.rst``
 T18    T17, placer aims at 85%   final       +25.4     0       +15.1    2          0     3,089.1    ``global_route.rst``
 T19    T15, channel +3 um        final       +25.9     0       +11.7    3          0     3,064.8    ``global_route.rst``
 T20    F21, M7 mesh on channels  final       +32.3     0       +13.8    0          0     2,997.2    ``routing_margin.rst``
@@ -75,6 +76,7 @@ E2     ECO 1, forms, start held  final       +31.9     0       +10.3    .       
 E3     E2, slew repair of nets   final       +31.7     0       +9.4     .          0     .          ``eco1.rst``
 G1     2.0, built at 0.666 ns    final       +30.1     0       +5.7     1          0     2,953.2    ``speed_grade.rst``
 G2     G1, pins of release 1.0   final       +32.3     0       +12.2    0          0     2,939.6    ``speed_grade.rst``
+G3     G2 flow, RTL of 2.2       final       +16.2     0       +9.7     1          0     2,967.0    ``port_reset_and_shift.rst``
 ====== ========================= =========== ========= ======= ======== ========== ===== ========== ==========================
 
 F14 to F16 ran with four threads, F14 only to global route, and F15 and F16
@@ -183,6 +185,12 @@ S45    G2, D4   PASS three times, release 2.1, ``make signoff``, cd75867     ``d
 S46    G2       PASS, release 2.1, ``--release`` of the product, S45's build ``derivative.rst``
 S47    G2       PASS, release 2.1, ``--release`` of the grade, S45's build   ``derivative.rst``
 S48    D4       PASS, release 2.1, ``--release`` of ``lpm_slice_512``        ``derivative.rst``
+S49    G3       FAIL: faults (views not built), record; product              ``port_reset_and_shift.rst``
+S50    G3       FAIL: faults (views not built), record; grade                ``port_reset_and_shift.rst``
+S51    D5       FAIL: faults (views not built), record; ``lpm_slice_512``    ``port_reset_and_shift.rst``
+S52    G3       PASS, ``--record``, product, views built                     ``port_reset_and_shift.rst``
+S53    G3       PASS, ``--record``, grade, setup +9.7 ps                     ``port_reset_and_shift.rst``
+S54    D5       PASS, ``--record``, ``lpm_slice_512``                        ``port_reset_and_shift.rst``
 ====== ======== ============================================================ ==========================
 
 A dot marks a figure that the run did not reach or that was not recorded.
