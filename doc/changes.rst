@@ -9,6 +9,10 @@ LPM Forwarding Slice: Changes
 2.2
 ===
 
+Released at commit 397e68e. ``make signoff`` in a clean clone of it (S55)
+and the ``--release`` runs of the three configurations on its build (S56,
+S57, S58) gave SIGNOFF PASS, each with 12 of 12 standing faults caught.
+
 Changes the register port's behaviour in a management reset and the
 shift-mode sign-off constraints, and lays both parts out again: layout G3 of
 ``lpm_slice`` at both grades and layout D5 of ``lpm_slice_512``, with the

@@ -2244,7 +2244,10 @@ layout D5 (S54), and the outline is a goal of the part's limits on
 ``die_area_um2``, at most 39,781 um2. The two configurations of
 ``lpm_slice`` are signed off on G3 (S52 and S53). All three gave SIGNOFF
 PASS, and ``make checks`` passed on G3 at both grades and on D5 in run S55,
-a ``make signoff`` in a clean clone. The part's configuration holds the
+a ``make signoff`` in a clean clone of the release commit 397e68e, which
+gave SIGNOFF PASS in all three configurations. The ``--release`` runs on its
+build (S56 to S58) gave SIGNOFF PASS with 12 of 12 standing faults caught in
+each, with the figures of S52 to S54. The part's configuration holds the
 twelve standing faults of section 11.3 aimed at its own build.
 
 Release 2.1 was commit cd75867, on layouts G2 and D4. ``make signoff`` in a

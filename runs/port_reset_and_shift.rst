@@ -216,7 +216,51 @@ those of G3 and D5 with it free. The worst setup path of G3 at both clocks is
 ``key_valid`` to the ingress clock gate's enable, as on G2, and that of D5
 the write data of a match macro.
 
-6. Not Run and Open
+6. Release Runs of 2.2
+======================
+
+Commit 397e68e is the release commit of 2.2. Its runs are listed in the
+following table, each in a clean clone of that commit with an empty HOME
+and an empty build folder of its own, on 15 cores.
+
+====== ============================================ ======== ==================================
+Run    Command                                      Commit   Result
+====== ============================================ ======== ==================================
+S55    ``make signoff``                             397e68e  SIGNOFF PASS three times, 30
+                                                             checks each; ``checks: PASS`` for
+                                                             both parts; 50.9 min
+S56    ``signoff run signoff/lpm_slice.toml         397e68e  SIGNOFF PASS, 30 checks,
+       --release`` on S55's build                            12 of 12 faults; 26.5 min
+S57    ``signoff run signoff/lpm_slice_1500.toml    397e68e  SIGNOFF PASS, 30 checks,
+       --release`` on S55's build                            12 of 12 faults; 27.0 min
+S58    ``signoff run signoff/lpm_slice_512.toml     397e68e  SIGNOFF PASS, 30 checks,
+       --release`` on S55's build                            12 of 12 faults; 19.2 min
+CI     ``bash .ci/run``                             397e68e  16 passed, 0 failed; 19.5 min
+====== ============================================ ======== ==================================
+
+A first ``make signoff`` of the same commit was stopped after 28 minutes,
+because its clone lay outside the project's parent folder, where the lock
+check found nothing to compare (N/A). S55 ran in a clone beside the working
+copy. S56 and S57 ran side by side with the project's checks of S55, and
+S58 after them, and CI ran last with the machine otherwise idle. S55
+rebuilt both layouts with final DEFs equal byte for byte to G3 (SHA-256 ``40804085cd85...``) and D5 (``69a2827333a0...``), and every
+figure of its three sign-off runs equals that of S52 to S54.
+
+.. code-block:: text
+
+   PASS  faults       12 of 12 items passed, 408 s
+   SIGNOFF PASS lpm_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS lpm_slice_1500: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS lpm_slice_512: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The release draw of mutants gave 29 of 30 and 19 of 20 on ``lpm_slice`` at
+both clocks, the survivors being the next-hop macro's enable held at 1
+(power only) and mutant 106, the result enable's reset term (LPM Forwarding
+Slice: Design Review, case R8-3), as in release 2.1. On ``lpm_slice_512`` it
+gave 29 of 30 and 20 of 20, the survivor being a match macro's clock gate
+enable held at 1 (power only).
+
+7. Not Run and Open
 ===================
 
 The following were not run or stay open.

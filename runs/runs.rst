@@ -191,6 +191,10 @@ S51    D5       FAIL: faults (views not built), record; ``lpm_slice_512``    ``p
 S52    G3       PASS, ``--record``, product, views built                     ``port_reset_and_shift.rst``
 S53    G3       PASS, ``--record``, grade, setup +9.7 ps                     ``port_reset_and_shift.rst``
 S54    D5       PASS, ``--record``, ``lpm_slice_512``                        ``port_reset_and_shift.rst``
+S55    G3, D5   PASS three times, release 2.2, ``make signoff``, 397e68e     ``port_reset_and_shift.rst``
+S56    G3       PASS, release 2.2, ``--release`` of the product, S55's build ``port_reset_and_shift.rst``
+S57    G3       PASS, release 2.2, ``--release`` of the grade, S55's build   ``port_reset_and_shift.rst``
+S58    D5       PASS, release 2.2, ``--release`` of ``lpm_slice_512``        ``port_reset_and_shift.rst``
 ====== ======== ============================================================ ==========================
 
 A dot marks a figure that the run did not reach or that was not recorded.
